@@ -384,13 +384,13 @@ module rdv_credit
     end
   end
 
-  base_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  base_queue_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(base_push & base_valid_q[base_wr_ptr_q] & !(base_pop & (base_rd_ptr_q == base_wr_ptr_q))));
-  wait_table_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  wait_table_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(wait_insert & wait_full));
-  charge_needs_base: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  charge_needs_base: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(charge & !based_now));
-  rebase_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  rebase_overrun: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(rebase_valid & (rebase_wait_q | rebase_sweep_q)));
 
 endmodule

@@ -478,21 +478,21 @@ module rdv_ingress
   end
 
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_check
-    post_count_cap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    post_count_cap: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
       post_count_q[part] <= 9'(POST_CAP));
-    header_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    header_credit_range: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
       hdr_credits_q[part] <= 3'(REQ_CREDITS));
-    grant_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    grant_credit_range: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
       grant_credits_q[part] <= 3'(REQ_CREDITS));
   end
 
-  header_skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  header_skid_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(hdr_transfer & dec_stay & skid_valid_q));
-  grant_skid_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  grant_skid_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(grant_take & g0_stay & g1_valid_q));
-  slot_queue_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  slot_queue_underflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(hdr_transfer & (slot_count_q == 4'd0)));
-  slot_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  slot_queue_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(slot_valid & (slot_count_q == 4'(SLOT_CREDITS)) & !hdr_transfer));
 
 endmodule

@@ -878,14 +878,14 @@ module rdv_match #(
       users[WALK_CONTEXTS] = (op_cmd[0] | op_cmd[44]) & (op_bank == b[0]);
     end
 
-    a_one_user: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (users & (users - 1'b1)) == '0);
+    a_one_user: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (users & (users - 1'b1)) == '0);
   end
 
-  a_note_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  a_note_credit: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(note_count_q == 2'd2 && note_credit && !note_send));
-  a_busy_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (busy_set & busy_q) == '0);
-  a_one_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  a_busy_free: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (busy_set & busy_q) == '0);
+  a_one_start: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(hdr_start && grant_start && hdr_lookup_peer == grant_lookup_peer));
-  a_one_drop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (ctx_dropped & (ctx_dropped - 1'b1)) == '0);
+  a_one_drop: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (ctx_dropped & (ctx_dropped - 1'b1)) == '0);
 
 endmodule

@@ -93,8 +93,8 @@ module rdv_match_free_map (
     end
   end
 
-  a_alloc_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !alloc || spare_valid_q);
-  a_free_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  a_alloc_valid: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !alloc || spare_valid_q);
+  a_free_in_use: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !free_en || (!map_q[free_addr] && !(spare_valid_q && spare_q == free_addr)));
 
 endmodule

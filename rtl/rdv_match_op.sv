@@ -168,8 +168,8 @@ module rdv_match_op (
     end
   end
 
-  a_grant_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !slot_grant || slot_req);
-  a_ack_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !note_ack || note_req);
-  a_zero_note_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !zero_note || note_free);
+  a_grant_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !slot_grant || slot_req);
+  a_ack_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !note_ack || note_req);
+  a_zero_note_free: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !zero_note || note_free);
 
 endmodule

@@ -134,7 +134,7 @@ module rdv_match_peers (
     end
   end
 
-  a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  a_one_writer: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(op_update_head_en || op_update_clear)
     || !((update_peer[op_update_peer[0]] == op_update_peer)
          && (update_header_head_en[op_update_peer[0]] || update_header_nonempty_set[op_update_peer[0]])));

@@ -67,7 +67,7 @@ module rdv_match_queue #(
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !push || !shifted_valid[DEPTH-1]);
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !pop || valid_q[0]);
+  a_no_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !push || !shifted_valid[DEPTH-1]);
+  a_no_underflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !pop || valid_q[0]);
 
 endmodule

@@ -529,11 +529,11 @@ module rdv_match_walk (
     end
   end
 
-  a_load_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !load || idle);
-  a_resume_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !resume || step_q == RESUME);
-  a_grant_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  a_load_idle: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !load || idle);
+  a_resume_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !resume || step_q == RESUME);
+  a_grant_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !grant || req || (starting && (load_walk_nonempty || has_spare)));
-  a_ack_asked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !note_ack || note_req);
-  a_one_note: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(note_fresh_q && note_held_q));
+  a_ack_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !note_ack || note_req);
+  a_one_note: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(note_fresh_q && note_held_q));
 
 endmodule

@@ -164,9 +164,9 @@ module rdv_note_merge
     end
   end
 
-  buffer_overflow_a: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  buffer_overflow_a: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(push[0] & (count_q[0] == 2'(NOTE_CREDITS)) & !pop_buffer[0]));
-  buffer_overflow_b: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+  buffer_overflow_b: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(push[1] & (count_q[1] == 2'(NOTE_CREDITS)) & !pop_buffer[1]));
 
 endmodule

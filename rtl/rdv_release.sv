@@ -694,12 +694,12 @@ module rdv_release (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(grant_valid & express_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_valid |-> read_reserve);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(read_bank_hit[0] & link_write_bank[0]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(read_bank_hit[1] & link_write_bank[1]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(promote_op & fetch_grant_valid & (promote_part == fetch_part)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_valid |-> space_ok_q);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) output_level_next <= 3'(OUTPUT_ENTRIES));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(grant_valid & express_valid));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) read_valid |-> read_reserve);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(read_bank_hit[0] & link_write_bank[0]));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(read_bank_hit[1] & link_write_bank[1]));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(promote_op & fetch_grant_valid & (promote_part == fetch_part)));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) read_valid |-> space_ok_q);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) output_level_next <= 3'(OUTPUT_ENTRIES));
 
 endmodule

@@ -327,11 +327,11 @@ module rdv_release_alloc (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) post_valid |-> (post_ptr != feed_ptr));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) desc_accept |-> (desc_ptr != alloc_ptr));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (write_grant & ~write_valid) == 2'b00);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) append_load |-> (append_ptr != alloc_ptr));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) free_valid |-> !free_q[free_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) queue_count <= 7'(ALLOC_DEPTH));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) post_valid |-> (post_ptr != feed_ptr));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) desc_accept |-> (desc_ptr != alloc_ptr));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (write_grant & ~write_valid) == 2'b00);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) append_load |-> (append_ptr != alloc_ptr));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) free_valid |-> !free_q[free_slot]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) queue_count <= 7'(ALLOC_DEPTH));
 
 endmodule

@@ -345,23 +345,23 @@ module rdv_release_lists (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) grant_valid |-> eligible_q[grant_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) fetch_grant_valid |-> wanted_q[fetch_grant_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (express_pick & (express_pick - 5'd1)) == 5'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) promote_ready |-> !eligible_q[promote_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) append_ready |-> !eligible_q[append_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) cover_head |-> !eligible_q[cover_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) promote_valid |-> !wanted_q[promote_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) append_to_empty |-> !wanted_q[append_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) note0_valid |-> !armed_q[bus0_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) note1_valid |-> !armed_q[bus1_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) cover_valid |-> !armed_q[cover_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) release_valid |-> (at_head_q[release_slot] && head_q[release_peer] == release_slot));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) release_valid |-> listed_q[release_peer]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) release_valid |-> (release_last == (tail_q[release_peer] == release_slot)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (release_promote & append_to_empty) |-> (append_peer != release_peer));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (promote_valid & append_to_empty) |-> (append_peer != promote_peer));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(pending_hit[0] & pending_hit[1]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(pending_fill[1] & pending_valid[1] & ~pending_write[1]));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) grant_valid |-> eligible_q[grant_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) fetch_grant_valid |-> wanted_q[fetch_grant_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (express_pick & (express_pick - 5'd1)) == 5'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) promote_ready |-> !eligible_q[promote_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) append_ready |-> !eligible_q[append_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cover_head |-> !eligible_q[cover_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) promote_valid |-> !wanted_q[promote_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) append_to_empty |-> !wanted_q[append_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) note0_valid |-> !armed_q[bus0_slot]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) note1_valid |-> !armed_q[bus1_slot]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cover_valid |-> !armed_q[cover_slot]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> (at_head_q[release_slot] && head_q[release_peer] == release_slot));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> listed_q[release_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> (release_last == (tail_q[release_peer] == release_slot)));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (release_promote & append_to_empty) |-> (append_peer != release_peer));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (promote_valid & append_to_empty) |-> (append_peer != promote_peer));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(pending_hit[0] & pending_hit[1]));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(pending_fill[1] & pending_valid[1] & ~pending_write[1]));
 
 endmodule

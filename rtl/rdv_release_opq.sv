@@ -71,8 +71,8 @@ module rdv_release_opq #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) push_valid |-> (queue_count < 4'(DEPTH) || send));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credit |-> (credit_q < OP_CREDITS || send));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) cleared_q <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) push_valid |-> (queue_count < 4'(DEPTH) || send));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) credit |-> (credit_q < OP_CREDITS || send));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cleared_q <= 4'(DEPTH));
 
 endmodule

@@ -75,6 +75,6 @@ module rdv_release_outq (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) queue_push |-> (queue_count < 2'd2 || take_queue));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) queue_push |-> (queue_count < 2'd2 || take_queue));
 
 endmodule

@@ -146,12 +146,12 @@ module rdv_release_records (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) reply0_valid |-> (reply0_match != 16'd0 && (reply0_match & (reply0_match - 16'd1)) == 16'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) reply1_valid |-> (reply1_match != 16'd0 && (reply1_match & (reply1_match - 16'd1)) == 16'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (lookup_match & (lookup_match - 16'd1)) == 16'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) store0 |-> store0_room);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) store1 |-> store1_room);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) reserve_promote |-> promote_room);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) reserve_fetch |-> fetch_room);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply0_valid |-> (reply0_match != 16'd0 && (reply0_match & (reply0_match - 16'd1)) == 16'd0));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply1_valid |-> (reply1_match != 16'd0 && (reply1_match & (reply1_match - 16'd1)) == 16'd0));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (lookup_match & (lookup_match - 16'd1)) == 16'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) store0 |-> store0_room);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) store1 |-> store1_room);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reserve_promote |-> promote_room);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reserve_fetch |-> fetch_room);
 
 endmodule

@@ -733,19 +733,19 @@ module huesca_rdv_tb;
   end
 
   // HANDSHAKE RULES
-  hdr_hold : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  hdr_hold : assert property (@(posedge clk) disable iff (!checks_on || $sampled(rst_n) !== 1'b1)
     (hq_hdr_valid && !hq_hdr_ready) |=> (hq_hdr_valid && $stable(hq_hdr_data)))
     else fail("hq_hdr offer dropped or changed before ready");
 
-  desc_hold : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  desc_hold : assert property (@(posedge clk) disable iff (!checks_on || $sampled(rst_n) !== 1'b1)
     (hq_desc_valid && !hq_desc_ready) |=> (hq_desc_valid && $stable(hq_desc_data)))
     else fail("hq_desc offer dropped or changed before ready");
 
-  grant_hold : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  grant_hold : assert property (@(posedge clk) disable iff (!checks_on || $sampled(rst_n) !== 1'b1)
     (wr_grant_valid && !wr_grant_ready) |=> (wr_grant_valid && $stable(wr_grant_data)))
     else fail("wr_grant offer dropped or changed before ready");
 
-  out_hold : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+  out_hold : assert property (@(posedge clk) disable iff (!checks_on || $sampled(rst_n) !== 1'b1)
     (wr_desc_valid && !wr_desc_ready) |=> (wr_desc_valid && $stable(wr_desc_data)))
     else fail("wr_desc_valid dropped or wr_desc_data changed before wr_desc_ready");
 
