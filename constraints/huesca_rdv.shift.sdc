@@ -56,14 +56,15 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # RESETS
 # In this mode each reset bypasses its synchronizer and reaches the flops
-# straight from its pin, so it gets the budget of a test input against its
-# clock's mean arrival. A path delay that ignores clock latency would read
-# differently in the partitions' timing views, which have already taken off
-# their own insertion delay. Hold is left out because both resets are held
-# high while the chains shift.
-set_input_delay {*}$core -max 4000 [get_ports rst_n]
+# straight from its pin. It is bounded to the rest of the shift period after
+# a test input's 4.0 ns, counted from the clock edge at the clock pin. The
+# clock latency stays in the bound, because the partitions' timing views have
+# already taken off their own insertion delay and would read kinder without
+# it. Hold is left out because both resets are held high while the chains
+# shift.
+set_max_delay 6000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
+set_max_delay 6000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
