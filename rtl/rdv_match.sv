@@ -293,7 +293,6 @@ module rdv_match #(
   logic [WALK_CONTEXTS-1:0] ctx_held_back;   // header waiting for an entry, or parked behind one
   logic                     hdr_parked;
   logic                     grant_parked;
-  logic                     grant_peer_waiting;
 
   logic [WALK_CONTEXTS-1:0] ctx_behind_wait;
   logic [WALK_CONTEXTS-1:0] ctx_behind_header;
@@ -337,16 +336,12 @@ module rdv_match #(
   always_comb begin
     hdr_parked = 1'b0;
     grant_parked = 1'b0;
-    grant_peer_waiting = 1'b0;
     for (int k = 0; k < WALK_CONTEXTS; k++) begin
       if (ctx_parked[k] && ctx_resume_peer[k] == hdr_head_peer) begin
         hdr_parked = 1'b1;
       end
       if (ctx_parked[k] && !ctx_held_back[k] && ctx_resume_peer[k] == grant_head_peer) begin
         grant_parked = 1'b1;
-      end
-      if (ctx_waiting[k] && ctx_resume_peer[k] == grant_head_peer) begin
-        grant_peer_waiting = 1'b1;
       end
     end
   end
@@ -435,9 +430,12 @@ module rdv_match #(
   assign hdr_reserve = (|ctx_waiting) | ~spare_valid[hdr_head_peer[0]];
   assign hdr_reserve_hold = hdr_reserve & ~two_idle;
 
-  // While headers are held back, a grant goes ahead of the queued headers of
-  // its peer. It can only hit headers listed before them.
-  assign grant_passes = grant_peer_waiting | hdr_reserve_hold;
+  // While a header waits for an entry, or headers are held off the last
+  // context, a grant goes ahead of the queued headers of its peer. It can only
+  // hit headers listed before them. A waiting header of another peer can hold
+  // the header queue head, and the retire after this grant's match may be the
+  // one that frees its entry.
+  assign grant_passes = (|ctx_waiting) | hdr_reserve_hold;
 
   // The retire unit goes first when it is ready for the same peer. A head whose
   // peer is busy parks in a context. A head that starts needs the lookup port,

@@ -1691,6 +1691,58 @@ module rdv_match_tb;
     apply_reset(2, 1'b0);
   endtask
 
+  // A header of one peer waits in a full bank, a later header of that peer
+  // holds the header queue head, a header of a second peer queues behind it,
+  // and the grant of the second peer's listed header arrives after that
+  // header. The grant must pass the queued header, since its retire frees the
+  // entry that the waiting header needs.
+  task automatic scenario_cross_peer(int bank);
+    int        peer;
+    int        other;
+    int        filler;
+    bit [23:0] tags[4];
+
+    begin_scenario($sformatf("cross peer in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    orphan_limit = BANK_ENTRIES;
+    peer = bank_peer(bank);
+    do begin
+      other = bank_peer(bank);
+    end while (other == peer);
+    do begin
+      filler = bank_peer(bank);
+    end while (filler == peer || filler == other);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+    end
+    plan_header(other, tags[0], 9'($urandom));
+    settle(20);
+    fill_bank(bank, filler);
+
+    plan_header(peer, tags[1], 9'($urandom), .forced(1'b1));
+    plan_header(peer, tags[2], 9'($urandom), .forced(1'b1), .delay(1));
+    plan_header(other, tags[3], 9'($urandom), .forced(1'b1), .delay(2));
+    plan_grant(other, tags[0], random_record(), .delay(40));
+    await_notes('{other}, "grant of another peer's listed header did not match behind the held header queue");
+
+    // drain: each retire frees the entry that the next waiting header takes
+    plan_op(other, 1'b1, 1'b0);
+    wait_cycles(100);
+    plan_grant(peer, tags[1], random_record());
+    wait_cycles(100);
+    plan_op(peer, 1'b1, 1'b0);
+    wait_cycles(100);
+    plan_grant(peer, tags[2], random_record());
+    wait_cycles(100);
+    plan_op(peer, 1'b1, 1'b0);
+    wait_cycles(100);
+    plan_grant(other, tags[3], random_record());
+    settle(40);
+    plan_op(other, 1'b1, 1'b0);
+    settle(40);
+    orphan_limit = 24;
+  endtask
+
   // Random traffic over all peers, with the note credit return rate varied.
   task automatic scenario_mixed(int rounds, int length);
     int rates[4] = '{1000, 600, 200, 40};
@@ -1941,6 +1993,10 @@ module rdv_match_tb;
       "yield_order": begin
         scenario_yield_order(0);
         scenario_yield_order(1);
+      end
+      "cross_peer": begin
+        scenario_cross_peer(0);
+        scenario_cross_peer(1);
       end
       "full_drain": begin
         scenario_drain_one(0);
