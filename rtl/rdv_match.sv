@@ -426,7 +426,9 @@ module rdv_match #(
   // A header takes the last idle context only while no header waits for an
   // entry and its own bank has a free one. Headers that wait can then never
   // hold every context, so a grant, which may free the entry they wait for,
-  // always finds one. Neither condition arises with legal traffic.
+  // always finds one. With legal traffic no header waits, and the hold only
+  // delays a header while its bank has no spare entry ready, as when every
+  // entry holds a post.
   assign hdr_reserve = (|ctx_waiting) | ~spare_valid[hdr_head_peer[0]];
   assign hdr_reserve_hold = hdr_reserve & ~two_idle;
 
