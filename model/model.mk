@@ -15,16 +15,49 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16
 MODEL_SPLIT_EDITS = -e '/^  part_t: /d' -e 's/part_t/peer_t/g' -e 's/^  return 0;/  return p;/' \
   -e 's/^  EAGER_POSTS: true;/  EAGER_POSTS: false;/'
 
+# Grants in error fill the walk model's bank. A legal grant then comes only
+# after its header is listed, since an earlier one can meet the full bank and
+# be dropped. One tag keeps the runs within the time limit. Two headers can
+# wait at once only with three walk contexts.
+#
+# A header of a waiting peer can hold a header and a grant of the other peer
+# behind it only with three queued requests, four posts and three contexts.
+# Four entries keep the posts within the cap. The three grants in error come
+# before the first post, because the run takes longer than the time limit
+# otherwise. With one entry left for posts no walk passes a matched header, no
+# grant in error misses and no retire is followed by a fetch, so those covers
+# are dropped.
+
+WALK_ERROR_EDITS = -e 's/^  ERROR_GRANTS: 0;/  ERROR_GRANTS: 2;/' \
+  -e 's/^  EARLY_GRANTS: true;/  EARLY_GRANTS: false;/' -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/' \
+  -e '/^cover "grant listed before its header"/,/;/d' \
+  -e '/^cover "grant unlinked from the middle of its list"/,/;/d'
+WALK_FULL_EDITS = $(WALK_ERROR_EDITS) -e '/^cover "full bank: two headers wait"/,/;/d'
+WALK_WIDE_EDITS = $(WALK_ERROR_EDITS) -e 's/^  CONTEXTS: 2;/  CONTEXTS: 3;/'
+WALK_CROSS_EDITS = $(WALK_WIDE_EDITS) -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's/^  POSTS: 3;/  POSTS: 4;/' \
+  -e 's/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 3;/' -e 's/^  ERROR_GRANTS: 2;/  ERROR_GRANTS: 3;/' \
+  -e 's/^  ERRORS_FIRST: false;/  ERRORS_FIRST: true;/' \
+  -e '/^cover "walk passes a matched header"/,/;/d' \
+  -e '/^cover "full bank: grant in error finds no entry"/,/;/d' \
+  -e '/^cover "retire then fetch in one operation"/,/;/d'
+HOLDS_OTHER_PEER = -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
+
 messages_SOURCE = model/rdv_messages.m
 messages_EDITS =
 messages_split_SOURCE = model/rdv_messages.m
 messages_split_EDITS = $(MODEL_SPLIT_EDITS)
 walk_SOURCE = model/rdv_walk.m
-walk_EDITS =
+walk_EDITS = -e '/^cover "full bank: /,/;/d'
+walk_full_SOURCE = model/rdv_walk.m
+walk_full_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER)
+walk_full_wide_SOURCE = model/rdv_walk.m
+walk_full_wide_EDITS = $(WALK_WIDE_EDITS) $(HOLDS_OTHER_PEER)
+walk_full_cross_SOURCE = model/rdv_walk.m
+walk_full_cross_EDITS = $(WALK_CROSS_EDITS)
 
 # COUNTEREXAMPLES
-# Each one drops one rule of the message model and must be reported with
-# the property given.
+# Each one drops one rule of a model and must be reported with the property
+# given.
 
 cex_fetch_SOURCE = model/rdv_messages.m
 cex_fetch_EDITS = -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
@@ -51,8 +84,36 @@ cex_run_SOURCE = model/rdv_messages.m
 cex_run_EDITS = -e 's/^  RUN_MAY_CLEAR: false;/  RUN_MAY_CLEAR: true;/'
 cex_run_EXPECT = released descriptor carries its own grant record
 
-MODEL_PASS = messages messages_split walk
-MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run
+cex_full_grant_SOURCE = model/rdv_walk.m
+cex_full_grant_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
+  -e 's/^  GRANTS_PASS_WAITING: true;/  GRANTS_PASS_WAITING: false;/' \
+  -e '/^cover "full bank: grant walks beside/,/;/d'
+cex_full_grant_EXPECT = every admitted post is retired
+
+cex_full_context_SOURCE = model/rdv_walk.m
+cex_full_context_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
+  -e 's/^  CONTEXT_RESERVE: true;/  CONTEXT_RESERVE: false;/'
+cex_full_context_EXPECT = every admitted post is retired
+
+cex_full_order_SOURCE = model/rdv_walk.m
+cex_full_order_EDITS = $(WALK_WIDE_EDITS) $(HOLDS_OTHER_PEER) \
+  -e 's/^  WAITING_KEEPS_ORDER: true;/  WAITING_KEEPS_ORDER: false;/'
+cex_full_order_EXPECT = headers of every idle peer listed in posting order
+
+cex_full_early_SOURCE = model/rdv_walk.m
+cex_full_early_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
+  -e 's/^  EARLY_GRANTS: false;/  EARLY_GRANTS: true;/'
+cex_full_early_EXPECT = legal grant dropped on a full bank
+
+cex_full_pass_SOURCE = model/rdv_walk.m
+cex_full_pass_EDITS = $(WALK_CROSS_EDITS) \
+  -e 's/^  GRANTS_PASS_ANY_WAIT: true;/  GRANTS_PASS_ANY_WAIT: false;/' \
+  -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
+cex_full_pass_EXPECT = every admitted post is retired
+
+MODEL_PASS = messages messages_split walk walk_full walk_full_wide walk_full_cross
+MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
+  cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass
 
 # BUILD
 # $(1) is the configuration name.

@@ -3,18 +3,33 @@ const
   CONTEXTS: 2;
   TAG_COUNT: 2;
   POSTS: 3;                       -- live rendezvous posts, at most ENTRIES under the post cap
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 2;                 -- headers and grants
+  OP_QUEUE_DEPTH: 1;              -- retires and fetches
   NOTE_CREDITS: 2;
+  RETIRE_UNIT: CONTEXTS;
+  ERROR_GRANTS: 0;                -- grants that answer no header, over the whole run
+  EARLY_GRANTS: true;             -- a legal grant may come before its header is listed
+  ERRORS_FIRST: false;            -- every grant in error comes before the first post
+  STRAY_TAG: TAG_COUNT;           -- tag of the grants in error, which no header carries
+
+  -- FULL BANK RULES
+  GRANTS_PASS_WAITING: true;
+  GRANTS_PASS_ANY_WAIT: true;     -- not only while a header of their own peer waits
+  CONTEXT_RESERVE: true;
+  WAITING_KEEPS_ORDER: true;
+  OLDEST_WAITING_FIRST: true;
 
 type
   peer_t: scalarset(2);
   entry_t: scalarset(ENTRIES);
   context_t: 0 .. CONTEXTS - 1;
-  tag_t: 0 .. TAG_COUNT - 1;
+  unit_t: 0 .. CONTEXTS;          -- the walk contexts and the retire unit
+  tag_t: 0 .. TAG_COUNT;
+  legal_tag_t: 0 .. TAG_COUNT - 1;
   post_t: scalarset(POSTS);
   kind_t: enum { GRANT, HEADER, RETIRE, FETCH, RETIRE_FETCH };
   phase_t: enum { IDLE, READ, COMPARE, REWRITE, ALLOCATE, LINK_READ, LINK_WRITE,
-                  NOTIFY, RETIRE_READ, RETIRE_UNLINK, FETCH_READ };
+                  NOTIFY, RETIRE_READ, RETIRE_UNLINK, FETCH_READ, PARK, RESUME };
   list_t: enum { HEADERS, GRANTS };
 
   word_t: record
@@ -44,6 +59,7 @@ type
     target: list_t;
     value: post_t;                -- data word read
     notify: boolean;              -- a notification follows the link
+    waited: boolean;              -- the header has parked for want of an entry
   end;
 
   peer_context_t: record
@@ -72,14 +88,22 @@ var
   peers: array [peer_t] of peer_context_t;
   tag_ram: array [entry_t] of word_t;
   data_ram: array [entry_t] of post_t;
-  free: array [entry_t] of boolean;
-  walks: array [context_t] of walk_t;
-  turn: context_t;                -- round-robin pointer of the bank port
+  free: array [entry_t] of boolean;        -- the spare included
+  spare_valid: boolean;
+  spare: entry_t;
+  walks: array [unit_t] of walk_t;
+  wait_older: array [context_t] of array [context_t] of boolean;
+  turn: unit_t;                   -- round-robin pointer of the bank port
   queue: record
     len: 0 .. QUEUE_DEPTH;
     q: array [0 .. QUEUE_DEPTH - 1] of request_t;
   end;
+  ops: record
+    len: 0 .. OP_QUEUE_DEPTH;
+    q: array [0 .. OP_QUEUE_DEPTH - 1] of request_t;
+  end;
   note_credits: 0 .. NOTE_CREDITS;
+  errors_sent: 0 .. ERROR_GRANTS;
 
   -- RELEASE AND INGRESS AS SEEN BY THE BANK, OBSERVED ONLY
   posts: array [post_t] of post_state_t;
@@ -94,6 +118,9 @@ var
   tag_used: boolean;
   data_used: boolean;
   note_used: boolean;
+  drop_used: boolean;
+  alloc_used: boolean;
+  wait_start: array [context_t] of boolean;
   to_free: array [entry_t] of boolean;
 
 -- LIST CHECKS
@@ -204,9 +231,97 @@ begin
   return order[p].q[0];
 end;
 
+function header_listed(p: peer_t; x: post_t): boolean;
+var
+  e: entry_t;
+begin
+  if !peers[p].hne then
+    return false;
+  end;
+  e := peers[p].hhead;
+  for i: 0 .. ENTRIES - 1 do
+    if data_ram[e] = x then
+      return true;
+    end;
+    if e = peers[p].htail then
+      return false;
+    end;
+    e := tag_ram[e].next;
+  end;
+  return false;
+end;
+
+-- Whether the header list of peer p holds the oldest posts of p in posting
+-- order.
+function headers_in_order(p: peer_t): boolean;
+var
+  e: entry_t;
+begin
+  if !peers[p].hne then
+    return true;
+  end;
+  e := peers[p].hhead;
+  for i: 0 .. ENTRIES - 1 do
+    if i >= order[p].len then
+      return false;
+    end;
+    if data_ram[e] != order[p].q[i] then
+      return false;
+    end;
+    if e = peers[p].htail then
+      return true;
+    end;
+    e := tag_ram[e].next;
+  end;
+  return false;
+end;
+
+-- WAITING HEADERS
+
+function parked(c: context_t): boolean;
+begin
+  return walks[c].phase = PARK | walks[c].phase = RESUME;
+end;
+
+function peer_waiting(p: peer_t): boolean;
+begin
+  return exists c: context_t do parked(c) & walks[c].peer = p end;
+end;
+
+-- A header that has waited keeps its age until it is listed, also while it
+-- walks again after an entry has freed.
+function wait_held(c: context_t): boolean;
+begin
+  return walks[c].phase != IDLE & walks[c].kind = HEADER & walks[c].waited;
+end;
+
+function wait_turn(c: context_t): boolean;
+begin
+  return !OLDEST_WAITING_FIRST
+    | forall j: context_t do j = c | !wait_held(j) | !wait_older[j][c] end;
+end;
+
+-- A header takes the last idle context only while no header waits and the
+-- bank has a spare entry, so a grant always finds a context.
+function reserve_hold(): boolean;
+var
+  idle: 0 .. CONTEXTS;
+begin
+  if !CONTEXT_RESERVE then
+    return false;
+  end;
+  idle := 0;
+  for c: context_t do
+    if walks[c].phase = IDLE then
+      idle := idle + 1;
+    end;
+  end;
+  return ((exists c: context_t do parked(c) end) | !spare_valid) & idle < 2;
+end;
+
 -- BANK ACCESS
 
-procedure check_access(c: context_t; e: entry_t);
+procedure check_access(c: unit_t; e: entry_t);
 begin
   assert "access to an entry of another peer or a free entry" !free[e] & owner[e] = walks[c].peer;
 end;
@@ -238,14 +353,36 @@ begin
   end;
 end;
 
-procedure finish(c: context_t);
+procedure finish(c: unit_t);
 begin
   peers[walks[c].peer].busy := false;
   undefine walks[c];
   walks[c].phase := IDLE;
+  if c != RETIRE_UNIT then
+    for j: context_t do
+      undefine wait_older[j][c];
+      undefine wait_older[c][j];
+    end;
+  end;
 end;
 
-procedure start_link(c: context_t);
+procedure start_walk(c: context_t);
+var
+  p: peer_t;
+begin
+  p := walks[c].peer;
+  if walks[c].kind = GRANT & peers[p].hne then
+    walks[c].cur := peers[p].hhead;
+    walks[c].phase := READ;
+  elsif walks[c].kind = HEADER & peers[p].gne then
+    walks[c].cur := peers[p].ghead;
+    walks[c].phase := READ;
+  else
+    walks[c].phase := ALLOCATE;
+  end;
+end;
+
+procedure start_link(c: unit_t);
 var
   p: peer_t;
 begin
@@ -276,11 +413,10 @@ end;
 
 -- One cycle of walk context c. It uses the ports only if they are still free
 -- in this cycle and otherwise holds its state.
-procedure advance(c: context_t);
+procedure advance(c: unit_t; starting: boolean);
 var
   p: peer_t;
   e: entry_t;
-  found: boolean;
   hit: boolean;
   at_tail: boolean;
 begin
@@ -343,10 +479,10 @@ begin
       end;
 
     elsif at_tail then
-      if walks[c].kind = GRANT then
+      if walks[c].kind = GRANT & walks[c].tag != STRAY_TAG then
         assert "grant missed an unmatched header with its tag"
           oldest_with_tag(p, HEADERS, walks[c].tag, false, walks[c].post);
-      else
+      elsif walks[c].kind = HEADER then
         assert "header missed a grant with its tag"
           oldest_with_tag(p, GRANTS, walks[c].tag, false, walks[c].post);
       end;
@@ -384,16 +520,45 @@ begin
       start_link(c);
     end;
 
+  -- A miss takes the spare entry. Without one a grant is dropped, and a
+  -- header parks and gives up its peer so that a retire of the peer can
+  -- free an entry. The decision waits for the cycle after the start.
   case ALLOCATE:
-    first_free(e, found);
-    assert "legal request finds the bank full" found;
-    if grab(true, true) then
+    if !spare_valid then
+      if starting then
+        -- first cycle, nothing to do
+      elsif walks[c].kind = GRANT then
+        if !drop_used then
+          drop_used := true;
+          assert "legal grant dropped on a full bank" walks[c].tag = STRAY_TAG;
+          finish(c);
+        end;
+      else
+        assert "header finds the bank full without a grant in error" errors_sent > 0;
+        peers[p].busy := false;
+        if !walks[c].waited then
+          walks[c].waited := true;
+          wait_start[c] := true;
+        end;
+        undefine walks[c].cur;
+        undefine walks[c].word;
+        undefine walks[c].prev;
+        undefine walks[c].prev_word;
+        walks[c].phase := PARK;
+      end;
+    elsif grab(true, true) then
+      e := spare;
+      alloc_used := true;
       free[e] := false;
       owner[e] := p;
       tag_ram[e].tag := walks[c].tag;
       undefine tag_ram[e].next;
       tag_ram[e].matched := false;
-      data_ram[e] := walks[c].post;
+      if walks[c].tag = STRAY_TAG then
+        undefine data_ram[e];
+      else
+        data_ram[e] := walks[c].post;
+      end;
       walks[c].entry := e;
       walks[c].notify := false;
       if walks[c].kind = GRANT then
@@ -402,6 +567,7 @@ begin
         walks[c].target := HEADERS;
       end;
       holds[e] := walks[c].target;
+      undefine walks[c].cur;
       undefine walks[c].word;
       undefine walks[c].prev;
       undefine walks[c].prev_word;
@@ -491,14 +657,90 @@ begin
       walks[c].phase := NOTIFY;
     end;
 
+  case PARK, RESUME:
+    -- left to the clock and the dispatch
+
   else
     error "walk context in an unexpected phase";
   end;
 end;
 
--- Start the oldest request whose peer has nothing in flight and no older
--- request waiting.
-procedure dispatch(var started: 0 .. CONTEXTS);
+-- Whether the request at i is held by the requests of its own peer or by the
+-- full bank rules. A search of a busy peer is not held here.
+function held(i: 0 .. QUEUE_DEPTH - 1): boolean;
+var
+  r: request_t;
+  passes: boolean;
+begin
+  r := queue.q[i];
+  if r.kind = HEADER & ((WAITING_KEEPS_ORDER & peer_waiting(r.peer)) | reserve_hold()) then
+    return true;
+  end;
+  if r.kind = GRANT & !GRANTS_PASS_WAITING & peer_waiting(r.peer) then
+    return true;
+  end;
+
+  if GRANTS_PASS_ANY_WAIT then
+    passes := (exists c: context_t do parked(c) end) | reserve_hold();
+  else
+    passes := peer_waiting(r.peer) | reserve_hold();
+  end;
+  passes := passes & r.kind = GRANT & GRANTS_PASS_WAITING;
+  for j: 0 .. QUEUE_DEPTH - 1 do
+    if j < i & queue.q[j].peer = r.peer & !(passes & queue.q[j].kind = HEADER) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Headers and grants leave their own queues in arrival order. A queue head
+-- whose peer is busy would park in a context in the RTL, so only a head held
+-- for another reason keeps the requests of other peers behind it.
+function startable(i: 0 .. QUEUE_DEPTH - 1): boolean;
+var
+  r: request_t;
+begin
+  r := queue.q[i];
+  if peers[r.peer].busy | held(i) then
+    return false;
+  end;
+  for j: 0 .. QUEUE_DEPTH - 1 do
+    if j < i & queue.q[j].kind = r.kind & queue.q[j].peer != r.peer then
+      if held(j) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure take(i: 0 .. QUEUE_DEPTH - 1; var r: request_t);
+begin
+  r := queue.q[i];
+  for k: 0 .. QUEUE_DEPTH - 2 do
+    if k >= i & k + 1 < queue.len then
+      queue.q[k] := queue.q[k + 1];
+    end;
+  end;
+  queue.len := queue.len - 1;
+  undefine queue.q[queue.len];
+end;
+
+procedure claim_peer(p: peer_t);
+begin
+  assert "second operation of one peer in flight"
+    forall c: unit_t do
+      walks[c].phase = IDLE | (c != RETIRE_UNIT & parked(c)) | walks[c].peer != p
+    end;
+  peers[p].busy := true;
+end;
+
+-- A waiting header that has been let go resumes first and walks the grant
+-- list again from its head. Retires and fetches then go to the retire unit
+-- in arrival order, and if no header resumed, the oldest search that can
+-- start takes the first idle context.
+procedure dispatch(var retire_started: boolean; var started: 0 .. CONTEXTS);
 var
   pick: 0 .. QUEUE_DEPTH;
   slot: 0 .. CONTEXTS;
@@ -506,6 +748,46 @@ var
   p: peer_t;
 begin
   started := CONTEXTS;
+  for c: context_t do
+    if started = CONTEXTS & walks[c].phase = RESUME & !peers[walks[c].peer].busy then
+      started := c;
+    end;
+  end;
+  if started < CONTEXTS then
+    claim_peer(walks[started].peer);
+    start_walk(started);
+  end;
+
+  retire_started := false;
+  if ops.len > 0 & walks[RETIRE_UNIT].phase = IDLE then
+    if !peers[ops.q[0].peer].busy then
+      r := ops.q[0];
+      for k: 0 .. OP_QUEUE_DEPTH - 1 do
+        if k + 1 < ops.len then
+          ops.q[k] := ops.q[k + 1];
+        end;
+      end;
+      ops.len := ops.len - 1;
+      undefine ops.q[ops.len];
+      p := r.peer;
+      claim_peer(p);
+      walks[RETIRE_UNIT].kind := r.kind;
+      walks[RETIRE_UNIT].peer := p;
+      if r.kind = FETCH then
+        assert "fetch of an empty header list" peers[p].hne;
+        walks[RETIRE_UNIT].phase := FETCH_READ;
+      else
+        assert "retire of an empty header list" peers[p].hne;
+        walks[RETIRE_UNIT].phase := RETIRE_READ;
+      end;
+      retire_started := true;
+    end;
+  end;
+
+  if started < CONTEXTS then
+    return;
+  end;
+
   slot := CONTEXTS;
   for c: context_t do
     if slot = CONTEXTS & walks[c].phase = IDLE then
@@ -519,9 +801,7 @@ begin
   pick := QUEUE_DEPTH;
   for i: 0 .. QUEUE_DEPTH - 1 do
     if pick = QUEUE_DEPTH & i < queue.len then
-      if !peers[queue.q[i].peer].busy
-         & !exists j: 0 .. QUEUE_DEPTH - 1 do j < i & queue.q[j].peer = queue.q[i].peer end
-      then
+      if startable(i) then
         pick := i;
       end;
     end;
@@ -530,99 +810,122 @@ begin
     return;
   end;
 
-  r := queue.q[pick];
-  for i: 0 .. QUEUE_DEPTH - 2 do
-    if i >= pick & i + 1 < queue.len then
-      queue.q[i] := queue.q[i + 1];
-    end;
-  end;
-  queue.len := queue.len - 1;
-  undefine queue.q[queue.len];
-
+  take(pick, r);
   p := r.peer;
-  assert "second operation of one peer in flight"
-    forall c: context_t do walks[c].phase = IDLE | walks[c].peer != p end;
-  peers[p].busy := true;
+  claim_peer(p);
   walks[slot].kind := r.kind;
   walks[slot].peer := p;
-  if r.kind = GRANT | r.kind = HEADER then
-    walks[slot].tag := r.tag;
+  walks[slot].tag := r.tag;
+  if r.tag != STRAY_TAG then
     walks[slot].post := r.post;
   end;
-
-  switch r.kind
-  case GRANT:
-    if peers[p].hne then
-      walks[slot].cur := peers[p].hhead;
-      walks[slot].phase := READ;
-    else
-      walks[slot].phase := ALLOCATE;
-    end;
-  case HEADER:
-    if peers[p].gne then
-      walks[slot].cur := peers[p].ghead;
-      walks[slot].phase := READ;
-    else
-      walks[slot].phase := ALLOCATE;
-    end;
-  case RETIRE, RETIRE_FETCH:
-    assert "retire of an empty header list" peers[p].hne;
-    walks[slot].phase := RETIRE_READ;
-  case FETCH:
-    assert "fetch of an empty header list" peers[p].hne;
-    walks[slot].phase := FETCH_READ;
+  if r.kind = HEADER then
+    walks[slot].waited := false;
   end;
+  start_walk(slot);
   started := slot;
 end;
 
--- One clock cycle of the bank. The request started in this cycle reads its
--- peer context and takes the port only after the walks already in flight.
+-- One clock cycle of the bank. The requests started in this cycle read their
+-- peer context and take the port only after the walks already in flight.
 procedure clock();
 var
   started: 0 .. CONTEXTS;
-  c: context_t;
-  first: 0 .. CONTEXTS;
+  retire_started: boolean;
+  c: unit_t;
+  first: 0 .. CONTEXTS + 1;
+  let_go: array [context_t] of boolean;
+  e: entry_t;
+  found: boolean;
 begin
   tag_used := false;
   data_used := false;
   note_used := false;
-  for e: entry_t do
-    to_free[e] := false;
+  drop_used := false;
+  alloc_used := false;
+  for k: context_t do
+    wait_start[k] := false;
+  end;
+  for x: entry_t do
+    to_free[x] := false;
   end;
 
-  dispatch(started);
+  -- waiting headers judged on the registers at the start of the cycle
+  for k: context_t do
+    let_go[k] := walks[k].phase = PARK & !peers[walks[k].peer].busy & spare_valid & wait_turn(k);
+  end;
 
-  first := CONTEXTS;
-  for k: 0 .. CONTEXTS - 1 do
-    c := (turn + k) % CONTEXTS;
-    if walks[c].phase != IDLE & c != started then
-      advance(c);
-      if first = CONTEXTS & (tag_used | data_used) then
+  dispatch(retire_started, started);
+
+  first := CONTEXTS + 1;
+  for k: 0 .. CONTEXTS do
+    c := (turn + k) % (CONTEXTS + 1);
+    if walks[c].phase != IDLE & (c = RETIRE_UNIT ? !retire_started : c != started) then
+      advance(c, false);
+      if first = CONTEXTS + 1 & (tag_used | data_used) then
         first := c;
       end;
     end;
   end;
-  if started < CONTEXTS then
-    advance(started);
+  if retire_started then
+    advance(RETIRE_UNIT, true);
   end;
-  if first < CONTEXTS then
-    turn := (first + 1) % CONTEXTS;
+  if started < CONTEXTS then
+    advance(started, true);
+  end;
+  if first <= CONTEXTS then
+    turn := (first + 1) % (CONTEXTS + 1);
+  end;
+
+  for k: context_t do
+    if let_go[k] then
+      walks[k].phase := RESUME;
+    end;
+  end;
+
+  -- Headers that begin to wait in one cycle are ordered by context number.
+  for k: context_t do
+    if wait_start[k] then
+      for j: context_t do
+        if j != k & wait_start[j] then
+          wait_older[j][k] := j < k;
+        elsif j != k & wait_held(j) then
+          wait_older[j][k] := true;
+          wait_older[k][j] := false;
+        end;
+      end;
+    end;
+  end;
+
+  -- The spare is refilled from the entries that were free at the start of
+  -- the cycle, so an entry freed now is handed out one cycle later.
+  if alloc_used | !spare_valid then
+    first_free(e, found);
+    spare_valid := found;
+    if found then
+      spare := e;
+    else
+      undefine spare;
+    end;
   end;
 
   -- free map written at the end of the cycle
-  for e: entry_t do
-    if to_free[e] then
-      free[e] := true;
-      undefine owner[e];
-      undefine holds[e];
-      undefine tag_ram[e];
-      undefine data_ram[e];
+  for x: entry_t do
+    if to_free[x] then
+      free[x] := true;
+      undefine owner[x];
+      undefine holds[x];
+      undefine tag_ram[x];
+      undefine data_ram[x];
     end;
   end;
 
   undefine tag_used;
   undefine data_used;
   undefine note_used;
+  undefine drop_used;
+  undefine alloc_used;
+  undefine wait_start;
   undefine to_free;
 end;
 
@@ -633,11 +936,24 @@ begin
   queue.len := queue.len + 1;
 end;
 
+procedure push_op(kind: kind_t; p: peer_t);
+begin
+  ops.q[ops.len].kind := kind;
+  ops.q[ops.len].peer := p;
+  ops.len := ops.len + 1;
+end;
+
 procedure push_search(kind: kind_t; p: peer_t; t: tag_t; x: post_t);
 begin
   queue.q[queue.len].tag := t;
   queue.q[queue.len].post := x;
   push_request(kind, p);
+end;
+
+procedure push_stray(p: peer_t);
+begin
+  queue.q[queue.len].tag := STRAY_TAG;
+  push_request(GRANT, p);
 end;
 
 procedure return_credit(credit: boolean);
@@ -704,14 +1020,25 @@ begin
     undefine owner[e];
     undefine holds[e];
   end;
-  for c: context_t do
+  undefine spare;
+  for e: entry_t do
+    if isundefined(spare) then
+      spare := e;
+    end;
+  end;
+  spare_valid := true;
+  for c: unit_t do
     undefine walks[c];
     walks[c].phase := IDLE;
   end;
+  undefine wait_older;
   turn := 0;
   undefine queue;
   queue.len := 0;
+  undefine ops;
+  ops.len := 0;
   note_credits := NOTE_CREDITS;
+  errors_sent := 0;
   for x: post_t do
     undefine posts[x];
     posts[x].live := false;
@@ -719,6 +1046,9 @@ begin
   undefine tag_used;
   undefine data_used;
   undefine note_used;
+  undefine drop_used;
+  undefine alloc_used;
+  undefine wait_start;
   undefine to_free;
 end;
 
@@ -735,9 +1065,10 @@ ruleset credit: boolean do
 
   -- A post is admitted at the ingress. Its header reaches the bank later,
   -- and its grant may overtake it.
-  ruleset p: peer_t; t: tag_t; x: post_t do
+  ruleset p: peer_t; t: legal_tag_t; x: post_t do
     rule "cycle, post admitted"
       !posts[x].live
+      & (!ERRORS_FIRST | errors_sent = ERROR_GRANTS)
     ==>
     begin
       clock();
@@ -779,6 +1110,7 @@ ruleset credit: boolean do
       & posts[x].peer = p
       & !posts[x].grant_sent
       & !older_grant_due(p, x)
+      & (EARLY_GRANTS | header_listed(p, x))
     ==>
     begin
       clock();
@@ -796,9 +1128,9 @@ ruleset credit: boolean do
     begin
       clock();
       return_credit(credit);
-      assume queue.len < QUEUE_DEPTH;
+      assume ops.len < OP_QUEUE_DEPTH;
       posts[x].retire_sent := true;
-      push_request(RETIRE, p);
+      push_op(RETIRE, p);
     end;
 
     rule "cycle, fetch arrives"
@@ -809,9 +1141,9 @@ ruleset credit: boolean do
     begin
       clock();
       return_credit(credit);
-      assume queue.len < QUEUE_DEPTH;
+      assume ops.len < OP_QUEUE_DEPTH;
       posts[x].fetch_sent := true;
-      push_request(FETCH, p);
+      push_op(FETCH, p);
     end;
 
     ruleset y: post_t do
@@ -825,11 +1157,25 @@ ruleset credit: boolean do
       begin
         clock();
         return_credit(credit);
-        assume queue.len < QUEUE_DEPTH;
+        assume ops.len < OP_QUEUE_DEPTH;
         posts[x].retire_sent := true;
         posts[y].fetch_sent := true;
-        push_request(RETIRE_FETCH, p);
+        push_op(RETIRE_FETCH, p);
       end;
+    end;
+  end;
+
+  -- A grant that answers no header stays in its grant list for good.
+  ruleset p: peer_t do
+    rule "cycle, grant in error arrives"
+      errors_sent < ERROR_GRANTS
+    ==>
+    begin
+      clock();
+      return_credit(credit);
+      assume queue.len < QUEUE_DEPTH;
+      errors_sent := errors_sent + 1;
+      push_stray(p);
     end;
   end;
 end;
@@ -842,8 +1188,11 @@ invariant "lists of idle peers are well formed"
     | (list_length(p, HEADERS) <= ENTRIES & list_length(p, GRANTS) <= ENTRIES)
   end;
 
-invariant "no entry lost or doubly owned while the bank is idle"
-  (exists c: context_t do walks[c].phase != IDLE end)
+invariant "headers of every idle peer listed in posting order"
+  forall p: peer_t do peers[p].busy | headers_in_order(p) end;
+
+invariant "no entry lost or doubly owned while no walk holds one"
+  (exists c: unit_t do walks[c].phase != IDLE & (c = RETIRE_UNIT | !parked(c)) end)
   | forall e: entry_t do
       (free[e] & forall p: peer_t do !in_list(p, HEADERS, e) & !in_list(p, GRANTS, e) end)
       | (!free[e]
@@ -857,10 +1206,15 @@ invariant "no entry lost or doubly owned while the bank is idle"
 liveness "every admitted post is retired"
   forall x: post_t do !posts[x].live end
   & queue.len = 0
-  & forall c: context_t do walks[c].phase = IDLE end;
+  & ops.len = 0
+  & forall c: unit_t do walks[c].phase = IDLE end;
 
 cover "two walks in flight"
-  forall c: context_t do walks[c].phase = READ | walks[c].phase = COMPARE end;
+  exists c: context_t do exists d: context_t do
+    c < d
+    & (walks[c].phase = READ | walks[c].phase = COMPARE)
+    & (walks[d].phase = READ | walks[d].phase = COMPARE)
+  end end;
 
 cover "walk passes a matched header"
   exists c: context_t do
@@ -868,10 +1222,41 @@ cover "walk passes a matched header"
   end;
 
 cover "grant listed before its header"
-  exists p: peer_t do peers[p].gne end;
+  exists e: entry_t do !free[e] & holds[e] = GRANTS & tag_ram[e].tag != STRAY_TAG end;
 
 cover "bank full"
   forall e: entry_t do !free[e] end;
+
+cover "full bank: header waits"
+  (exists c: context_t do walks[c].phase = PARK end)
+  & forall e: entry_t do !free[e] end;
+
+cover "full bank: grant walks beside a waiting header of its peer"
+  exists c: context_t do exists d: context_t do
+    walks[c].phase = PARK & walks[d].phase = COMPARE & walks[d].kind = GRANT
+    & walks[d].peer = walks[c].peer
+  end end;
+
+cover "full bank: two headers wait"
+  exists c: context_t do exists d: context_t do
+    c < d & walks[c].phase = PARK & walks[d].phase = PARK
+  end end;
+
+cover "full bank: header of a waiting peer holds a header and grant of the other"
+  exists c: context_t do
+    parked(c)
+    & exists i: 0 .. QUEUE_DEPTH - 1 do exists j: 0 .. QUEUE_DEPTH - 1 do exists k: 0 .. QUEUE_DEPTH - 1 do
+        i < j & j < k & k < queue.len
+        & queue.q[i].kind = HEADER & queue.q[i].peer = walks[c].peer
+        & queue.q[j].kind = HEADER & queue.q[j].peer != walks[c].peer
+        & queue.q[k].kind = GRANT & queue.q[k].peer = queue.q[j].peer
+      end end end
+  end;
+
+cover "full bank: grant in error finds no entry"
+  exists c: context_t do
+    walks[c].phase = ALLOCATE & walks[c].kind = GRANT & !spare_valid & walks[c].tag = STRAY_TAG
+  end;
 
 cover "grant unlinked from the middle of its list"
   exists c: context_t do
@@ -879,5 +1264,5 @@ cover "grant unlinked from the middle of its list"
   end;
 
 cover "retire then fetch in one operation"
-  exists c: context_t do walks[c].phase = FETCH_READ & walks[c].kind = RETIRE_FETCH end;
+  walks[RETIRE_UNIT].phase = FETCH_READ & walks[RETIRE_UNIT].kind = RETIRE_FETCH;
 
