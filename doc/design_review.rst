@@ -389,12 +389,13 @@ release partition and are handled in its second pass.
      - Handled. A header that matches a listed grant reuses the grant's entry,
        and a header that misses in a full bank parks until an entry frees.
        While it waits no later header of its peer starts, so it keeps its
-       place in its peer's order (see G4 to G7 below).
+       place in its peer's order (see G4 to G7 and G9 below).
      - ``cap``, ``ring``, match unit bench ``yield_order``
 
 The re-base of one peer (finding A) and the full-bank rule of F11 changed the
 plan, and went through the same review, working cases by hand through the
-plan and the RTL. It found the cases below. The cases that held include a
+plan and the RTL. It found G1 to G8 below, and G9 was found later while the
+walk model was extended to the full-bank rules. The cases that held include a
 re-base racing a return, a charge, a queued base, a second write, the
 configuration resend and either reset, and for the full bank the retires and
 fetches of a waiting peer, the post cap and legal traffic, which never meets
@@ -444,7 +445,7 @@ a full bank.
      - high (protocol errors only)
      - Fixed. Grants of a waiting peer still walk the header list, and a
        miss is dropped while the bank is full.
-     - match unit bench ``full_drain``
+     - match unit bench ``full_drain``, walk model ``cex_full_grant``
    * - G5
      - The outcome of a full bank left out that a held request queue stops
        the whole unit.
@@ -457,19 +458,35 @@ a full bank.
      - high (protocol errors only)
      - Fixed. While a header waits or its bank is full, a header takes a
        walk context only if another stays idle.
-     - match unit bench ``full_drain``
+     - match unit bench ``full_drain``, walk model ``cex_full_context``
    * - G7
      - With several waiting headers and one freed entry the lowest context
        always wins, so one waiting header can starve.
      - low
-     - Fixed. The freed entry goes to the oldest waiting header.
+     - Fixed. Only the oldest waiting header resumes when an entry is
+       freed. A grant miss, or a header of another peer that starts while
+       two contexts are idle, can still take the entry first.
      - match unit bench ``full_drain``
+   * - G9
+     - A header of peer P waits in a full bank, P's next header holds the
+       head of the header queue, and a header of peer Q is queued behind it.
+       The grant of Q's listed header keeps arrival order behind Q's queued
+       header, so it never starts, and the retire that would free P's entry
+       never comes.
+     - high (protocol errors only)
+     - Fixed. While any header waits for an entry, every grant may pass the
+       queued headers of its peer. Found while the walk model was extended to
+       the full-bank rules.
+     - match unit bench ``cross_peer``, walk model ``cex_full_pass``
    * - G8
      - The table listed 6 of the model counterexamples of a walk model that
        was being extended to a redesigned bank.
      - low
      - Withdrawn with that model, which belonged to attempt 1 of the bank
        (Match partition capacity, run record) and was not taken. The walk
-       model of the bank as built was not extended to the full-bank rules,
-       so G4 to G7 rest on the unit bench alone.
-     - none
+       model of the bank as built now has the full-bank rules. Dropping G4,
+       G6, the order rule of F11 or the pass rule of G9 gives a
+       counterexample. The age order of G7 is modelled but not checked,
+       since starvation is a fairness property (Protocol models, Walk
+       model).
+     - ``make model``, ``make model-cex``

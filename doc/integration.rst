@@ -236,10 +236,11 @@ at zero input slew):
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
-``-ignore_clock_latency``, as the block's constraints set it, therefore reads
-kinder against a view than against the layout by that delay. The chip must
-bound its reset wires with the clock latency counted, or take the insertion
-delay off the bound.
+``-ignore_clock_latency``, as the block's constraints set it in mode ``func``,
+therefore reads kinder against a view than against the layout by that delay.
+The chip must bound its reset wires with the clock latency counted, or take
+the insertion delay off the bound. In mode ``shift`` the block's constraints
+bound each reset with the clock latency counted, which reads alike in both.
 
 
 Scan

@@ -420,11 +420,14 @@ Protocol errors
   A miss is dropped and counted in ``GRANT_DROPPED`` while the bank is still
   full, or joins the grant list once an entry is free. That includes the
   grant of the waiting header itself, whose post then never matches.
-- A freed entry goes to the bank's waiting header that started waiting
-  first. While a header waits or its bank has no free entry, a header takes
-  a walk context only if another one stays idle, so a grant can always
-  start. While headers are held back like this, a grant may go ahead of
-  queued headers of its peer.
+- Of the bank's waiting headers, only the one that started waiting first
+  resumes when an entry is freed. A grant that misses, or a header of another
+  peer that starts while two walk contexts are idle, can take the entry
+  before it. While a header waits or its bank has no free entry, a header
+  takes a walk context only if another one stays idle, so a grant can always
+  start. While headers are held back like this, any grant may go ahead of
+  queued headers of its peer, since a waiting header at the head of the
+  header queue holds every header behind it.
 - If no entry of such a bank is ever freed, the waiting header and the later
   headers of its peer wait indefinitely. The first of them holds the head of
   the partition's header queue, so the request credits stop ``hq_hdr`` for
