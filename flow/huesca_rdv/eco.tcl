@@ -45,6 +45,15 @@ proc repair_all_nets {} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
+lassign [split $signal_layers -] bottom_layer top_layer
+proc route_changed_nets {drc_report} {
+  global bottom_layer top_layer
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $drc_report -verbose 1
+}
+
 global_route -start_incremental
 size_partition_clocks ss $partition_clock_tolerance
 repair_all_nets
@@ -55,12 +64,22 @@ if {[worst_slack_ps ff min] < $eco_hold_margin} {
   repair_hold $eco_hold_margin
   repair_all_nets
 }
-detailed_placement
-global_route -end_incremental
+route_changed_nets [file join $report_dir 5_3_eco_drc.rpt]
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc [file join $report_dir 5_3_eco_drc.rpt] -verbose 1
+# SECOND HOLD ROUND
+# The hold buffers of the first round are sized on estimated wires, and the
+# wires routed for them took back up to 10 ps on paths into the credit
+# regfiles. Hold is read again on extracted wires and repaired once more
+# where it fell under the margin.
+extract_for_corners [file join $build_dir 5_3_eco_round1.spef]
+stage_banner "timing on extracted wires after the first round"
+report_corner_slacks
+if {[worst_slack_ps ff min] < $eco_hold_margin} {
+  global_route -start_incremental
+  repair_hold $eco_hold_margin
+  repair_all_nets
+  route_changed_nets [file join $report_dir 5_3_eco_drc_round2.rpt]
+}
 
 # CHECKS
 stage_banner "checks"
