@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 1.0 <2026-12-25-release-1.0.rst>`_. The placed designs are in `Placement of the three
+`release run 1.1 <2026-12-25-release-1.1.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -145,6 +145,47 @@ levels <placement.rst>`_.
      - 0
      - 607.14 x 121.23
      - FAIL: capacity goal at match and top (and the top's level check); release PASS; own checks PASS
+
+   * - `views against flat timing 1.0 <2026-12-25-abstract-timing.rst>`_
+     - huesca_rdv, views and flat
+     - 432aec3
+     - release 1.0 layouts
+     -
+     -
+     -
+     -
+     -
+     - FAIL: reset bounds of mode shift, views up to 215.5 ps kinder
+   * - `release run 1.1, first tries <2026-12-25-release-1.1.rst>`_
+     - all three, clean checkout
+     - 08e9d2e, 688a654, 7804ec2
+     - whole runs, stopped
+     -
+     - top -4.6 at 7804ec2
+     -
+     -
+     -
+     - FAIL: top sdc (08e9d2e); goals only (688a654); top hold (7804ec2)
+   * - `release run 1.1 <2026-12-25-release-1.1.rst>`_
+     - all three, clean checkout
+     - 6eec56f
+     - whole runs, own checks, flat timing
+     - 0 / 0 (match +65.7, release +65.7, top +50.8; flat +65.7)
+     - +6.0, +8.0, +13.4; flat +2.2
+     -
+     - 0
+     - 607.14 x 121.23
+     - FAIL: capacity goal at match and top (and the top's level check); release PASS; own checks PASS
+   * - `views against flat timing 1.1 <2026-12-25-abstract-timing-1.1.rst>`_
+     - huesca_rdv, views and flat
+     - 6eec56f
+     - release 1.1 layouts
+     -
+     -
+     -
+     -
+     -
+     - FAIL: 15 port paths, views 10.1 to 14.6 ps kinder (port budgets' reference register); reset bounds now harder with the views
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
