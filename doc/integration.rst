@@ -14,8 +14,8 @@ The outline fixed at RTL freeze (607.14 um) is rounded to the placement grid
 in the layout: 11,203 sites of 0.054 um and 20 sites of margin at each end
 give 607.122 um. The LEF and the GDS carry that width.
 
-Figures marked *current* are from release run 1.0, the layouts that ``make
-signoff`` built from a clean checkout of commit 432aec3, and from ``make
+Figures marked *current* are from release run 1.1, the layouts that ``make
+signoff`` built from a clean checkout of commit 6eec56f, and from ``make
 handoff`` and ``make abstract-timing`` run on them.
 
 
@@ -25,7 +25,7 @@ Hand-off views
 ``make handoff`` brings every level's layout up to date and copies the views
 to ``build/handoff/`` (``HANDOFF=DIR`` writes them elsewhere). A view that is
 missing or empty fails the target before anything is copied. For release run
-1.0 it rebuilt nothing and copied 32 files in 36 s.
+1.1 it rebuilt nothing and copied 32 files in 26 s.
 
 .. list-table::
    :header-rows: 1
@@ -38,23 +38,23 @@ missing or empty fails the target before anything is copied. For release run
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make gds-huesca_rdv``
-     - release run 1.0
+     - release run 1.1
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 1.0
+     - release run 1.1
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 1.0
+     - release run 1.1
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 1.0
+     - release run 1.1
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 1.0
+     - release run 1.1
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -62,7 +62,7 @@ missing or empty fails the target before anything is copied. For release run
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's final netlist and parasitics at SS
-     - release run 1.0
+     - release run 1.1
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -226,13 +226,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 301 to 358
-     - 225 to 272
-     - 183 to 225
+     - 313 to 393
+     - 235 to 298
+     - 191 to 246
    * - ``ring_clk``
-     - 130 to 156
-     - 103 to 120
-     - 88 to 99
+     - 143 to 170
+     - 113 to 130
+     - 96 to 108
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -347,9 +347,9 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the current layouts the target fails on the reset bounds of mode
-``shift`` only (10 rows, see the third cause below). Every other boundary
-agrees within the figures below, and no slack is negative.
+On the current layouts the target fails on 15 port paths of the top, where
+the views read 10.1 to 14.6 ps kinder than flat timing (see the second cause
+below). No slack is negative.
 
 .. list-table:: Mode ``func``, current (views less flat, ps)
    :header-rows: 1
@@ -360,25 +360,25 @@ agrees within the figures below, and no slack is negative.
      - Setup FF
      - Hold FF
    * - into the match placements
-     - -10.2 to -9.9
-     - -1.4 to 0.0
-     - -7.1 to -5.4
-     - -1.3 to -0.9
+     - -23.5 to -22.6
+     - -1.9 to +0.5
+     - -11.2 to -10.9
+     - -1.5 to -0.8
    * - out of the match placements
-     - -5.3 to -4.4
-     - +1.7 to +9.8
-     - -2.2 to -0.9
-     - +0.9 to +3.9
+     - -12.8 to -3.1
+     - +2.6 to +4.3
+     - -3.8 to -2.8
+     - +1.3 to +1.8
    * - into the release
-     - -8.3
-     - +3.2
-     - -6.4
-     - +4.0
+     - -20.5
+     - +13.6
+     - -17.0
+     - +11.1
    * - out of the release
-     - +0.2
-     - 0.0
-     - +2.5
-     - -1.2
+     - +14.6
+     - -0.1
+     - +13.3
+     - -1.4
 
 .. list-table:: Worst boundary slack, mode ``func``, current (ps)
    :header-rows: 1
@@ -386,32 +386,27 @@ agrees within the figures below, and no slack is negative.
    * - Check
      - Views
      - Flat
-     - Path
    * - setup at SS
-     - +84.6
-     - +92.9
-     - ``hq_desc_valid`` into the release
+     - +50.7, ``hq_desc_valid`` into the release
+     - +69.8, the release to ``wr_desc_data``
    * - hold at FF
-     - +26.5
-     - +22.5
-     - ``hq_desc_data`` into the release
+     - +43.1, ``hq_desc_data`` into the release
+     - +32.0, the same path
 
-The differences have three causes, found in the path reports:
+The differences have three causes:
 
 - The partition views rest on the flow's extraction and flat timing on the
-  sign-off command's. Read on the flow's parasitics in both readings (mode
-  ``func`` at SS), every boundary of the match placements agrees within
-  2 ps and the release within 3.8 ps. The 9.9 to 10.2 ps into the match
-  placements, on the core reset from ``u_core_reset_delay``, lie inside the
-  partitions and are the two extractions.
+  sign-off command's. On the release 1.0 layouts, read on the flow's
+  parasitics in both readings (mode ``func`` at SS), every boundary of the
+  match placements agreed within 2 ps and the release within 3.8 ps.
 - With the views in place the partitions' registers are hidden, so the
-  reference pin of the port budgets moves (338.5 ps with the views, 335.6 ps
-  flat at SS). Port paths move with it, which is most of the 6 to 8 ps into
-  the release from the host ports.
-- In mode ``shift`` the reset bound from ``rst_n`` into each partition
-  (``set_max_delay -ignore_clock_latency``) reads 125 ps (match) and 216 ps
-  (release) kinder with the views at SS, and 77 to 80 and 134 ps at FF. That
-  is the partition's early insertion delay (see Clocks and resets).
+  reference register of the port budgets moves: 381.0 ps with the views and
+  366.6 ps flat for ``clk`` at SS (338.5 and 335.6 ps in release 1.0). Input
+  paths then read about 14 ps kinder for hold and output paths about 14 ps
+  kinder for setup with the views. The sign-off command times the top with
+  the views.
+- The reset bounds into the partitions read harder with the views, by 11 to
+  23 ps, now that they count the clock latency (see Clocks and resets).
 
 Mode ``shift`` agrees with mode ``func`` on every other boundary, within
 the same figures.
@@ -437,28 +432,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,269.7
-     - +4,481.7
-     - +9,269.7
-     - +9,481.7
+     - +4,234.1
+     - +4,468.5
+     - +9,234.1
+     - +9,468.5
    * - ``cfg``
      - hold
-     - +168.2
-     - +22.1
-     - +168.2
-     - +22.1
+     - +178.3
+     - +24.4
+     - +178.3
+     - +24.4
    * - ``code``, ``code_valid``
      - setup
-     - +3,800.8
-     - +3,873.2
-     - +8,800.8
-     - +8,873.2
+     - +3,780.2
+     - +3,862.1
+     - +8,780.2
+     - +8,862.1
    * - ``code``, ``code_valid``
      - hold
-     - +822.9
-     - +815.7
-     - +822.9
-     - +815.7
+     - +832.7
+     - +820.8
+     - +832.7
+     - +820.8
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -479,10 +474,10 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +63.5 ps
+     - +65.7 ps
      - SRAM views
    * - hold at FF, flat, mode ``func``
-     - +8.0 ps
+     - +2.2 ps
      - SRAM views
    * - every slack in Timing with the views
      - as given
@@ -491,7 +486,7 @@ therefore estimates:
      - 133.2 mW
      - assumed macro power
    * - static IR drop on VDD
-     - 2.33% in all (0.21% match, 0.57% release, 1.76% top)
+     - 2.33% in all (0.22% match, 0.57% release, 1.76% top)
      - assumed macro power
    * - static IR drop on VDDS
      - 1.11%

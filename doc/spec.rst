@@ -150,7 +150,7 @@ allows 1.5 times that after synthesis.
      - 174,000
      - the release and scan
 
-The RTL of release 1.0, with ``WALK_CONTEXTS`` at 4, gives these figures in
+The RTL of release 1.1, with ``WALK_CONTEXTS`` at 4, gives these figures in
 the flow.
 
 .. list-table:: Cell counts of the current flow
@@ -161,16 +161,16 @@ the flow.
      - Routed (cells)
      - Utilization of the core after routing
    * - ``rdv_match``
-     - 23,901
-     - 25,803
+     - 23,142
+     - 25,491
      - 77%
    * - ``rdv_release``
      - 47,779
      - 57,761
      - 76%
    * - ``huesca_rdv``, own logic
-     - 8,280
-     - 13,144
+     - 8,308
+     - 14,138
      -
 
 The sizes of the top and the credit loops are below. The release's own are
@@ -714,7 +714,7 @@ The outline is fixed at:
    * - core
      - 604.98 x 119.07 um, 441 rows
    * - utilization after routing
-     - 54.1% (floorplan check on the routed top, release run 1.0)
+     - 53.8% (floorplan check on the routed top, release run 1.1)
 
 The strip also leaves room east of the sensor keep-out at 0.4 W for M2, M3
 and the release with their channels.
