@@ -23,7 +23,7 @@ set core [at_mean_arrival clk]
 # sit beside the column. Every minimum is 0.
 
 # HEADER AND GRANT REQUESTS (north)
-set requests [get_ports {hdr_valid hdr_peer[*] hdr_tag[*] hdr_slot[*] grant_valid grant_peer[*] grant_tag[*] grant_record[*]}]
+set requests [get_ports {hdr_valid hdr_peer[*] hdr_tag[*] hdr_slot[*] hdr_eager hdr_length_high[*] grant_valid grant_peer[*] grant_tag[*] grant_record[*]}]
 set_input_delay {*}$core -max 250 $requests ;# ingress register, 250 um of band, skew
 set_input_delay {*}$core -min 0 $requests
 

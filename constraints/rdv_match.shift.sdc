@@ -24,7 +24,7 @@ set core [at_mean_arrival clk]
 
 # PORTS
 # The tester drives and samples every port at 4.0 ns of the 10 ns shift clock.
-set inputs [get_ports {rst_n scan_in hdr_valid hdr_peer[*] hdr_tag[*] hdr_slot[*] grant_valid grant_peer[*] grant_tag[*] grant_record[*] note_credit op_valid op_retire op_fetch op_peer[*]}]
+set inputs [get_ports {rst_n scan_in hdr_valid hdr_peer[*] hdr_tag[*] hdr_slot[*] hdr_eager hdr_length_high[*] grant_valid grant_peer[*] grant_tag[*] grant_record[*] note_credit op_valid op_retire op_fetch op_peer[*]}]
 set outputs [get_ports {scan_out hdr_credit grant_credit post_done grant_dropped note_valid note_fetch note_peer[*] note_slot[*] note_record[*] op_credit}]
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs

@@ -85,7 +85,9 @@ module huesca_rdv (
   logic        dec_eager;
   logic [7:0]  dec_peer;
   logic [31:0] dec_length;
-  logic [8:0]  dec_slot;
+  logic        check_read_req;
+  logic [7:0]  check_read_peer;
+  logic        check_read_grant;
   logic        credit_hold;
   logic        credit_covered;
   logic        credit_busy;
@@ -100,6 +102,8 @@ module huesca_rdv (
   logic [5:0]  hdr_peer;
   logic [23:0] hdr_tag;
   logic [8:0]  hdr_slot;
+  logic        hdr_eager;
+  logic [7:0]  hdr_length_high;
   logic [3:0]  hdr_credit;
   logic [3:0]  grant_valid;
   logic [5:0]  grant_peer;
@@ -115,6 +119,10 @@ module huesca_rdv (
   logic        cover_valid;
   logic [8:0]  cover_slot;
   logic [7:0]  cover_peer;
+  logic        check_valid;
+  logic [8:0]  check_slot;
+  logic [7:0]  check_peer;
+  logic [31:0] check_length;
 
   rdv_ingress u_ingress (
     .clk                   (clk),
@@ -135,10 +143,12 @@ module huesca_rdv (
     .dec_eager             (dec_eager),
     .dec_peer              (dec_peer),
     .dec_length            (dec_length),
-    .dec_slot              (dec_slot),
     .credit_hold           (credit_hold),
     .credit_covered        (credit_covered),
     .credit_busy           (credit_busy),
+    .check_read_req        (check_read_req),
+    .check_read_peer       (check_read_peer),
+    .check_read_grant      (check_read_grant),
     .slot_valid            (slot_valid),
     .slot_id               (slot_id),
     .slot_credit           (slot_credit),
@@ -146,6 +156,8 @@ module huesca_rdv (
     .hdr_peer              (hdr_peer),
     .hdr_tag               (hdr_tag),
     .hdr_slot              (hdr_slot),
+    .hdr_eager             (hdr_eager),
+    .hdr_length_high       (hdr_length_high),
     .hdr_credit            (hdr_credit),
     .grant_valid           (grant_valid),
     .grant_peer            (grant_peer),
@@ -175,7 +187,6 @@ module huesca_rdv (
     .dec_eager      (dec_eager),
     .dec_peer       (dec_peer),
     .dec_length     (dec_length),
-    .dec_slot       (dec_slot),
     .hold           (credit_hold),
     .covered        (credit_covered),
     .base_busy      (credit_busy),
@@ -185,6 +196,13 @@ module huesca_rdv (
     .rebase_valid   (core_rebase_valid),
     .rebase_peer    (core_rebase_peer),
     .rebase_applied (core_rebase_applied),
+    .check_valid      (check_valid),
+    .check_slot       (check_slot),
+    .check_peer       (check_peer),
+    .check_length     (check_length),
+    .check_read_req   (check_read_req),
+    .check_read_peer  (check_read_peer),
+    .check_read_grant (check_read_grant),
     .cover_valid    (cover_valid),
     .cover_slot     (cover_slot),
     .cover_peer     (cover_peer)
@@ -213,6 +231,8 @@ module huesca_rdv (
     .hdr_peer      (hdr_peer),
     .hdr_tag       (hdr_tag),
     .hdr_slot      (hdr_slot),
+    .hdr_eager     (hdr_eager),
+    .hdr_length_high (hdr_length_high),
     .hdr_credit    (hdr_credit[0]),
     .grant_valid   (grant_valid[0]),
     .grant_peer    (grant_peer),
@@ -244,6 +264,8 @@ module huesca_rdv (
     .hdr_peer      (hdr_peer),
     .hdr_tag       (hdr_tag),
     .hdr_slot      (hdr_slot),
+    .hdr_eager     (hdr_eager),
+    .hdr_length_high (hdr_length_high),
     .hdr_credit    (hdr_credit[1]),
     .grant_valid   (grant_valid[1]),
     .grant_peer    (grant_peer),
@@ -275,6 +297,8 @@ module huesca_rdv (
     .hdr_peer      (hdr_peer),
     .hdr_tag       (hdr_tag),
     .hdr_slot      (hdr_slot),
+    .hdr_eager     (hdr_eager),
+    .hdr_length_high (hdr_length_high),
     .hdr_credit    (hdr_credit[2]),
     .grant_valid   (grant_valid[2]),
     .grant_peer    (grant_peer),
@@ -306,6 +330,8 @@ module huesca_rdv (
     .hdr_peer      (hdr_peer),
     .hdr_tag       (hdr_tag),
     .hdr_slot      (hdr_slot),
+    .hdr_eager     (hdr_eager),
+    .hdr_length_high (hdr_length_high),
     .hdr_credit    (hdr_credit[3]),
     .grant_valid   (grant_valid[3]),
     .grant_peer    (grant_peer),
@@ -401,6 +427,10 @@ module huesca_rdv (
   logic        release_cover_valid;
   logic [8:0]  release_cover_slot;
   logic [7:0]  release_cover_peer;
+  logic        release_check_valid;
+  logic [8:0]  release_check_slot;
+  logic [7:0]  release_check_peer;
+  logic [31:0] release_check_length;
   logic        release_slot_valid;
   logic [8:0]  release_slot_id;
   logic        release_slot_credit;
@@ -443,6 +473,17 @@ module huesca_rdv (
     .in_data   ({cover_slot, cover_peer}),
     .out_valid (release_cover_valid),
     .out_data  ({release_cover_slot, release_cover_peer})
+  );
+
+  rdv_band_stage #(
+    .WIDTH (49)
+  ) u_band_check (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (release_check_valid),
+    .in_data   ({release_check_slot, release_check_peer, release_check_length}),
+    .out_valid (check_valid),
+    .out_data  ({check_slot, check_peer, check_length})
   );
 
   rdv_band_stage #(
@@ -539,6 +580,10 @@ module huesca_rdv (
     .cover_valid      (release_cover_valid),
     .cover_slot       (release_cover_slot),
     .cover_peer       (release_cover_peer),
+    .check_valid      (release_check_valid),
+    .check_slot       (release_check_slot),
+    .check_peer       (release_check_peer),
+    .check_length     (release_check_length),
     .n0_valid         (n0_valid),
     .n0_fetch         (n0_fetch),
     .n0_peer          (n0_peer),

@@ -1,4 +1,4 @@
-// Per-peer eager credit: limits, consumed counts, waiting table and base queue.
+// Per-peer eager credit: limits, consumed counts, park and waiting tables and base queue.
 module rdv_credit
   import rdv_pkg::*;
 (
@@ -11,9 +11,8 @@ module rdv_credit
   input  logic        dec_eager,
   input  logic [7:0]  dec_peer,
   input  logic [31:0] dec_length,
-  input  logic [8:0]  dec_slot,
   output logic        hold,
-  output logic        covered,
+  output logic        covered,              // charged now, otherwise parked
   output logic        base_busy,
 
   input  logic        cr_valid,
@@ -23,6 +22,14 @@ module rdv_credit
   input  logic        rebase_valid,
   input  logic [7:0]  rebase_peer,
   output logic        rebase_applied,
+
+  input  logic        check_valid,
+  input  logic [8:0]  check_slot,
+  input  logic [7:0]  check_peer,
+  input  logic [31:0] check_length,
+  output logic        check_read_req,
+  output logic [7:0]  check_read_peer,
+  input  logic        check_read_grant,
 
   output logic        cover_valid,
   output logic [8:0]  cover_slot,
@@ -114,9 +121,23 @@ module rdv_credit
   logic [31:0] partial_carry;
   logic [255:0] based_q;
   logic        based_now;
-  logic        wait_full;
   logic        base_full;
   logic        charge;
+  logic        park_hit;
+  logic        park_full;
+  logic        park_join;
+  logic        covered_sum;
+
+  // CHARGE REQUEST LANE
+  logic        check_dec_valid_q;
+  logic [WAIT_ENTRIES-1:0] check_entry_q;
+  logic [7:0]  check_dec_peer;
+  logic [8:0]  check_dec_slot;
+  logic [31:0] check_dec_length;
+  logic [31:0] check_consumed_new;
+  logic [31:0] check_headroom;
+  logic        check_charge;
+  logic        check_done;
 
   assign limit_read = dec_peer[0] ? limit_rdata[63:32] : limit_rdata[31:0];
   assign consumed_read = dec_peer[0] ? consumed_rdata[63:32] : consumed_rdata[31:0];
@@ -139,15 +160,39 @@ module rdv_credit
   assign partial_sum = limit_now ^ ~consumed_now ^ ~dec_length;
   assign partial_carry = (limit_now & ~consumed_now) | (limit_now & ~dec_length) | (~consumed_now & ~dec_length);
   assign headroom = partial_sum + {partial_carry[30:0], 1'b1} + 32'd1;
-  assign covered = !headroom[31];
+  assign covered_sum = !headroom[31];
 
   logic unused_bits;
 
-  assign unused_bits = ^{headroom[30:0], partial_carry[31]};
+  assign unused_bits = ^{headroom[30:0], partial_carry[31], check_headroom[30:0]};
+
+  // A header of a peer with parked posts parks behind them, so that every
+  // peer is charged in posting order. The hold does not wait for the sum: a
+  // header that finds the park table full stays, and if it was covered it is
+  // charged at its next decision. Limits only rise and nothing else charges a
+  // peer without parked posts, so it is still covered then.
+  // A re-base in between takes the earlier decision back.
+  logic covered_now;
+  logic covered_held_q;
+  logic covered_kept;
 
   assign based_now = based_q[dec_peer];
-  assign hold = dec_valid & dec_eager & (!based_now | wait_full | base_full);
-  assign charge = dec_valid & dec_eager & !hold;
+  assign covered_now = based_now & !park_hit & covered_sum;
+  assign covered_kept = covered_held_q & based_now;
+  assign hold = dec_valid & dec_eager & (base_full | (!park_hit & park_full & !covered_kept));
+  assign covered = covered_now | covered_kept;
+  assign charge = dec_valid & dec_eager & !hold & covered;
+  assign park_join = dec_valid & dec_eager & !hold & !covered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      covered_held_q <= 1'b0;
+    end else if (dec_valid && dec_eager && hold && covered_now) begin
+      covered_held_q <= 1'b1;
+    end else if (dec_valid && !hold) begin
+      covered_held_q <= 1'b0;
+    end
+  end
 
   // BASE QUEUE
   logic [BASE_ENTRIES-1:0] base_valid_q;
@@ -174,8 +219,8 @@ module rdv_credit
   assign base_busy = |base_valid_q;
   assign base_full = &base_valid_q;
   assign first_return = ret_valid_q & !based_q[ret_peer_q] & !base_queued & !rebase_return;
-  assign base_pop = !charge & base_busy;
-  assign base_direct = !charge & !base_busy & first_return;
+  assign base_pop = !charge & !check_charge & base_busy;
+  assign base_direct = !charge & !check_charge & !base_busy & first_return;
   assign base_push = first_return & !base_direct;
 
   always_ff @(posedge clk) begin
@@ -204,12 +249,18 @@ module rdv_credit
 
   // CONSUMED WRITE PORT
   // A charge wins the port. A base write waits in the queue, and an eager
-  // header is held while the queue is full so that the queue drains.
+  // header is held while the queue is full so that the queue drains. A header
+  // and a charge request never charge in one cycle, because each needs the
+  // read of the cycle before.
   always_comb begin
     if (charge) begin
       consumed_wr_en = 1'b1;
       consumed_wr_peer = dec_peer;
       consumed_wr_value = consumed_new;
+    end else if (check_charge) begin
+      consumed_wr_en = 1'b1;
+      consumed_wr_peer = check_dec_peer;
+      consumed_wr_value = check_consumed_new;
     end else if (base_busy) begin
       consumed_wr_en = 1'b1;
       consumed_wr_peer = base_peer_q[base_rd_ptr_q];
@@ -224,9 +275,9 @@ module rdv_credit
   // RE-BASE
   // The re-base waits for an empty base queue, so that no base taken before it
   // can set the based bit after it. A return of the peer in the re-base cycle
-  // comes before it and writes the limit only. The peer's waiting entries are
-  // released a cycle later, so that an entry made by a charge in the re-base
-  // cycle goes with them.
+  // comes before it and writes the limit only. The peer's park entry is marked
+  // to pass a cycle later, so that a header parked in the re-base cycle goes
+  // with the others.
   logic       rebase_wait_q;
   logic [7:0] rebase_peer_q;
   logic       rebase_sweep_q;
@@ -274,78 +325,224 @@ module rdv_credit
     end
   end
 
-  // WAITING TABLE
-  logic [WAIT_ENTRIES-1:0] wait_used_q;
-  logic [WAIT_ENTRIES-1:0] wait_covered_q;
-  logic [8:0]  wait_slot_q  [WAIT_ENTRIES];
-  logic [7:0]  wait_peer_q  [WAIT_ENTRIES];
-  logic [31:0] wait_need_q  [WAIT_ENTRIES];
-  logic [31:0] wait_margin  [WAIT_ENTRIES];
-  logic [WAIT_ENTRIES-1:0] wait_release;
-  logic [WAIT_ENTRIES-1:0] wait_free_first;
-  logic [WAIT_ENTRIES-1:0] wait_alloc;
-  logic [WAIT_ENTRIES-1:0] wait_send;
-  logic        wait_insert;
-
-  assign wait_full = &wait_used_q;
-  assign wait_insert = charge & !covered;
+  // PARK TABLE
+  // One entry for each peer with parked posts, counting them. A peer leaves
+  // the table when its last parked post is charged or passed.
+  logic [PARK_ENTRIES-1:0] park_used_q;
+  logic [PARK_ENTRIES-1:0] park_pass_q;
+  logic [7:0]  park_peer_q  [PARK_ENTRIES];
+  logic [8:0]  park_count_q [PARK_ENTRIES];
+  logic [PARK_ENTRIES-1:0] park_match;
+  logic [PARK_ENTRIES-1:0] park_check_match;
+  logic [PARK_ENTRIES-1:0] park_free_first;
+  logic [PARK_ENTRIES-1:0] park_alloc;
+  logic        check_pass;
 
   always_comb begin
-    for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
-      wait_margin[entry] = ret_limit_q - wait_need_q[entry];
-      wait_release[entry] = wait_used_q[entry]
-                          & !wait_covered_q[entry]
-                          & ((ret_valid_q & (wait_peer_q[entry] == ret_peer_q) & !wait_margin[entry][31])
-                           | (rebase_sweep_q & (wait_peer_q[entry] == rebase_peer_q)));
+    park_free_first = '0;
+    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
+      park_match[entry] = park_used_q[entry] & (park_peer_q[entry] == dec_peer);
+      park_check_match[entry] = park_used_q[entry] & (park_peer_q[entry] == check_dec_peer);
+      if (!park_used_q[entry]) begin
+        park_free_first = '0;
+        park_free_first[entry] = 1'b1;
+      end
     end
   end
 
-  // Lowest free and lowest covered entry
+  assign park_hit = |park_match;
+  assign park_full = &park_used_q;
+  assign park_alloc = park_free_first & {PARK_ENTRIES{park_join & !park_hit}};
+  assign check_pass = |(park_check_match & park_pass_q);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (!rst_n) begin
+        park_used_q[entry] <= 1'b0;
+        park_pass_q[entry] <= 1'b0;
+        park_count_q[entry] <= 9'd0;
+      end else if (park_alloc[entry]) begin
+        park_used_q[entry] <= 1'b1;
+        park_pass_q[entry] <= 1'b0;
+        park_count_q[entry] <= 9'd1;
+      end else if (park_used_q[entry]) begin
+        logic [8:0] count_next;
+        count_next = park_count_q[entry]
+                   + {8'd0, park_join & park_match[entry]}
+                   - {8'd0, check_done & park_check_match[entry]};
+        park_count_q[entry] <= count_next;
+        if (count_next == 9'd0) begin
+          park_used_q[entry] <= 1'b0;
+          park_pass_q[entry] <= 1'b0;
+        end else if (rebase_sweep_q && park_peer_q[entry] == rebase_peer_q) begin
+          park_pass_q[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (park_alloc[entry]) begin
+        park_peer_q[entry] <= dec_peer;
+      end
+    end
+  end
+
+  // WAITING TABLE
+  // Charge requests of parked posts at the head of their lists. The release
+  // keeps at most WAIT_ENTRIES of them outstanding, so the table never
+  // overflows, and holds one for each peer at most. A request is read and
+  // decided again after every event that can cover it.
+  logic        check_in_valid_q;
+  logic [8:0]  check_in_slot_q;
+  logic [7:0]  check_in_peer_q;
+  logic [31:0] check_in_length_q;
+  logic [WAIT_ENTRIES-1:0] wait_used_q;
+  logic [WAIT_ENTRIES-1:0] wait_retry_q;
+  logic [8:0]  wait_slot_q   [WAIT_ENTRIES];
+  logic [7:0]  wait_peer_q   [WAIT_ENTRIES];
+  logic [31:0] wait_length_q [WAIT_ENTRIES];
+  logic [WAIT_ENTRIES-1:0] wait_free_first;
+  logic [WAIT_ENTRIES-1:0] wait_alloc;
+  logic [WAIT_ENTRIES-1:0] wait_event;
+  logic [WAIT_ENTRIES-1:0] wait_ask;
+  logic [WAIT_ENTRIES-1:0] wait_pick;
+  logic [7:0]  base_pop_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_in_valid_q <= 1'b0;
+    end else begin
+      check_in_valid_q <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_in_slot_q <= check_slot;
+    check_in_peer_q <= check_peer;
+    check_in_length_q <= check_length;
+  end
+
+  assign base_pop_peer = base_peer_q[base_rd_ptr_q];
+
   always_comb begin
     wait_free_first = '0;
-    wait_send = '0;
     for (int entry = WAIT_ENTRIES - 1; entry >= 0; entry--) begin
+      wait_event[entry] = (ret_valid_q & (wait_peer_q[entry] == ret_peer_q))
+                        | (base_pop & (wait_peer_q[entry] == base_pop_peer))
+                        | (rebase_sweep_q & (wait_peer_q[entry] == rebase_peer_q));
       if (!wait_used_q[entry]) begin
         wait_free_first = '0;
         wait_free_first[entry] = 1'b1;
       end
-      if (wait_used_q[entry] && wait_covered_q[entry]) begin
-        wait_send = '0;
-        wait_send[entry] = 1'b1;
-      end
     end
   end
 
-  assign wait_alloc = wait_free_first & {WAIT_ENTRIES{wait_insert}};
+  assign wait_alloc = wait_free_first & {WAIT_ENTRIES{check_in_valid_q}};
+
+  // An entry under decision is not read again in the same cycle, since its
+  // decision may free it.
+  assign wait_ask = wait_used_q & wait_retry_q & ~(check_entry_q & {WAIT_ENTRIES{check_dec_valid_q}});
+  assign wait_pick = wait_ask & (~wait_ask + 1'b1);
+  assign check_read_req = |wait_ask;
+
+  always_comb begin
+    check_read_peer = 8'd0;
+    for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
+      if (wait_pick[entry]) begin
+        check_read_peer = wait_peer_q[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
       if (!rst_n) begin
         wait_used_q[entry] <= 1'b0;
-        wait_covered_q[entry] <= 1'b0;
+        wait_retry_q[entry] <= 1'b0;
       end else if (wait_alloc[entry]) begin
         wait_used_q[entry] <= 1'b1;
-        wait_covered_q[entry] <= 1'b0;
-      end else if (wait_send[entry]) begin
+        wait_retry_q[entry] <= 1'b1;
+      end else if (check_done && check_entry_q[entry]) begin
         wait_used_q[entry] <= 1'b0;
-        wait_covered_q[entry] <= 1'b0;
-      end else if (wait_release[entry]) begin
-        wait_covered_q[entry] <= 1'b1;
+        wait_retry_q[entry] <= 1'b0;
+      end else if (wait_used_q[entry] && wait_event[entry]) begin
+        wait_retry_q[entry] <= 1'b1;
+      end else if (check_read_grant && wait_pick[entry]) begin
+        wait_retry_q[entry] <= 1'b0;
       end
     end
   end
 
-  // Every charge writes the lowest free entry, so that the wide data enables
-  // do not wait for the coverage test. Only the used bit depends on it.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
-      if (charge && wait_free_first[entry]) begin
-        wait_slot_q[entry] <= dec_slot;
-        wait_peer_q[entry] <= dec_peer;
-        wait_need_q[entry] <= consumed_new;
+      if (wait_alloc[entry]) begin
+        wait_slot_q[entry] <= check_in_slot_q;
+        wait_peer_q[entry] <= check_in_peer_q;
+        wait_length_q[entry] <= check_in_length_q;
       end
     end
   end
+
+  // CHARGE REQUEST DECISION
+  // A request read at the last edge is decided against the same bypassed
+  // limit and consumed count as a header. It is charged when its peer is
+  // based and it is covered, or passed without a charge after a re-base.
+  logic [31:0] check_limit_read;
+  logic [31:0] check_consumed_read;
+  logic [31:0] check_limit_now;
+  logic [31:0] check_consumed_now;
+  logic        check_covered;
+  logic        check_based;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_dec_valid_q <= 1'b0;
+    end else begin
+      check_dec_valid_q <= check_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_read_grant) begin
+      check_entry_q <= wait_pick;
+    end
+  end
+
+  always_comb begin
+    check_dec_peer = 8'd0;
+    check_dec_slot = 9'd0;
+    check_dec_length = 32'd0;
+    for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
+      if (check_entry_q[entry]) begin
+        check_dec_peer = wait_peer_q[entry];
+        check_dec_slot = wait_slot_q[entry];
+        check_dec_length = wait_length_q[entry];
+      end
+    end
+  end
+
+  assign check_limit_read = check_dec_peer[0] ? limit_rdata[63:32] : limit_rdata[31:0];
+  assign check_consumed_read = check_dec_peer[0] ? consumed_rdata[63:32] : consumed_rdata[31:0];
+
+  always_comb begin
+    if (limit_hit_now_q) begin
+      check_limit_now = ret_limit_q;
+    end else if (limit_hit_last_q) begin
+      check_limit_now = limit_last_q;
+    end else begin
+      check_limit_now = check_limit_read;
+    end
+  end
+
+  assign check_consumed_now = consumed_hit_q ? consumed_last_q : check_consumed_read;
+  assign check_consumed_new = check_consumed_now + check_dec_length;
+  assign check_headroom = check_limit_now - check_consumed_new;
+  assign check_covered = !check_headroom[31];
+  assign check_based = based_q[check_dec_peer];
+  assign check_charge = check_dec_valid_q & !check_pass & check_based & check_covered;
+  assign check_done = check_dec_valid_q & (check_pass | (check_based & check_covered));
 
   // COVER MESSAGES
   logic       cover_valid_q;
@@ -356,16 +553,14 @@ module rdv_credit
     if (!rst_n) begin
       cover_valid_q <= 1'b0;
     end else begin
-      cover_valid_q <= |wait_send;
+      cover_valid_q <= check_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
-      if (wait_send[entry]) begin
-        cover_slot_q <= wait_slot_q[entry];
-        cover_peer_q <= wait_peer_q[entry];
-      end
+    if (check_done) begin
+      cover_slot_q <= check_dec_slot;
+      cover_peer_q <= check_dec_peer;
     end
   end
 
@@ -387,9 +582,15 @@ module rdv_credit
   base_queue_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(base_push & base_valid_q[base_wr_ptr_q] & !(base_pop & (base_rd_ptr_q == base_wr_ptr_q))));
   wait_table_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
-    !(wait_insert & wait_full));
+    !(check_in_valid_q & (&wait_used_q)));
+  park_table_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(park_join & !park_hit & park_full));
   charge_needs_base: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(charge & !based_now));
+  one_charge: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(charge & check_charge));
+  check_has_park_entry: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(check_dec_valid_q & !(|park_check_match)));
   rebase_overrun: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(rebase_valid & (rebase_wait_q | rebase_sweep_q)));
 

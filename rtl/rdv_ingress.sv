@@ -23,10 +23,12 @@ module rdv_ingress
   output logic         dec_eager,
   output logic [7:0]   dec_peer,
   output logic [31:0]  dec_length,
-  output logic [8:0]   dec_slot,
   input  logic         credit_hold,
   input  logic         credit_covered,
   input  logic         credit_busy,
+  input  logic         check_read_req,
+  input  logic [7:0]   check_read_peer,
+  output logic         check_read_grant,
 
   input  logic         slot_valid,
   input  logic [8:0]   slot_id,
@@ -36,6 +38,8 @@ module rdv_ingress
   output logic [5:0]   hdr_peer,
   output logic [23:0]  hdr_tag,
   output logic [8:0]   hdr_slot,
+  output logic         hdr_eager,
+  output logic [7:0]   hdr_length_high,
   input  logic [3:0]   hdr_credit,
 
   output logic [3:0]   grant_valid,
@@ -63,6 +67,7 @@ module rdv_ingress
   logic [7:0]  port_peer;
   logic [1:0]  port_part;
   logic [8:0]  head_slot;
+  logic        hdr_ready_q;
 
   assign hdr_transfer = hq_hdr_valid & hq_hdr_ready;
   assign port_peer = hq_hdr_data[7:0];
@@ -93,9 +98,13 @@ module rdv_ingress
   logic        dec_valid_next;
   logic        skid_valid_next;
   logic [2:0]  hdr_credits_q [PARTITIONS];
+  logic        dec_credit_ok;
 
+  // An eager header may be parked, which sends it to its partition, so every
+  // header waits for a request credit before its decision.
   assign dec_part = partition_of(dec_peer_q);
-  assign dec_advance = dec_valid_q & (dec_eager_q ? (!dec_stale_q & !credit_hold) : (hdr_credits_q[dec_part] != 3'd0));
+  assign dec_credit_ok = hdr_credits_q[dec_part] != 3'd0;
+  assign dec_advance = dec_valid_q & dec_credit_ok & (!dec_eager_q | (!dec_stale_q & !credit_hold));
   assign dec_stay = dec_valid_q & !dec_advance;
   assign dec_load_skid = !dec_stay & skid_valid_q;
   assign dec_load_port = !dec_stay & !skid_valid_q & hdr_transfer;
@@ -111,7 +120,7 @@ module rdv_ingress
     end else begin
       dec_valid_q <= dec_valid_next;
       skid_valid_q <= skid_valid_next;
-      dec_stale_q <= dec_stay ^ read_dec;
+      dec_stale_q <= check_read_grant | (dec_stay ^ read_dec);
     end
   end
 
@@ -144,16 +153,31 @@ module rdv_ingress
   // REGFILE READ ADDRESS
   // Address and enable are selected by registers and the port only, so they
   // never wait for the decision. A header that stays after a read for another
-  // peer is stale and is read again before its eager decision.
+  // peer is stale and is read again before its eager decision. A charge
+  // request of the credit unit reads in a cycle in which no header can, and
+  // hq_hdr_ready falls for it. The header in the decision stage after that
+  // cycle is then stale, even one loaded from the skid register. The ready rises again after each such read,
+  // so that returns for a waiting peer cannot keep the header port shut.
   assign read_dec = dec_valid_q & dec_stale_q;
-  assign credit_rd_en = read_dec | skid_valid_q | hq_hdr_valid;
-  assign credit_rd_peer = read_dec ? dec_peer_q : (skid_valid_q ? skid_peer_q : port_peer);
+  assign check_read_grant = check_read_req & !hdr_ready_q & !read_dec;
+  assign credit_rd_en = read_dec | skid_valid_q | hq_hdr_valid | check_read_grant;
 
-  assign dec_valid = dec_valid_q & !dec_stale_q;
+  always_comb begin
+    if (check_read_grant) begin
+      credit_rd_peer = check_read_peer;
+    end else if (read_dec) begin
+      credit_rd_peer = dec_peer_q;
+    end else if (skid_valid_q) begin
+      credit_rd_peer = skid_peer_q;
+    end else begin
+      credit_rd_peer = port_peer;
+    end
+  end
+
+  assign dec_valid = dec_valid_q & !dec_stale_q & dec_credit_ok;
   assign dec_eager = dec_eager_q;
   assign dec_peer = dec_peer_q;
   assign dec_length = dec_length_q;
-  assign dec_slot = dec_slot_q;
 
   // SLOT QUEUE
   logic [8:0]  slot_mem [SLOT_CREDITS];
@@ -223,7 +247,6 @@ module rdv_ingress
   // HEADER READY
   // The slot test uses the queue as it will be after this edge, so that one
   // waiting slot is enough and the slot loop runs at full rate.
-  logic hdr_ready_q;
   logic hdr_ready_next;
 
   assign hdr_ready_next = live
@@ -232,6 +255,7 @@ module rdv_ingress
                         & !skid_valid_next
                         & !dec_stay
                         & !credit_busy
+                        & !(check_read_req & !check_read_grant)
                         & (slot_count_next != 4'd0)
                         & !(|cap_near);
 
@@ -246,13 +270,17 @@ module rdv_ingress
   assign hq_hdr_ready = hdr_ready_q;
 
   // HEADER REQUESTS
+  // A parked eager post goes to its partition like a header, with its length
+  // in place of the tag.
   logic        hdr_send;
   logic [3:0]  hdr_valid_q;
   logic [5:0]  hdr_peer_q;
   logic [23:0] hdr_tag_q;
   logic [8:0]  hdr_slot_q;
+  logic        hdr_eager_q;
+  logic [7:0]  hdr_length_high_q;
 
-  assign hdr_send = dec_advance & !dec_eager_q;
+  assign hdr_send = dec_advance & (!dec_eager_q | !credit_covered);
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTITIONS; part++) begin
@@ -269,10 +297,12 @@ module rdv_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (hdr_send) begin
+    if (dec_advance) begin
       hdr_peer_q <= dec_peer_q[7:2];
-      hdr_tag_q <= dec_tag_q;
+      hdr_tag_q <= dec_eager_q ? dec_length_q[23:0] : dec_tag_q;
       hdr_slot_q <= dec_slot_q;
+      hdr_eager_q <= dec_eager_q;
+      hdr_length_high_q <= dec_length_q[31:24];
     end
   end
 
@@ -280,6 +310,8 @@ module rdv_ingress
   assign hdr_peer = hdr_peer_q;
   assign hdr_tag = hdr_tag_q;
   assign hdr_slot = hdr_slot_q;
+  assign hdr_eager = hdr_eager_q;
+  assign hdr_length_high = hdr_length_high_q;
 
   // POST RECORDS
   logic       post_valid_q;
@@ -302,7 +334,7 @@ module rdv_ingress
       end else if (credit_covered) begin
         post_kind_q <= KIND_EAGER;
       end else begin
-        post_kind_q <= KIND_EAGER_WAIT;
+        post_kind_q <= KIND_PARKED;
       end
     end
   end

@@ -12,6 +12,8 @@ module rdv_match #(
   input  logic [5:0]  hdr_peer,
   input  logic [23:0] hdr_tag,
   input  logic [8:0]  hdr_slot,
+  input  logic        hdr_eager,            // eager post waiting for credit, tag carries length[23:0]
+  input  logic [7:0]  hdr_length_high,
   output logic        hdr_credit,
 
   input  logic        grant_valid,
@@ -41,7 +43,7 @@ module rdv_match #(
 
   // INPUT QUEUES
   logic [3:0]       hdr_queued;
-  logic [3:0][38:0] hdr_entry;
+  logic [3:0][47:0] hdr_entry;
   logic [3:0]       hdr_landing;
   logic             hdr_take;
   logic [3:0]       grant_queued;
@@ -54,12 +56,12 @@ module rdv_match #(
 
   rdv_match_queue #(
     .DEPTH (4),
-    .WIDTH (39)
+    .WIDTH (48)
   ) u_hdr_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (hdr_valid),
-    .push_data ({hdr_slot, hdr_tag, hdr_peer}),
+    .push_data ({hdr_eager, hdr_length_high, hdr_slot, hdr_tag, hdr_peer}),
     .pop       (hdr_take),
     .valid     (hdr_queued),
     .data      (hdr_entry),
@@ -97,6 +99,8 @@ module rdv_match #(
   logic [5:0]  hdr_head_peer;
   logic [23:0] hdr_head_tag;
   logic [8:0]  hdr_head_slot;
+  logic        hdr_head_eager;
+  logic [7:0]  hdr_head_length_high;
   logic [5:0]  grant_head_peer;
   logic [23:0] grant_head_tag;
   logic [63:0] grant_head_record;
@@ -104,7 +108,7 @@ module rdv_match #(
   logic        op_head_retire;
   logic        op_head_fetch;
 
-  assign {hdr_head_slot, hdr_head_tag, hdr_head_peer} = hdr_entry[0];
+  assign {hdr_head_eager, hdr_head_length_high, hdr_head_slot, hdr_head_tag, hdr_head_peer} = hdr_entry[0];
   assign {grant_head_record, grant_head_tag, grant_head_peer} = grant_entry[0];
   assign {op_head_fetch, op_head_retire, op_head_peer} = op_entry[0];
 
@@ -163,6 +167,7 @@ module rdv_match #(
   logic [WALK_CONTEXTS-1:0]      ctx_resume_header;
   logic [WALK_CONTEXTS-1:0][5:0] ctx_resume_peer;
   logic [WALK_CONTEXTS-1:0]      ctx_resume_step;
+  logic [WALK_CONTEXTS-1:0]      ctx_resume_eager;
   logic [WALK_CONTEXTS-1:0]      ctx_yielding;
   logic [WALK_CONTEXTS-1:0]      hdr_wants_resume;
   logic [WALK_CONTEXTS-1:0]      grant_wants_resume;
@@ -179,6 +184,13 @@ module rdv_match #(
   assign grant_resume = grant_wants_resume & (~grant_wants_resume + 1'b1);
   assign hdr_resuming = |hdr_wants_resume;
   assign grant_resuming = |grant_wants_resume;
+
+  // An eager post never walks the grant list. It is appended already matched.
+  logic hdr_lookup_eager;
+  logic hdr_walks;
+
+  assign hdr_lookup_eager = hdr_resuming ? |(hdr_resume & ctx_resume_eager) : hdr_head_eager;
+  assign hdr_walks = hdr_walk_nonempty & ~hdr_lookup_eager;
 
   always_comb begin
     hdr_lookup_peer = hdr_resuming ? 6'd0 : hdr_head_peer;
@@ -520,7 +532,7 @@ module rdv_match #(
     logic open;
 
     assign open = ~bank_hold[b] & ~bank_op[b] & ~bank_waiting[b];
-    assign hdr_first_step[b] = open & hdr_start & (hdr_walk_nonempty | spare_valid[b])
+    assign hdr_first_step[b] = open & hdr_start & (hdr_walks | spare_valid[b])
                              & (hdr_lookup_peer[0] == b[0]);
     assign grant_first_step[b] = open & ~hdr_first_step[b] & grant_start
                                & (grant_walk_nonempty | spare_valid[b]) & (grant_lookup_peer[0] == b[0]);
@@ -576,9 +588,11 @@ module rdv_match #(
       .load_header          (by_header),
       .load_peer            (by_header ? hdr_head_peer : grant_head_peer),
       .load_tag             (by_header ? hdr_head_tag : grant_head_tag),
-      .load_record          (grant_head_record),
+      .load_record          (by_header ? {hdr_head_eager ? {hdr_head_length_high, hdr_head_tag} : 32'd0, 32'd0}
+                                         : grant_head_record),
+      .load_eager           (by_header & hdr_head_eager),
       .load_slot            (hdr_head_slot),
-      .load_walk_nonempty   (header_port ? hdr_walk_nonempty : grant_walk_nonempty),
+      .load_walk_nonempty   (header_port ? hdr_walks : grant_walk_nonempty),
       .load_walk_head       (header_port ? hdr_walk_head : grant_walk_head),
       .load_append_nonempty (header_port ? hdr_append_nonempty : grant_append_nonempty),
       .load_append_tail     (header_port ? hdr_append_tail : grant_append_tail),
@@ -587,6 +601,7 @@ module rdv_match #(
       .busy_next            (busy_next),
       .resume_req           (ctx_resume_req[k]),
       .resume_header        (ctx_resume_header[k]),
+      .resume_eager         (ctx_resume_eager[k]),
       .resume_peer          (ctx_resume_peer[k]),
       .resume_step          (ctx_resume_step[k]),
       .yielding             (ctx_yielding[k]),

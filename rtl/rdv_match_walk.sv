@@ -6,6 +6,7 @@ module rdv_match_walk (
   // DISPATCH
   input  logic             load,
   input  logic             load_header,          // a header, which walks the grant list
+  input  logic             load_eager,           // an eager post, appended matched without a walk
   input  logic [5:0]       load_peer,
   input  logic [23:0]      load_tag,
   input  logic [63:0]      load_record,
@@ -19,6 +20,7 @@ module rdv_match_walk (
   input  logic [63:0]      busy_next,            // busy peers from the next edge on
   output logic             resume_req,
   output logic             resume_header,
+  output logic             resume_eager,
   output logic [5:0]       resume_peer,
   output logic             resume_step,          // parked and ready to resume once the peer is free
   output logic             yielding,
@@ -88,6 +90,7 @@ module rdv_match_walk (
   step_t       step_d;
   action_t     action;
   logic        header_q;
+  logic        eager_q;
   logic [5:0]  peer_q;
   logic [23:0] tag_q;
   logic [63:0] record_q;
@@ -108,6 +111,7 @@ module rdv_match_walk (
   logic        fresh;
   logic        starting;
   logic        header_w;
+  logic        eager_w;
   logic [5:0]  peer_w;
   logic [23:0] tag_w;
   logic        append_nonempty_w;
@@ -116,15 +120,16 @@ module rdv_match_walk (
   assign fresh = (step_q == IDLE) & load;
   assign starting = (fresh & ~load_park) | ((step_q == RESUME) & resume);
   assign header_w = fresh ? load_header : header_q;
+  assign eager_w = fresh ? load_eager : eager_q;
   assign peer_w = fresh ? load_peer : peer_q;
   assign tag_w = fresh ? load_tag : tag_q;
   assign append_nonempty_w = starting ? load_append_nonempty : append_nonempty_q;
 
   always_comb begin
     if (fresh) begin
-      payload_w = load_header ? {55'd0, load_slot} : load_record;
+      payload_w = load_header ? {load_record[63:32], 23'd0, load_slot} : load_record;
     end else begin
-      payload_w = header_q ? {55'd0, slot_q} : record_q;
+      payload_w = header_q ? {record_q[63:32], 23'd0, slot_q} : record_q;
     end
   end
 
@@ -167,6 +172,7 @@ module rdv_match_walk (
   assign parked = (step_q == PARK) | (step_q == RESUME);
   assign waiting = parked & space_wait_q;
   assign resume_header = header_q;
+  assign resume_eager = eager_q;
   assign wait_start = yielding & ~space_wait_q;
   assign wait_held = space_wait_q & (step_q != IDLE);
   assign resume_peer = peer_q;
@@ -287,7 +293,7 @@ module rdv_match_walk (
         tag_ce = 1'b1;
         tag_we = 1'b1;
         tag_addr = spare_addr;
-        tag_wdata = {2'b00, spare_addr, tag_w};
+        tag_wdata = {1'b0, eager_w, spare_addr, tag_w};
         data_ce = 1'b1;
         data_we = 1'b1;
         data_addr = spare_addr;
@@ -451,7 +457,10 @@ module rdv_match_walk (
   // CONTROL REGISTERS
   logic note_start;
 
-  assign note_start = (action == ACT_MATCH) | (action == ACT_TAKE_FIRST) | (action == ACT_TAKE_LATER);
+  // An eager post's append is notified too, so that the release fetches its
+  // length only once the entry is listed.
+  assign note_start = (action == ACT_MATCH) | (action == ACT_TAKE_FIRST) | (action == ACT_TAKE_LATER)
+                    | ((action == ACT_APPEND) & header_w & eager_w);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -475,11 +484,12 @@ module rdv_match_walk (
   always_ff @(posedge clk) begin
     if (fresh) begin
       header_q <= load_header;
+      eager_q <= load_eager;
       peer_q <= load_peer;
       tag_q <= load_tag;
       record_q <= load_record;
       slot_q <= load_slot;
-    end else if (note_fresh_q && !note_ack) begin
+    end else if (note_fresh_q && !note_ack && !eager_q) begin
       if (header_q) begin
         record_q <= data_word;
       end else begin
@@ -516,7 +526,8 @@ module rdv_match_walk (
   assign note_req = note_fresh_q | note_held_q;
   assign note_peer = peer_q;
   assign note_slot = (note_fresh_q && !header_q) ? data_word[8:0] : slot_q;
-  assign note_record = (note_fresh_q && header_q) ? data_word : record_q;
+  assign note_record = eager_q ? {record_q[63:32], 23'd0, slot_q}
+                     : ((note_fresh_q && header_q) ? data_word : record_q);
 
   // CHECKS
   // A random start state breaks the invariants before the synchronized reset

@@ -6,6 +6,7 @@ package rdv_pkg;
   localparam int POST_CAP       = 256;
   localparam int CAP_MARGIN     = 3;
   localparam int WAIT_ENTRIES   = 4;
+  localparam int PARK_ENTRIES   = 8;
   localparam int BASE_ENTRIES   = 4;
 
   // CREDITS
@@ -15,7 +16,7 @@ package rdv_pkg;
 
   // POST RECORD KINDS
   localparam logic [1:0] KIND_EAGER      = 2'd0;
-  localparam logic [1:0] KIND_EAGER_WAIT = 2'd1;
+  localparam logic [1:0] KIND_PARKED     = 2'd1;
   localparam logic [1:0] KIND_RENDEZVOUS = 2'd2;
 
   // REGISTER RING

@@ -26,6 +26,11 @@ module rdv_release (
   input  logic [8:0]    cover_slot,
   input  logic [7:0]    cover_peer,
 
+  output logic          check_valid,
+  output logic [8:0]    check_slot,
+  output logic [7:0]    check_peer,
+  output logic [31:0]   check_length,
+
   input  logic          n0_valid,
   input  logic          n0_fetch,
   input  logic [7:0]    n0_peer,
@@ -67,6 +72,7 @@ module rdv_release (
   localparam logic [1:0] KIND_EAGER = 2'd0;
   localparam int OUTPUT_ENTRIES = 3;
   localparam int OP_QUEUE_DEPTH = 8;
+  localparam int CHECK_CREDITS = 4;
 
   function automatic logic [1:0] partition_of(input logic [7:0] peer);
     return peer[1:0] ^ peer[3:2] ^ peer[5:4] ^ peer[7:6];
@@ -129,15 +135,26 @@ module rdv_release (
     bus1_record_q <= n1_record;
   end
 
-  logic note0_valid;
-  logic reply0_valid;
-  logic note1_valid;
-  logic reply1_valid;
+  logic         note0_valid;
+  logic         reply0_valid;
+  logic         note1_valid;
+  logic         reply1_valid;
+  logic [255:0] head_parked;
+  logic         reply0_parked;
+  logic         reply1_parked;
+  logic         check_ok0;
+  logic         check_ok1;
+  logic         note0_check;
+  logic         note1_check;
 
+  // A fetch reply for a parked head carries the post's length and slot, which
+  // go to the credit unit as a charge request. Only other replies are records.
+  assign reply0_parked = bus0_valid_q & bus0_fetch_q & head_parked[bus0_peer_q];
+  assign reply1_parked = bus1_valid_q & bus1_fetch_q & head_parked[bus1_peer_q];
   assign note0_valid = bus0_valid_q & ~bus0_fetch_q;
-  assign reply0_valid = bus0_valid_q & bus0_fetch_q;
+  assign reply0_valid = bus0_valid_q & bus0_fetch_q & ~reply0_parked;
   assign note1_valid = bus1_valid_q & ~bus1_fetch_q;
-  assign reply1_valid = bus1_valid_q & bus1_fetch_q;
+  assign reply1_valid = bus1_valid_q & bus1_fetch_q & ~reply1_parked;
 
   // PIPELINE REGISTERS
   logic          space_ok_q;          // an output place is kept for a read in this cycle
@@ -242,6 +259,10 @@ module rdv_release (
     .cover_valid       (cover_valid_q),
     .cover_slot        (cover_slot_q),
     .cover_peer        (cover_peer_q),
+    .check_ok0         (check_ok0),
+    .check_ok1         (check_ok1),
+    .note0_check       (note0_check),
+    .note1_check       (note1_check),
     .release_valid     (release_valid_q),
     .release_peer      (release_peer_q),
     .release_slot      (release_slot_q),
@@ -270,6 +291,7 @@ module rdv_release (
     .link_next         (link_next),
     .eligible          (eligible),
     .head              (head),
+    .head_parked       (head_parked),
     .grant_valid       (grant_valid),
     .grant_peer        (grant_peer),
     .fetch_wanted      (fetch_wanted),
@@ -327,8 +349,38 @@ module rdv_release (
   assign promote_part = partition_of(promote_peer_q);
   assign fetch_part = partition_of(fetch_grant_peer);
 
+  // CHARGE REQUEST CREDITS
+  // A parked head's notification or fetch becomes a charge request only with
+  // a free request, which its cover returns, so the credit unit's waiting
+  // table never overflows. The fetch, granted a cycle earlier, goes first.
+  logic [2:0] check_credits_q;
+  logic [2:0] check_credits_next;
+  logic [2:0] check_left0;
+  logic [2:0] check_left1;
+  logic       check_room_q;
+  logic       fetch_parked;
+  logic       check_take;
+
+  assign fetch_parked = head_parked[fetch_grant_peer];
+  assign check_take = fetch_grant_valid & fetch_parked;
+  assign check_left0 = check_credits_q - 3'(check_take);
+  assign check_ok0 = check_left0 != 3'd0;
+  assign check_left1 = check_left0 - 3'(note0_check);
+  assign check_ok1 = check_left1 != 3'd0;
+  assign check_credits_next = check_left1 - 3'(note1_check) + 3'(cover_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_credits_q <= 3'(CHECK_CREDITS);
+      check_room_q <= 1'b1;
+    end else begin
+      check_credits_q <= check_credits_next;
+      check_room_q <= check_credits_next != 3'd0;
+    end
+  end
+
   for (genvar p = 0; p < 256; p++) begin : gen_fetch_request
-    assign fetch_request[p] = fetch_wanted[p] & op_room_q[partition_of(8'(p))];
+    assign fetch_request[p] = fetch_wanted[p] & op_room_q[partition_of(8'(p))] & (~head_parked[p] | check_room_q);
   end
 
   // The group of the held pick sits out, since the held peer still shows its wanted bit.
@@ -359,11 +411,11 @@ module rdv_release (
 
   // A held pick that finds no record room, no queue room or the promote stage writing its
   // partition is dropped and picked again later.
-  assign fetch_grant_valid = fetch_held_q & fetch_room & op_room_q[fetch_part] & ~(promote_pending_q & (promote_part == fetch_part));
+  assign fetch_grant_valid = fetch_held_q & fetch_room & op_room_q[fetch_part] & ~(promote_pending_q & (promote_part == fetch_part))
+                           & ~(head_parked[fetch_grant_peer] & (check_credits_q == 3'd0));
 
   // READ SELECT
   logic          append_eager;
-  logic          append_covered;
   logic          append_head;
   logic          append_express;
   logic          express_any;
@@ -382,13 +434,12 @@ module rdv_release (
   // bank has two or more descriptor writes waiting, since the arbiter then steers the banks.
   assign express_allowed = space_ok_q & ~grant_valid & (write_level[pick_slot[8]] < 4'd2);
   assign append_eager = append_valid & (append_kind == KIND_EAGER);
-  assign append_covered = append_valid & cover_valid_q & (cover_slot_q == append_slot);
   assign express_pick[0] = promote_valid_q;
 
   // Only an append that starts its peer's list can leave at once. One behind a
   // tail would take its bank's read port in every cycle and never use it, and
   // the link writes of that bank would then wait for ever.
-  assign append_express = (append_eager | append_covered) & append_head;
+  assign append_express = append_eager & append_head;
   assign express_pick[1] = ~promote_valid_q & append_express;
   assign express_pick[2] = ~promote_valid_q & ~append_express & note0_valid;
   assign express_pick[3] = ~promote_valid_q & ~append_express & ~note0_valid & note1_valid;
@@ -484,6 +535,8 @@ module rdv_release (
   logic          lookup_hit;
   logic [63:0]   lookup_record;
   logic          release_rendezvous;
+  logic          release_parked;
+  logic          release_retire;
   logic [127:0]  release_desc;
   logic [127:0]  release_data;
 
@@ -517,7 +570,7 @@ module rdv_release (
     .bus1_record     (bus1_record_q),
     .reserve_promote (promote_fetch),
     .promote_peer    (promote_peer_q),
-    .reserve_fetch   (fetch_grant_valid),
+    .reserve_fetch   (fetch_grant_valid & ~fetch_parked),
     .fetch_peer      (fetch_grant_peer),
     .lookup_valid    (release_valid_q),
     .lookup_peer     (release_peer_q),
@@ -530,7 +583,10 @@ module rdv_release (
   );
 
   // record merge
+  // A parked eager post leaves as taken, and its retire frees its partition entry.
   assign release_rendezvous = release_has_record_q | lookup_hit;
+  assign release_parked = head_parked[release_peer_q];
+  assign release_retire = release_rendezvous | release_parked;
   assign release_desc = desc_rdata[release_slot_q[8]];
   assign release_link = link_rdata[release_slot_q[8]][10:0];
   assign release_data[127:64] = release_desc[127:64];
@@ -552,7 +608,7 @@ module rdv_release (
       promote_peer_q <= release_peer_q;
       promote_slot_q <= release_next;
       promote_kind_q <= release_next_kind;
-      promote_retire_q <= release_rendezvous;
+      promote_retire_q <= release_retire;
     end
   end
 
@@ -566,7 +622,7 @@ module rdv_release (
     .rst_n          (rst_n),
     .push_valid     (release_valid_q),
     .push_data      (release_data),
-    .push_tag       ({release_rendezvous, partition_of(release_peer_q)}),
+    .push_tag       ({release_retire, partition_of(release_peer_q)}),
     .desc_out_ready (desc_out_ready),
     .desc_out_valid (desc_out_valid),
     .desc_out_data  (desc_out_data),
@@ -604,6 +660,56 @@ module rdv_release (
   always_ff @(posedge clk) begin
     eager_done_part <= output_sent_tag[1:0];
   end
+
+  // CHARGE REQUESTS
+  // Both buses can bring a parked head's length in one cycle, by notification
+  // or fetch reply. The queue holds as many requests as there are credits, so
+  // it never overflows.
+  logic        check_push0;
+  logic        check_push1;
+
+  assign check_push0 = reply0_parked | note0_check;
+  assign check_push1 = reply1_parked | note1_check;
+  logic [CHECK_CREDITS-1:0][48:0] check_mem;
+  logic [1:0]  check_wr_ptr_q;
+  logic [1:0]  check_rd_ptr_q;
+  logic [2:0]  check_count_q;
+  logic        check_pop;
+  logic [1:0]  check_wr_second;
+  logic        check_out_valid_q;
+  logic [48:0] check_out_q;
+
+  assign check_pop = check_count_q != 3'd0;
+  assign check_wr_second = check_wr_ptr_q + 2'(check_push0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_wr_ptr_q <= 2'd0;
+      check_rd_ptr_q <= 2'd0;
+      check_count_q <= 3'd0;
+      check_out_valid_q <= 1'b0;
+    end else begin
+      check_wr_ptr_q <= check_wr_ptr_q + 2'(check_push0) + 2'(check_push1);
+      check_rd_ptr_q <= check_rd_ptr_q + 2'(check_pop);
+      check_count_q <= check_count_q + 3'(check_push0) + 3'(check_push1) - 3'(check_pop);
+      check_out_valid_q <= check_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_push0) begin
+      check_mem[check_wr_ptr_q] <= {bus0_record_q[8:0], bus0_peer_q, bus0_record_q[63:32]};
+    end
+    if (check_push1) begin
+      check_mem[check_wr_second] <= {bus1_record_q[8:0], bus1_peer_q, bus1_record_q[63:32]};
+    end
+    if (check_pop) begin
+      check_out_q <= check_mem[check_rd_ptr_q];
+    end
+  end
+
+  assign check_valid = check_out_valid_q;
+  assign {check_slot, check_peer, check_length} = check_out_q;
 
   // OPERATIONS TO THE MATCH PARTITIONS
   logic             promote_op;
@@ -701,5 +807,9 @@ module rdv_release (
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(promote_op & fetch_grant_valid & (promote_part == fetch_part)));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) read_valid |-> space_ok_q);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) output_level_next <= 3'(OUTPUT_ENTRIES));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) check_credits_q <= 3'(CHECK_CREDITS));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(check_take & (check_credits_q == 3'd0)));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(check_push0 & check_push1 & (bus0_peer_q == bus1_peer_q)));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) check_count_q <= 3'(CHECK_CREDITS));
 
 endmodule

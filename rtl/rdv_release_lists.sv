@@ -23,6 +23,11 @@ module rdv_release_lists (
   input  logic [8:0]         cover_slot,
   input  logic [7:0]         cover_peer,
 
+  input  logic               check_ok0,         // a charge request is free for a bus 0 notification
+  input  logic               check_ok1,
+  output logic               note0_check,       // the notification of a parked head becomes a charge request
+  output logic               note1_check,
+
   input  logic               release_valid,
   input  logic [7:0]         release_peer,
   input  logic [8:0]         release_slot,
@@ -56,6 +61,7 @@ module rdv_release_lists (
 
   output logic [255:0]       eligible,
   output logic [255:0][8:0]  head,
+  output logic [255:0]       head_parked,       // the head is a parked eager post
   input  logic               grant_valid,
   input  logic [7:0]         grant_peer,
   output logic [255:0]       fetch_wanted,
@@ -64,7 +70,7 @@ module rdv_release_lists (
 );
 
   localparam logic [1:0] KIND_EAGER = 2'd0;
-  localparam logic [1:0] KIND_EAGER_WAIT = 2'd1;
+  localparam logic [1:0] KIND_PARKED = 2'd1;
   localparam logic [1:0] KIND_RENDEZVOUS = 2'd2;
 
   function automatic logic [1:0] partition_of(input logic [7:0] peer);
@@ -84,6 +90,7 @@ module rdv_release_lists (
   logic [255:0]      single_q;   // list holds exactly one slot
   logic [255:0]      eligible_q;
   logic [255:0]      wanted_q;
+  logic [255:0]      head_parked_q;
   logic [255:0]      listed_next;
   logic [255:0]      single_next;
   logic [255:0]      eligible_next;
@@ -148,25 +155,28 @@ module rdv_release_lists (
   assign link_next = pending_write[0] ? pending_next[0] : pending_next[1];
 
   // NEW HEAD BY APPEND
-  logic append_armed;
+  // A parked eager post is armed once its partition has listed it. At the
+  // head it then wants its length fetched, for its charge request.
   logic append_ready;
   logic append_wanted;
 
-  assign append_armed = armed_q[append_slot] | (cover_valid & (cover_slot == append_slot));
-  assign append_ready = append_to_empty & ((append_kind == KIND_EAGER) | ((append_kind == KIND_EAGER_WAIT) & append_armed));
-  assign append_wanted = append_to_empty & (append_kind == KIND_RENDEZVOUS) & armed_q[append_slot];
+  assign append_ready = append_to_empty & (append_kind == KIND_EAGER);
+  assign append_wanted = append_to_empty & (append_kind != KIND_EAGER) & armed_q[append_slot];
 
   // NEW HEAD BY PROMOTION
   logic promote_armed;
   logic promote_ready;
+  logic promote_matched;
   logic promote_wanted;
 
   // The release stage already marked the slot as head, so events of this cycle are taken
-  // there and only the stored state counts here.
+  // there and only the stored state counts here. Only a matched slot's fetch goes out with
+  // the retire.
   assign promote_armed = armed_q[promote_slot];
-  assign promote_ready = promote_valid & ((promote_kind == KIND_EAGER) | ((promote_kind == KIND_EAGER_WAIT) & promote_armed));
-  assign promote_wanted = promote_valid & (promote_kind == KIND_RENDEZVOUS) & promote_armed;
-  assign promote_fetch = promote_wanted & promote_room;
+  assign promote_ready = promote_valid & (promote_kind == KIND_EAGER);
+  assign promote_matched = promote_valid & (promote_kind == KIND_RENDEZVOUS) & promote_armed;
+  assign promote_wanted = promote_matched | (promote_valid & (promote_kind == KIND_PARKED) & promote_armed);
+  assign promote_fetch = promote_matched & promote_room;
 
   // EVENTS AT A HEAD
   logic note0_head;
@@ -174,8 +184,21 @@ module rdv_release_lists (
   logic cover_head;
 
   // A notification meeting the append of its slot counts as arriving at the head.
-  assign note0_head = note0_valid & (at_head_q[bus0_slot] | (append_to_empty & (bus0_slot == append_slot)));
-  assign note1_head = note1_valid & (at_head_q[bus1_slot] | (append_to_empty & (bus1_slot == append_slot)));
+  // One at a parked head carries the length and becomes a charge request, or
+  // leaves a fetch wanted while no request is free.
+  logic note0_at_head;
+  logic note1_at_head;
+  logic note0_parked;
+  logic note1_parked;
+
+  assign note0_at_head = note0_valid & (at_head_q[bus0_slot] | (append_to_empty & (bus0_slot == append_slot)));
+  assign note1_at_head = note1_valid & (at_head_q[bus1_slot] | (append_to_empty & (bus1_slot == append_slot)));
+  assign note0_parked = (append_to_empty & (bus0_slot == append_slot)) ? (append_kind == KIND_PARKED) : head_parked_q[bus0_peer];
+  assign note1_parked = (append_to_empty & (bus1_slot == append_slot)) ? (append_kind == KIND_PARKED) : head_parked_q[bus1_peer];
+  assign note0_head = note0_at_head & ~note0_parked;
+  assign note1_head = note1_at_head & ~note1_parked;
+  assign note0_check = note0_at_head & note0_parked & check_ok0;
+  assign note1_check = note1_at_head & note1_parked & check_ok1;
   assign cover_head = cover_valid & at_head_q[cover_slot];
 
   // EXPRESS READ
@@ -228,9 +251,6 @@ module rdv_release_lists (
     end
     if (note1_valid) begin
       armed_next[bus1_slot] = 1'b1;
-    end
-    if (cover_valid) begin
-      armed_next[cover_slot] = 1'b1;
     end
     if (release_promote) begin
       at_head_next[release_next] = 1'b1;
@@ -290,13 +310,13 @@ module rdv_release_lists (
     if (store0 | reply0_valid) begin
       eligible_next[bus0_peer] = 1'b1;
     end
-    if (note0_head & ~express_note0 & ~store0_room) begin
+    if ((note0_head & ~express_note0 & ~store0_room) | (note0_at_head & note0_parked & ~check_ok0)) begin
       wanted_next[bus0_peer] = 1'b1;
     end
     if (store1 | reply1_valid) begin
       eligible_next[bus1_peer] = 1'b1;
     end
-    if (note1_head & ~express_note1 & ~store1_room) begin
+    if ((note1_head & ~express_note1 & ~store1_room) | (note1_at_head & note1_parked & ~check_ok1)) begin
       wanted_next[bus1_peer] = 1'b1;
     end
     if (cover_head & ~express_cover) begin
@@ -319,6 +339,19 @@ module rdv_release_lists (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_parked_q <= '0;
+    end else begin
+      if (release_promote) begin
+        head_parked_q[release_peer] <= release_next_kind == KIND_PARKED;
+      end
+      if (append_to_empty) begin
+        head_parked_q[append_peer] <= append_kind == KIND_PARKED;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (release_promote) begin
       head_q[release_peer] <= release_next;
     end
@@ -333,6 +366,7 @@ module rdv_release_lists (
   assign eligible = eligible_q;
   assign fetch_wanted = wanted_q;
   assign head = head_q;
+  assign head_parked = head_parked_q;
 
   // INVARIANTS
   // A random start state breaks the invariants before the synchronized reset
@@ -355,7 +389,7 @@ module rdv_release_lists (
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) append_to_empty |-> !wanted_q[append_peer]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) note0_valid |-> !armed_q[bus0_slot]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) note1_valid |-> !armed_q[bus1_slot]);
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cover_valid |-> !armed_q[cover_slot]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cover_valid |-> (at_head_q[cover_slot] && head_parked_q[cover_peer]));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> (at_head_q[release_slot] && head_q[release_peer] == release_slot));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> listed_q[release_peer]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> (release_last == (tail_q[release_peer] == release_slot)));

@@ -5,7 +5,7 @@ design = "designs/rdv_match.json"
 # Derived from the strip floorplan: maxima from the farthest placement (M0),
 # minima from the nearest (M1 or M2 beside the central column).
 [[timing.port]]
-name = ["hdr_valid", "hdr_peer*", "hdr_tag*", "hdr_slot*", "grant_valid", "grant_peer*", "grant_tag*", "grant_record*"]
+name = ["hdr_valid", "hdr_peer*", "hdr_tag*", "hdr_slot*", "hdr_eager", "hdr_length_high*", "grant_valid", "grant_peer*", "grant_tag*", "grant_record*"]
 modes = ["func"]
 input_ns = [0.0, 0.25]
 
@@ -103,4 +103,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[extra_bench]]
 top = "rdv_match_tb"
 files = ["rtl/rdv_match.sv", "rtl/rdv_match_bank.sv", "rtl/rdv_match_free_map.sv", "rtl/rdv_match_op.sv", "rtl/rdv_match_peers.sv", "rtl/rdv_match_queue.sv", "rtl/rdv_match_walk.sv", "rtl/rdv_sram_256x34.sv", "rtl/rdv_sram_256x64.sv", "tests/bench/rdv_match_tb.sv"]
-plusargs = ["+test=directed", "+test=mixed +seed=1", "+test=contention +seed=2", "+test=full +seed=3", "+test=resets +seed=4", "+test=yield_order +seed=5", "+test=full_drain +seed=6", "+test=cross_peer +seed=7"]
+plusargs = ["+test=directed", "+test=mixed +seed=1", "+test=contention +seed=2", "+test=full +seed=3", "+test=resets +seed=4", "+test=yield_order +seed=5", "+test=full_drain +seed=6", "+test=cross_peer +seed=7", "+test=eager_park +seed=8"]

@@ -46,6 +46,17 @@ module huesca_rdv_tb;
   localparam int  LEVEL_PERIOD     = 64;   // cycles between level updates
   localparam int  DESC_LEAD        = 16;   // descriptors made ahead of headers
 
+  // CREDIT ISOLATION AND DEPENDENCY
+  localparam int  ISOLATION_PEERS       = 24;
+  localparam int  ISOLATION_OFFER       = 800;    // posts of the other peers offered per thousand cycles
+  localparam int  ISOLATION_DEAD_PERIOD = 250;    // cycles between posts of the peer without credit
+  localparam int  ISOLATION_WARMUP      = 2000;
+  localparam int  ISOLATION_WINDOW      = 10000;
+  localparam int  ISOLATION_SHARE       = 95;     // percent of the offered rate that must leave
+  localparam int  ISOLATION_STALL_MAX   = 100;    // cycles a header may be offered without a transfer
+  localparam int  ISOLATION_BACKLOG_MAX = 32;     // headers queued at the host
+  localparam int  DEPENDENCY_TIMEOUT    = 3000;
+
   // RESET EDGES
   // Counted from the first rising edge after the pin changes, with setup met.
   localparam int  CORE_CLEAR_FROM     = 4;  // after rst_n falls
@@ -234,6 +245,7 @@ module huesca_rdv_tb;
   longint       desc_fires;
   longint       grant_fires;
   longint       out_fires;
+  longint       peer_released[256];
   longint       hdr_offered;
   longint       grant_offered;
   longint       last_hdr_fire;
@@ -537,6 +549,7 @@ module huesca_rdv_tb;
         fail(message);
       end else begin
         released_keys[wr_desc_data[127:64]] = 1;
+        peer_released[peer]++;
         leaving = 1;
         leaving_part = part_of(peer);
       end
@@ -1444,6 +1457,20 @@ module huesca_rdv_tb;
     end
   endfunction
 
+  function automatic void random_fresh_peers(int count, ref bit [7:0] peers[$]);
+    bit used[256];
+
+    peers.delete();
+    while (peers.size() < count) begin
+      int p;
+      p = $urandom_range(255, 0);
+      if (!used[p] && !base_sent[p]) begin
+        used[p] = 1;
+        peers.push_back(8'(p));
+      end
+    end
+  endfunction
+
   // RESETS
   function automatic string reset_name(bit core, bit ring);
     if (core && ring) begin
@@ -2259,7 +2286,7 @@ module huesca_rdv_tb;
         wait_cycles(offset);
         raise_limit(peer, limit + 32'd100);
       end
-      wait_released(key_second, 300, $sformatf("waiting eager post covered at offset %0d from its elder's append", offset));
+      wait_released(key_second, 300, $sformatf("parked eager post covered at offset %0d from its elder's append", offset));
       wait_quiet();
     end
     desc_budget = -1;
@@ -2290,22 +2317,24 @@ module huesca_rdv_tb;
   endtask
 
   // NOTIFIED HEAD THAT CANNOT LEAVE
-  // Peer P posts rendezvous R and then eager E. R's header waits in the skid
-  // register behind an eager header of an unbased peer, so R's grant reaches
-  // the partition first and R matches as header last. The output is stopped,
-  // so R heads its list but cannot leave when it is notified. In the second
-  // round the record buffer is also full of other notified heads, so R's
-  // record must be fetched.
+  // Peer P posts rendezvous R and then eager E. Eight peers without a base
+  // first fill the park table, so the eager header of a ninth stays at the
+  // decision stage and R's header waits in the skid register. R's grant
+  // then reaches the partition first and R matches as header last. The
+  // output is stopped, so R heads its list but cannot leave when it is
+  // notified. In the second round the record buffer is also full of other
+  // notified heads, so R's record must be fetched.
   task automatic order_notified_head_waits();
     bit [7:0]   holder;
     bit [7:0]   peer;
     bit [7:0]   filler;
     bit [7:0]   others[$];
+    bit [7:0]   parkers[$];
     bit [63:0]  keys[$];
+    bit [63:0]  parked_keys[$];
     bit [63:0]  key_rendezvous;
     bit [63:0]  key_eager;
     bit [63:0]  key_holder;
-    bit [31:0]  base;
     longint     mark;
     longint     start;
 
@@ -2317,8 +2346,17 @@ module huesca_rdv_tb;
       filler = peer_of(2'd3, 6'(14 + round));
       give_base_to(peer, 32'h1000_0000);
       give_base_to(filler, 32'h1000_0000);
-      if (model.based[holder]) begin
+      parkers.delete();
+      for (int i = 0; i < 8; i++) begin
+        parkers.push_back(8'(200 + 8 * round + i));
+      end
+      if (base_sent[holder]) begin
         fail($sformatf("bench error, holder peer %0d already based", holder));
+      end
+      foreach (parkers[i]) begin
+        if (base_sent[parkers[i]]) begin
+          fail($sformatf("bench error, parking peer %0d already based", parkers[i]));
+        end
       end
 
       // output register and queue full, then other heads notified
@@ -2345,6 +2383,15 @@ module huesca_rdv_tb;
       wait_grants_sent();
       wait_cycles(60);
 
+      // park table full
+      mark = hdr_fires;
+      parked_keys.delete();
+      foreach (parkers[i]) begin
+        parked_keys.push_back(add_post(parkers[i], 24'hCF, 32'd32, 1));
+      end
+      wait_headers_taken(mark + parkers.size());
+      wait_cycles(30);
+
       mark = hdr_fires;
       key_holder = add_post(holder, 24'hD0, 32'd64, 1);
       key_rendezvous = add_post(peer, 24'hD1, 32'd4096, 0);
@@ -2352,15 +2399,22 @@ module huesca_rdv_tb;
       wait_headers_taken(mark + 2);
       wait_cycles(50);
       if (hdr_fires != mark + 2) begin
-        fail($sformatf("%0d headers taken behind an eager header of an unbased peer, expected 1 in the skid register",
-                       hdr_fires - mark - 1));
+        fail($sformatf("%0d of 3 headers taken with the park table full, expected the held header and one in the skid register",
+                       hdr_fires - mark));
       end
       grant_queue.push_back(make_grant(peer, 24'hD1, {$urandom, $urandom}));
       wait_grants_sent();
       wait_cycles(40);
-      base = $urandom;
-      credit_queue.push_back('{holder, base});
-      base_sent[holder] = 1;
+
+      // The first round covers the held header, which is then charged at its
+      // next decision, and the second frees park entries so that it parks.
+      if (round == 0) begin
+        give_base(holder, 32'd64);
+      end else begin
+        foreach (parkers[i]) begin
+          give_base(parkers[i], 32'd32);
+        end
+      end
       wait_headers_taken(mark + 3);
       wait_cycles(150);
       expect_held(key_rendezvous, "notified head with the output stopped");
@@ -2371,8 +2425,20 @@ module huesca_rdv_tb;
       end
       wait_released(key_rendezvous, 1000, "rendezvous head notified while it could not leave");
       wait_released(key_eager, 500, "eager post behind a notified head");
-      credit_queue.push_back('{holder, base + 32'd64});
-      wait_released(key_holder, 500, "eager post of the peer that held the port");
+      if (round == 0) begin
+        wait_released(key_holder, 500, "eager post of the peer held by the full park table");
+        foreach (parkers[i]) begin
+          give_base(parkers[i], 32'd32);
+        end
+      end else begin
+        wait_cycles(100);
+        expect_held(key_holder, "eager post parked without a base");
+        give_base(holder, 32'd64);
+      end
+      foreach (parked_keys[i]) begin
+        wait_released(parked_keys[i], 1000, "parked eager post once its peer has credit");
+      end
+      wait_released(key_holder, 500, "eager post of the peer held by the full park table");
       wait_quiet();
     end
   endtask
@@ -2643,8 +2709,10 @@ module huesca_rdv_tb;
     bit [63:0] keys[$];
     bit [63:0] key;
     bit [63:0] key_behind;
+    bit [63:0] key_own;
+    bit [63:0] key_other;
     bit [31:0] base;
-    longint    last;
+    longint    mark;
     int        stalls;
 
     bring_up(0, 0);
@@ -2693,28 +2761,32 @@ module huesca_rdv_tb;
     ring_wait_for(REG_OVER, 16'hFFFF, 16'h0001, "eager post over the threshold counted");
     auto_grants = 1;
 
-    note("credit_unbased_peer_held");
+    // An eager header of a peer without a base is parked and holds only the
+    // later posts of its own peer.
+    note("credit_unbased_peer_parked");
     peer = 8'd200;
     other = 8'd201;
     give_base_to(other, 32'h0001_0000);
+    mark = hdr_fires;
     key = add_post(peer, 24'h5, 32'd300, 1);
+    key_own = add_post(peer, 24'h8, 32'd64, 0);
     key_behind = add_post(other, 24'h6, 32'd50, 1);
-    void'(add_post(other, 24'h7, 32'd50, 0));
-    wait_cycles(10);
-    last = last_hdr_fire;
-    wait_cycles(300);
-    if (last_hdr_fire != last) begin
-      fail("headers taken behind an eager header of an unbased peer");
-    end
-    expect_held(key_behind, "post behind a held eager header");
+    key_other = add_post(other, 24'h7, 32'd50, 0);
+    wait_headers_taken(mark + 4);
+    wait_released(key_behind, 300, "eager post of another peer behind a parked header");
+    wait_released(key_other, 300, "rendezvous post of another peer behind a parked header");
+    wait_cycles(200);
+    expect_held(key, "eager post of a peer without a base");
+    expect_held(key_own, "rendezvous post behind its peer's parked eager post");
     base = 32'h0000_1000;
     credit_queue.push_back('{peer, base});
     base_sent[peer] = 1;
-    wait_released(key_behind, 300, "post behind a header that was held");
     wait_cycles(200);
-    expect_held(key, "eager post charged against a base alone");
+    expect_held(key, "eager post against a base alone");
+    expect_held(key_own, "rendezvous post behind an eager post short of credit");
     credit_queue.push_back('{peer, base + 300});
     wait_released(key, 300, "eager post after the limit return");
+    wait_released(key_own, 300, "rendezvous post behind a charged eager post");
     keys.delete();
     for (int i = 0; i < 8; i++) begin
       keys.push_back(add_post(peer, 24'(i), 32'd1, 1));
@@ -2724,39 +2796,8 @@ module huesca_rdv_tb;
       wait_released(keys[i], 400, "eager traffic after base and limit");
     end
 
-    note("credit_wait_table_full");
-    peers.delete();
-    for (int i = 0; i < 6; i++) begin
-      peers.push_back(8'(40 + 2 * i));
-    end
-    foreach (peers[i]) begin
-      credit_queue.push_back('{peers[i], 32'h100});
-      credit_queue.push_back('{peers[i], 32'h100});
-      base_sent[peers[i]] = 1;
-    end
-    give_base_to(8'd99, 32'h0001_0000);
-    wait_credits_sent();
-    keys.delete();
-    for (int i = 0; i < 5; i++) begin
-      keys.push_back(add_post(peers[i], 24'h9, 32'd64, 1));
-    end
-    key_behind = add_post(8'd99, 24'h10, 32'd64, 1);
-    wait_cycles(300);
-    expect_held(key_behind, "post behind a full waiting table");
-    // the held header takes the freed entry, so the table is full again
-    credit_queue.push_back('{peers[2], 32'h140});
-    wait_released(keys[2], 300, "covered waiting post");
-    wait_cycles(200);
-    expect_held(key_behind, "covered post while the waiting table is full");
-    credit_queue.push_back('{peers[0], 32'h140});
-    wait_released(keys[0], 300, "second covered waiting post");
-    wait_released(key_behind, 400, "post behind a freed waiting entry");
-    foreach (keys[i]) begin
-      credit_queue.push_back('{peers[i], 32'h140});
-    end
-    foreach (keys[i]) begin
-      wait_released(keys[i], 400, "waiting post after its return");
-    end
+    credit_waiting_table_full();
+    credit_park_table_full();
 
     // first return of one peer against the charge of another
     note("credit_first_return_meets_charge");
@@ -2776,7 +2817,7 @@ module huesca_rdv_tb;
           credit_queue.push_back('{other, 32'h2000_0000});
         end
         base_sent[other] = 1;
-        // held while the base write waits, then charged against the base
+        // parked while the base write waits, and the base alone does not cover it
         key_behind = add_post(other, 24'h30, 32'd8, 1);
         wait_released(key, 200, "eager post charged beside a first return");
         spend_exact(peer, "peer charged beside a first return");
@@ -2871,6 +2912,138 @@ module huesca_rdv_tb;
     drain(20000);
   endtask
 
+  // WAITING TABLE FULL
+  // Four parked heads take every charge request, so a fifth parked head
+  // waits in the release even once it is covered. Covered posts of other
+  // peers still leave, and a peer's own later posts wait behind its head.
+  task automatic credit_waiting_table_full();
+    bit [7:0]  peers[$];
+    bit [7:0]  funded;
+    bit [63:0] keys[$];
+    bit [63:0] key_own;
+    bit [63:0] key_funded;
+    longint    mark;
+
+    note("credit_waiting_table_full");
+    funded = 8'd99;
+    for (int i = 0; i < 5; i++) begin
+      peers.push_back(8'(40 + 2 * i));
+    end
+    foreach (peers[i]) begin
+      credit_queue.push_back('{peers[i], 32'h100});
+      credit_queue.push_back('{peers[i], 32'h100});
+      base_sent[peers[i]] = 1;
+    end
+    give_base_to(funded, 32'h0001_0000);
+    wait_credits_sent();
+    for (int i = 0; i < 4; i++) begin
+      keys.push_back(add_post(peers[i], 24'h9, 32'd64, 1));
+    end
+    wait_cycles(100);
+
+    mark = hdr_fires;
+    keys.push_back(add_post(peers[4], 24'h9, 32'd64, 1));
+    key_own = add_post(peers[0], 24'hA, 32'd8, 0);
+    key_funded = add_post(funded, 24'h10, 32'd64, 1);
+    wait_headers_taken(mark + 3);
+    wait_released(key_funded, 300, "covered post of another peer while four peers wait for credit");
+    credit_queue.push_back('{peers[4], 32'h140});
+    wait_cycles(200);
+    expect_held(keys[4], "covered parked head while four charge requests are outstanding");
+
+    credit_queue.push_back('{peers[2], 32'h140});
+    wait_released(keys[2], 300, "parked post covered by its return");
+    wait_released(keys[4], 400, "parked head charged once a charge request was free");
+    expect_held(keys[0], "parked post without a covering return");
+    expect_held(key_own, "rendezvous post behind its peer's parked post");
+    credit_queue.push_back('{peers[0], 32'h140});
+    wait_released(keys[0], 300, "parked post after its return");
+    wait_released(key_own, 300, "rendezvous post behind a charged eager post");
+    credit_queue.push_back('{peers[1], 32'h140});
+    credit_queue.push_back('{peers[3], 32'h140});
+    wait_released(keys[1], 300, "parked post after its return");
+    wait_released(keys[3], 300, "parked post after its return");
+  endtask
+
+  // PARK TABLE FULL
+  // Parked posts of eight peers take every entry of the park table. An
+  // eager header that must park for a ninth peer then stays at the decision
+  // stage and holds hq_hdr. Before it a header of a peer with an entry still
+  // parks, and a covered header is charged at its second decision.
+  task automatic credit_park_table_full();
+    bit [7:0]  peers[$];
+    bit [7:0]  funded;
+    bit [7:0]  holder;
+    bit [63:0] keys[$];
+    bit [63:0] key_joined;
+    bit [63:0] key_funded;
+    bit [63:0] key_holder;
+    bit [63:0] key_skid;
+    bit [63:0] key_queued;
+    longint    mark;
+
+    note("credit_park_table_full");
+    funded = 8'd99;
+    holder = 8'd78;
+    for (int i = 0; i < 8; i++) begin
+      peers.push_back(8'(70 + i));
+    end
+    foreach (peers[i]) begin
+      if (base_sent[peers[i]]) begin
+        fail($sformatf("bench error, parking peer %0d already based", peers[i]));
+      end
+    end
+    if (base_sent[holder]) begin
+      fail($sformatf("bench error, holder peer %0d already based", holder));
+    end
+
+    // four peers short of credit, four without a base
+    for (int i = 0; i < 4; i++) begin
+      credit_queue.push_back('{peers[i], 32'h7000});
+      credit_queue.push_back('{peers[i], 32'h7000});
+      base_sent[peers[i]] = 1;
+    end
+    wait_credits_sent();
+    mark = hdr_fires;
+    foreach (peers[i]) begin
+      keys.push_back(add_post(peers[i], 24'h20, 32'd16, 1));
+    end
+    key_joined = add_post(peers[0], 24'h21, 32'd16, 1);
+    key_funded = add_post(funded, 24'h22, 32'd16, 1);
+    wait_headers_taken(mark + 10);
+    wait_released(key_funded, 300, "covered eager post with every park entry in use");
+
+    mark = hdr_fires;
+    key_holder = add_post(holder, 24'h23, 32'd16, 1);
+    key_skid = add_post(funded, 24'h24, 32'd16, 1);
+    key_queued = add_post(funded, 24'h25, 32'd8, 0);
+    wait_headers_taken(mark + 2);
+    wait_cycles(200);
+    if (hdr_fires != mark + 2) begin
+      fail($sformatf("%0d of 3 headers taken with the park table full, expected the held header and one in the skid register",
+                     hdr_fires - mark));
+    end
+    expect_held(key_skid, "covered post behind a header held by a full park table");
+
+    // charged peers free their entries, and the held header then parks
+    for (int i = 0; i < 4; i++) begin
+      credit_queue.push_back('{peers[i], (i == 0) ? 32'h7020 : 32'h7010});
+    end
+    for (int i = 4; i < 8; i++) begin
+      give_base(peers[i], 32'd16);
+    end
+    wait_released(key_skid, 400, "covered post once a park entry was freed");
+    wait_released(key_queued, 400, "rendezvous post taken once a park entry was freed");
+    foreach (keys[i]) begin
+      wait_released(keys[i], 400, "parked post after its return");
+    end
+    wait_released(key_joined, 400, "second parked post of one peer");
+    wait_cycles(100);
+    expect_held(key_holder, "parked eager post of a peer without a base");
+    give_base(holder, 32'd16);
+    wait_released(key_holder, 400, "parked eager post after its base and limit");
+  endtask
+
   // RE-BASE
   // The remote adapter of one peer restarts its counts, and software
   // re-bases that peer while the others keep their traffic.
@@ -2879,15 +3052,17 @@ module huesca_rdv_tb;
     bit [7:0]  busy_peers[$];
     bit [7:0]  peer;
     bit [7:0]  neighbour;     // other half of the peer's regfile word
-    bit [7:0]  other;         // keeps a waiting entry across the re-base
+    bit [7:0]  other;         // keeps a parked post across the re-base
     bit [7:0]  fresh;         // never based
     bit [63:0] keys[$];
     bit [63:0] key;
     bit [63:0] key_other;
     bit [63:0] key_behind;
+    bit [63:0] key_own;
+    bit [63:0] key_rendezvous;
     bit [31:0] remote_count;
     bit [31:0] remaining;
-    longint    last;
+    longint    mark;
     longint    hdr_start;
 
     bring_up(0, 0);
@@ -2921,9 +3096,9 @@ module huesca_rdv_tb;
     gen_on = 0;
     wait_quiet();
 
-    // two eager posts of the peer and one of another wait for credit, and a
-    // rendezvous post of the peer waits behind them
-    note("rebase_waiting_entries");
+    // two eager posts of the peer and one of another are parked short of
+    // credit, and a rendezvous post of the peer waits behind them
+    note("rebase_parked_posts");
     gen_peers = busy_peers;
     gen_on = 1;
     remaining = model.limit[peer] - model.base[peer] - model.eager_bytes[peer];
@@ -2945,48 +3120,48 @@ module huesca_rdv_tb;
 
     // The remote restarts from a new count and nothing of the peer is
     // charged until the re-base is applied, so the model can split its posts
-    // at the write.
+    // at the write. The re-base passes the parked posts without a charge.
     note("rebase_register");
     remote_count = draw_base();
     hdr_start = hdr_fires;
     model.rebase(peer);
     base_sent[peer] = 0;
-    rebase_write(peer, "re-base of a peer with two waiting entries");
+    rebase_write(peer, "re-base of a peer with two parked posts");
     ring_expect(REG_REBASE, 16'hFFFF, 16'h0000, "REBASE reads 0 after a write");
     for (int i = 0; i < 2; i++) begin
-      wait_released(keys[i], 400, "waiting eager post released as covered by the re-base");
+      wait_released(keys[i], 400, "parked eager post passed by the re-base");
     end
-    wait_released(keys[2], 400, "rendezvous post behind the released entries");
+    wait_released(keys[2], 400, "rendezvous post behind the passed posts");
     wait_cycles(200);
-    expect_held(key_other, "another peer's waiting post after the re-base");
+    expect_held(key_other, "another peer's parked post after the re-base");
     if (hdr_fires - hdr_start < 100) begin
       fail($sformatf("only %0d headers of other peers taken across the re-base", hdr_fires - hdr_start));
     end
     gen_on = 0;
     wait_quiet_headers();
 
-    // An eager header of the unbased peer holds every later header until the
-    // base, and the base alone does not cover it.
-    note("rebase_held_until_base");
+    // An eager header of the peer without its new base is parked. It holds
+    // the peer's own later posts, and the base alone does not cover it.
+    note("rebase_parked_until_base");
     wait_cycles(100);
+    mark = hdr_fires;
     key = add_post(peer, 24'hB0, 32'd300, 1);
+    key_own = add_post(peer, 24'hB5, 32'd4096, 0);
     key_behind = add_post(busy_peers[0], 24'hB1, 32'd50, 1);
-    void'(add_post(busy_peers[1], 24'hB2, 32'd50, 0));
-    wait_cycles(10);
-    last = last_hdr_fire;
-    wait_cycles(300);
-    if (last_hdr_fire != last) begin
-      fail("headers taken behind an eager header of a re-based peer without its base");
-    end
+    key_rendezvous = add_post(busy_peers[1], 24'hB2, 32'd50, 0);
+    wait_headers_taken(mark + 4);
+    wait_released(key_behind, 300, "eager post of another peer beside a re-based peer's parked header");
+    wait_released(key_rendezvous, 300, "rendezvous post of another peer beside a re-based peer's parked header");
+    wait_cycles(200);
     expect_held(key, "eager post of a re-based peer without its base");
-    expect_held(key_behind, "post behind an eager header of a re-based peer");
+    expect_held(key_own, "rendezvous post behind the parked eager post of a re-based peer");
     credit_queue.push_back('{peer, remote_count});
     base_sent[peer] = 1;
-    wait_released(key_behind, 300, "post behind a header held until the new base");
     wait_cycles(200);
     expect_held(key, "eager post charged against the new base alone");
     credit_queue.push_back('{peer, remote_count + 32'd1000});
     wait_released(key, 300, "eager post covered by the first limit after the re-base");
+    wait_released(key_own, 300, "rendezvous post behind an eager post charged after the re-base");
 
     note("rebase_new_window");
     key = add_post(peer, 24'hB3, 32'd700, 1);
@@ -3001,10 +3176,10 @@ module huesca_rdv_tb;
     spend_exact(peer, "re-based peer");
 
     note("rebase_others_undisturbed");
-    expect_held(key_other, "another peer's waiting post before its return");
+    expect_held(key_other, "another peer's parked post before its return");
     raise_limit(other, model.limit[other] + 32'd1000);
-    wait_released(key_other, 300, "another peer's waiting post after its own return");
-    spend_exact(other, "peer that kept its waiting entry across the re-base");
+    wait_released(key_other, 300, "another peer's parked post after its own return");
+    spend_exact(other, "peer that kept its parked post across the re-base");
     spend_exact(neighbour, "peer sharing the re-based peer's regfile word");
     spend_exact(busy_peers[0], "peer with traffic across the re-base");
 
@@ -3092,6 +3267,298 @@ module huesca_rdv_tb;
     end
     ring_rx.delete();
     ring_wait_for(REG_STATUS, STATUS_REBASE, 16'h0000, {what, ": STATUS[4] falls once applied"});
+  endtask
+
+  // CREDIT ISOLATION
+  // One peer never sends a credit return, so each of its eager posts is
+  // parked, while 24 other peers keep up a steady load of eager posts with
+  // ample credit and rendezvous posts with prompt grants. The other peers'
+  // descriptors must leave at the rate at which they are offered.
+  function automatic longint released_by(bit [7:0] peers[$]);
+    longint total;
+
+    total = 0;
+    foreach (peers[i]) begin
+      total += peer_released[peers[i]];
+    end
+    return total;
+  endfunction
+
+  task automatic scenario_credit_isolation();
+    bit [7:0]  peers[$];
+    bit [7:0]  live[$];
+    bit [7:0]  dead;
+    bit [63:0] dead_keys[$];
+    bit [31:0] dead_bytes;
+    bit [31:0] length;
+    bit [31:0] base;
+    longint    offered;
+    longint    released_start;
+    longint    released;
+    longint    hdr_start;
+    longint    start;
+    int        stall;
+    int        stall_max;
+    int        offered_permille;
+    int        release_permille;
+
+    note("isolation_dead_peer_under_load");
+    if (core_run_state != RUN_ON) begin
+      bring_up(0, 0);
+    end
+    random_fresh_peers(ISOLATION_PEERS + 1, peers);
+    dead = peers[0];
+    live = peers[1:ISOLATION_PEERS];
+    give_bases(live, 32'h4000_0000);
+    standard_traffic(live);
+    gen_eager_permille = 500;
+    gen_eager_max = 512;
+    grant_delay_max = 10;
+    out_ready_permille = 1000;
+    hdr_idle_permille = 0;
+    desc_idle_permille = 0;
+    $display("isolation: peer %0d without credit, %0d other peers", dead, live.size());
+
+    offered = 0;
+    dead_bytes = 0;
+    stall = 0;
+    stall_max = 0;
+    released_start = 0;
+    hdr_start = 0;
+    for (int t = 0; t < ISOLATION_WARMUP + ISOLATION_WINDOW; t++) begin
+      if (t == ISOLATION_WARMUP) begin
+        offered = 0;
+        stall_max = 0;
+        released_start = released_by(live);
+        hdr_start = hdr_fires;
+      end
+      // The second post of the peer without credit is rendezvous, so that
+      // it must wait behind the first.
+      if (t % ISOLATION_DEAD_PERIOD == 0) begin
+        if (dead_keys.size() == 1) begin
+          dead_keys.push_back(add_post(dead, 24'hDEAD, 32'd4096, 0));
+        end else begin
+          length = $urandom_range(512, 1);
+          dead_bytes += length;
+          dead_keys.push_back(add_post(dead, 24'(t), length, 1));
+        end
+      end
+      if (draw(ISOLATION_OFFER)) begin
+        gen_post();
+        offered++;
+      end
+      @(negedge clk);
+      stall = (hq_hdr_valid === 1'b1 && hq_hdr_ready !== 1'b1) ? stall + 1 : 0;
+      if (stall > stall_max) begin
+        stall_max = stall;
+      end
+    end
+    released = released_by(live) - released_start;
+    offered_permille = int'(offered * 1000 / ISOLATION_WINDOW);
+    release_permille = int'(released * 1000 / ISOLATION_WINDOW);
+    $display("isolation window %0d cycles: %0d posts of other peers offered, %0d released, %0d headers taken, longest hq_hdr stall %0d cycles, %0d headers queued at the end",
+             ISOLATION_WINDOW, offered, released, hdr_fires - hdr_start, stall_max, hdr_queue.size());
+    $display("FIGURE isolation_release_permille %0d", release_permille);
+    if (release_permille * 100 < offered_permille * ISOLATION_SHARE) begin
+      fail($sformatf("other peers released %0d per thousand cycles, under %0d%% of the %0d offered",
+                     release_permille, ISOLATION_SHARE, offered_permille));
+    end
+    if (stall_max > ISOLATION_STALL_MAX) begin
+      fail($sformatf("hq_hdr held an offered header for %0d cycles, over %0d", stall_max, ISOLATION_STALL_MAX));
+    end
+    if (hdr_queue.size() > ISOLATION_BACKLOG_MAX) begin
+      fail($sformatf("%0d headers queued at the host after the window, over %0d", hdr_queue.size(), ISOLATION_BACKLOG_MAX));
+    end
+
+    // every other post leaves, and nothing of the peer without credit
+    note("isolation_dead_peer_posts_held");
+    start = cycle;
+    while (hdr_queue.size() > 0 || desc_queue.size() > 0 || hdr_busy || desc_busy || grant_queue.size() > 0 ||
+           grant_busy || net_grants.size() > 0 || model.outstanding > dead_keys.size()) begin
+      @(negedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("%0d posts of other peers still outstanding 5000 cycles after the load stopped",
+                       model.outstanding - model.peer_posts[dead].size()));
+        break;
+      end
+    end
+    wait_cycles(200);
+    if (peer_released[dead] != 0) begin
+      fail($sformatf("%0d posts of peer %0d left without a credit return", peer_released[dead], dead));
+    end
+    if (model.peer_posts[dead].size() != dead_keys.size()) begin
+      fail($sformatf("peer %0d holds %0d posts, %0d were offered", dead, model.peer_posts[dead].size(), dead_keys.size()));
+    end
+
+    // Credit at last, so that the parked posts are checked in posting order.
+    note("isolation_dead_peer_credited");
+    base = draw_base();
+    credit_queue.push_back('{dead, base});
+    base_sent[dead] = 1;
+    wait_cycles(200);
+    expect_held(dead_keys[0], "parked post against its peer's base alone");
+    credit_queue.push_back('{dead, base + dead_bytes});
+    foreach (dead_keys[i]) begin
+      wait_released(dead_keys[i], 2000, "parked post once its peer has credit");
+    end
+    wait_quiet();
+  endtask
+
+  // CREDIT DEPENDENCY
+  // The remote side of peer X sends X's credit only once the posts of peer
+  // Y have left at wr_desc, and the host posts Y's messages after X's eager
+  // posts. X's posts are parked, so Y's headers must be taken behind them.
+  task automatic wait_all_released(bit [63:0] keys[$], int limit, string what);
+    longint start;
+    int     left;
+
+    start = cycle;
+    foreach (keys[i]) begin
+      while (!released_keys.exists(keys[i])) begin
+        @(negedge clk);
+        if (cycle - start > limit) begin
+          left = 0;
+          foreach (keys[k]) begin
+            left += !released_keys.exists(keys[k]);
+          end
+          fail($sformatf("%s: %0d of %0d posts still outstanding after %0d cycles", what, left, keys.size(), limit));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Exactly the credit that the posts taken so far need.
+  task automatic send_needed_credit(bit [7:0] peer);
+    bit [31:0] base;
+
+    if (!base_sent[peer]) begin
+      base = draw_base();
+      credit_queue.push_back('{peer, base});
+      credit_queue.push_back('{peer, base + model.eager_bytes[peer]});
+      base_sent[peer] = 1;
+    end else begin
+      raise_limit(peer, model.base[peer] + model.eager_bytes[peer]);
+    end
+  endtask
+
+  task automatic spend_all(bit [7:0] peer);
+    bit [31:0] remaining;
+    bit [63:0] key;
+
+    remaining = model.limit[peer] - model.base[peer] - model.eager_bytes[peer];
+    if (remaining != 0 && !remaining[31]) begin
+      key = add_post(peer, 24'hFF, remaining, 1);
+      wait_released(key, 400, "eager post of a peer's last credit");
+    end
+  endtask
+
+  // Each peer of waiting[] posts eager_count parked eager posts, then each
+  // peer of freeing[] posts freeing_count posts, eager and rendezvous. The
+  // first group's credit is sent once every post of the second has left.
+  task automatic dependency_step(bit [7:0] waiting[$], bit [7:0] freeing[$], int eager_count, int freeing_count,
+                                 string what);
+    bit [63:0] waiting_keys[$];
+    bit [63:0] freeing_keys[$];
+
+    for (int k = 0; k < eager_count; k++) begin
+      foreach (waiting[i]) begin
+        waiting_keys.push_back(add_post(waiting[i], 24'h100 + 24'(k), $urandom_range(512, 1), 1));
+      end
+    end
+    for (int k = 0; k < freeing_count; k++) begin
+      foreach (freeing[i]) begin
+        freeing_keys.push_back(add_post(freeing[i], 24'h200 + 24'(k), $urandom_range(4096, 1), draw(500)));
+      end
+    end
+    wait_all_released(freeing_keys, DEPENDENCY_TIMEOUT,
+                      {what, ": posts taken behind parked eager posts, whose credit waits for them, did not leave (deadlock)"});
+    foreach (waiting_keys[i]) begin
+      expect_held(waiting_keys[i], {what, ": parked eager post before its credit"});
+    end
+    foreach (waiting[i]) begin
+      send_needed_credit(waiting[i]);
+    end
+    wait_all_released(waiting_keys, DEPENDENCY_TIMEOUT, {what, ": parked eager posts after their credit"});
+  endtask
+
+  task automatic scenario_credit_dependency();
+    bit [7:0]  peers[$];
+    bit [7:0]  funded[$];
+    bit [7:0]  freeing[$];
+    bit [7:0]  first;
+    bit [7:0]  second;
+    bit [63:0] first_keys[$];
+    bit [63:0] second_keys[$];
+    bit [63:0] freeing_keys[$];
+
+    // It follows other scenarios in one run, so it takes only peers that
+    // have had no credit yet.
+    if (core_run_state != RUN_ON) begin
+      bring_up(0, 0);
+    end
+    random_fresh_peers(24, peers);
+    funded = peers[0:7];
+    give_bases(funded, 32'h1000_0000);
+    auto_grants = 1;
+    grant_delay_min = 0;
+    grant_delay_max = 10;
+    out_ready_permille = 1000;
+
+    note("dependency_unbased_peer");
+    dependency_step('{peers[8]}, '{funded[0]}, 3, 8, "peer without a base");
+
+    // more parked posts of one peer than the waiting table holds
+    note("dependency_spent_credit");
+    give_base_to(peers[9], 32'd2000);
+    spend_all(peers[9]);
+    dependency_step('{peers[9]}, '{funded[1], funded[2]}, 6, 6, "peer with its credit spent");
+
+    // the park table exactly full
+    note("dependency_eight_parked_peers");
+    for (int i = 10; i < 14; i++) begin
+      give_base_to(peers[i], 32'd1000);
+      spend_all(peers[i]);
+    end
+    dependency_step(peers[10:17], funded[3:5], 2, 4, "eight peers parked");
+
+    // Y frees X1, whose posts free X2, and X2's headers came first.
+    note("dependency_chain");
+    first = peers[18];
+    second = peers[19];
+    freeing = funded[6:7];
+    for (int k = 0; k < 3; k++) begin
+      second_keys.push_back(add_post(second, 24'h300 + 24'(k), $urandom_range(512, 1), 1));
+    end
+    for (int k = 0; k < 3; k++) begin
+      first_keys.push_back(add_post(first, 24'h310 + 24'(k), $urandom_range(512, 1), 1));
+    end
+    for (int k = 0; k < 4; k++) begin
+      foreach (freeing[i]) begin
+        freeing_keys.push_back(add_post(freeing[i], 24'h320 + 24'(k), $urandom_range(4096, 1), draw(500)));
+      end
+    end
+    wait_all_released(freeing_keys, DEPENDENCY_TIMEOUT, "chain: posts that free the first peer's credit did not leave (deadlock)");
+    send_needed_credit(first);
+    wait_all_released(first_keys, DEPENDENCY_TIMEOUT, "chain: first peer's posts, which free the second peer's credit, did not leave (deadlock)");
+    foreach (second_keys[i]) begin
+      expect_held(second_keys[i], "chain: parked eager post before its credit");
+    end
+    send_needed_credit(second);
+    wait_all_released(second_keys, DEPENDENCY_TIMEOUT, "chain: second peer's posts after its credit");
+
+    // the same under traffic of the funded peers
+    note("dependency_in_traffic");
+    standard_traffic(funded);
+    gen_eager_permille = 500;
+    gen_eager_max = 512;
+    grant_delay_max = 10;
+    gen_on = 1;
+    give_base_to(peers[22], 32'h1000_0000);
+    wait_cycles(300);
+    dependency_step(peers[20:21], '{peers[22]}, 4, 8, "dependency in traffic");
+    gen_on = 0;
+    drain(20000);
   endtask
 
   // HEADERS INTO A BANK FULL OF GRANTS
@@ -3829,6 +4296,9 @@ module huesca_rdv_tb;
     desc_fires = 0;
     grant_fires = 0;
     out_fires = 0;
+    foreach (peer_released[p]) begin
+      peer_released[p] = 0;
+    end
     hdr_offered = 0;
     grant_offered = 0;
     last_hdr_fire = 0;
@@ -3968,11 +4438,17 @@ module huesca_rdv_tb;
       "skew": scenario_skew();
       "order": scenario_order();
       "cap": scenario_cap();
-      // The re-base rides in the credit run, since the design check allows
-      // twelve registered runs.
+      // The re-base, the isolation and the dependency cases ride in the
+      // credit run, since the design check allows twelve registered runs.
       "credit": begin
         scenario_credit();
         scenario_rebase();
+        scenario_credit_isolation();
+        scenario_credit_dependency();
+      end
+      "credit_isolation": begin
+        scenario_credit_isolation();
+        scenario_credit_dependency();
       end
       "ring": scenario_ring();
       "rebase": scenario_rebase();

@@ -11,7 +11,7 @@ class rdv_ref_model;
     bit [127:0] desc;
     bit         has_record;
     bit [63:0]  record;
-    bit         cover_waived;  // charged before a re-base of its peer
+    bit         cover_waived;  // taken before a re-base of its peer
   } post_t;
 
   post_t      posts[int];
@@ -172,7 +172,8 @@ class rdv_ref_model;
   endfunction
 
   // RE-BASE
-  // The eager posts already charged to the peer leave as covered, and its
+  // The peer's eager posts taken before the re-base need no more credit,
+  // since the covered ones were charged and the parked ones are passed. Its
   // counts start again from its next return, which is taken as the base.
   function void rebase(bit [7:0] peer);
     int id;

@@ -39,7 +39,7 @@ set logic_middle [expr {($logic_left + $logic_right) / 2}]
 
 set_io_pin_constraint -region top:$logic_left-[expr {$logic_left + 3}] -pin_names [port_names {scan_en scan_in scan_out}]
 set_io_pin_constraint -region top:[expr {$logic_left + 3}]-[expr {$logic_middle - 2}] -group -order \
-  -pin_names [port_names {hdr_valid hdr_peer[*] hdr_tag[*] hdr_slot[*] hdr_credit post_done}]
+  -pin_names [port_names {hdr_valid hdr_peer[*] hdr_tag[*] hdr_slot[*] hdr_eager hdr_length_high[*] hdr_credit post_done}]
 set_io_pin_constraint -region top:[expr {$logic_middle - 2}]-[expr {$logic_middle + 2}] -pin_names [port_names {clk rst_n}]
 set_io_pin_constraint -region top:[expr {$logic_middle + 2}]-$logic_right -group -order \
   -pin_names [port_names {grant_valid grant_peer[*] grant_tag[*] grant_record[*] grant_credit grant_dropped}]

@@ -37,10 +37,10 @@ keep_pin_strips [concat $desc_macros $link_macros] $pin_strip
 # Host descriptors enter on the north face and wire descriptors leave from the
 # south face, over the channel between the descriptor SRAMs. The top's bands
 # reach the west face above and below the match partitions: the north band
-# (slot feed, post records, covers, eager releases) in the top rows and the
-# south band (notifications and operations) in the bottom rows. Clock and
-# reset enter at the west end of the north face, and the scan pins at the west
-# end of the south face, nearest the top's scan ports.
+# (slot feed, post records, covers, charge requests, eager releases) in the
+# top rows and the south band (notifications and operations) in the bottom
+# rows. Clock and reset enter at the west end of the north face, and the scan
+# pins at the west end of the south face, nearest the top's scan ports.
 lassign [ord::get_die_area] die_left die_bottom die_right die_top
 set west_logic [expr {$core_left + $link_width + $pin_strip}]
 
@@ -53,7 +53,7 @@ set_io_pin_constraint -region bottom:[expr {$middle_x - 12}]-[expr {$middle_x + 
   -pin_names [port_names {desc_out_valid desc_out_ready desc_out_data[*]}]
 
 set_io_pin_constraint -region left:[expr {$die_top - $band_height}]-[expr {$die_top - 0.5}] \
-  -pin_names [port_names {slot_valid slot_id[*] slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_slot[*] cover_peer[*] eager_done_valid eager_done_part[*]}]
+  -pin_names [port_names {slot_valid slot_id[*] slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_slot[*] cover_peer[*] check_valid check_slot[*] check_peer[*] check_length[*] eager_done_valid eager_done_part[*]}]
 set_io_pin_constraint -region left:[expr {$die_bottom + 0.5}]-[expr {$die_bottom + $band_height}] \
   -pin_names [port_names {n0_* n1_* op0_* op1_* op2_* op3_*}]
 

@@ -25,6 +25,7 @@ module rdv_match_tb;
     int        serial;
     bit [8:0]  slot;
     bit [23:0] tag;
+    bit        eager;        // parked eager post, its tag the low length bits
     bit        matched;
     bit        noted;        // its notification has been seen
     bit        over;         // sent into a bank without room, so it may wait for an entry
@@ -46,6 +47,7 @@ module rdv_match_tb;
   typedef struct {
     bit [5:0]  peer;
     bit [63:0] record;
+    bit        eager;
   } fetch_note_t;
 
   typedef struct {
@@ -58,6 +60,8 @@ module rdv_match_tb;
     bit [5:0]  peer;
     bit [23:0] tag;
     bit [8:0]  slot;
+    bit        eager;
+    bit [7:0]  length_high;
     longint    due;
     bit        forced;       // sent whatever the bank holds
     bit        probe;        // notification latency is checked
@@ -93,6 +97,8 @@ module rdv_match_tb;
   logic [5:0]  hdr_peer;
   logic [23:0] hdr_tag;
   logic [8:0]  hdr_slot;
+  logic        hdr_eager;
+  logic [7:0]  hdr_length_high;
   logic        hdr_credit;
   logic        grant_valid;
   logic [5:0]  grant_peer;
@@ -123,6 +129,8 @@ module rdv_match_tb;
     .hdr_peer      (hdr_peer),
     .hdr_tag       (hdr_tag),
     .hdr_slot      (hdr_slot),
+    .hdr_eager     (hdr_eager),
+    .hdr_length_high (hdr_length_high),
     .hdr_credit    (hdr_credit),
     .grant_valid   (grant_valid),
     .grant_peer    (grant_peer),
@@ -169,6 +177,8 @@ module rdv_match_tb;
   int          posts_due;
   int          drops_due;
   int          serial;
+  int          notes_open;         // match notifications due, over all peers
+  int          listed_headers;     // over all peers
 
   // CHANNELS
   header_plan_t hdr_plan[$];
@@ -183,6 +193,7 @@ module rdv_match_tb;
   bit           credit_driven_2;
   bit           rst_prev;
   bit           reset_seen;
+  bit           flush_due;
   bit [79:0]    bus_prev;
   int           reset_left;
   bit           in_reset;
@@ -196,6 +207,8 @@ module rdv_match_tb;
   bit [5:0]  next_hdr_peer;
   bit [23:0] next_hdr_tag;
   bit [8:0]  next_hdr_slot;
+  bit        next_hdr_eager;
+  bit [7:0]  next_hdr_length_high;
   bit        next_grant_valid;
   bit [5:0]  next_grant_peer;
   bit [23:0] next_grant_tag;
@@ -226,6 +239,9 @@ module rdv_match_tb;
   bit        overflow[2];        // headers may outrun the bank and park
   bit        retire_on;
   bit        grant_any_time;
+  bit        eager_on;           // eager posts in the traffic, noise on their inputs
+  int        eager_permille;
+  int        length_pool_permille;   // eager lengths whose low bits come from the tag pool
 
   // STATISTICS
   longint    sent_headers;
@@ -239,6 +255,9 @@ module rdv_match_tb;
   int        probes_checked;
   int        out_of_order;
   int        resets_done;
+  longint    sent_eager;
+  longint    eager_fetches;
+  longint    eager_tag_grants;   // grants whose tag is the low length bits of a listed eager post of the peer
 
   // SMALL FUNCTIONS
   function automatic bit draw(int permille);
@@ -334,13 +353,7 @@ module rdv_match_tb;
   endfunction
 
   function automatic int header_total();
-    int count;
-
-    count = 0;
-    for (int p = 0; p < PEERS; p++) begin
-      count += headers[p].size();
-    end
-    return count;
+    return listed_headers;
   endfunction
 
   // ROOM IN A BANK
@@ -350,11 +363,11 @@ module rdv_match_tb;
     return entries[bank] + unconfirmed[bank] < BANK_ENTRIES;
   endfunction
 
-  function automatic bit header_fits(int peer, bit [23:0] tag);
+  function automatic bit header_fits(int peer, bit [23:0] tag, bit eager);
     int bank;
 
     bank = peer % 2;
-    if (listed_grant(peer, tag) >= 0) begin
+    if (!eager && listed_grant(peer, tag) >= 0) begin
       return 1'b1;
     end
     if (overflow[bank]) begin
@@ -381,8 +394,10 @@ module rdv_match_tb;
 
   // MODEL UPDATES
   // Requests of one peer are served in arrival order, header first within a
-  // cycle, so the model decides each match when the request is sent.
-  function automatic void model_header(int peer, bit [23:0] tag, bit [8:0] slot);
+  // cycle, so the model decides each match when the request is sent. An
+  // eager post is listed matched and notified with its data word.
+  function automatic void model_header(int peer, bit [23:0] tag, bit [8:0] slot, bit eager = 1'b0,
+                                       bit [7:0] length_high = 8'd0);
     header_t header;
     int      hit;
 
@@ -390,21 +405,31 @@ module rdv_match_tb;
     header.serial = serial;
     header.slot = slot;
     header.tag = tag;
+    header.eager = eager;
     header.matched = 1'b0;
     header.noted = 1'b0;
     header.record = '0;
     header.due = cycle + $urandom_range(grant_delay_max, grant_delay_min);
     header.over = !room(peer % 2);
-    hit = listed_grant(peer, tag);
-    if (hit >= 0) begin
+    hit = eager ? -1 : listed_grant(peer, tag);
+    if (eager) begin
+      header.matched = 1'b1;
+      header.record = {length_high, tag, 23'd0, slot};
+      match_notes[peer].push_back('{serial: serial, slot: slot, record: header.record});
+      notes_open++;
+      entries[peer % 2]++;
+      sent_eager++;
+    end else if (hit >= 0) begin
       header.matched = 1'b1;
       header.record = grants[peer][hit].record;
       grants[peer].delete(hit);
       match_notes[peer].push_back('{serial: serial, slot: slot, record: header.record});
+      notes_open++;
     end else begin
       entries[peer % 2]++;
     end
     headers[peer].push_back(header);
+    listed_headers++;
     sent_headers++;
   endfunction
 
@@ -413,11 +438,18 @@ module rdv_match_tb;
     int open;
 
     bank = peer % 2;
+    foreach (headers[peer][i]) begin
+      if (headers[peer][i].eager && headers[peer][i].tag == tag) begin
+        eager_tag_grants++;
+        break;
+      end
+    end
     open = orphan ? -1 : open_header(peer, tag);
     if (open >= 0) begin
       headers[peer][open].matched = 1'b1;
       headers[peer][open].record = record;
       match_notes[peer].push_back('{serial: headers[peer][open].serial, slot: headers[peer][open].slot, record: record});
+      notes_open++;
     end else if (dropped) begin
       drops_due++;
     end else begin
@@ -448,6 +480,7 @@ module rdv_match_tb;
           fail($sformatf("bench retires peer %0d before its head is matched", peer));
         end
         void'(headers[peer].pop_front());
+        listed_headers--;
         entries[bank]--;
         unconfirmed[bank]++;
         retire_banks.push_back(bank);
@@ -457,12 +490,12 @@ module rdv_match_tb;
     if (fetch) begin
       if (headers[peer].size() == 0) begin
         guarded = 1'b1;
-        fetch_notes.push_back('{peer: 6'(peer), record: 64'd0});
+        fetch_notes.push_back('{peer: 6'(peer), record: 64'd0, eager: 1'b0});
       end else begin
         if (!headers[peer][0].noted) begin
           fail($sformatf("bench fetches peer %0d before its head is matched", peer));
         end
-        fetch_notes.push_back('{peer: 6'(peer), record: headers[peer][0].record});
+        fetch_notes.push_back('{peer: 6'(peer), record: headers[peer][0].record, eager: headers[peer][0].eager});
       end
     end
     if (guarded) begin
@@ -490,6 +523,8 @@ module rdv_match_tb;
       unconfirmed[b] = 0;
       orphans[b] = 0;
     end
+    notes_open = 0;
+    listed_headers = 0;
     posts_due = 0;
     drops_due = 0;
     hdr_credits = REQ_CREDITS;
@@ -499,6 +534,15 @@ module rdv_match_tb;
     probe_sent = 0;
   endfunction
 
+  function automatic void report_notes();
+    for (int p = 0; p < PEERS; p++) begin
+      if (match_notes[p].size() != 0) begin
+        fail($sformatf("peer %0d still waits for %0d notifications, first slot %0d",
+                       p, match_notes[p].size(), match_notes[p][0].slot));
+      end
+    end
+  endfunction
+
   function automatic bit expecting();
     if (fetch_notes.size() != 0 || posts_due != 0 || drops_due != 0 || op_flight.size() != 0) begin
       return 1'b1;
@@ -506,12 +550,7 @@ module rdv_match_tb;
     if (hdr_credits != REQ_CREDITS || grant_credits != REQ_CREDITS || op_credits != OP_CREDITS) begin
       return 1'b1;
     end
-    for (int p = 0; p < PEERS; p++) begin
-      if (match_notes[p].size() != 0) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+    return notes_open != 0;
   endfunction
 
   function automatic bit busy();
@@ -557,6 +596,7 @@ module rdv_match_tb;
     end
     expected = match_notes[peer][position];
     match_notes[peer].delete(position);
+    notes_open--;
     found = 1'b0;
     for (int i = 0; i < headers[peer].size(); i++) begin
       if (headers[peer][i].serial == expected.serial) begin
@@ -585,6 +625,9 @@ module rdv_match_tb;
       return;
     end
     expected = fetch_notes.pop_front();
+    if (expected.eager) begin
+      eager_fetches++;
+    end
     if (peer != expected.peer || record != expected.record || slot != 9'd0) begin
       fail($sformatf("fetch reply peer %0d slot %0d record %h, expected peer %0d slot 0 record %h",
                      peer, slot, record, expected.peer, expected.record));
@@ -714,17 +757,26 @@ module rdv_match_tb;
     end
   endfunction
 
-  function automatic void send_header(int peer, bit [23:0] tag, bit [8:0] slot, bit probe);
+  // The ingress drives the high length bits with every header, so they carry
+  // noise for a rendezvous header once eager posts are in the traffic.
+  function automatic void send_header(int peer, bit [23:0] tag, bit [8:0] slot, bit probe, bit eager = 1'b0,
+                                      bit [7:0] length_high = 8'd0);
     next_hdr_valid = 1'b1;
     next_hdr_peer = 6'(peer);
     next_hdr_tag = tag;
     next_hdr_slot = slot;
+    next_hdr_eager = eager;
+    next_hdr_length_high = (eager || !eager_on) ? length_high : 8'($urandom);
     hdr_credits--;
     if (probe) begin
       probe_sent = cycle;
       probe_peer = peer;
     end
-    model_header(peer, tag, slot);
+    model_header(peer, tag, slot, eager, length_high);
+  endfunction
+
+  function automatic bit [23:0] eager_length_low();
+    return draw(length_pool_permille) ? pick_tag() : 24'($urandom);
   endfunction
 
   function automatic void drive_header();
@@ -737,14 +789,17 @@ module rdv_match_tb;
     next_hdr_peer = 6'($urandom);
     next_hdr_tag = 24'($urandom);
     next_hdr_slot = 9'($urandom);
+    next_hdr_eager = eager_on ? 1'($urandom) : 1'b0;
+    next_hdr_length_high = eager_on ? 8'($urandom) : 8'd0;
     if (hdr_credits == 0) begin
       return;
     end
     if (hdr_plan.size() != 0) begin
       plan = hdr_plan[0];
-      if (plan.due <= cycle && guard[plan.peer] == 0 && (plan.forced || header_fits(plan.peer, plan.tag))) begin
+      if (plan.due <= cycle && guard[plan.peer] == 0
+          && (plan.forced || header_fits(plan.peer, plan.tag, plan.eager))) begin
         void'(hdr_plan.pop_front());
-        send_header(plan.peer, plan.tag, plan.slot, plan.probe);
+        send_header(plan.peer, plan.tag, plan.slot, plan.probe, plan.eager, plan.length_high);
         return;
       end
     end
@@ -758,15 +813,24 @@ module rdv_match_tb;
       return;
     end
 
+    // parked eager post
+    if (eager_permille > 0 && draw(eager_permille)) begin
+      tag = eager_length_low();
+      if (header_fits(peer, tag, 1'b1)) begin
+        send_header(peer, tag, slot, 1'b0, 1'b1, 8'($urandom));
+      end
+      return;
+    end
+
     // header last: the grant goes first and the header follows
     if (draw(early_permille) && grant_fits(peer, tag, 1'b0) && hdr_plan.size() < 8) begin
       grant_plan.push_back('{peer: 6'(peer), tag: tag, record: random_record(), due: 0, orphan: 1'b0,
                              forced: 1'b0, dropped: 1'b0, probe: 1'b0});
-      hdr_plan.push_back('{peer: 6'(peer), tag: tag, slot: slot, due: cycle + $urandom_range(early_delay_max, 1),
-                           forced: 1'b0, probe: 1'b0});
+      hdr_plan.push_back('{peer: 6'(peer), tag: tag, slot: slot, eager: 1'b0, length_high: 8'd0,
+                           due: cycle + $urandom_range(early_delay_max, 1), forced: 1'b0, probe: 1'b0});
       return;
     end
-    if (header_fits(peer, tag)) begin
+    if (header_fits(peer, tag, 1'b0)) begin
       send_header(peer, tag, slot, 1'b0);
     end
   endfunction
@@ -941,6 +1005,13 @@ module rdv_match_tb;
   function automatic void drive();
     next_rst_n = 1'b1;
 
+    // A scenario that found the partition stuck goes on from a clean model.
+    if (flush_due) begin
+      report_notes();
+      flush();
+      flush_due = 1'b0;
+    end
+
     // Reset in progress: every input is noise, and none may be taken.
     if (reset_left > 0) begin
       if (!in_reset) begin
@@ -955,6 +1026,8 @@ module rdv_match_tb;
       next_hdr_peer = 6'($urandom);
       next_hdr_tag = 24'($urandom);
       next_hdr_slot = 9'($urandom);
+      next_hdr_eager = eager_on ? 1'($urandom) : 1'b0;
+      next_hdr_length_high = eager_on ? 8'($urandom) : 8'd0;
       next_grant_valid = 1'($urandom);
       next_grant_peer = 6'($urandom);
       next_grant_tag = 24'($urandom);
@@ -1001,6 +1074,8 @@ module rdv_match_tb;
     hdr_peer <= next_hdr_peer;
     hdr_tag <= next_hdr_tag;
     hdr_slot <= next_hdr_slot;
+    hdr_eager <= next_hdr_eager;
+    hdr_length_high <= next_hdr_length_high;
     grant_valid <= next_grant_valid;
     grant_peer <= next_grant_peer;
     grant_tag <= next_grant_tag;
@@ -1028,7 +1103,8 @@ module rdv_match_tb;
 
     // a header in the first cycle after the reset ends
     if (first_access) begin
-      hdr_plan.push_back('{peer: 6'($urandom), tag: pick_tag(), slot: 9'($urandom), due: 0, forced: 1'b1, probe: 1'b0});
+      hdr_plan.push_back('{peer: 6'($urandom), tag: pick_tag(), slot: 9'($urandom), eager: 1'b0, length_high: 8'd0,
+                           due: 0, forced: 1'b1, probe: 1'b0});
     end
     while (reset_left != 0 || in_reset) begin
       @(negedge clk);
@@ -1048,13 +1124,10 @@ module rdv_match_tb;
       if (cycle - start > SETTLE_LIMIT) begin
         fail($sformatf("partition not idle after %0d cycles: %0d fetch replies, %0d post_done, %0d drops due, credits %0d %0d %0d",
                        SETTLE_LIMIT, fetch_notes.size(), posts_due, drops_due, hdr_credits, grant_credits, op_credits));
-        for (int p = 0; p < PEERS; p++) begin
-          if (match_notes[p].size() != 0) begin
-            fail($sformatf("peer %0d still waits for %0d notifications, first slot %0d",
-                           p, match_notes[p].size(), match_notes[p][0].slot));
-          end
-        end
-        flush();
+        // The driver reports and flushes, since this task is inlined at every
+        // call and its own loops over all peers made the bench slow to build.
+        flush_due = 1'b1;
+        @(negedge clk);
         return;
       end
     end
@@ -1066,7 +1139,13 @@ module rdv_match_tb;
 
   task automatic plan_header(int peer, bit [23:0] tag, bit [8:0] slot, bit forced = 1'b0, bit probe = 1'b0,
                              int delay = 0);
-    hdr_plan.push_back('{peer: 6'(peer), tag: tag, slot: slot, due: cycle + delay, forced: forced, probe: probe});
+    hdr_plan.push_back('{peer: 6'(peer), tag: tag, slot: slot, eager: 1'b0, length_high: 8'd0, due: cycle + delay,
+                         forced: forced, probe: probe});
+  endtask
+
+  task automatic plan_eager(int peer, bit [31:0] length, bit [8:0] slot, bit forced = 1'b0, int delay = 0);
+    hdr_plan.push_back('{peer: 6'(peer), tag: length[23:0], slot: slot, eager: 1'b1, length_high: length[31:24],
+                         due: cycle + delay, forced: forced, probe: 1'b0});
   endtask
 
   task automatic plan_grant(int peer, bit [23:0] tag, bit [63:0] record, bit orphan = 1'b0, bit forced = 1'b0,
@@ -1149,6 +1228,8 @@ module rdv_match_tb;
     overflow[1] = 1'b0;
     retire_on = 1'b1;
     grant_any_time = 1'b0;
+    eager_permille = 0;
+    length_pool_permille = 700;
   endfunction
 
   function automatic void pick_peers(int count, int bank);
@@ -1908,6 +1989,261 @@ module rdv_match_tb;
     drain_all();
   endtask
 
+  // EAGER POSTS
+  task automatic await_fetches();
+    longint start;
+
+    start = cycle;
+    while (fetch_notes.size() != 0 || op_plan.size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > STALL_LIMIT) begin
+        fail("fetch in a full bank got no reply");
+        return;
+      end
+    end
+  endtask
+
+  // Eager posts between rendezvous headers of one peer. No grant matches an
+  // eager post, not even one whose tag is the post's low length bits, and a
+  // fetch returns the eager post's word while it heads the list.
+  task automatic scenario_eager_lists(int bank);
+    int        peer;
+    bit [31:0] lengths[2];
+    bit [23:0] tags[2];
+    bit [23:0] shared;
+
+    begin_scenario($sformatf("eager posts among headers in bank %0d", bank));
+    peer = bank_peer(bank);
+    foreach (lengths[i]) begin
+      lengths[i] = $urandom;
+      tags[i] = random_tag();
+    end
+
+    // first on an empty list, then behind a rendezvous header
+    plan_eager(peer, lengths[0], 9'($urandom));
+    plan_header(peer, tags[0], 9'($urandom));
+    plan_eager(peer, lengths[1], 9'($urandom));
+    plan_header(peer, tags[1], 9'($urandom));
+
+    // The first grant finds no open header with the first length's low bits
+    // and is listed. The others walk past the eager posts.
+    plan_grant(peer, lengths[0][23:0], random_record());
+    plan_grant(peer, tags[1], random_record());
+    plan_grant(peer, tags[0], random_record());
+    settle(20);
+
+    // eager and rendezvous heads in turn
+    plan_op(peer, 1'b0, 1'b1);
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b0);
+    settle(20);
+
+    // the listed grant goes to a rendezvous header of its tag
+    plan_header(peer, lengths[0][23:0], 9'($urandom));
+    settle(20);
+    plan_op(peer, 1'b1, 1'b1);
+    settle(20);
+
+    // An eager post with the low bits of a shared tag between two open
+    // headers of that tag. Two grants of the tag take the headers, and a
+    // third is listed.
+    shared = random_tag();
+    plan_header(peer, shared, 9'($urandom));
+    plan_eager(peer, {8'($urandom), shared}, 9'($urandom));
+    plan_header(peer, shared, 9'($urandom));
+    settle(20);
+    plan_grant(peer, shared, random_record());
+    plan_grant(peer, shared, random_record());
+    plan_grant(peer, shared, random_record());
+    settle(20);
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b0);
+    settle(20);
+    plan_header(peer, shared, 9'($urandom));
+    settle(20);
+    plan_op(peer, 1'b1, 1'b0);
+    settle(20);
+  endtask
+
+  // An eager post taken into each walk context in turn, behind grants that
+  // walk lists of other peers in the other bank or in its own.
+  task automatic scenario_eager_contexts();
+    int        peer;
+    int        bank;
+    int        walker_bank;
+    int        walker;
+    int        walkers[$];
+    bit [23:0] walk_tags[$];
+
+    begin_scenario("eager posts in each walk context");
+    for (int round = 0; round < 8; round++) begin
+      bank = round % 2;
+      walker_bank = (round / 4 == 0) ? 1 - bank : bank;
+      peer = bank_peer(bank);
+      walkers.delete();
+      walk_tags.delete();
+      while (walkers.size() < round % 4) begin
+        walker = bank_peer(walker_bank);
+        if (walker != peer && !(walker inside {walkers})) begin
+          walkers.push_back(walker);
+          build_list(walker, 12);
+        end
+      end
+      foreach (walkers[i]) begin
+        walk_tags.push_back(random_tag());
+        plan_header(walkers[i], walk_tags[i], 9'($urandom));
+      end
+      settle(20);
+      occupy_contexts(walkers, walk_tags);
+      plan_eager(peer, $urandom, 9'($urandom), .delay(round % 4 + 3));
+      settle(20);
+      plan_op(peer, 1'b0, 1'b1);
+      plan_op(peer, 1'b1, 1'b1);
+      settle(20);
+      drain_all();
+    end
+  endtask
+
+  // An eager post of a peer whose grant walks a long header list parks in a
+  // walk context and resumes. It must be appended without a walk, although
+  // the peer's grant list holds a grant with its low length bits.
+  task automatic scenario_eager_resume(int bank);
+    int        peer;
+    bit [23:0] listed_tag;
+    bit [23:0] walk_tag;
+
+    begin_scenario($sformatf("eager post resumes in bank %0d", bank));
+    peer = bank_peer(bank);
+    build_list(peer, 24);
+    listed_tag = random_tag();
+    walk_tag = random_tag();
+    plan_grant(peer, listed_tag, random_record());
+    settle(20);
+    plan_grant(peer, walk_tag, random_record());
+    plan_eager(peer, {8'($urandom), listed_tag}, 9'($urandom), .delay(2));
+    settle(60);
+
+    // header last on both listed grants, behind the eager post
+    plan_header(peer, listed_tag, 9'($urandom));
+    plan_header(peer, walk_tag, 9'($urandom));
+    settle(20);
+    drain_all();
+  endtask
+
+  // A full bank. An eager post waits for an entry like a header that
+  // misses, a rendezvous header of its peer waits behind it, and a grant
+  // with the eager post's low length bits misses and is dropped. A retire of
+  // its own peer frees the entry for the eager post, and one of another peer
+  // the entry for the header.
+  task automatic scenario_eager_full(int bank);
+    int        peer;
+    int        other;
+    int        filler;
+    bit [31:0] length;
+    bit [23:0] tags[3];
+
+    begin_scenario($sformatf("eager post in full bank %0d", bank));
+    apply_reset(3, 1'b0);
+    orphan_limit = BANK_ENTRIES;
+    peer = bank_peer(bank);
+    do begin
+      other = bank_peer(bank);
+    end while (other == peer);
+    do begin
+      filler = bank_peer(bank);
+    end while (filler == peer || filler == other);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+    end
+    length = $urandom;
+    plan_header(peer, tags[0], 9'($urandom));
+    plan_grant(peer, tags[0], random_record());
+    plan_header(other, tags[1], 9'($urandom));
+    plan_grant(other, tags[1], random_record());
+    settle(20);
+    fill_bank(bank, filler);
+
+    plan_eager(peer, length, 9'($urandom), .forced(1'b1));
+    plan_header(peer, tags[2], 9'($urandom), .forced(1'b1), .delay(1));
+    plan_grant(peer, length[23:0], random_record(), .forced(1'b1), .dropped(1'b1), .delay(4));
+    wait_cycles(60);
+    if (drops_due != 0) begin
+      fail("grant with the low length bits of a waiting eager post was not dropped in a full bank");
+    end
+
+    plan_op(peer, 1'b1, 1'b0);
+    await_retires();
+    await_notes('{peer}, "eager post in a full bank was not listed after the retire of its peer");
+    plan_op(peer, 1'b0, 1'b1);
+    await_fetches();
+
+    plan_op(other, 1'b1, 1'b0);
+    await_retires();
+    plan_grant(peer, tags[2], random_record());
+    await_notes('{peer}, "header behind an eager post in a full bank was not listed after the retire");
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b0);
+    settle(40);
+    orphan_limit = 24;
+    apply_reset(2, 1'b0);
+  endtask
+
+  // Eager posts mixed with rendezvous headers and grants of few peers. Grant
+  // tags and the low length bits come from one small pool, and the note
+  // credits are held back at times.
+  task automatic scenario_eager_traffic(int rounds, int length);
+    begin_scenario("eager traffic");
+    for (int round = 0; round < rounds; round++) begin
+      traffic_defaults();
+      pick_peers($urandom_range(8, 1), draw(500) ? $urandom_range(1, 0) : -1);
+      set_tags($urandom_range(3, 1));
+      eager_permille = $urandom_range(600, 150);
+      length_pool_permille = $urandom_range(1000, 300);
+      hdr_permille = $urandom_range(1000, 400);
+      grant_permille = $urandom_range(1000, 400);
+      early_permille = $urandom_range(400, 0);
+      orphan_permille = draw(300) ? 10 : 0;
+      op_permille = $urandom_range(1000, 300);
+      fetch_permille = $urandom_range(700, 100);
+      lone_fetch_permille = $urandom_range(150, 0);
+      empty_op_permille = $urandom_range(30, 0);
+      grant_delay_max = $urandom_range(60, 0);
+      early_delay_max = $urandom_range(20, 1);
+      gen_on = 1'b1;
+      for (int step = 0; step < length / 50; step++) begin
+        drain_permille = draw(150) ? 0 : $urandom_range(1000, 100);
+        wait_cycles(50);
+        if (round % 4 == 1 && step == length / 100) begin
+          apply_reset($urandom_range(3, 1), 1'b1);
+        end
+      end
+      drain_all();
+    end
+  endtask
+
+  // Every retired eager post has given its entry back, so each bank takes
+  // orphans up to its last entry and drops the next grant.
+  task automatic check_banks_free();
+    int fillers[2];
+
+    begin_scenario("bank entries after eager traffic");
+    orphan_limit = BANK_ENTRIES;
+    for (int bank = 0; bank < 2; bank++) begin
+      fillers[bank] = bank_peer(bank);
+      fill_bank(bank, fillers[bank]);
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      plan_grant(fillers[bank], {ORPHAN_MARK, 20'($urandom)}, random_record(), .orphan(1'b1), .forced(1'b1),
+                 .dropped(1'b1));
+    end
+    settle(40);
+    orphan_limit = 24;
+    apply_reset(2, 1'b0);
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -1918,6 +2254,8 @@ module rdv_match_tb;
     hdr_peer = '0;
     hdr_tag = '0;
     hdr_slot = '0;
+    hdr_eager = 1'b0;
+    hdr_length_high = '0;
     grant_valid = 1'b0;
     grant_peer = '0;
     grant_tag = '0;
@@ -1936,6 +2274,7 @@ module rdv_match_tb;
     in_reset = 1'b0;
     skip_events = 1'b0;
     reset_seen = 1'b0;
+    flush_due = 1'b0;
     last_event = 0;
     sent_headers = 0;
     sent_grants = 0;
@@ -1947,6 +2286,10 @@ module rdv_match_tb;
     held_cycles = 0;
     probes_checked = 0;
     resets_done = 0;
+    eager_on = 1'b0;
+    sent_eager = 0;
+    eager_fetches = 0;
+    eager_tag_grants = 0;
     credit_driven_1 = 1'b0;
     credit_driven_2 = 1'b0;
     flush();
@@ -1998,6 +2341,22 @@ module rdv_match_tb;
         scenario_cross_peer(0);
         scenario_cross_peer(1);
       end
+      "eager_park": begin
+        eager_on = 1'b1;
+        scenario_eager_lists(0);
+        scenario_eager_lists(1);
+        scenario_eager_contexts();
+        scenario_eager_resume(0);
+        scenario_eager_resume(1);
+        scenario_eager_full(0);
+        scenario_eager_full(1);
+        scenario_eager_traffic(12, 1500);
+        check_banks_free();
+        if (eager_fetches == 0 || eager_tag_grants == 0) begin
+          fail($sformatf("eager cases not reached: %0d fetch replies for eager heads, %0d grants with eager length bits",
+                         eager_fetches, eager_tag_grants));
+        end
+      end
       "full_drain": begin
         scenario_drain_one(0);
         scenario_drain_one(1);
@@ -2014,6 +2373,10 @@ module rdv_match_tb;
     $display("%0d latency probes, %0d resets, %0d cycles with a notification held", probes_checked, resets_done,
              held_cycles);
     $display("%0d notifications left ahead of an earlier match of their peer", out_of_order);
+    if (eager_on) begin
+      $display("%0d eager posts, %0d fetch replies for eager heads, %0d grants with eager length bits",
+               sent_eager, eager_fetches, eager_tag_grants);
+    end
     $display("%0d cycles", cycle);
     if (errors > 0) begin
       $display("%0d errors", errors);

@@ -9,6 +9,7 @@ module rdv_release_tb;
   localparam int ALLOC_DEPTH    = 64;
   localparam int OUTPUT_ENTRIES = 3;    // wr_desc register and the queue behind it
   localparam int RECORD_ENTRIES = 16;
+  localparam int CHECK_CREDITS  = 4;    // charge requests outstanding at most
   localparam int MAX_ERRORS     = 30;
 
   // LATENCY IN EDGES, FROM THE RELEASE INPUT REGISTER TO THE WR_DESC REGISTER
@@ -17,7 +18,7 @@ module rdv_release_tb;
 
   // POST KINDS
   localparam bit [1:0] KIND_EAGER      = 2'd0;
-  localparam bit [1:0] KIND_EAGER_WAIT = 2'd1;
+  localparam bit [1:0] KIND_PARKED     = 2'd1;
   localparam bit [1:0] KIND_RENDEZVOUS = 2'd2;
 
   typedef struct {
@@ -25,12 +26,19 @@ module rdv_release_tb;
     bit [7:0]  peer;
     bit [1:0]  kind;
     longint    posted;
-    longint    covered;     // -1 until the cover is sent
     longint    noted;       // -1 until the notification is sent
-    bit [63:0] record;
+    longint    fetched;     // parked: -1 until its length is fetched
+    longint    checked;     // parked: -1 until its charge request is seen
+    longint    covered;     // parked: -1 until the cover is sent
+    bit [63:0] record;      // grant record, or a parked post's partition word
     longint    shown;       // first cycle at the output, -1 before
     longint    sent;        // cycle of the wr_desc transfer, -1 before
   } post_t;
+
+  typedef struct {
+    longint due;
+    int     post;
+  } cover_t;
 
   typedef struct {
     bit        retire;
@@ -77,6 +85,10 @@ module rdv_release_tb;
   logic          cover_valid;
   logic [8:0]    cover_slot;
   logic [7:0]    cover_peer;
+  logic          check_valid;
+  logic [8:0]    check_slot;
+  logic [7:0]    check_peer;
+  logic [31:0]   check_length;
   logic [1:0]    bus_valid;
   logic [1:0]    bus_fetch;
   logic [1:0][7:0]  bus_peer;
@@ -113,6 +125,10 @@ module rdv_release_tb;
     .cover_valid      (cover_valid),
     .cover_slot       (cover_slot),
     .cover_peer       (cover_peer),
+    .check_valid      (check_valid),
+    .check_slot       (check_slot),
+    .check_peer       (check_peer),
+    .check_length     (check_length),
     .n0_valid         (bus_valid[0]),
     .n0_fetch         (bus_fetch[0]),
     .n0_peer          (bus_peer[0]),
@@ -162,16 +178,20 @@ module rdv_release_tb;
   int       post_rate = 0;
   int       desc_rate = 0;
   int       note_rate = 0;
-  int       cover_rate = 0;
   int       ready_rate = 1000;
   int       take_rate = 1000;
   int       credit_rate = 1000;
   int       eager_share = 300;
-  int       wait_share = 200;
+  int       parked_share = 200;
   int       desc_lead_max = ALLOC_DEPTH;  // descriptors ahead of post records
   int       post_lead_max = ALLOC_DEPTH;  // post records ahead of descriptors
   int       note_delay = 4;               // post record to notification, at least
   int       reply_delay_max = 6;
+  int       cover_delay_min = 1;          // charge request to cover
+  int       cover_delay_max = 8;
+  int       cover_long_rate = 0;          // covers that wait long, per thousand
+  int       cover_long_max = 600;
+  bit       cover_hold = 1'b0;
   int       credit_delay_max = 2;
   int       note_bank = -1;               // notify only slots of this bank, -1 for all
   bit       enable = 1'b1;
@@ -182,7 +202,6 @@ module rdv_release_tb;
   bit [7:0] forced_peer[$];
   bit [1:0] forced_kind[$];
   int       forced_notes[$];
-  int       forced_covers[$];
 
   // MODEL
   post_t      posts[$];
@@ -192,13 +211,13 @@ module rdv_release_tb;
   bit [8:0]   slot_queue[$];
   bit [8:0]   fed_log[$];
   int         peer_order[256][$];      // posts of each peer not yet sent
-  int         header_list[256][$];     // rendezvous posts not yet retired
+  int         header_list[256][$];     // rendezvous and parked posts not yet retired
   int         unnoted[4][$];
-  int         uncovered[$];
+  cover_t     covers_due[$];
   op_t        op_queue[4][$];
   longint     op_credit_due[4][$];
   reply_t     replies[4][$];
-  int         retire_due[4][$];        // rendezvous posts sent, in wire order
+  int         retire_due[4][$];        // rendezvous and parked posts sent, in wire order
   int         slot_post[SLOTS];
   bit         slot_waiting[SLOTS];     // fed and not yet posted
   reuse_t     reuse_watch[$];
@@ -211,7 +230,13 @@ module rdv_release_tb;
   int         retires_seen;
   int         sent_total;
   int         sent_eager;
+  int         sent_parked;
   int         sent_rendezvous;
+  int         charge_open;             // parked posts fetched or charged and not yet covered
+  int         charge_open_max;
+  int         checks_seen;
+  int         checks_fetched;          // charge requests whose length came by a fetch
+  int         fetches_behind_parked;   // record fetches in one message with a parked post's retire
   int         out_item;
   bit         eager_done_due;
   bit [1:0]   eager_done_due_part;
@@ -268,10 +293,9 @@ module rdv_release_tb;
     next_desc_made = 1'b0;
     slot_queue.delete();
     fed_log.delete();
-    uncovered.delete();
+    covers_due.delete();
     reuse_watch.delete();
     forced_notes.delete();
-    forced_covers.delete();
     for (int p = 0; p < 256; p++) begin
       peer_order[p].delete();
       header_list[p].delete();
@@ -292,6 +316,7 @@ module rdv_release_tb;
     slots_received = 0;
     slot_credits_sent = 0;
     credit_owed = 0;
+    charge_open = 0;
     sent_total = 0;
     out_item = -1;
     eager_done_due = 1'b0;
@@ -332,6 +357,7 @@ module rdv_release_tb;
     op_t    op;
     int     n;
     int     ahead;
+    bit     parked_retired;
 
     for (int j = 0; j < 4; j++) begin
       if (!op_valid[j]) begin
@@ -350,10 +376,11 @@ module rdv_release_tb;
         fail($sformatf("operation to partition %0d for peer %0d with neither retire nor fetch", j, op.peer));
       end
 
+      parked_retired = 1'b0;
       if (op.retire) begin
         retires_seen++;
         if (header_list[op.peer].size() == 0) begin
-          fail($sformatf("retire for peer %0d with no rendezvous post listed", op.peer));
+          fail($sformatf("retire for peer %0d with no partition entry listed", op.peer));
         end else begin
           n = header_list[op.peer][0];
           if (posts[n].sent < 0) begin
@@ -362,6 +389,7 @@ module rdv_release_tb;
           if (retire_due[j].size() == 0 || retire_due[j][0] != n) begin
             fail($sformatf("retire for peer %0d out of the wire order of partition %0d", op.peer, j));
           end
+          parked_retired = posts[n].kind == KIND_PARKED;
           void'(header_list[op.peer].pop_front());
           foreach (retire_due[j][i]) begin
             if (retire_due[j][i] == n) begin
@@ -375,12 +403,23 @@ module rdv_release_tb;
       if (op.fetch) begin
         fetches_seen++;
         if (header_list[op.peer].size() == 0) begin
-          fail($sformatf("fetch for peer %0d with no rendezvous post listed", op.peer));
+          fail($sformatf("fetch for peer %0d with no partition entry listed", op.peer));
           op.fetch = 1'b0;
         end else begin
           n = header_list[op.peer][0];
           if (posts[n].noted < 0) begin
             fail($sformatf("fetch for peer %0d whose head post %0d has no notification", op.peer, n));
+          end
+          if (parked_retired && posts[n].kind == KIND_RENDEZVOUS) begin
+            fetches_behind_parked++;
+          end
+          if (posts[n].kind == KIND_PARKED) begin
+            if (posts[n].fetched >= 0 || posts[n].checked >= 0) begin
+              fail($sformatf("second charge request of parked post %0d of peer %0d, by a fetch", n, op.peer));
+            end else begin
+              posts[n].fetched = cycle;
+              open_charge();
+            end
           end
           if (posts[n].sent >= 0) begin
             fail($sformatf("fetch for peer %0d whose head post %0d already left", op.peer, n));
@@ -404,6 +443,69 @@ module rdv_release_tb;
         max_ops_waiting = op_queue[j].size();
       end
     end
+  endfunction
+
+  // A parked post holds a charge request from its fetch, or from its
+  // request when its notification came at the head, until its cover. The
+  // release takes the request earlier than either is seen here, so this
+  // count never exceeds its own.
+  function automatic void open_charge();
+    charge_open++;
+    if (charge_open > charge_open_max) begin
+      charge_open_max = charge_open;
+    end
+    if (charge_open > CHECK_CREDITS) begin
+      fail($sformatf("%0d charge requests outstanding, at most %0d allowed", charge_open, CHECK_CREDITS));
+    end
+  endfunction
+
+  // The credit model answers each request once, after a delay that is
+  // sometimes long.
+  function automatic void check_charge();
+    int     n;
+    int     ahead;
+    longint delay;
+
+    if (check_valid !== 1'b1) begin
+      return;
+    end
+    checks_seen++;
+    n = slot_post[check_slot];
+    if (n < 0 || posts[n].kind != KIND_PARKED || posts[n].sent >= 0) begin
+      fail($sformatf("charge request for slot %0d of peer %0d, which holds no parked post", check_slot, check_peer));
+      return;
+    end
+    if (check_peer !== posts[n].peer || check_length !== posts[n].record[63:32]) begin
+      fail($sformatf("charge request for parked post %0d: peer %0d length %h, expected peer %0d length %h", n,
+                     check_peer, check_length, posts[n].peer, posts[n].record[63:32]));
+    end
+    if (posts[n].noted < 0) begin
+      fail($sformatf("charge request for parked post %0d of peer %0d before its notification", n, posts[n].peer));
+    end
+    if (posts[n].checked >= 0) begin
+      fail($sformatf("second charge request for parked post %0d of peer %0d", n, posts[n].peer));
+      return;
+    end
+    ahead = 0;
+    foreach (peer_order[posts[n].peer][i]) begin
+      if (peer_order[posts[n].peer][i] == n) begin
+        break;
+      end
+      ahead++;
+    end
+    if (ahead > OUTPUT_ENTRIES) begin
+      fail($sformatf("charge request for parked post %0d of peer %0d with %0d earlier posts not yet read", n,
+                     posts[n].peer, ahead));
+    end
+    posts[n].checked = cycle;
+    if (posts[n].fetched >= 0) begin
+      checks_fetched++;
+    end else begin
+      open_charge();
+    end
+    delay = draw(cover_long_rate) ? $urandom_range(cover_long_max, cover_delay_max)
+                                  : $urandom_range(cover_delay_max, cover_delay_min);
+    covers_due.push_back('{due: cycle + delay, post: n});
   endfunction
 
   function automatic void check_eager_done();
@@ -457,10 +559,10 @@ module rdv_release_tb;
           fail($sformatf("rendezvous post %0d of peer %0d released without its notification", n, peer));
         end
       end
-      KIND_EAGER_WAIT: begin
+      KIND_PARKED: begin
         low = descs[n][63:0];
         if (posts[n].covered < 0 || cycle - posts[n].covered < 1 + NOTE_EDGES) begin
-          fail($sformatf("eager post %0d of peer %0d released without its cover", n, peer));
+          fail($sformatf("parked post %0d of peer %0d released without its cover", n, peer));
         end
       end
       default: begin
@@ -504,8 +606,12 @@ module rdv_release_tb;
       void'(peer_order[peer].pop_front());
     end
     sent_total++;
-    if (posts[n].kind == KIND_RENDEZVOUS) begin
-      sent_rendezvous++;
+    if (posts[n].kind != KIND_EAGER) begin
+      if (posts[n].kind == KIND_PARKED) begin
+        sent_parked++;
+      end else begin
+        sent_rendezvous++;
+      end
       retire_due[partition_of(posts[n].peer)].push_back(n);
     end else begin
       sent_eager++;
@@ -569,16 +675,22 @@ module rdv_release_tb;
     end else if (draw(post_rate) && peer_pool.size() > 0) begin
       post.peer = peer_pool[$urandom_range(peer_pool.size() - 1, 0)];
       roll = $urandom_range(999, 0);
-      post.kind = (roll < eager_share) ? KIND_EAGER : (roll < eager_share + wait_share) ? KIND_EAGER_WAIT : KIND_RENDEZVOUS;
+      post.kind = (roll < eager_share) ? KIND_EAGER : (roll < eager_share + parked_share) ? KIND_PARKED : KIND_RENDEZVOUS;
     end else begin
       return;
     end
 
+    // A parked post's partition entry holds its length and its slot.
     post.slot = slot_queue.pop_front();
     post.posted = cycle;
-    post.covered = -1;
     post.noted = -1;
+    post.fetched = -1;
+    post.checked = -1;
+    post.covered = -1;
     post.record = {$urandom, $urandom};
+    if (post.kind == KIND_PARKED) begin
+      post.record = {post.record[63:32], 23'd0, post.slot};
+    end
     post.shown = -1;
     post.sent = -1;
     n = posts.size();
@@ -587,11 +699,9 @@ module rdv_release_tb;
     slot_post[post.slot] = n;
     peer_order[post.peer].push_back(n);
     part = partition_of(post.peer);
-    if (post.kind == KIND_RENDEZVOUS) begin
+    if (post.kind != KIND_EAGER) begin
       header_list[post.peer].push_back(n);
       unnoted[part].push_back(n);
-    end else if (post.kind == KIND_EAGER_WAIT) begin
-      uncovered.push_back(n);
     end
     credit_owed++;
     if (listed_posts() > max_listed) begin
@@ -624,35 +734,32 @@ module rdv_release_tb;
     end
   endfunction
 
-  // A cover follows its post record by at least a cycle.
+  // One cover a cycle, for a charge request whose delay has run out.
   function automatic void drive_cover();
     int pick;
+    int seen;
     int n;
 
+    if (cover_hold) begin
+      return;
+    end
     pick = -1;
-    if (forced_covers.size() > 0) begin
-      n = forced_covers[0];
-      if (posts[n].posted < cycle) begin
-        void'(forced_covers.pop_front());
-        foreach (uncovered[i]) begin
-          if (uncovered[i] == n) begin
-            pick = i;
-            break;
-          end
+    seen = 0;
+    foreach (covers_due[i]) begin
+      if (covers_due[i].due <= cycle) begin
+        seen++;
+        if ($urandom_range(seen - 1, 0) == 0) begin
+          pick = i;
         end
-      end
-    end else if (uncovered.size() > 0 && draw(cover_rate)) begin
-      pick = $urandom_range(uncovered.size() - 1, 0);
-      if (posts[uncovered[pick]].posted >= cycle) begin
-        pick = -1;
       end
     end
     if (pick < 0) begin
       return;
     end
-    n = uncovered[pick];
-    uncovered.delete(pick);
+    n = covers_due[pick].post;
+    covers_due.delete(pick);
     posts[n].covered = cycle;
+    charge_open--;
     cover_valid = 1'b1;
     cover_slot = posts[n].slot;
     cover_peer = posts[n].peer;
@@ -786,9 +893,9 @@ module rdv_release_tb;
     end
     if (reset_prev) begin
       if (desc_out_valid !== 1'b0 || slot_valid !== 1'b0 || op_valid !== 4'd0 ||
-          eager_done_valid !== 1'b0 || desc_in_ready !== 1'b0) begin
-        fail($sformatf("outputs not idle in reset: wr_desc %b slot %b op %b eager_done %b ready %b",
-                       desc_out_valid, slot_valid, op_valid, eager_done_valid, desc_in_ready));
+          eager_done_valid !== 1'b0 || desc_in_ready !== 1'b0 || check_valid !== 1'b0) begin
+        fail($sformatf("outputs not idle in reset: wr_desc %b slot %b op %b eager_done %b ready %b check %b",
+                       desc_out_valid, slot_valid, op_valid, eager_done_valid, desc_in_ready, check_valid));
       end
     end else begin
       if (reset_prev2 && desc_in_ready !== 1'b0) begin
@@ -799,6 +906,7 @@ module rdv_release_tb;
       end
       check_slot_feed();
       check_operations();
+      check_charge();
       check_eager_done();
       check_output();
     end
@@ -878,7 +986,7 @@ module rdv_release_tb;
   endtask
 
   function automatic bit drained();
-    if (sent_total != posts.size() || eager_done_due || forced_peer.size() > 0) begin
+    if (sent_total != posts.size() || eager_done_due || forced_peer.size() > 0 || covers_due.size() > 0) begin
       return 1'b0;
     end
     for (int j = 0; j < 4; j++) begin
@@ -896,10 +1004,10 @@ module rdv_release_tb;
     shown = 0;
     for (int p = 0; p < 256 && shown < 8; p++) begin
       if (peer_order[p].size() > 0) begin
-        $display("  peer %0d: %0d posts waiting, head post %0d kind %0d slot %0d noted %0d covered %0d descriptor %0b",
+        $display("  peer %0d: %0d posts waiting, head post %0d kind %0d slot %0d noted %0d fetched %0d checked %0d covered %0d descriptor %0b",
                  p, peer_order[p].size(), peer_order[p][0], posts[peer_order[p][0]].kind,
-                 posts[peer_order[p][0]].slot, posts[peer_order[p][0]].noted,
-                 posts[peer_order[p][0]].covered, peer_order[p][0] < descs.size());
+                 posts[peer_order[p][0]].slot, posts[peer_order[p][0]].noted, posts[peer_order[p][0]].fetched,
+                 posts[peer_order[p][0]].checked, posts[peer_order[p][0]].covered, peer_order[p][0] < descs.size());
         shown++;
       end
     end
@@ -914,7 +1022,6 @@ module rdv_release_tb;
     post_rate = 1000;
     desc_rate = 1000;
     note_rate = 1000;
-    cover_rate = 1000;
     ready_rate = 1000;
     take_rate = 1000;
     credit_rate = 1000;
@@ -924,6 +1031,10 @@ module rdv_release_tb;
     note_bank = -1;
     credit_delay_max = 2;
     reply_delay_max = 6;
+    cover_delay_min = 1;
+    cover_delay_max = 8;
+    cover_long_rate = 0;
+    cover_hold = 1'b0;
     enable = 1'b1;
   endfunction
 
@@ -934,7 +1045,7 @@ module rdv_release_tb;
 
     flow_settings();
     start = cycle;
-    while (!drained() || uncovered.size() > 0 || posts.size() != descs.size()) begin
+    while (!drained() || posts.size() != descs.size()) begin
       if (cycle - start > limit) begin
         fail($sformatf("%s: not drained after %0d cycles, %0d of %0d posts sent, %0d descriptors taken, %0d slots queued",
                        what, limit, sent_total, posts.size(), descs.size(), slot_queue.size()));
@@ -953,12 +1064,16 @@ module rdv_release_tb;
     if (desc_in_ready !== 1'b1) begin
       fail($sformatf("%s: desc_in_ready low with nothing in flight", what));
     end
+    if (charge_open != 0) begin
+      fail($sformatf("%s: %0d charge requests still open after the drain", what, charge_open));
+    end
   endtask
 
   localparam int FIELD_NOTED   = 0;
   localparam int FIELD_COVERED = 1;
   localparam int FIELD_SHOWN   = 2;
   localparam int FIELD_SENT    = 3;
+  localparam int FIELD_CHECKED = 4;
 
   function automatic longint post_field(int n, int field);
     if (n >= posts.size()) begin
@@ -967,6 +1082,7 @@ module rdv_release_tb;
     case (field)
       FIELD_NOTED: return posts[n].noted;
       FIELD_COVERED: return posts[n].covered;
+      FIELD_CHECKED: return posts[n].checked;
       FIELD_SHOWN: return posts[n].shown;
       default: return posts[n].sent;
     endcase
@@ -1045,12 +1161,6 @@ module rdv_release_tb;
       wait_post(n, FIELD_NOTED, {what, " notification"}, 50);
       event_cycle = posts[n].noted;
       edges = NOTE_EDGES;
-    end else if (kind == KIND_EAGER_WAIT) begin
-      wait_cycles(8);
-      forced_covers.push_back(n);
-      wait_post(n, FIELD_COVERED, {what, " cover"}, 50);
-      event_cycle = posts[n].covered;
-      edges = NOTE_EDGES;
     end else begin
       event_cycle = posts[n].posted;
       edges = EAGER_EDGES;
@@ -1061,6 +1171,62 @@ module rdv_release_tb;
                      posts[n].shown - event_cycle, 1 + edges));
     end
     wait_post(n, FIELD_SENT, {what, " transfer"}, 50);
+    desc_lead_max = 0;
+  endtask
+
+  // The parked path on an idle unit, with the cover sent as soon as the
+  // request is seen. Its notification comes at the head, so the length goes
+  // to the request queue at once, or before a rendezvous post ahead of it
+  // leaves, so the release fetches it when it comes to the head.
+  task automatic parked_round_trip(bit [7:0] peer, bit early_note);
+    int     n;
+    longint start;
+
+    n = posts.size() + int'(early_note);
+    desc_lead_max = 2;
+    desc_rate = 1000;
+    while (descs.size() <= n) begin
+      @(posedge clk);
+    end
+    wait_cycles(6);
+    if (early_note) begin
+      forced_peer.push_back(peer);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    forced_peer.push_back(peer);
+    forced_kind.push_back(KIND_PARKED);
+    while (posts.size() <= n) begin
+      @(posedge clk);
+    end
+    cover_delay_min = 0;
+    cover_delay_max = 0;
+    if (early_note) begin
+      wait_cycles(6);
+      forced_notes.push_back(n);
+      wait_post(n, FIELD_NOTED, "parked notification", 50);
+      wait_cycles(6);
+      forced_notes.push_back(n - 1);
+      wait_post(n - 1, FIELD_NOTED, "rendezvous notification", 50);
+      wait_post(n - 1, FIELD_SENT, "rendezvous post ahead of a parked post", 50);
+      start = posts[n - 1].sent;
+    end else begin
+      wait_cycles(8);
+      forced_notes.push_back(n);
+      wait_post(n, FIELD_NOTED, "parked notification", 50);
+      start = posts[n].noted;
+    end
+    wait_post(n, FIELD_SENT, "parked post", 100);
+    if (posts[n].sent >= 0) begin
+      if (early_note) begin
+        $display("parked round trip by fetch: from the wr_desc transfer ahead, fetch at %0d, request at %0d, cover at %0d, wr_desc_valid at %0d cycles",
+                 posts[n].fetched - start, posts[n].checked - start, posts[n].covered - start, posts[n].shown - start);
+      end else begin
+        $display("parked round trip at the head: from the notification, request at %0d, cover at %0d, wr_desc_valid at %0d cycles",
+                 posts[n].checked - start, posts[n].covered - start, posts[n].shown - start);
+      end
+    end
+    cover_delay_min = 1;
+    cover_delay_max = 8;
     desc_lead_max = 0;
   endtask
 
@@ -1094,12 +1260,12 @@ module rdv_release_tb;
     flow_settings();
     post_rate = 0;
     note_rate = 0;
-    cover_rate = 0;
     latency_case(KIND_EAGER, peer_in(0), "eager");
     latency_case(KIND_RENDEZVOUS, peer_in(1), "rendezvous M1");
     latency_case(KIND_RENDEZVOUS, peer_in(2), "rendezvous M2");
-    latency_case(KIND_EAGER_WAIT, peer_in(3), "eager with cover");
     latency_case(KIND_EAGER, peer_in(3), "eager M3");
+    parked_round_trip(peer_in(2), 1'b0);
+    parked_round_trip(peer_in(3), 1'b1);
     drain("latency");
   endtask
 
@@ -1109,7 +1275,7 @@ module rdv_release_tb;
     flow_settings();
     use_peers_all();
     eager_share = 1000;
-    wait_share = 0;
+    parked_share = 0;
     post_rate = 0;
     desc_lead_max = 1000;
     wait_cycles(150);
@@ -1139,7 +1305,7 @@ module rdv_release_tb;
     flow_settings();
     use_peers_all();
     eager_share = 0;
-    wait_share = 0;
+    parked_share = 0;
     note_rate = 0;
     post_rate = 1000;
     desc_lead_max = ALLOC_DEPTH;
@@ -1174,7 +1340,7 @@ module rdv_release_tb;
     post_rate = 0;
     note_rate = 0;
     eager_share = 0;
-    wait_share = 0;
+    parked_share = 0;
     ready_rate = 0;
     desc_lead_max = ALLOC_DEPTH;
     heads = RECORD_ENTRIES + 4;
@@ -1214,7 +1380,7 @@ module rdv_release_tb;
     flow_settings();
     use_peers_partitions(4'b0101, 64);
     eager_share = 100;
-    wait_share = 100;
+    parked_share = 100;
     post_rate = 600;
     desc_lead_max = 8;
     take_rate = 0;
@@ -1238,7 +1404,7 @@ module rdv_release_tb;
       use_peers_random(peers);
     end
     eager_share = eager;
-    wait_share = 0;
+    parked_share = 0;
     post_rate = 1000;
     desc_lead_max = 16;
     post_lead_max = 16;
@@ -1273,7 +1439,7 @@ module rdv_release_tb;
     flow_settings();
     use_peers_random(24);
     eager_share = 300;
-    wait_share = 200;
+    parked_share = 200;
     desc_lead_max = 16;
     post_lead_max = 16;
     wait_cycles(200);
@@ -1284,7 +1450,7 @@ module rdv_release_tb;
     flow_settings();
     use_peers_random(24);
     eager_share = 300;
-    wait_share = 200;
+    parked_share = 200;
     take_rate = 0;
     desc_lead_max = 16;
     wait_cycles(150);
@@ -1294,7 +1460,7 @@ module rdv_release_tb;
     flow_settings();
     use_peers_random(24);
     eager_share = 300;
-    wait_share = 200;
+    parked_share = 200;
     desc_lead_max = 16;
     wait_cycles(300);
     drain("reset_in_flight");
@@ -1311,7 +1477,7 @@ module rdv_release_tb;
     flow_settings();
     use_peers_all();
     eager_share = 0;
-    wait_share = 0;
+    parked_share = 0;
     note_rate = 0;
     desc_lead_max = ALLOC_DEPTH;
     wait_cycles(900);
@@ -1349,6 +1515,160 @@ module rdv_release_tb;
     drain("one_bank", 40000);
   endtask
 
+  // PARKED POSTS
+  function automatic int sent_of(bit [7:0] peers[$]);
+    int count;
+
+    count = 0;
+    foreach (posts[n]) begin
+      if (posts[n].sent >= 0 && (posts[n].peer inside {peers})) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Six peers each have a parked post at the head and three posts behind
+  // it, and every cover is held. Four charge requests go out and no more,
+  // the posts of the six peers wait, and the eager and rendezvous posts of
+  // other peers keep leaving. The covers then come a few at a time.
+  task automatic parked_hold();
+    bit [7:0] held[$];
+    bit [7:0] peer;
+    int       others_from;
+    int       requested;
+    int       waiting;
+
+    phase = "parked_hold";
+    flow_settings();
+    while (held.size() < 6) begin
+      peer = peer_in(held.size() % 4);
+      if (!(peer inside {held})) begin
+        held.push_back(peer);
+      end
+    end
+    peer_pool.delete();
+    while (peer_pool.size() < 16) begin
+      peer = 8'($urandom);
+      if (!(peer inside {held})) begin
+        peer_pool.push_back(peer);
+      end
+    end
+    eager_share = 500;
+    parked_share = 0;
+    post_rate = 0;
+    desc_lead_max = 16;
+    post_lead_max = 16;
+    cover_hold = 1'b1;
+    foreach (held[i]) begin
+      forced_peer.push_back(held[i]);
+      forced_kind.push_back(KIND_PARKED);
+      forced_peer.push_back(held[i]);
+      forced_kind.push_back(KIND_EAGER);
+      forced_peer.push_back(held[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+      forced_peer.push_back(held[i]);
+      forced_kind.push_back(KIND_PARKED);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    post_rate = 600;
+    others_from = sent_total;
+    wait_cycles(600);
+
+    if (charge_open != CHECK_CREDITS || covers_due.size() != CHECK_CREDITS) begin
+      fail($sformatf("%0d charge requests outstanding and %0d seen with six parked heads, expected %0d",
+                     charge_open, covers_due.size(), CHECK_CREDITS));
+    end
+    requested = 0;
+    waiting = 0;
+    foreach (held[i]) begin
+      if (peer_order[held[i]].size() != 4) begin
+        fail($sformatf("peer %0d sent %0d posts behind its parked head", held[i], 4 - peer_order[held[i]].size()));
+        continue;
+      end
+      if (posts[peer_order[held[i]][0]].checked >= 0) begin
+        requested++;
+      end else if (posts[peer_order[held[i]][0]].fetched < 0) begin
+        waiting++;
+      end
+    end
+    if (requested != CHECK_CREDITS || waiting != 6 - CHECK_CREDITS) begin
+      fail($sformatf("%0d parked heads with a charge request and %0d without, expected %0d and %0d", requested,
+                     waiting, CHECK_CREDITS, 6 - CHECK_CREDITS));
+    end
+    $display("parked_hold: %0d posts of other peers left while four charge requests waited", sent_total - others_from);
+    if (sent_total - others_from < 200) begin
+      fail($sformatf("only %0d posts of other peers left in 600 cycles with four charge requests waiting",
+                     sent_total - others_from));
+    end
+
+    post_rate = 0;
+    cover_delay_min = 20;
+    cover_delay_max = 60;
+    cover_hold = 1'b0;
+    wait_cycles(400);
+    if (sent_of(held) != 24) begin
+      fail($sformatf("%0d of 24 posts of the held peers sent after the covers", sent_of(held)));
+    end
+    drain("parked_hold");
+  endtask
+
+  // A core reset with every charge request outstanding returns all four, so
+  // that four go out again after it.
+  task automatic parked_reset();
+    phase = "parked_reset";
+    for (int round = 0; round < 2; round++) begin
+      flow_settings();
+      use_peers_random(12);
+      eager_share = 200;
+      parked_share = 500;
+      post_rate = 500;
+      desc_lead_max = 16;
+      post_lead_max = 16;
+      cover_hold = 1'b1;
+      wait_cycles(400);
+      if (charge_open != CHECK_CREDITS) begin
+        fail($sformatf("round %0d: %0d charge requests outstanding with covers held, expected %0d", round,
+                       charge_open, CHECK_CREDITS));
+      end
+      if (round == 0) begin
+        apply_reset(2);
+      end
+    end
+    drain("parked_reset");
+  endtask
+
+  // Parked posts of few peers among eager and rendezvous posts, with covers
+  // that often wait long.
+  task automatic parked_random(int phases);
+    int length;
+
+    for (int i = 0; i < phases; i++) begin
+      phase = $sformatf("parked_random_%0d", i);
+      random_settings();
+      if ($urandom_range(1, 0) != 0) begin
+        use_peers_random($urandom_range(12, 2));
+      end
+      parked_share = $urandom_range(800, 200);
+      eager_share = $urandom_range(1000 - parked_share, 0);
+      cover_long_rate = $urandom_range(400, 50);
+      cover_long_max = $urandom_range(1500, 200);
+      length = $urandom_range(1200, 200);
+      if ($urandom_range(7, 0) == 0) begin
+        wait_cycles($urandom_range(length, 1));
+        apply_reset($urandom_range(4, 1));
+      end
+      wait_cycles(length);
+      if ($urandom_range(3, 0) == 0) begin
+        drain(phase, 40000);
+      end
+    end
+    phase = "parked_random_end";
+    drain(phase, 40000);
+  endtask
+
   // RANDOM TRAFFIC
   function automatic void random_settings();
     int choice;
@@ -1364,7 +1684,10 @@ module rdv_release_tb;
     post_rate = $urandom_range(1000, 300);
     desc_rate = $urandom_range(1000, 300);
     note_rate = ($urandom_range(4, 0) == 0) ? 0 : $urandom_range(1000, 200);
-    cover_rate = ($urandom_range(4, 0) == 0) ? 0 : $urandom_range(1000, 200);
+    cover_delay_min = $urandom_range(4, 1);
+    cover_delay_max = cover_delay_min + $urandom_range(60, 0);
+    cover_long_rate = ($urandom_range(4, 0) == 0) ? 0 : $urandom_range(300, 10);
+    cover_long_max = $urandom_range(800, 100);
     case ($urandom_range(5, 0))
       0: ready_rate = 0;
       1: ready_rate = 300;
@@ -1381,7 +1704,7 @@ module rdv_release_tb;
     credit_delay_max = $urandom_range(6, 0);
     reply_delay_max = $urandom_range(10, 0);
     eager_share = $urandom_range(500, 0);
-    wait_share = $urandom_range(500, 0);
+    parked_share = $urandom_range(500, 0);
     desc_lead_max = $urandom_range(ALLOC_DEPTH, 0);
     post_lead_max = $urandom_range(ALLOC_DEPTH, 1);
     note_delay = $urandom_range(30, 4);
@@ -1445,14 +1768,26 @@ module rdv_release_tb;
       "random": begin
         random_traffic(40);
       end
+      "parked": begin
+        parked_hold();
+        parked_reset();
+        parked_random(16);
+        if (charge_open_max != CHECK_CREDITS || checks_fetched == 0 || checks_seen == checks_fetched
+            || fetches_behind_parked == 0) begin
+          fail($sformatf("parked cases not reached: %0d requests at most, %0d by fetch of %0d, %0d record fetches with a parked retire",
+                         charge_open_max, checks_fetched, checks_seen, fetches_behind_parked));
+        end
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
 
-    $display("cycles %0d, posts sent %0d (%0d eager, %0d rendezvous), retires %0d, fetches %0d, resets %0d",
-             cycle, sent_eager + sent_rendezvous, sent_eager, sent_rendezvous, retires_seen, fetches_seen,
-             resets_done);
+    $display("cycles %0d, posts sent %0d (%0d eager, %0d parked, %0d rendezvous), retires %0d, fetches %0d, resets %0d",
+             cycle, sent_eager + sent_parked + sent_rendezvous, sent_eager, sent_parked, sent_rendezvous, retires_seen,
+             fetches_seen, resets_done);
+    $display("%0d charge requests, %0d of them by fetch, at most %0d outstanding, %0d record fetches with a parked retire",
+             checks_seen, checks_fetched, charge_open_max, fetches_behind_parked);
     $display("most operations held by one partition %0d, most posts listed %0d", max_ops_waiting, max_listed);
     if (errors > 0) begin
       $display("BENCH FAIL");
