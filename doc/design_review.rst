@@ -136,10 +136,8 @@ fixed. Each row gives the status and the run that covers it.
      - high
      - Fixed. The host sets the eager bit in the header and sends
        ready-to-send only for headers without it. An eager post short of
-       credit is charged, waits in the waiting table and keeps its place in
-       its peer's order until a return covers it. Open weakness: an eager
-       header that cannot be decided holds every later header at ``hq_hdr``,
-       of any peer (see A and B).
+       credit is parked and keeps its place in its peer's order until a
+       return covers it (see B).
      - ``credit``
    * - S2
      - After a core reset alone, a grant from before the reset matches a new
@@ -279,18 +277,23 @@ release partition and are handled in its second pass.
        eager. A legal dependency, in which one peer's credit is freed only
        after another peer's posts progress, deadlocks.
      - high
-     - Open. A hold per peer must keep the 32-bit need of every uncovered
-       eager post, since a peer's posts are covered one by one in posting
-       order. That is 512 x 32 bits indexed by slot plus a second read port
-       on the limits, three more 128x64 regfiles beyond the 22 SRAMs of the
-       requirements. Cheaper variants fail: a larger table is still filled by
-       posts that are never covered, one entry per peer leaves the peer's
-       second uncovered post nowhere but the decision stage, and keeping only
-       the newest need deadlocks a peer (window 1000, two posts of 600: the
-       first waits for a limit of 1200, which the remote sends only after it
-       has received the first). Rules 6 to 8 of Huesca-RDV interface reduce
-       the risk.
-     - ``credit``
+     - Fixed. An eager post that is not covered, or whose peer is not based,
+       is parked: it is not charged at admission, and its length waits in
+       its match partition as a matched entry of the peer's header list,
+       which every post may take under the cap and no grant can match. When
+       it heads its peer's list the release sends its length, from the
+       partition's notification or a fetch, and the credit unit charges it
+       once covered, so the posts of a peer are charged in
+       posting order and a post that waits holds only its own peer. Later
+       eager posts of a parked peer are parked behind it (8-entry park table).
+       The 4-entry waiting table now holds charge requests, at most one a
+       peer, under request credits of the release. ``hq_hdr`` stops for credit
+       only on the full park table (8 peers with parked posts), the full base
+       queue and one cycle a charge request. A peer with parked posts has its
+       later eager posts charged one a round trip (about 20 cycles) until
+       none is left. A re-base passes the parked posts taken before it.
+     - ``credit`` (its isolation and dependency parts), match unit
+       run ``eager_park``, release unit run ``parked``, message model
    * - C
      - A match partition's single-port banks need 4 to 6 tag and 3 to 4 data
        accesses a post, so the requirements' one match a cycle for four walk
@@ -433,9 +436,10 @@ a full bank.
        decision stage and holds every peer, and for good if the base never
        comes.
      - medium
-     - Fixed in the protocol. The host posts p's messages without the eager
-       bit until the base is back (step 1). The port-wide hold itself is
-       finding B.
+     - Fixed. Such a header is now parked and holds only p (finding B). The
+       host still posts p's messages without the eager bit until the base is
+       back (step 1), because an eager header of p taken while p's earlier
+       parked posts are being passed is passed without credit too.
      - ``credit`` (its re-base part)
    * - G4
      - In a bank full of grants that answer no header, a waiting header of
@@ -467,6 +471,40 @@ a full bank.
        freed. A grant miss, or a header of another peer that starts while
        two contexts are idle, can still take the entry first.
      - match unit bench ``full_drain``
+   * - G10
+     - A parked post heads its list before its partition has listed it (its
+       header waits in the partition's queue or a walk context). The fetch
+       then returns an older entry or a zero record, and the charge request
+       names the wrong slot, so the post never leaves.
+     - high
+     - Fixed. The partition notifies the release when it lists a parked
+       post, and the release fetches a parked head only once it is armed by
+       that notification. A notification that arrives at the head is the
+       charge request itself. Found by reasoning while the first top bench
+       failures on the RTL of finding B were traced. No run was seen to fail
+       from it before the fix.
+     - ``order``, ``credit``
+   * - G11
+     - The park table is full, a header held at the decision stage waits
+       for an entry and another waits in the skid register. A charge request
+       read the regfiles only with the skid register empty, so the requests
+       whose charges would free an entry never ran (deadlock).
+     - high
+     - Fixed. A charge request reads whenever the port and a held header's
+       read leave the cycle free, and the header in the decision stage after
+       that cycle, also one moved up from the skid register, reads again
+       before it is decided. Found by the top bench (``credit``) on the first
+       RTL of finding B.
+     - ``credit`` (park table full), ``order``
+   * - G12
+     - With the park table full, a header held for an entry that its credit
+       covers waits until a parked peer is charged, which can depend on
+       posts taken behind it.
+     - medium
+     - Fixed. The held header keeps its coverage from its decision and is
+       charged at its next decision. Found by the top bench (``order``, and
+       the dependency part of ``credit``).
+     - ``order``, ``credit``
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.

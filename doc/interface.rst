@@ -124,13 +124,16 @@ return is discarded like a grant. Nothing counts a discarded return.
   `Eager posts and credit`_) or because its partition has no request credit,
   or a header waits in the skid register
 - the base queue is not empty
+- the credit unit has a charge request to read and did not read one in
+  this cycle
 
 Each partition counts the posts of its peers, eager and rendezvous alike.
 A post enters the count at the edge after its ``hq_hdr`` transfer and leaves
 it only after its descriptor has left on ``wr_desc``:
 
 - An eager post leaves the count at the second edge after its ``wr_desc``
-  transfer, through ``eager_done`` from the release.
+  transfer, through ``eager_done`` from the release. A parked eager post
+  leaves it like a rendezvous post.
 - A rendezvous post leaves the count at the edge after its partition frees
   the header entry, through ``post_done``. The release sends the retire that
   frees the entry only after the ``wr_desc`` transfer.
@@ -267,61 +270,98 @@ The unit keeps for each peer a 32-bit limit, a 32-bit consumed count and a
 based bit. The based bit is 0 after a core reset and after a re-base of the
 peer (see `Re-base of one peer`_). Credit returns reach the
 credit unit only while ``run`` is 1 (see `Transfers`_). A return discarded
-while ``run`` is 0 leaves limit, consumed count, based bit and waiting table
-as they are.
+while ``run`` is 0 leaves limit, consumed count, based bit and the credit
+tables as they are.
 
 - A credit return for a peer that is not based writes limit and consumed both
   to ``cr_limit``. The limit is written at once, and the consumed count goes
   through the base queue when the write port is taken. The peer becomes based
   when the consumed write is done.
 - A credit return for a based peer writes the limit.
-- An eager header of a based peer is charged at admission:
-  ``consumed_new = consumed + length``. It is covered when
-  ``limit - consumed_new``, read as a signed 32-bit number, is 0 or more. The
-  limit used is the one of the decision cycle, which includes a credit return
-  for that peer in the same cycle.
-- A covered eager post leaves as soon as it heads its peer's list.
-- An eager post that is not covered is charged all the same and takes an entry
-  of the credit waiting table. A later credit return for its peer releases
-  all waiting entries of that peer whose ``limit_new - c`` is 0 or more
-  (signed), and their posts may then leave.
-- An eager header is held at the decision stage while its peer is not based
-  (also while the peer's base write waits in the base queue), while the
-  waiting table is full, even if the header would be covered, and while the
-  base queue is full. ``hq_hdr_ready`` falls and later headers wait behind
-  it, rendezvous headers included.
-- A held header reads both regfiles again before it is decided again, so a
-  return that arrives while it waits is seen. Each new decision takes at
-  least 2 cycles.
+- A post of ``length`` bytes is covered when ``limit - (consumed + length)``,
+  read as a signed 32-bit number, is 0 or more. It is then charged:
+  ``consumed`` becomes ``consumed + length``. A post is charged only when it
+  is covered, and the posts of one peer are charged in posting order.
+- An eager header is decided at admission. When its peer is based and has no
+  parked post, and the header is covered by the limit of the decision cycle
+  (which includes a credit return for that peer in the same cycle), it is
+  charged and leaves as soon as it heads its peer's list.
+- Every other eager header is parked: its peer is not based, or the header is
+  not covered, or an earlier eager post of its peer is still parked. A parked
+  post is not charged at admission. It keeps its place in its peer's order,
+  and its length waits in its match partition as an entry of the peer's
+  header list, which no grant can match.
+- The partition notifies the release once the parked post is listed. When
+  the post heads its peer's list, the release takes its length from that
+  notification, or fetches it from the partition when the notification came
+  earlier, and asks the credit unit to charge it. The credit unit
+  charges it as soon as the peer is based and the post is covered, and the
+  post then leaves. Until then the request waits in the credit waiting table
+  and is tried again after each credit return of that peer and when the peer
+  becomes based.
+- A post that waits for credit holds only the later posts of its own peer.
+  Headers of every peer are still taken at ``hq_hdr``, and the descriptors of
+  other peers still leave.
 - An eager header longer than ``EAGER_THRESHOLD`` is still handled as eager
   and is counted once in ``EAGER_OVER_THRESHOLD``.
-- Rendezvous headers are not charged.
+- Rendezvous headers are never charged.
 
-.. list-table:: Credit waiting table (4 entries)
+An eager header stays at the decision stage, and ``hq_hdr_ready`` falls, only
+on resources that every peer shares:
+
+- its peer has no park entry and all 8 entries of the park table are in use,
+  which takes parked posts of 8 different peers. The decision does not wait
+  for the coverage, so a header that would be covered stays too, and is
+  charged at its next decision (2 cycles later). One that is not covered
+  stays until an entry is free.
+- it must be parked and its partition has no request credit
+- the base queue is full (``hq_hdr_ready`` is already 0 while it is not
+  empty, see `Transfers`_)
+- a charge request takes the regfile read port (one cycle for each try, and
+  at most every other cycle while headers wait)
+
+A held header reads both regfiles again before it is decided again, so a
+return that arrives while it waits is seen. Each new decision takes at least
+2 cycles.
+
+.. list-table:: Credit tables
    :header-rows: 1
 
-   * - Field
-     - Meaning
-   * - slot
-     - the post's descriptor slot
-   * - peer
-     - the post's peer
-   * - ``c``
-     - the consumed count that the limit must reach (``consumed_new`` of the
-       post)
+   * - Table
+     - Entries
+     - Entry
+     - Taken
+     - Freed
+   * - park table
+     - 8
+     - peer, count of its parked posts, pass flag
+     - when a peer with no entry parks a header
+     - when the last parked post of the peer has been charged or passed
+   * - waiting table
+     - 4
+     - slot, peer and length of a parked post at the head of its list
+     - when the release asks for a charge
+     - when the post is charged, or passed after a re-base
+
+The release keeps at most 4 charge requests outstanding, so the waiting table
+never overflows. While four peers wait for credit, parked heads of other
+peers wait in the release for a free request, and covered posts of every peer
+still leave.
 
 For example, a first return of 1000 sets limit and consumed to 1000. An eager
-header of 200 bytes makes consumed 1200 and waits with ``c`` = 1200. A return
-of 1500 then covers it, because 1500 - 1200 is 300.
+header of 200 bytes is parked, because its peer has no limit above the base.
+Once it heads its list it waits in the waiting table. A return of 1500 then
+covers it, because 1500 - (1000 + 200) is 300, and consumed becomes 1200.
 
-The hold is port-wide. One peer that never sends its base, or whose waiting
-posts its credit never covers, stops every header of every peer once its
-eager header reaches the decision stage or its posts fill the waiting table.
-The same hold can deadlock traffic in which one peer's credit is freed only
-after another peer's posts progress. Rules 6 to 8 reduce the risk. A per-peer
-hold would remove it but needs a type bit on the credit return, which changes
-the port list, so the port-wide hold stays. It is listed as open in the
-Huesca-RDV design review.
+A peer that never sends its base, or whose credit never covers its parked
+post, holds its own later posts and one entry of each table. Between peers, a
+dependency in which one peer's credit is freed only after another peer's
+posts leave completes, because the other peer's posts are not held behind it.
+
+A peer with a parked post has each later eager post charged at the head of
+its list, one a round trip between the release, its partition and the credit
+unit (about 20 cycles), until it has no parked post left. A peer whose credit
+keeps pace with its posts is never parked.
 
 
 Re-base of one peer
@@ -332,13 +372,14 @@ received, so the peer's limit and consumed count no longer belong together.
 Software then re-bases that peer alone with a write of its number to
 ``REBASE`` (see `Register ring`_). When the core applies a re-base of peer p:
 
-- p's based bit is cleared, so its eager headers are held at the decision
-  stage as for any peer that is not based.
-- p's entries in the credit waiting table are released one cycle later, as if
-  a credit return had covered them, and their posts may leave. Their cover
-  messages go to the release as usual.
-- Limit and consumed count of p, its posts outside the waiting table and
-  every other peer are unchanged.
+- p's based bit is cleared, so its later eager headers are parked as for any
+  peer that is not based.
+- One cycle later, p's entry of the park table, if it has one, is marked to
+  pass. Every parked post of p that heads its list while the mark stands,
+  including those already in the waiting table, leaves without a charge. The
+  mark goes with the entry when p has no parked post left.
+- Limit and consumed count of p, its covered posts and every other peer are
+  unchanged.
 
 p's next credit return is then taken as its base and writes limit and consumed
 count both to ``cr_limit``, through the base queue as after a core reset, and
@@ -348,29 +389,29 @@ later returns are limits. Three events can meet a re-base in the core:
   before it can make p based after it.
 - A credit return of p in the cycle in which the re-base is applied comes
   before it. It writes the limit and is not taken as a base.
-- An eager header of p charged in that cycle and not covered takes a waiting
-  entry, which is released with the others.
+- An eager header of p decided in that cycle is charged if it is covered. If
+  it is parked, it joins p's park entry and is passed with the others.
 
 After a reset of the remote adapter alone the peer is re-based in this order:
 
 1. From its reset until step 5, the remote side sends no credit return for
    p, and from step 3 until step 5 the host posts p's messages without the
-   eager bit, so that no eager header of p waits at the decision stage, which
-   would hold every peer.
+   eager bit, so that no eager post of p taken after the re-base is passed
+   without credit.
 2. Software waits until the network holds no credit return of p sent before
    the remote's reset. A return that arrives after the re-base is applied is
    taken as p's base.
 3. Software writes ``REBASE`` with p and waits until ``STATUS[4]`` reads 0.
 4. Software waits until every eager post of p taken before the re-base has
    left at ``wr_desc`` and its payload has reached the remote side. That
-   includes the posts that the re-base released, and it can wait on the
+   includes the parked posts that the re-base passes, and it can wait on the
    grants of p's earlier rendezvous posts, since p's posts leave in posting
    order. ``STATUS`` does not show it, so the host tracks its own posts.
 5. The remote side sends a return that carries its base, its running count
    of eager bytes received, and then a return that carries its limit.
 
-Posts that the re-base releases leave without credit, so the remote side
-must accept or drop their payload.
+Posts that the re-base passes leave without credit, so the remote side must
+accept or drop their payload.
 
 
 Protocol errors
@@ -387,8 +428,8 @@ Protocol errors
 - A return from before a core reset is discarded while ``run`` is 0. One that
   arrives after ``run`` was set is taken as the peer's base, which shifts the
   peer's credit by the difference. Above the true base, the peer loses credit
-  and its waiting posts may never be covered, so a held header stops every
-  peer. Below it, the peer's eager posts can overrun the remote's buffer.
+  and its parked posts may never be covered, which holds that peer's later
+  posts. Below it, the peer's eager posts can overrun the remote's buffer.
 - Eager payload from before a core reset that reaches the remote side after
   it has counted its base is not in that base, so later eager posts can
   overrun the remote's buffer by that much.
@@ -647,8 +688,8 @@ command flit.
 A core reset alone has these effects:
 
 - All core flops of the top and the partitions are cleared. That includes the
-  lists, free maps, post counts, slot and allocation queues, waiting table,
-  base queue, based bits, ``run`` and the three counters.
+  lists, free maps, post counts, slot and allocation queues, park and waiting
+  tables, base queue, based bits, ``run`` and the three counters.
 - A re-base that the core has not applied yet is dropped, and so is one that
   waits in the ring node. ``STATUS[4]`` reads 0 from the time ``STATUS[1]``
   reads 0.
@@ -708,10 +749,10 @@ Requests that meet
        held eager header or for a request credit
      - The grant misses and is listed. The header then matches it as header
        last and takes over the grant's entry.
-   * - A credit return and the decision of an eager header of one peer in one
-       cycle
-     - The decision uses the returned limit. A waiting entry made in that
-       cycle is checked from the next return on.
+   * - A credit return and the decision of an eager header or a charge
+       request of one peer in one cycle
+     - The decision uses the returned limit. A charge request that stays is
+       decided again after the return all the same.
    * - A first credit return and an eager charge need the consumed write port
        in one cycle
      - The charge is written. The base write goes into the 4-entry base queue
@@ -720,8 +761,11 @@ Requests that meet
        is full the base write wins the port and eager headers are held.
    * - A first return and the decision of an eager header of that peer in one
        cycle
-     - The peer is not yet based, so the header is held, reads the regfiles
-       again and is decided again once the base is written.
+     - The peer is not yet based, so the header is parked. It is charged at
+       the head of its list once the base is written and a limit covers it.
+   * - A parked post and a later eager header of its peer
+     - The header is parked behind it, even when the peer's credit would
+       cover it.
    * - A later return for a peer whose base write still waits in the queue
      - The return writes the limit only. The queued base becomes the peer's
        consumed count when it is written.
@@ -731,13 +775,13 @@ Requests that meet
    * - A credit return and a header of the other peer in the same regfile word
      - The write touches only its half of the word, so the other peer's
        decision is unchanged.
-   * - One credit return covers several waiting entries
-     - All of them are marked in that cycle. Their cover messages go to the
-       release one a cycle, lowest entry first, and no order is promised.
+   * - Charge requests of several peers wait
+     - Each is read and decided again after an event of its own peer, one
+       request a cycle, lowest entry first. Their covers go to the release
+       in the order of the decisions, and no order is promised between peers.
    * - A cover and the post record of one slot
-     - The cover always arrives after the post record. Both pass one band
-       stage, and a cover leaves no earlier than the cycle after its entry is
-       made.
+     - The cover answers a charge request, which the release sends only once
+       the slot heads its list, so the post record came long before.
    * - A slot arrives at the ingress slot queue while a header takes one
      - Both take place, and the header takes the oldest slot.
    * - A post count rises and falls in one cycle
@@ -763,10 +807,6 @@ Requests that meet
        cycle
      - The appended slot becomes the head of a new list, and no link word is
        written.
-   * - A cover and the release of the slot ahead of the covered one in one
-       cycle
-     - The covered slot becomes the head with its cover counted and is
-       eligible without a further event.
    * - A notification and the append of its own slot in one cycle
      - When the append starts a new list, the notification counts as arriving
        at the head. Otherwise the slot is only marked matched.
@@ -801,7 +841,7 @@ Requests that meet
      - It is taken, discarded and counted in ``GRANT_DISCARDED``.
    * - A credit return while ``run`` is 0
      - It is discarded and not counted. Limit, consumed count, based bit and
-       waiting table are unchanged.
+       the credit tables are unchanged.
    * - A grant or credit return at the edge at which ``run`` becomes 1
      - It is discarded, and a grant is counted in ``GRANT_DISCARDED``. Both
        are used from the next edge on.
@@ -886,6 +926,12 @@ Figures from the testbench
      - ``capacity``, second part
      - the same with grants in random order among each peer's waiting headers
      - reported
+   * - ``isolation_release_permille``
+     - ``credit``, isolation part
+     - descriptors of 24 peers with credit taken at ``wr_desc`` per thousand
+       cycles of a 10,000-cycle window, offered at 800 per thousand cycles,
+       while a 25th peer that never returns credit posts eager headers
+     - 760 or more (95% of the offered rate), else the run fails
 
 The sustained uniform workload offers a header, a descriptor and, once
 headers are waiting, a grant in each cycle. Peers are uniform over all 256,

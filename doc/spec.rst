@@ -42,11 +42,19 @@ A rendezvous post goes through these steps:
    ``wr_desc``. Once the descriptor has been taken there, the release tells
    the partition to retire the header entry.
 
-An eager post is a header with bit 64 set. The credit unit charges its length
-to the peer's consumed count at admission. When the peer's limit still covers
-the charge, the post needs nothing more and leaves as soon as it heads its
-list. Otherwise it waits in the credit waiting table until a credit return
-covers it. Eager posts do not visit a match partition.
+An eager post is a header with bit 64 set. When its peer is based, has no
+parked post and its limit covers the post, the credit unit charges the length
+to the peer's consumed count at admission, and the post leaves as soon as it
+heads its list. Such a post never visits a match partition. Any other eager
+post is parked. It goes to its partition like a header and joins the peer's
+header list already matched, with its length as the entry's data, so that no
+grant can match it. The partition notifies the release with the length once
+the entry is listed. When the post heads its peer's order list, the release
+sends a charge request with that length (fetched again if the notification
+came earlier) to the credit unit, which charges the
+post once the peer is based and covered and then sends a cover. The post
+leaves, and its retire frees the partition entry. A post that waits for
+credit thus holds only its own peer's later posts.
 
 Under uniform traffic the unit takes one header and one grant a cycle and
 releases one descriptor a cycle.
@@ -200,7 +208,11 @@ given under Release partition.
      - free slots queued in the ingress
    * - ``WAIT_ENTRIES``
      - 4
-     - credit waiting table
+     - credit waiting table, one charge request of a parked post each, and
+       the release's charge request credits
+   * - ``PARK_ENTRIES``
+     - 8
+     - park table, one peer with parked posts each
    * - base queue
      - 4
      - first credit returns waiting for the consumed write port
@@ -276,7 +288,14 @@ Top
   four partitions, and only the valids are per partition.
 - ``rdv_credit`` keeps a 32-bit limit and a 32-bit consumed count per peer in
   the two ``fakeregfile_128x64`` (two peers a word), a based bit per peer in
-  flops, the credit waiting table and the base queue. Credit returns reach it
+  flops, the park table, the credit waiting table and the base queue. The
+  park table counts the parked posts of each peer that has any, so that a
+  later eager header of that peer is parked behind them and every peer is
+  charged in posting order. The waiting table holds the charge requests that
+  the release sends for parked posts at the head of their lists. A request is
+  read and decided again after each credit return of its peer, after its
+  peer's base write and after a re-base, and it takes the regfile read port
+  in a cycle in which ``hq_hdr_ready`` is 0. Credit returns reach it
   only while ``run`` is 1. Returns that arrive while ``run`` is 0 are
   discarded at the port, so that a return from before a core reset is never
   taken as a base. Both regfiles are read from ``hq_hdr_data[7:1]`` at the
@@ -293,6 +312,7 @@ Top
 
   - the merged notifications of M0 and M1 (``n0``)
   - post records and cover messages
+  - charge requests from the release to the credit unit
   - the slot feed and its credit
   - ``eager_done``
   - the operations to M0 and M1 and their credits
@@ -314,7 +334,12 @@ Each of the 64 peer contexts holds a header list and a grant list (head,
 tail, non-empty) and a busy bit, in flops. Bank b holds both lists of the 32
 peers whose local index has bit 0 equal to b. A bank is a tag SRAM (tag, next
 pointer, matched flag) and a data SRAM. A header entry holds its slot until it
-is matched and the grant record after. A grant entry holds its record. Free
+is matched and the grant record after. A parked eager post's entry is
+appended already matched, without a walk, and holds the post's length in bits
+[63:32] and its slot in bits [8:0]. The append sends a notification with that
+word. Its request carries length bits [23:0] in
+the tag field and bits [31:24] in ``hdr_length_high``. A grant entry holds its
+record. Free
 entries are found by a find-first search over a 256-bit map per bank. The
 tail word of every list links to itself, so a walk ends on a self link.
 
@@ -358,9 +383,9 @@ Release partition
 
 The release owns 512 slots (slot bit 8 is the bank) with descriptor SRAMs
 (2 x 256x128) and order-link SRAMs (2 x 256x34). A link word holds the next
-slot in bits [8:0] and that slot's kind (eager, eager waiting for its cover,
-rendezvous) in bits [10:9], so a release knows at once what the new head of
-its peer needs.
+slot in bits [8:0] and that slot's kind (eager, parked, rendezvous) in bits
+[10:9], so a release knows at once what the new head of its peer needs. A
+bit per peer says whether its head is parked.
 
 The allocator takes free slots alternately from the two banks into the
 allocation queue, and from the other bank when one has none free. Three
@@ -373,9 +398,9 @@ listed slot always has its descriptor. An append behind a tail writes the
 tail's link word through a 2-entry buffer, which waits for a cycle in which
 its bank is free of reads.
 
-A peer is eligible when the head of its list is an eager post that is
-covered (at once for kind EAGER, after its cover for EAGER_WAIT) or a
-rendezvous post with its record at hand. The eligible bit changes only on
+A peer is eligible when the head of its list is an eager post, a parked post
+whose cover has arrived, or a rendezvous post with its record at hand. The
+eligible bit changes only on
 events (append, notification, cover, fetch reply, release). The arbiter picks
 an eligible peer round robin in 16 groups of 16 peers and prefers a head slot
 in the bank with no more descriptor writes waiting than the other. In a cycle
@@ -389,14 +414,25 @@ the partition later. A notification for a slot behind the head only marks it
 matched, and when that slot comes to head its list the release fetches the
 record, in one message with the retire of the slot before it where it can.
 
+A parked slot is armed by the partition's notification that it is listed,
+which carries the post's length in bits [63:32] and its slot in bits [8:0].
+One that arrives at the head goes into a 4-entry charge request queue
+instead of the record buffer. A parked slot that comes to head its list
+already armed is fetched, and the fetch reply goes into that queue. Either
+needs one of ``WAIT_ENTRIES`` (4) charge request credits, and a notification
+at the head without a free credit leaves a fetch wanted. The
+queue sends one request a cycle to the credit unit, and each cover returns a
+request credit. A covered parked slot leaves with its descriptor as taken,
+and its release queues a retire like a rendezvous release.
+
 A released descriptor loads the ``wr_desc`` output register, or the 2-entry
 queue behind it while the register waits, and a read starts only with a place
 reserved. A post leaves the post count in the ingress only after its
 descriptor has left:
 
 - ``eager_done`` is sent in the cycle after the ``wr_desc`` transfer of an
-  eager descriptor.
-- A rendezvous release queues a retire, with a fetch when the new head is
+  eager descriptor that was never parked.
+- A rendezvous or parked release queues a retire, with a fetch when the new head is
   matched, in the operation queue of its partition. The retire leaves that
   queue only after its descriptor's ``wr_desc`` transfer, and the operations
   behind it wait with it.
@@ -873,6 +909,10 @@ the sum rounds up to 0, so each partition keeps its own hold margin.
      - out
      - ingress slot queue
      - 300
+   * - ``check_*``
+     - out
+     - credit unit input register
+     - 300
    * - ``slot_credit``, ``post_*``, ``cover_*``, ``n0_*``, ``n1_*``,
        ``op*_credit``
      - in
@@ -998,8 +1038,14 @@ stand. Its runs are chosen by plusarg:
    * - ``cap``
      - one partition filled to the cap with grants racing their headers
    * - ``credit``
-     - eager traffic with base and limit returns, a full waiting table, the
-       head-of-line hold and first returns colliding with charges
+     - eager traffic with base and limit returns, parked posts of peers
+       without base or credit, full park and waiting tables, re-bases and
+       first returns colliding with charges. Then one peer that never returns
+       credit posts eager headers under the load of 24 other peers, whose
+       release rate is measured, and dependencies in which one peer gets its
+       credit only after another peer's posts, taken behind its eager
+       headers, have left (one peer, eight peers, a chain of two, and under
+       traffic). ``+test=credit_isolation`` runs these last two parts alone.
    * - ``ring``
      - register accesses, including unused and read-only addresses,
        pass-through messages, grants while ``run`` is 0, grants without a
@@ -1052,11 +1098,13 @@ Decisions where the requirements are silent
   with a return of its limit. The remote sends the base only once ``run`` is
   set, and software sets ``run`` only once no grant, return or eager payload
   from before the reset is left in the network.
-- An eager post that its credit does not cover is charged anyway and waits in
-  a 4-entry table. An eager header of an unbased peer, or one that finds the
-  table or the base queue full, holds all later headers, even one that would
-  be covered. This head-of-line stall stays for now and is listed as open in
-  the Huesca-RDV design review.
+- An eager post that its credit does not cover, or whose peer is not based,
+  is parked in its match partition and charged when it heads its peer's
+  list, so that it holds only its own peer. Its length is kept there because
+  the 22 SRAMs of the requirements have no other room for 512 lengths, and
+  every post already owns a partition entry under the cap. The header port
+  stops for credit only on shared resources: a full park table (8 peers with
+  parked posts), a full base queue, and one cycle for each charge request.
 - An eager header longer than ``EAGER_THRESHOLD`` is still sent eager and only
   counted.
 - After a core reset the unit discards and counts grants, and discards
