@@ -11,9 +11,22 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16
 # Each one is a model with some constants edited. The two peers of the
 # message model share one bank unless the split edit moves them into two
 # partitions, which is where the three slots run out.
+#
+# In the silent configurations one remote never sends its base and the host
+# keeps one post open to it. Each table has an entry for the other peer,
+# except the park table of messages_silent_park. One tag keeps them within
+# the time limit with two threads. In messages the parked post
+# that holds the park entry and the held header take the whole cap, so no
+# header is admitted behind the held one.
 
-MODEL_SPLIT_EDITS = -e '/^  part_t: /d' -e 's/part_t/peer_t/g' -e 's/^  return 0;/  return p;/' \
-  -e 's/^  EAGER_POSTS: true;/  EAGER_POSTS: false;/'
+MODEL_SPLIT_EDITS = -e '/^  part_t: /d' -e 's/part_t/peer_t/g' -e 's/^  return 0;/  return p;/'
+MODEL_RENDEZVOUS_EDITS = -e 's/^  EAGER_POSTS: true;/  EAGER_POSTS: false;/' \
+  -e '/^  cover "covered header parked behind/,/;/d' \
+  -e '/^ *cover "parked head takes its length/d'
+HELD_BEHIND = -e '/^cover "header admitted behind a held header"/,/;/d'
+MODEL_SILENT_EDITS = $(MODEL_SPLIT_EDITS) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEERS: 1;/' \
+  -e 's/^  PARK_ENTRIES: 1;/  PARK_ENTRIES: 2;/' -e 's/^  WAIT_ENTRIES: 1;/  WAIT_ENTRIES: 2;/' \
+  -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/'
 
 # Grants in error fill the walk model's bank. A legal grant then comes only
 # after its header is listed, since an earlier one can meet the full bank and
@@ -43,9 +56,13 @@ WALK_CROSS_EDITS = $(WALK_WIDE_EDITS) -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's
 HOLDS_OTHER_PEER = -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
 
 messages_SOURCE = model/rdv_messages.m
-messages_EDITS =
+messages_EDITS = $(HELD_BEHIND)
 messages_split_SOURCE = model/rdv_messages.m
-messages_split_EDITS = $(MODEL_SPLIT_EDITS)
+messages_split_EDITS = $(MODEL_SPLIT_EDITS) $(MODEL_RENDEZVOUS_EDITS)
+messages_silent_SOURCE = model/rdv_messages.m
+messages_silent_EDITS = $(MODEL_SILENT_EDITS)
+messages_silent_park_SOURCE = model/rdv_messages.m
+messages_silent_park_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  PARK_ENTRIES: 2;/  PARK_ENTRIES: 1;/'
 walk_SOURCE = model/rdv_walk.m
 walk_EDITS = -e '/^cover "full bank: /,/;/d'
 walk_full_SOURCE = model/rdv_walk.m
@@ -64,8 +81,7 @@ cex_fetch_EDITS = -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
 cex_fetch_EXPECT = deadlock
 
 cex_credit_SOURCE = model/rdv_messages.m
-cex_credit_EDITS = -e 's/^  CREDIT_GATED_BY_RUN: true;/  CREDIT_GATED_BY_RUN: false;/' \
-  -e 's/^  DRAIN_LEVEL: 2;/  DRAIN_LEVEL: 0;/'
+cex_credit_EDITS = -e 's/^  CREDIT_GATED_BY_RUN: true;/  CREDIT_GATED_BY_RUN: false;/'
 cex_credit_EXPECT = deadlock
 
 cex_payload_SOURCE = model/rdv_messages.m
@@ -83,6 +99,26 @@ cex_orphan_EXPECT = legal grant dropped on a full bank
 cex_run_SOURCE = model/rdv_messages.m
 cex_run_EDITS = -e 's/^  RUN_MAY_CLEAR: false;/  RUN_MAY_CLEAR: true;/'
 cex_run_EXPECT = released descriptor carries its own grant record
+
+cex_charge_order_SOURCE = model/rdv_messages.m
+cex_charge_order_EDITS = -e 's/^  CHARGE_IN_ORDER: true;/  CHARGE_IN_ORDER: false;/'
+cex_charge_order_EXPECT = deadlock
+
+cex_cover_SOURCE = model/rdv_messages.m
+cex_cover_EDITS = -e 's/^  CHARGE_WHEN_COVERED: true;/  CHARGE_WHEN_COVERED: false;/'
+cex_cover_EXPECT = eager bytes in flight within the remote window
+
+cex_silent_hold_SOURCE = model/rdv_messages.m
+cex_silent_hold_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  HOLD_UNBASED: false;/  HOLD_UNBASED: true;/'
+cex_silent_hold_EXPECT = deadlock
+
+cex_silent_wait_SOURCE = model/rdv_messages.m
+cex_silent_wait_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  WAIT_ENTRIES: 2;/  WAIT_ENTRIES: 1;/'
+cex_silent_wait_EXPECT = deadlock
+
+cex_silent_cap_SOURCE = model/rdv_messages.m
+cex_silent_cap_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  SILENT_POSTS: 1;/  SILENT_POSTS: 2;/'
+cex_silent_cap_EXPECT = deadlock
 
 cex_full_grant_SOURCE = model/rdv_walk.m
 cex_full_grant_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
@@ -111,8 +147,10 @@ cex_full_pass_EDITS = $(WALK_CROSS_EDITS) \
   -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
 cex_full_pass_EXPECT = every admitted post is retired
 
-MODEL_PASS = messages messages_split walk walk_full walk_full_wide walk_full_cross
+MODEL_PASS = messages messages_split messages_silent messages_silent_park \
+  walk walk_full walk_full_wide walk_full_cross
 MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
+  cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_silent_cap \
   cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass
 
 # BUILD

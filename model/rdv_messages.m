@@ -3,8 +3,10 @@ const
   SLOT_COUNT: 3;
   BANK_ENTRIES: 2;
   POST_CAP: 2;
-  WAIT_ENTRIES: 1;
-  WINDOW: 2;                      -- remote eager buffer, in eager posts of one byte
+  PARK_ENTRIES: 1;                -- park table, in peers
+  WAIT_ENTRIES: 1;                -- charge requests open at the release
+  WINDOW: 2;                      -- remote eager buffer, in bytes
+  EAGER_LENGTH: 2;                -- longest eager post, in bytes
   TAG_COUNT: 2;
   CORE_RESETS: 1;
   INGRESS_DEPTH: 2;
@@ -13,12 +15,18 @@ const
   GRANT_DEPTH: 4;
   ERROR_GRANTS: 0;
   EAGER_POSTS: true;
+  SILENT_PEERS: 0;                -- remotes that never send a base
+  SILENT_POSTS: 1;                -- posts the host keeps open to a silent peer
 
   CREDIT_GATED_BY_RUN: true;
+  BASE_AFTER_RUN: true;           -- the remote sends its base only once run is set
   DRAIN_LEVEL: 2;                 -- before run: 0 grants, 1 and credit returns, 2 and eager payload
   FETCH_ON_NOTE: true;
   ORDERED_GRANTS: true;
   RUN_MAY_CLEAR: false;
+  CHARGE_IN_ORDER: true;          -- no charge at admission while the peer has a parked post
+  CHARGE_WHEN_COVERED: true;
+  HOLD_UNBASED: false;            -- eager header of a peer without a base held at the decision
 
 type
   peer_t: scalarset(PEER_COUNT);
@@ -31,8 +39,9 @@ type
     epoch: epoch_t;
     slot: slot_t;
   end;
-  value_t: -6 .. 9;               -- byte counts relative to the remote's freed count
-  kind_t: enum { EAGER, EAGER_WAIT, RENDEZVOUS };
+  value_t: -8 .. 12;              -- byte counts relative to the remote's freed count
+  length_t: 1 .. EAGER_LENGTH;
+  kind_t: enum { EAGER, PARKED, RENDEZVOUS };
   post_t: enum { UNPOSTED, ADMITTED, DECIDED, ARRIVED };
 
   header_t: record
@@ -40,6 +49,7 @@ type
     eager: boolean;
     tag: tag_t;
     slot: slot_t;
+    length: length_t;             -- eager only
   end;
 
   grant_t: record
@@ -56,16 +66,20 @@ type
 
   note_t: record
     fetch: boolean;
+    parked: boolean;              -- fetch reply of a parked post
     peer: peer_t;
     slot: slot_t;                 -- undefined in a fetch reply
     rec: record_t;
+    length: length_t;             -- parked only
   end;
 
   hentry_t: record
     tag: tag_t;
     matched: boolean;
+    parked: boolean;
     slot: slot_t;
-    rec: record_t;                -- undefined until matched
+    rec: record_t;                -- undefined until matched, and when parked
+    length: length_t;             -- parked only
   end;
 
   gentry_t: record
@@ -81,15 +95,17 @@ type
   wait_t: record
     slot: slot_t;
     peer: peer_t;
-    need: value_t;
+    length: length_t;
   end;
 
   slot_state_t: record
     post: post_t;
     peer: peer_t;
     kind: kind_t;
+    length: length_t;             -- eager only
     desc: boolean;
     matched: boolean;
+    requested: boolean;           -- charge request sent
     covered: boolean;
     cover_sent: boolean;          -- cover message on its way to the release
   end;
@@ -104,10 +120,12 @@ var
     len: 0 .. CREDIT_DEPTH;
     q: array [0 .. CREDIT_DEPTH - 1] of credit_t;
   end;
-  wire_data: array [peer_t] of 0 .. WINDOW + 2;   -- eager bytes on their way to the remote
+  wire_data: array [peer_t] of 0 .. 2 * WINDOW + SLOT_COUNT * EAGER_LENGTH;   -- eager bytes on their way to the remote
   base_due: array [peer_t] of boolean;
   limit_due: array [peer_t] of boolean;
   error_left: 0 .. ERROR_GRANTS;
+  silent: array [peer_t] of boolean;
+  silent_left: 0 .. SILENT_PEERS;
 
   -- INGRESS AND CREDIT UNIT
   run: boolean;
@@ -121,6 +139,7 @@ var
   based: array [peer_t] of boolean;
   limit: array [peer_t] of value_t;
   consumed: array [peer_t] of value_t;
+  park_count: array [peer_t] of 0 .. SLOT_COUNT;
   waiting: record
     len: 0 .. WAIT_ENTRIES;
     q: array [0 .. WAIT_ENTRIES - 1] of wait_t;
@@ -159,6 +178,7 @@ var
   fetch_due: array [peer_t] of boolean;
   fetch_out: array [peer_t] of boolean;
   held_record: array [peer_t] of record_t;
+  held_length: array [peer_t] of 0 .. EAGER_LENGTH;
 
   -- POSTING ORDER, OBSERVED ONLY
   posted: record
@@ -201,7 +221,12 @@ begin
   return used;
 end;
 
-function head_waits_for_record(p: peer_t): boolean;
+function needs_fetch(s: slot_t): boolean;
+begin
+  return slots[s].kind != EAGER & slots[s].matched;
+end;
+
+function head_waits_for_fetch(p: peer_t): boolean;
 var
   s: slot_t;
 begin
@@ -209,7 +234,103 @@ begin
     return false;
   end;
   s := list[p].q[0];
+  if slots[s].kind = PARKED then
+    return slots[s].matched & held_length[p] = 0;
+  end;
   return slots[s].kind = RENDEZVOUS & slots[s].matched & isundefined(held_record[p].epoch);
+end;
+
+-- CREDIT HELPERS
+
+function covers(p: peer_t; length: length_t): boolean;
+begin
+  if !based[p] then
+    return false;
+  end;
+  return limit[p] - (consumed[p] + length) >= 0;
+end;
+
+function admits(h: header_t): boolean;
+begin
+  return covers(h.peer, h.length) & (!CHARGE_IN_ORDER | park_count[h.peer] = 0);
+end;
+
+function chargeable(p: peer_t; length: length_t): boolean;
+begin
+  if !CHARGE_WHEN_COVERED then
+    return based[p];
+  end;
+  return covers(p, length);
+end;
+
+function parked_peers(): 0 .. PEER_COUNT;
+var
+  n: 0 .. PEER_COUNT;
+begin
+  n := 0;
+  for p: peer_t do
+    if park_count[p] > 0 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A header that must park while every park entry belongs to another peer.
+function park_blocked(h: header_t): boolean;
+begin
+  return !admits(h) & park_count[h.peer] = 0 & parked_peers() >= PARK_ENTRIES;
+end;
+
+function parked_posts(p: peer_t): 0 .. SLOT_COUNT;
+var
+  n: 0 .. SLOT_COUNT;
+begin
+  n := 0;
+  for s: slot_t do
+    if (slots[s].post = DECIDED | slots[s].post = ARRIVED) & slots[s].peer = p then
+      if slots[s].kind = PARKED & !slots[s].cover_sent & !slots[s].covered then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function requests_open(): 0 .. SLOT_COUNT;
+var
+  n: 0 .. SLOT_COUNT;
+begin
+  n := 0;
+  for s: slot_t do
+    if slots[s].requested & !slots[s].covered then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function open_posts(p: peer_t): 0 .. SLOT_COUNT;
+var
+  n: 0 .. SLOT_COUNT;
+begin
+  n := 0;
+  for s: slot_t do
+    if slots[s].post != UNPOSTED & slots[s].peer = p then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function released_unless_silent(): boolean;
+begin
+  for s: slot_t do
+    if slots[s].post != UNPOSTED & !silent[slots[s].peer] then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure clear_slot(s: slot_t);
@@ -217,8 +338,10 @@ begin
   slots[s].post := UNPOSTED;
   undefine slots[s].peer;
   undefine slots[s].kind;
+  undefine slots[s].length;
   slots[s].desc := false;
   slots[s].matched := false;
+  slots[s].requested := false;
   slots[s].covered := false;
   slots[s].cover_sent := false;
 end;
@@ -236,11 +359,25 @@ procedure push_note(part: part_t; fetch: boolean; p: peer_t; s: slot_t; rec: rec
 begin
   assert "notification channel overflow" notes[part].len < CHANNEL_DEPTH;
   notes[part].q[notes[part].len].fetch := fetch;
+  notes[part].q[notes[part].len].parked := false;
   notes[part].q[notes[part].len].peer := p;
   if !fetch then
     notes[part].q[notes[part].len].slot := s;
   end;
   notes[part].q[notes[part].len].rec := rec;
+  notes[part].len := notes[part].len + 1;
+end;
+
+procedure push_length(part: part_t; fetch: boolean; p: peer_t; s: slot_t; length: length_t);
+begin
+  assert "notification channel overflow" notes[part].len < CHANNEL_DEPTH;
+  notes[part].q[notes[part].len].fetch := fetch;
+  notes[part].q[notes[part].len].parked := true;
+  notes[part].q[notes[part].len].peer := p;
+  if !fetch then
+    notes[part].q[notes[part].len].slot := s;
+  end;
+  notes[part].q[notes[part].len].length := length;
   notes[part].len := notes[part].len + 1;
 end;
 
@@ -303,13 +440,6 @@ begin
   if !isundefined(consumed[p]) then
     consumed[p] := consumed[p] - 1;
   end;
-  for i: 0 .. WAIT_ENTRIES - 1 do
-    if i < waiting.len then
-      if waiting.q[i].peer = p then
-        waiting.q[i].need := waiting.q[i].need - 1;
-      end;
-    end;
-  end;
   for i: 0 .. CREDIT_DEPTH - 1 do
     if i < credit_net[p].len then
       credit_net[p].q[i].value := credit_net[p].q[i].value - 1;
@@ -350,7 +480,7 @@ end;
 procedure release_head(p: peer_t);
 var
   s: slot_t;
-  next_matched: boolean;
+  next_fetch: boolean;
   part: part_t;
 begin
   s := list[p].q[0];
@@ -361,6 +491,14 @@ begin
   if slots[s].kind = RENDEZVOUS then
     assert "released descriptor carries its own grant record" held_record[p] = record_of(s);
   end;
+  if slots[s].kind = PARKED then
+    assert "parked post leaves without a cover" slots[s].covered;
+  end;
+  cover "descriptor leaves while another peer waits for credit"
+    !EAGER_POSTS
+    | exists i: 0 .. WAIT_ENTRIES - 1 do i < waiting.len & waiting.q[i].peer != p end;
+  cover "descriptor leaves while a silent peer holds a parked post"
+    SILENT_PEERS = 0 | exists q: peer_t do q != p & silent[q] & park_count[q] > 0 end;
   pop_posted(s);
 
   -- unlink
@@ -372,24 +510,29 @@ begin
   list[p].len := list[p].len - 1;
   undefine list[p].q[list[p].len];
   undefine held_record[p];
+  held_length[p] := 0;
 
-  next_matched := false;
+  next_fetch := false;
   if list[p].len > 0 then
-    next_matched := slots[list[p].q[0]].kind = RENDEZVOUS & slots[list[p].q[0]].matched;
+    next_fetch := needs_fetch(list[p].q[0]);
   end;
 
   -- retire or eager_done
-  if slots[s].kind = RENDEZVOUS then
-    push_op(part, p, true, next_matched);
-    if next_matched then
-      fetch_out[p] := true;
-    end;
-  else
+  if slots[s].kind = EAGER then
     post_count[part] := post_count[part] - 1;
-    wire_data[p] := wire_data[p] + 1;
-    if next_matched then
+    if next_fetch then
       request_fetch(p);
     end;
+  else
+    push_op(part, p, true, next_fetch);
+    if next_fetch then
+      fetch_out[p] := true;
+    end;
+  end;
+
+  -- payload
+  if slots[s].kind != RENDEZVOUS then
+    wire_data[p] := wire_data[p] + slots[s].length;
   end;
 
   -- free and reallocate the slot
@@ -417,6 +560,7 @@ begin
     based[p] := false;
     undefine limit[p];
     undefine consumed[p];
+    park_count[p] := 0;
     undefine hlist[p];
     hlist[p].len := 0;
     undefine glist[p];
@@ -426,6 +570,7 @@ begin
     fetch_due[p] := false;
     fetch_out[p] := false;
     undefine held_record[p];
+    held_length[p] := 0;
     base_due[p] := true;
     limit_due[p] := false;
   end;
@@ -448,8 +593,10 @@ begin
     wire_grant[p].len := 0;
     credit_net[p].len := 0;
     wire_data[p] := 0;
+    silent[p] := false;
   end;
   error_left := ERROR_GRANTS;
+  silent_left := SILENT_PEERS;
   epoch := 1;
   resets_left := CORE_RESETS;
   reset_core();
@@ -457,14 +604,16 @@ end;
 
 -- HOST
 
-ruleset p: peer_t; eager: boolean; tag: tag_t do
+ruleset p: peer_t; eager: boolean; tag: tag_t; length: length_t do
   rule "host posts a header"
     run
     & ingress.len < INGRESS_DEPTH
     & forall part: part_t do post_count[part] < POST_CAP end
     & exists i: 0 .. SLOT_COUNT - 1 do i < alloc.len & slots[alloc.q[i]].post = UNPOSTED end
     & (!eager | tag = 0)
+    & (eager | length = 1)
     & (EAGER_POSTS | !eager)
+    & (!silent[p] | open_posts(p) < SILENT_POSTS)
   ==>
   var
     s: slot_t;
@@ -486,6 +635,10 @@ ruleset p: peer_t; eager: boolean; tag: tag_t do
     ingress.q[ingress.len].eager := eager;
     ingress.q[ingress.len].tag := tag;
     ingress.q[ingress.len].slot := s;
+    if eager then
+      slots[s].length := length;
+      ingress.q[ingress.len].length := length;
+    end;
     ingress.len := ingress.len + 1;
     post_count[part_of(p)] := post_count[part_of(p)] + 1;
     posted.q[posted.len] := s;
@@ -551,8 +704,9 @@ ruleset p: peer_t do
 
   rule "remote sends its base"
     base_due[p]
+    & !silent[p]
     & credit_net[p].len < CREDIT_DEPTH
-    & (!CREDIT_GATED_BY_RUN | run)
+    & (!BASE_AFTER_RUN | run)
   ==>
   begin
     credit_net[p].q[credit_net[p].len].base := true;
@@ -569,10 +723,21 @@ ruleset p: peer_t do
   begin
     queue_limit(p);
   end;
+
+  -- Silence is chosen before the first run, so the host knows it and keeps
+  -- few posts open to that peer.
+  rule "remote goes silent"
+    silent_left > 0 & !silent[p]
+  ==>
+  begin
+    silent_left := silent_left - 1;
+    silent[p] := true;
+  end;
 end;
 
 rule "software sets run"
   !run
+  & silent_left = 0
   & forall p: peer_t do
       wire_grant[p].len = 0
       & (DRAIN_LEVEL < 1 | credit_net[p].len = 0)
@@ -630,6 +795,7 @@ begin
     undefine glist[h.peer].q[glist[h.peer].len];
     hlist[h.peer].q[hlist[h.peer].len].tag := h.tag;
     hlist[h.peer].q[hlist[h.peer].len].matched := true;
+    hlist[h.peer].q[hlist[h.peer].len].parked := false;
     hlist[h.peer].q[hlist[h.peer].len].slot := h.slot;
     hlist[h.peer].q[hlist[h.peer].len].rec := rec;
     hlist[h.peer].len := hlist[h.peer].len + 1;
@@ -638,9 +804,23 @@ begin
     assert "header finds its bank full" bank_used(part) < BANK_ENTRIES;
     hlist[h.peer].q[hlist[h.peer].len].tag := h.tag;
     hlist[h.peer].q[hlist[h.peer].len].matched := false;
+    hlist[h.peer].q[hlist[h.peer].len].parked := false;
     hlist[h.peer].q[hlist[h.peer].len].slot := h.slot;
     hlist[h.peer].len := hlist[h.peer].len + 1;
   end;
+end;
+
+-- A parked post joins the header list already matched, so no grant takes it.
+procedure park_header(part: part_t; h: header_t);
+begin
+  assert "header finds its bank full" bank_used(part) < BANK_ENTRIES;
+  hlist[h.peer].q[hlist[h.peer].len].tag := h.tag;
+  hlist[h.peer].q[hlist[h.peer].len].matched := true;
+  hlist[h.peer].q[hlist[h.peer].len].parked := true;
+  hlist[h.peer].q[hlist[h.peer].len].slot := h.slot;
+  hlist[h.peer].q[hlist[h.peer].len].length := h.length;
+  hlist[h.peer].len := hlist[h.peer].len + 1;
+  push_length(part, false, h.peer, h.slot, h.length);
 end;
 
 procedure take_grant(part: part_t; g: grant_t);
@@ -722,28 +902,29 @@ begin
   undefine ingress.q[ingress.len];
 end;
 
--- An eager header of a peer without a base, or while the waiting table is
--- full, stays here and holds every later header behind it.
+-- Only a header that must park while the park table has no entry for its
+-- peer stays here, and it holds every later header behind it.
 rule "ingress decides an eager header"
   ingress.len > 0
   & ingress.q[0].eager
-  & based[ingress.q[0].peer]
-  & waiting.len < WAIT_ENTRIES
+  & (!HOLD_UNBASED | based[ingress.q[0].peer])
+  & !park_blocked(ingress.q[0])
+  & (admits(ingress.q[0]) | notes[part_of(ingress.q[0].peer)].len < CHANNEL_DEPTH)
 ==>
 var
   h: header_t;
 begin
   h := ingress.q[0];
-  consumed[h.peer] := consumed[h.peer] + 1;
   slots[h.slot].post := DECIDED;
-  if limit[h.peer] - consumed[h.peer] >= 0 then
+  cover "covered header parked behind a parked post of its peer"
+    covers(h.peer, h.length) & park_count[h.peer] > 0;
+  if admits(h) then
+    consumed[h.peer] := consumed[h.peer] + h.length;
     slots[h.slot].kind := EAGER;
   else
-    slots[h.slot].kind := EAGER_WAIT;
-    waiting.q[waiting.len].slot := h.slot;
-    waiting.q[waiting.len].peer := h.peer;
-    waiting.q[waiting.len].need := consumed[h.peer];
-    waiting.len := waiting.len + 1;
+    slots[h.slot].kind := PARKED;
+    park_count[h.peer] := park_count[h.peer] + 1;
+    park_header(part_of(h.peer), h);
   end;
 
   for i: 0 .. INGRESS_DEPTH - 1 do
@@ -755,13 +936,45 @@ begin
   undefine ingress.q[ingress.len];
 end;
 
+-- CREDIT UNIT
+
+procedure charge(s: slot_t; p: peer_t; length: length_t);
+begin
+  consumed[p] := consumed[p] + length;
+  park_count[p] := park_count[p] - 1;
+  slots[s].cover_sent := true;
+end;
+
+-- Every request of peer p is tried again after a credit return of p.
+procedure retry_waiting(p: peer_t);
+var
+  j: 0 .. WAIT_ENTRIES;
+begin
+  j := 0;
+  for i: 0 .. WAIT_ENTRIES - 1 do
+    if i < waiting.len then
+      if waiting.q[i].peer = p & chargeable(p, waiting.q[i].length) then
+        charge(waiting.q[i].slot, p, waiting.q[i].length);
+      else
+        waiting.q[j] := waiting.q[i];
+        j := j + 1;
+      end;
+    end;
+  end;
+  for i: 0 .. WAIT_ENTRIES - 1 do
+    if i >= j then
+      undefine waiting.q[i];
+    end;
+  end;
+  waiting.len := j;
+end;
+
 ruleset p: peer_t do
   rule "credit return taken"
     credit_net[p].len > 0
   ==>
   var
     v: value_t;
-    j: 0 .. WAIT_ENTRIES;
   begin
     v := credit_net[p].q[0].value;
     for i: 0 .. CREDIT_DEPTH - 2 do
@@ -773,30 +986,41 @@ ruleset p: peer_t do
     undefine credit_net[p].q[credit_net[p].len];
 
     if !CREDIT_GATED_BY_RUN | run then
+      limit[p] := v;
       if !based[p] then
-        limit[p] := v;
         consumed[p] := v;
         based[p] := true;
-      else
-        limit[p] := v;
-        j := 0;
-        for i: 0 .. WAIT_ENTRIES - 1 do
-          if i < waiting.len then
-            if waiting.q[i].peer = p & v - waiting.q[i].need >= 0 then
-              slots[waiting.q[i].slot].cover_sent := true;
-            else
-              waiting.q[j] := waiting.q[i];
-              j := j + 1;
-            end;
-          end;
-        end;
-        for i: 0 .. WAIT_ENTRIES - 1 do
-          if i >= j then
-            undefine waiting.q[i];
-          end;
-        end;
-        waiting.len := j;
       end;
+      cover "parked post charged after waiting for credit"
+        !EAGER_POSTS
+        | exists i: 0 .. WAIT_ENTRIES - 1 do
+            i < waiting.len & waiting.q[i].peer = p & chargeable(p, waiting.q[i].length)
+          end;
+      retry_waiting(p);
+    end;
+  end;
+
+  -- The release asks only for its parked head, and only with a free request.
+  rule "charge request reaches the credit unit"
+    list[p].len > 0
+    & slots[list[p].q[0]].kind = PARKED
+    & held_length[p] > 0
+    & !slots[list[p].q[0]].requested
+    & requests_open() < WAIT_ENTRIES
+  ==>
+  var
+    s: slot_t;
+  begin
+    s := list[p].q[0];
+    slots[s].requested := true;
+    if chargeable(p, held_length[p]) then
+      charge(s, p, held_length[p]);
+    else
+      assert "waiting table overflow" waiting.len < WAIT_ENTRIES;
+      waiting.q[waiting.len].slot := s;
+      waiting.q[waiting.len].peer := p;
+      waiting.q[waiting.len].length := held_length[p];
+      waiting.len := waiting.len + 1;
     end;
   end;
 end;
@@ -834,7 +1058,11 @@ ruleset part: part_t do
 
     if o.fetch then
       assert "fetch finds a matched head" hlist[o.peer].len > 0 & hlist[o.peer].q[0].matched;
-      push_note(part, true, o.peer, hlist[o.peer].q[0].slot, hlist[o.peer].q[0].rec);
+      if hlist[o.peer].q[0].parked then
+        push_length(part, true, o.peer, hlist[o.peer].q[0].slot, hlist[o.peer].q[0].length);
+      else
+        push_note(part, true, o.peer, hlist[o.peer].q[0].slot, hlist[o.peer].q[0].rec);
+      end;
     end;
   end;
 end;
@@ -858,8 +1086,7 @@ begin
     end;
   end;
   slots[s].post := ARRIVED;
-  assert "notification for a post that is not rendezvous" !slots[s].matched | slots[s].kind = RENDEZVOUS;
-  assert "cover for a post that does not wait" !slots[s].covered | slots[s].kind = EAGER_WAIT;
+  assert "notification for an eager post" !slots[s].matched | slots[s].kind != EAGER;
 end;
 
 rule "slot joins its peer list"
@@ -883,7 +1110,7 @@ begin
 
   list[p].q[list[p].len] := s;
   list[p].len := list[p].len + 1;
-  if list[p].len = 1 & slots[s].kind = RENDEZVOUS & slots[s].matched then
+  if list[p].len = 1 & needs_fetch(s) then
     request_fetch(p);
   end;
 end;
@@ -895,7 +1122,7 @@ ruleset s: slot_t do
   begin
     slots[s].cover_sent := false;
     assert "cover for a free slot" slots[s].post != UNPOSTED;
-    assert "cover for a post that does not wait" slots[s].post != ARRIVED | slots[s].kind = EAGER_WAIT;
+    assert "cover without a charge request" slots[s].requested;
     assert "second cover" !slots[s].covered;
     slots[s].covered := true;
   end;
@@ -916,29 +1143,50 @@ ruleset part: part_t; at_once: boolean do
     if n.fetch then
       assert "fetch reply without a fetch" fetch_out[p];
       assert "fetch reply for an empty list" list[p].len > 0;
-      assert "fetch reply for a head that is not matched" slots[list[p].q[0]].matched;
+      s := list[p].q[0];
       fetch_out[p] := false;
-      held_record[p] := n.rec;
+      if slots[s].kind = PARKED then
+        assert "fetch reply of a parked head without its length" n.parked;
+        assert "fetch reply of a parked head with another length" n.length = slots[s].length;
+        held_length[p] := n.length;
+      else
+        assert "fetch reply for a head that is not matched" slots[s].matched & !n.parked;
+        held_record[p] := n.rec;
+      end;
     else
       s := n.slot;
       assert "notification for a free slot" slots[s].post != UNPOSTED;
       assert "notification for another peer" slots[s].peer = p;
-      assert "notification for a post that is not rendezvous" slots[s].post != ARRIVED | slots[s].kind = RENDEZVOUS;
       assert "second notification" !slots[s].matched;
 
-      -- A head slot may leave with the notification's record, but only when
-      -- the release can take it in that cycle, which is not always the case.
-      if at_once
-         & list[p].len > 0
-         & list[p].q[0] = s
-         & ops[part].len < CHANNEL_DEPTH
-      then
-        held_record[p] := n.rec;
-        release_head(p);
-      else
+      -- A parked head takes its length from the notification. Any other
+      -- parked post fetches it once it heads the list.
+      if n.parked then
+        assert "length notification for a post that is not parked" slots[s].kind = PARKED;
+        assert "length notification with another length" n.length = slots[s].length;
+        cover "parked head takes its length from its notification" list[p].len > 0 & list[p].q[0] = s;
         slots[s].matched := true;
-        if FETCH_ON_NOTE & list[p].len > 0 & list[p].q[0] = s then
-          request_fetch(p);
+        if list[p].len > 0 & list[p].q[0] = s then
+          held_length[p] := n.length;
+        end;
+      else
+        assert "notification for a post that is not rendezvous" slots[s].post != ARRIVED | slots[s].kind = RENDEZVOUS;
+
+        -- A head slot may leave with the notification's record, but only
+        -- when the release can take it in that cycle, which is not always
+        -- the case.
+        if at_once
+           & list[p].len > 0
+           & list[p].q[0] = s
+           & ops[part].len < CHANNEL_DEPTH
+        then
+          held_record[p] := n.rec;
+          release_head(p);
+        else
+          slots[s].matched := true;
+          if FETCH_ON_NOTE & list[p].len > 0 & list[p].q[0] = s then
+            request_fetch(p);
+          end;
         end;
       end;
     end;
@@ -961,7 +1209,7 @@ ruleset p: peer_t do
   ==>
   begin
     fetch_due[p] := false;
-    if head_waits_for_record(p) then
+    if head_waits_for_fetch(p) then
       push_op(part_of(p), p, false, true);
       fetch_out[p] := true;
     end;
@@ -970,7 +1218,9 @@ ruleset p: peer_t do
   rule "release sends a descriptor"
     list[p].len > 0
     & (slots[list[p].q[0]].kind = EAGER
-       | (slots[list[p].q[0]].kind = EAGER_WAIT & slots[list[p].q[0]].covered)
+       | (slots[list[p].q[0]].kind = PARKED
+          & slots[list[p].q[0]].covered
+          & ops[part_of(p)].len < CHANNEL_DEPTH)
        | (slots[list[p].q[0]].kind = RENDEZVOUS
           & !isundefined(held_record[p].epoch)
           & ops[part_of(p)].len < CHANNEL_DEPTH))
@@ -991,8 +1241,14 @@ invariant "eager bytes in flight within the remote window"
 invariant "bank within its entries"
   forall part: part_t do bank_used(part) <= BANK_ENTRIES end;
 
-liveness "every admitted post is released"
-  resets_left = 0 & posted.len = 0;
+invariant "park count matches the parked posts"
+  forall p: peer_t do park_count[p] = parked_posts(p) end;
+
+invariant "park table within its entries"
+  parked_peers() <= PARK_ENTRIES;
+
+liveness "every admitted post of a peer that sends its base is released"
+  resets_left = 0 & released_unless_silent();
 
 cover "bank full"
   exists part: part_t do bank_used(part) = BANK_ENTRIES end;
@@ -1006,8 +1262,14 @@ cover "descriptor ahead of its header"
 cover "header ahead of its descriptor"
   exists s: slot_t do !slots[s].desc & slots[s].post = ARRIVED end;
 
-cover "eager post waits for credit"
-  !EAGER_POSTS | exists s: slot_t do slots[s].post = ARRIVED & slots[s].kind = EAGER_WAIT & !slots[s].covered end;
+cover "parked post waits for credit"
+  !EAGER_POSTS | waiting.len > 0;
+
+cover "parked post charged at the head"
+  !EAGER_POSTS
+  | exists s: slot_t do
+      slots[s].post = ARRIVED & slots[s].kind = PARKED & (slots[s].cover_sent | slots[s].covered)
+    end;
 
 cover "notification before its post record"
   exists s: slot_t do slots[s].matched & slots[s].post != ARRIVED end;
@@ -1015,11 +1277,17 @@ cover "notification before its post record"
 cover "late head waits for its fetched record"
   exists p: peer_t do fetch_out[p] end;
 
-cover "eager header held at the decision"
-  !EAGER_POSTS | ingress.len > 0 & ingress.q[0].eager & (!based[ingress.q[0].peer] | waiting.len = WAIT_ENTRIES);
+cover "parked head waits for its fetched length"
+  !EAGER_POSTS
+  | exists p: peer_t do fetch_out[p] & list[p].len > 0 & slots[list[p].q[0]].kind = PARKED end;
+
+cover "eager header held for a park entry"
+  !EAGER_POSTS | PARK_ENTRIES >= PEER_COUNT
+  | ingress.len > 0 & ingress.q[0].eager & park_blocked(ingress.q[0]);
 
 cover "header admitted behind a held header"
-  !EAGER_POSTS | ingress.len = INGRESS_DEPTH & ingress.q[0].eager & !based[ingress.q[0].peer];
+  !EAGER_POSTS | PARK_ENTRIES >= PEER_COUNT
+  | ingress.len = INGRESS_DEPTH & ingress.q[0].eager & park_blocked(ingress.q[0]);
 
 cover "every slot posted"
   (forall p: peer_t do forall q: peer_t do part_of(p) = part_of(q) end end)
