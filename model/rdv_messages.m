@@ -240,7 +240,7 @@ begin
   return slots[s].kind = RENDEZVOUS & slots[s].matched & isundefined(held_record[p].epoch);
 end;
 
--- CREDIT HELPERS
+-- CREDIT FUNCTIONS
 
 function covers(p: peer_t; length: length_t): boolean;
 begin
