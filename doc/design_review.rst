@@ -505,6 +505,16 @@ a full bank.
        charged at its next decision. Found by the top bench (``order``, and
        the dependency part of ``credit``).
      - ``order``, ``credit``
+   * - G13
+     - Peers without credit still share the unit's resources. A host that
+       keeps posting to a peer that never returns credit fills that
+       partition's post count and stops ``hq_hdr``. Four such peers hold
+       every charge request, and any other peer's parked head then waits.
+     - medium
+     - Open. These are the bounds of shared tables and counts, stated in
+       Huesca-RDV interface (Eager posts and credit) with what the host must
+       do. Found by the message model with a silent peer.
+     - message model ``cex_silent_cap``, ``cex_silent_wait``
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.

@@ -358,6 +358,18 @@ post, holds its own later posts and one entry of each table. Between peers, a
 dependency in which one peer's credit is freed only after another peer's
 posts leave completes, because the other peer's posts are not held behind it.
 
+The resources that every peer shares bound this:
+
+- The posts of a peer without credit still count in its partition's post
+  count (256) and hold slots (512). A host that keeps posting to such a peer
+  fills them, and ``hq_hdr`` then stops for every peer. The host must keep
+  the open posts of a peer whose credit does not come back to a few.
+- Four peers whose parked heads wait for credit hold every charge request. A
+  parked head of any other peer, such as any eager post after a core reset
+  until its peer's base arrives, then waits until one of the four is charged.
+- Eight peers with parked posts fill the park table, and an eager header of a
+  ninth peer then stays at the decision stage.
+
 A peer with a parked post has each later eager post charged at the head of
 its list, one a round trip between the release, its partition and the credit
 unit (about 20 cycles), until it has no parked post left. A peer whose credit
@@ -429,7 +441,8 @@ Protocol errors
   arrives after ``run`` was set is taken as the peer's base, which shifts the
   peer's credit by the difference. Above the true base, the peer loses credit
   and its parked posts may never be covered, which holds that peer's later
-  posts. Below it, the peer's eager posts can overrun the remote's buffer.
+  posts and one entry of each credit table (see the limits under `Eager posts
+  and credit`_). Below it, the peer's eager posts can overrun the remote's buffer.
 - Eager payload from before a core reset that reaches the remote side after
   it has counted its base is not in that base, so later eager posts can
   overrun the remote's buffer by that much.
