@@ -5,7 +5,9 @@ lassign [core_box_um] core_left core_bottom core_right core_top
 # which holds the descriptor path of both banks: write queue, record merge and
 # output buffer. The list and allocation logic fills the two sides, and each
 # bank's link SRAM stands at mid height of a side edge, facing it, so that the
-# band ports at the ends of the west face meet logic, not a macro.
+# band ports at the ends of the west face meet logic, not a macro. The channel
+# is 30 um wide: at 24 um the placer drew the west bank's descriptor logic to
+# a centre 2.8 um inside its SRAM, which then no longer faced it.
 set desc_macros [macro_instances fakeram_256x128]
 set link_macros [macro_instances fakeram7_256x34]
 if {[llength $desc_macros] != 2 || [llength $link_macros] != 2} {
@@ -16,7 +18,7 @@ set desc_width 16.72
 set desc_height 84.0
 set link_width 8.93
 set link_height 42.0
-set channel 24.0
+set channel 30.0
 
 set middle_x [expr {($core_left + $core_right) / 2}]
 set desc_bottom [expr {($core_bottom + $core_top - $desc_height) / 2}]
