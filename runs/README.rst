@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 1.1 <2026-12-25-release-1.1.rst>`_. The placed designs are in `Placement of the three
+`release run 1.2 <2026-12-25-release-1.2.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -186,6 +186,37 @@ levels <placement.rst>`_.
      -
      -
      - FAIL: 15 port paths, views 10.1 to 14.6 ps kinder (port budgets' reference register); reset bounds now harder with the views
+
+   * - `release run 1.2, first try <2026-12-25-release-1.2.rst>`_
+     - all three, clean checkout
+     - e7def12
+     - whole runs, stopped during port skew
+     - 0 / 0 (match +66.9, release +64.0, top +51.9; flat +67.0)
+     - +8.8, +8.0, +12.9; flat +8.0
+     -
+     - 0
+     - 607.14 x 121.23
+     - FAIL: capacity goal at match and top (and the top's level check); release PASS; floorplan check of the release (west descriptor SRAM's logic 2.8 um inside its face)
+   * - `release run 1.2 <2026-12-25-release-1.2.rst>`_
+     - all three, clean checkout
+     - 3979776
+     - whole runs, own checks, flat timing
+     - 0 / 0 (match +66.9, release +74.2, top +54.5; flat +66.5)
+     - +8.8, +4.6, +13.4 (top +5.3 in mode shift); flat +5.1, shift -0.9
+     -
+     - 0
+     - 607.14 x 121.23
+     - FAIL: capacity goal at match and top (and the top's level check); flat timing (shift FF hold -0.9 ps); release PASS; other own checks PASS
+   * - `views against flat timing 1.2 <2026-12-25-abstract-timing-1.2.rst>`_
+     - huesca_rdv, views and flat
+     - 3979776
+     - release 1.2 layouts
+     -
+     -
+     -
+     -
+     -
+     - FAIL: 8 port path groups, views 10.6 to 15.5 ps kinder (port budgets' reference register)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
