@@ -14,8 +14,8 @@ The outline fixed at RTL freeze (607.14 um) is rounded to the placement grid
 in the layout: 11,203 sites of 0.054 um and 20 sites of margin at each end
 give 607.122 um. The LEF and the GDS carry that width.
 
-Figures marked *current* are from release run 1.1, the layouts that ``make
-signoff`` built from a clean checkout of commit 6eec56f, and from ``make
+Figures marked *current* are from release run 1.2, the layouts that ``make
+signoff`` built from a clean checkout of commit 3979776, and from ``make
 handoff`` and ``make abstract-timing`` run on them.
 
 
@@ -25,7 +25,7 @@ Hand-off views
 ``make handoff`` brings every level's layout up to date and copies the views
 to ``build/handoff/`` (``HANDOFF=DIR`` writes them elsewhere). A view that is
 missing or empty fails the target before anything is copied. For release run
-1.1 it rebuilt nothing and copied 32 files in 26 s.
+1.2 it rebuilt nothing and copied 32 files in about 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -38,23 +38,23 @@ missing or empty fails the target before anything is copied. For release run
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make gds-huesca_rdv``
-     - release run 1.1
+     - release run 1.2
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 1.1
+     - release run 1.2
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 1.1
+     - release run 1.2
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 1.1
+     - release run 1.2
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 1.1
+     - release run 1.2
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -62,7 +62,7 @@ missing or empty fails the target before anything is copied. For release run
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's final netlist and parasitics at SS
-     - release run 1.1
+     - release run 1.2
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -226,13 +226,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 313 to 393
-     - 235 to 298
-     - 191 to 246
+     - 319 to 381
+     - 242 to 294
+     - 196 to 246
    * - ``ring_clk``
-     - 143 to 170
-     - 113 to 130
-     - 96 to 108
+     - 138 to 166
+     - 109 to 127
+     - 92 to 105
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -267,23 +267,23 @@ what was shifted in.
    * - 0 to 3
      - ``u_match0`` to ``u_match3``
      - ``clk``
-     - 4,224 each
+     - 4,264 each
      - no
    * - 4
      - ``u_release``, its chain 0
      - ``clk``
-     - 6,632
+     - 6,888
      - no
    * - 5
      - ``u_release``, its chain 1
      - ``clk``
-     - 6,631
-     - yes
+     - 6,888
+     - no
    * - 6
      - top registers on ``clk``
      - ``clk``
-     - 2,532
-     - no
+     - 2,799
+     - yes
    * - 7
      - top registers on ``ring_clk``
      - ``ring_clk``
@@ -347,9 +347,9 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the current layouts the target fails on 15 port paths of the top, where
-the views read 10.1 to 14.6 ps kinder than flat timing (see the second cause
-below). No slack is negative.
+On the current layouts the target fails on 8 port path groups of the top,
+where the views read 10.6 to 15.5 ps kinder than flat timing (see the second
+cause below). No slack in its table is negative.
 
 .. list-table:: Mode ``func``, current (views less flat, ps)
    :header-rows: 1
@@ -360,25 +360,25 @@ below). No slack is negative.
      - Setup FF
      - Hold FF
    * - into the match placements
-     - -23.5 to -22.6
-     - -1.9 to +0.5
-     - -11.2 to -10.9
-     - -1.5 to -0.8
+     - -9.3 to -2.9
+     - -1.2 to -0.7
+     - -4.4 to -2.7
+     - -0.8 to -0.4
    * - out of the match placements
-     - -12.8 to -3.1
-     - +2.6 to +4.3
-     - -3.8 to -2.8
-     - +1.3 to +1.8
+     - -4.8 to -3.1
+     - +3.5 to +4.7
+     - -2.0 to -0.1
+     - +1.1 to +2.1
    * - into the release
-     - -20.5
-     - +13.6
-     - -17.0
-     - +11.1
+     - -11.6
+     - +12.9
+     - -11.0
+     - +6.9
    * - out of the release
-     - +14.6
-     - -0.1
-     - +13.3
-     - -1.4
+     - +4.8
+     - +3.0
+     - +8.5
+     - +1.0
 
 .. list-table:: Worst boundary slack, mode ``func``, current (ps)
    :header-rows: 1
@@ -387,11 +387,11 @@ below). No slack is negative.
      - Views
      - Flat
    * - setup at SS
-     - +50.7, ``hq_desc_valid`` into the release
-     - +69.8, the release to ``wr_desc_data``
+     - +54.9, into the release
+     - +66.5, into the release
    * - hold at FF
-     - +43.1, ``hq_desc_data`` into the release
-     - +32.0, the same path
+     - +29.0, into the release
+     - +22.1, into the release
 
 The differences have three causes:
 
@@ -400,13 +400,18 @@ The differences have three causes:
   parasitics in both readings (mode ``func`` at SS), every boundary of the
   match placements agreed within 2 ps and the release within 3.8 ps.
 - With the views in place the partitions' registers are hidden, so the
-  reference register of the port budgets moves: 381.0 ps with the views and
-  366.6 ps flat for ``clk`` at SS (338.5 and 335.6 ps in release 1.0). Input
-  paths then read about 14 ps kinder for hold and output paths about 14 ps
-  kinder for setup with the views. The sign-off command times the top with
-  the views.
-- The reset bounds into the partitions read harder with the views, by 11 to
-  23 ps, now that they count the clock latency (see Clocks and resets).
+  reference register of the port budgets moves: 378.0 ps with the views and
+  368.6 ps flat for ``clk`` at SS (381.0 and 366.6 ps in release 1.1, 338.5
+  and 335.6 ps in release 1.0). Input
+  paths then read about 10 to 15 ps kinder for hold and output paths kinder
+  for setup with the views. The sign-off command times the top with the
+  views, so the top's hold repair sees only the later reference. In release
+  run 1.2 that left flat hold at FF in mode ``shift`` at -0.9 ps on
+  ``scan_in[6]`` into the first flop of the top's chain 6, a path inside the
+  top, which the top's own run read as met.
+- The reset bounds into the partitions count the clock latency (see Clocks
+  and resets), and on the release 1.1 layouts they read 11 to 23 ps harder
+  with the views. They were not read apart on the current layouts.
 
 Mode ``shift`` agrees with mode ``func`` on every other boundary, within
 the same figures.
@@ -432,28 +437,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,234.1
-     - +4,468.5
-     - +9,234.1
-     - +9,468.5
+     - +4,256.8
+     - +4,477.2
+     - +9,256.8
+     - +9,477.2
    * - ``cfg``
      - hold
-     - +178.3
-     - +24.4
-     - +178.3
-     - +24.4
+     - +188.3
+     - +27.6
+     - +188.3
+     - +27.6
    * - ``code``, ``code_valid``
      - setup
-     - +3,780.2
-     - +3,862.1
-     - +8,780.2
-     - +8,862.1
+     - +3,787.4
+     - +3,862.8
+     - +8,787.4
+     - +8,862.8
    * - ``code``, ``code_valid``
      - hold
-     - +832.7
-     - +820.8
-     - +832.7
-     - +820.8
+     - +829.9
+     - +818.5
+     - +829.9
+     - +818.5
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -474,19 +479,19 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +65.7 ps
+     - +66.5 ps
      - SRAM views
    * - hold at FF, flat, mode ``func``
-     - +2.2 ps
+     - +5.1 ps (mode ``shift``: -0.9 ps)
      - SRAM views
    * - every slack in Timing with the views
      - as given
      - SRAM views, where a path ends at an SRAM
    * - power at TT, workload activity
-     - 133.2 mW
+     - 134.5 mW
      - assumed macro power
    * - static IR drop on VDD
-     - 2.33% in all (0.22% match, 0.57% release, 1.76% top)
+     - 2.46% in all (0.19% match, 0.67% release, 1.79% top)
      - assumed macro power
    * - static IR drop on VDDS
      - 1.11%

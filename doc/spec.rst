@@ -158,8 +158,13 @@ allows 1.5 times that after synthesis.
      - 174,000
      - the release and scan
 
-The RTL of release 1.1, with ``WALK_CONTEXTS`` at 4, gives these figures in
-the flow.
+The RTL of release 1.2, with ``WALK_CONTEXTS`` at 4, gives these figures in
+the flow. The per-peer credit hold (design review, finding B) added about
+3,100 cells to the release (a parked-head bit per peer and its selects, the
+charge request queue) and 1,900 to the top's own logic (the park table, the
+charge request lane and the wider partition requests). The match partition
+came out 391 cells smaller than in release 1.1 although its header queue and
+walk contexts grew, which was not traced.
 
 .. list-table:: Cell counts of the current flow
    :header-rows: 1
@@ -169,16 +174,16 @@ the flow.
      - Routed (cells)
      - Utilization of the core after routing
    * - ``rdv_match``
-     - 23,142
-     - 25,491
+     - 22,751
+     - 24,836
      - 77%
    * - ``rdv_release``
-     - 47,779
-     - 57,761
-     - 76%
+     - 50,877
+     - 61,576
+     - 79%
    * - ``huesca_rdv``, own logic
-     - 8,308
-     - 14,138
+     - 10,177
+     - 14,874
      -
 
 The sizes of the top and the credit loops are below. The release's own are
@@ -750,7 +755,7 @@ The outline is fixed at:
    * - core
      - 604.98 x 119.07 um, 441 rows
    * - utilization after routing
-     - 53.8% (floorplan check on the routed top, release run 1.1)
+     - 54.8% (floorplan check on the routed top, release run 1.2)
 
 The strip also leaves room east of the sensor keep-out at 0.4 W for M2, M3
 and the release with their channels.
