@@ -966,8 +966,10 @@ Clock and scan structure
 ========================
 
 - ``clk`` enters at the north edge, centre. The top's tree is balanced against
-  each partition's insertion delay from its timing views, so top and partition
-  registers see one arrival. Flat timing with extracted parasitics judges it.
+  each partition's mean register insertion delay, written beside its timing
+  views, so that on the mean top and partition registers see one arrival
+  (the flow moves or resizes a partition's leaf buffer where it is more
+  than 4 ps off at SS). Flat timing with extracted parasitics judges it.
 - ``ring_clk`` enters at the west edge and reaches the ring node, the ring
   side of the crossings, the sensor interface and the sensor's ``clk`` pin.
 - The RTL has no clock gates. Synthesis turns every enable of nine bits or

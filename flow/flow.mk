@@ -138,10 +138,10 @@ $(BUILD)/$(1)/views.sum: FORCE | $(BUILD)/$(1)/$(VIEW_STAGE).odb
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum
 	$$(call run_view,$(1),lef)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.sum
+$(BUILD)/$(1)/views/$(1)_%.lib $(BUILD)/$(1)/views/$(1)_%.clock &: $(BUILD)/$(1)/views.sum
 	$$(call run_view,$(1),$$*)
 
-views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).clock)
 .PHONY: views-$(1)
 
 # PICTURES

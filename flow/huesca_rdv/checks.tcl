@@ -118,9 +118,24 @@ proc check_free_macro_clocks {} {
 }
 
 # PARTITION CLOCK ARRIVALS
-# A partition's registers are clocked at its pin's arrival plus the insertion
-# delay that its timing view gives at the pin's slew, which should meet the
-# mean arrival at the top's own registers.
+# A partition's registers are clocked, on the mean, at its pin's arrival plus
+# their mean insertion delay, which should meet the mean arrival at the top's
+# own registers. The mean insertion is written beside the timing view at the
+# port's ideal slew; the view's latest register path gives its growth with
+# the pin's slew. The latest path alone stood 20 to 30 ps over the mean in
+# the release.
+proc mean_insertion {master corner} {
+  global block_views
+  set file "[dict get $block_views $master]_$corner.clock"
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {![regexp {^mean_register_clock ([0-9.]+)\s*$} $text -> mean]} {
+    error "unparsed mean register clock in $file"
+  }
+  return $mean
+}
+
 proc clock_tree_table {master corner} {
   set in [open [lindex [macro_libs $master $corner] 0]]
   set text [read $in]
@@ -160,8 +175,12 @@ proc partition_offset {name corner mean} {
   set pin [get_pins $name/clk]
   with_output_to_variable text { report_slews -scenes $corner -digits 3 $pin }
   regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew
-  set table [clock_tree_table [get_property [get_cells $name] ref_name] $corner]
-  set inside [expr {[llength $table] ? [interpolate $table $slew] : 0.0}]
+  set master [get_property [get_cells $name] ref_name]
+  set table [clock_tree_table $master $corner]
+  if {![llength $table]} {
+    error "no clock tree path in the $corner timing view of $master"
+  }
+  set inside [expr {[mean_insertion $master $corner] + [interpolate $table $slew] - [interpolate $table 0.0]}]
   set arrival [clock_arrival $pin $corner]
   list $arrival $slew $inside [expr {$arrival + $inside - $mean}]
 }
@@ -174,7 +193,7 @@ proc report_partition_clocks {corners} {
     foreach master $partition_masters {
       foreach name [macro_instances $master] {
         lassign [partition_offset $name $corner $mean] arrival slew inside offset
-        puts [format "  %s: pin %.1f ps, slew %.1f ps, inside %.1f ps, registers at %.1f ps (%+.1f)" \
+        puts [format "  %s: pin %.1f ps, slew %.1f ps, mean inside %.1f ps, registers' mean at %.1f ps (%+.1f)" \
           $name $arrival $slew $inside [expr {$arrival + $inside}] $offset]
       }
     }

@@ -168,9 +168,12 @@ set clock_max_skew 30
 set clock_max_slew 55
 set clock_cluster_size 24
 
-# A partition's registers may be this far off the top registers' mean
-# arrival at the slow corner before its leaf buffer is moved up the tree.
-set partition_clock_tolerance 15
+# A partition's registers, on their mean, may be this far off the top
+# registers' mean arrival at the slow corner before its leaf buffer is moved
+# up the tree or resized. The sign-off command's top run counts the port
+# budgets from the top's registers alone, flat timing from every register, so
+# the two agree only where the partitions sit on the top's mean.
+set partition_clock_tolerance 4
 set clock_leaf_sizes {
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

@@ -10,7 +10,7 @@ TOP_SDC := constraints/huesca_rdv.func.sdc constraints/huesca_rdv.shift.sdc
 PARTITION_BOXES ?= 0
 export PARTITION_BOXES
 PARTITION_VIEWS := $(foreach block,rdv_match rdv_release,$(BUILD)/$(block)/views/$(block).lef \
-  $(foreach corner,ss tt ff,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+  $(foreach corner,ss tt ff,$(BUILD)/$(block)/views/$(block)_$(corner).lib $(BUILD)/$(block)/views/$(block)_$(corner).clock))
 SENSOR_VIEWS := $(wildcard views/thermal_sensor/*.lef views/thermal_sensor/*.lib)
 TOP_VIEWS := $(PARTITION_VIEWS) $(SENSOR_VIEWS)
 TOP_BOXES := $(TOP_BUILD)/boxes/partition_boxes.sv

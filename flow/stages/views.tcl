@@ -50,5 +50,23 @@ if {$source_stage eq "6_final"} {
 }
 
 report_checks -path_delay min_max -digits 1
+
+# MEAN REGISTER CLOCK
+# The timing view gives only the earliest and latest register clock behind
+# the clock port. The top balances a partition's registers against its own by
+# their mean, which is written beside the view, in ps from the port at the
+# port's ideal slew. A level that holds partitions sees only its own
+# registers, so it writes none.
+if {![info exists partition_masters]} {
+  set mean_clock [mean_clock_arrival clk]
+  if {$mean_clock <= 0} {
+    error "no mean register clock arrival of $block_name at $corner"
+  }
+  set clock_out [open [file join $view_dir ${block_name}_$corner.clock] w]
+  puts $clock_out [format "mean_register_clock %.2f" $mean_clock]
+  close $clock_out
+  puts [format "mean register clock arrival at %s: %.1f ps" $corner $mean_clock]
+}
+
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name \
   [file join $view_dir ${block_name}_$corner.lib]
