@@ -372,6 +372,10 @@ tail word of every list links to itself, so a walk ends on a self link.
 - A search of a peer waits while another list operation of that peer is in
   flight. A queue head whose peer is busy moves into a walk context and parks
   there, so other peers go ahead, up to ``WALK_CONTEXTS`` searches at once.
+- When a header and a grant contend for the last idle walk context, the two
+  queues take it in turn. The notification sources (the walk contexts and
+  the fetch replies) are served round robin, so a fetch reply waits behind
+  at most one notification of each context.
 - Headers and grants of one peer are served in arrival order, header first
   within a cycle. Retires and fetches only exclude the searches of their peer
   and keep no order with them.

@@ -8,6 +8,7 @@ module rdv_match_tb;
   localparam int REQ_CREDITS  = 4;
   localparam int NOTE_CREDITS = 2;
   localparam int OP_CREDITS   = 2;
+  localparam int WALK_CONTEXTS = 4;
   localparam int MAX_ERRORS   = 30;
   localparam int STALL_LIMIT  = 3000;
   localparam int SETTLE_LIMIT = 30000;
@@ -1429,6 +1430,130 @@ module rdv_match_tb;
     drain_all();
   endtask
 
+  // Header-last matches stream through every walk context while the note
+  // credits come back slowly, and a fetch of a peer in the other bank is
+  // sent in the middle. The notification sources are served in turn, so the
+  // fetch reply leaves behind at most one notification of each context.
+  task automatic scenario_note_turns();
+    int        fetch_peer;
+    int        ahead;
+    bit        taken;
+    longint    start;
+    bit [23:0] tag;
+    bit [23:0] tags[PEERS];
+
+    begin_scenario("notification turns");
+    fetch_peer = bank_peer(1);
+    tag = random_tag();
+    plan_header(fetch_peer, tag, 9'($urandom));
+    plan_grant(fetch_peer, tag, random_record());
+    for (int p = 0; p < PEERS; p += 2) begin
+      tags[p] = random_tag();
+      plan_grant(p, tags[p], random_record());
+    end
+    settle(20);
+
+    drain_permille = 80;
+    for (int p = 0; p < PEERS; p += 2) begin
+      plan_header(p, tags[p], 9'($urandom));
+    end
+    wait_cycles(60);
+    plan_op(fetch_peer, 1'b0, 1'b1);
+    ahead = 0;
+    taken = 1'b0;
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      if (taken && note_valid && note_fetch) begin
+        break;
+      end
+      if (taken && note_valid) begin
+        ahead++;
+      end
+      if (op_credit) begin
+        taken = 1'b1;
+      end
+      if (cycle - start > STALL_LIMIT) begin
+        fail("fetch among streaming matches got no reply");
+        break;
+      end
+    end
+    if (ahead > WALK_CONTEXTS) begin
+      fail($sformatf("fetch reply left behind %0d notifications, at most %0d expected", ahead, WALK_CONTEXTS));
+    end
+    settle(20);
+
+    plan_op(fetch_peer, 1'b1, 1'b0);
+    for (int p = 0; p < PEERS; p += 2) begin
+      plan_op(p, 1'b1, 1'b0);
+    end
+    settle(20);
+  endtask
+
+  // Three walk contexts wait for a bank that a long walk holds, and a header
+  // and a grant of other peers then arrive together for the last context.
+  // The two queues take the last context in turn. A cycle in which both are
+  // taken into two idle contexts lies between the two contests and must not
+  // pass the turn on.
+  task automatic scenario_dispatch_turns();
+    int        walker;
+    int        peer;
+    int        peers[$];
+    bit [23:0] tags[6];
+    bit        header_first[2];
+    string     winner;
+
+    begin_scenario("dispatch turns");
+    walker = bank_peer(1);
+    build_list(walker, 24);
+    for (int round = 0; round < 2; round++) begin
+      peers.delete();
+      while (peers.size() < 4) begin
+        peer = bank_peer(1);
+        if (peer != walker && !(peer inside {peers})) begin
+          peers.push_back(peer);
+        end
+      end
+      foreach (tags[i]) begin
+        tags[i] = random_tag();
+      end
+      plan_header(peers[1], tags[1], 9'($urandom));
+      plan_header(peers[3], tags[3], 9'($urandom));
+      settle(20);
+
+      // the walk, a header and a grant that wait behind it, then the contest
+      plan_grant(walker, tags[4], random_record());
+      plan_header(peers[0], tags[0], 9'($urandom), .delay(2));
+      plan_grant(peers[1], tags[1], random_record(), .delay(4));
+      plan_header(peers[2], tags[2], 9'($urandom), .delay(6));
+      plan_grant(peers[3], tags[3], random_record(), .delay(6));
+      while (hdr_plan.size() != 0 || grant_plan.size() != 0) begin
+        @(negedge clk);
+      end
+      wait_cycles(6);
+      if ((hdr_credits == REQ_CREDITS) == (grant_credits == REQ_CREDITS)) begin
+        fail("header and grant did not contend for the last walk context");
+      end
+      header_first[round] = hdr_credits == REQ_CREDITS;
+      settle(20);
+
+      // a header and a grant taken in one cycle
+      if (round == 0) begin
+        peer = bank_peer(0);
+        plan_header(peer, tags[5], 9'($urandom));
+        settle(20);
+        plan_header(peer ^ 2, random_tag(), 9'($urandom));
+        plan_grant(peer, tags[5], random_record());
+        settle(20);
+      end
+    end
+    if (header_first[0] == header_first[1]) begin
+      winner = header_first[0] ? "header" : "grant";
+      fail({"the ", winner, " queue took the last walk context twice in a row"});
+    end
+    drain_all();
+  endtask
+
   // A bank filled to its last entry: grants that miss are dropped, a header
   // that hits a listed grant still matches, a grant that parks on a busy peer
   // matches without a free entry, and a header that misses parks until a
@@ -1661,13 +1786,14 @@ module rdv_match_tb;
     wait_cycles(40);
   endtask
 
-  // Fills the rest of a bank with orphan grants of one peer.
-  task automatic fill_bank(int bank, int filler);
-    while (entries[bank] + int'(grant_plan.size()) < BANK_ENTRIES) begin
+  // Fills the rest of a bank with orphan grants of one peer, up to the given
+  // number of free entries.
+  task automatic fill_bank(int bank, int filler, int left = 0);
+    while (entries[bank] + int'(grant_plan.size()) < BANK_ENTRIES - left) begin
       plan_grant(filler, {ORPHAN_MARK, 20'($urandom)}, random_record(), .orphan(1'b1));
     end
     settle(300);
-    if (entries[bank] != BANK_ENTRIES) begin
+    if (entries[bank] != BANK_ENTRIES - left) begin
       fail($sformatf("bank %0d filled to %0d entries", bank, entries[bank]));
     end
   endtask
@@ -1822,6 +1948,176 @@ module rdv_match_tb;
     plan_op(other, 1'b1, 1'b0);
     settle(40);
     orphan_limit = 24;
+  endtask
+
+  // Two headers wait for an entry in a full bank, the older one in a higher
+  // walk context than the younger. The older one went in while the bank
+  // still had one free entry, which the append of a grant that missed took
+  // first. Walks in the other bank hold the contexts below, and the younger
+  // header takes one of them. A retire of a third peer then frees one entry,
+  // which must go to the older header, so that its grant matches. The older
+  // header waits in each context above the first in turn.
+  task automatic scenario_wait_age(int bank);
+    int        older;
+    int        younger;
+    int        donor;
+    int        lister;
+    int        filler;
+    int        peer;
+    int        walkers[$];
+    bit [23:0] walk_tags[$];
+    bit [23:0] older_tag;
+    bit [23:0] younger_tag;
+    bit [23:0] donor_tag;
+
+    for (int place = 1; place < WALK_CONTEXTS; place++) begin
+      begin_scenario($sformatf("waiting age in bank %0d, context %0d", bank, place));
+      apply_reset(3, 1'b0);
+      orphan_limit = BANK_ENTRIES;
+      older = bank_peer(bank);
+      do begin
+        younger = bank_peer(bank);
+      end while (younger == older);
+      do begin
+        donor = bank_peer(bank);
+      end while (donor inside {older, younger});
+      do begin
+        lister = bank_peer(bank);
+      end while (lister inside {older, younger, donor});
+      do begin
+        filler = bank_peer(bank);
+      end while (filler inside {older, younger, donor, lister});
+      older_tag = random_tag();
+      younger_tag = random_tag();
+      donor_tag = random_tag();
+      walkers.delete();
+      walk_tags.delete();
+
+      // an entry to retire and lists to walk, then all but one entry taken
+      plan_header(donor, donor_tag, 9'($urandom));
+      plan_grant(donor, donor_tag, random_record());
+      build_list(lister, 12);
+      while (walkers.size() < place - 1) begin
+        peer = bank_peer(1 - bank);
+        if (!(peer inside {walkers})) begin
+          walkers.push_back(peer);
+          build_list(peer, 40);
+        end
+      end
+      fill_bank(bank, filler, 1);
+      foreach (walkers[i]) begin
+        walk_tags.push_back(random_tag());
+        plan_header(walkers[i], walk_tags[i], 9'($urandom));
+      end
+      settle(20);
+
+      // the older header takes the context above the walks
+      occupy_contexts(walkers, walk_tags);
+      plan_grant(lister, random_tag(), random_record());
+      plan_header(older, older_tag, 9'($urandom), .forced(1'b1), .delay(place + 2));
+      wait_cycles(24);
+      plan_header(younger, younger_tag, 9'($urandom), .forced(1'b1));
+      wait_cycles(10);
+      while (walks_open(walkers)) begin
+        @(negedge clk);
+      end
+      wait_cycles(20);
+      if (hdr_credits != REQ_CREDITS) begin
+        fail("headers into a full bank were not taken from their queue");
+      end
+
+      // one entry freed by another peer
+      plan_op(donor, 1'b1, 1'b0);
+      await_retires();
+      plan_grant(older, older_tag, random_record());
+      await_notes('{older}, "entry freed in a full bank did not go to the oldest waiting header");
+
+      plan_op(older, 1'b1, 1'b0);
+      await_retires();
+      plan_grant(younger, younger_tag, random_record());
+      await_notes('{younger}, "younger waiting header was not listed after the second retire");
+      plan_op(younger, 1'b1, 1'b0);
+      settle(40);
+      orphan_limit = 24;
+    end
+    apply_reset(2, 1'b0);
+  endtask
+
+  // A header waits for an entry in a full bank. A grant of its peer walks
+  // the long header list, a second grant parks behind that walk and a header
+  // with the second grant's tag queues right behind it. Retires of two other
+  // peers free two entries during the walk, so the waiting header and the
+  // parked grant both want to resume when the walk ends. The waiting header
+  // goes first and the grant after it, and the queued header must then match
+  // the grant. The waiting header sits in the first or the second context,
+  // with the peer taken from each half of the peer range.
+  task automatic scenario_resume_pair(int bank);
+    int        peer;
+    int        donors[2];
+    int        filler;
+    int        walker;
+    bit [23:0] listed_tag;
+    bit [23:0] wait_tag;
+    bit [23:0] late_tag;
+    bit [23:0] donor_tag;
+    bit [23:0] walk_tag;
+
+    for (int round = 0; round < 4; round++) begin
+      begin_scenario($sformatf("waiting header and parked grant in bank %0d, context %0d", bank, round % 2));
+      apply_reset(3, 1'b0);
+      orphan_limit = BANK_ENTRIES;
+      peer = PEERS / 2 * (round / 2) + bank_peer(bank) % (PEERS / 2);
+      do begin
+        donors[0] = bank_peer(bank);
+      end while (donors[0] == peer);
+      do begin
+        donors[1] = bank_peer(bank);
+      end while (donors[1] inside {peer, donors[0]});
+      do begin
+        filler = bank_peer(bank);
+      end while (filler inside {peer, donors[0], donors[1]});
+      walker = bank_peer(1 - bank);
+      listed_tag = random_tag();
+      wait_tag = random_tag();
+      late_tag = random_tag();
+      donor_tag = random_tag();
+      walk_tag = random_tag();
+      build_list(peer, 16);
+      plan_header(peer, listed_tag, 9'($urandom));
+      foreach (donors[i]) begin
+        plan_header(donors[i], donor_tag, 9'($urandom));
+        plan_grant(donors[i], donor_tag, random_record());
+      end
+      if (round % 2 == 1) begin
+        build_list(walker, 16);
+        plan_header(walker, walk_tag, 9'($urandom));
+      end
+      settle(20);
+      fill_bank(bank, filler);
+
+      // a walk in the other bank moves the header to the second context
+      if (round % 2 == 1) begin
+        plan_grant(walker, walk_tag, random_record());
+      end
+      plan_header(peer, wait_tag, 9'($urandom), .forced(1'b1), .delay(3 * (round % 2)));
+      wait_cycles(10);
+      while (walks_open('{walker})) begin
+        @(negedge clk);
+      end
+      wait_cycles(10);
+      plan_grant(peer, listed_tag, random_record());
+      plan_grant(peer, late_tag, random_record(), .forced(1'b1));
+      plan_header(peer, late_tag, 9'($urandom), .delay(1));
+      wait_cycles(8);
+      plan_op(donors[0], 1'b1, 1'b0);
+      plan_op(donors[1], 1'b1, 1'b0);
+      await_notes('{peer}, "header behind a parked grant did not match it");
+      plan_grant(peer, wait_tag, random_record());
+      await_notes('{peer}, "header that waited beside a parked grant was not listed");
+      settle(40);
+      orphan_limit = 24;
+    end
+    apply_reset(2, 1'b0);
   endtask
 
   // Random traffic over all peers, with the note credit return rate varied.
@@ -2326,6 +2622,8 @@ module rdv_match_tb;
         scenario_ops();
         scenario_takeover();
         scenario_note_credits();
+        scenario_note_turns();
+        scenario_dispatch_turns();
         scenario_full_bank(0);
         scenario_full_bank(1);
       end
@@ -2362,6 +2660,10 @@ module rdv_match_tb;
         scenario_drain_one(1);
         scenario_drain_four(0);
         scenario_drain_four(1);
+        scenario_wait_age(0);
+        scenario_wait_age(1);
+        scenario_resume_pair(0);
+        scenario_resume_pair(1);
       end
       default: fail({"unknown test ", test_name});
     endcase
