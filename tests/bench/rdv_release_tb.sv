@@ -6,6 +6,7 @@ module rdv_release_tb;
   localparam int SLOTS          = 512;
   localparam int SLOT_CREDITS   = 8;
   localparam int OP_CREDITS     = 2;
+  localparam int OP_QUEUE_DEPTH = 8;    // operations per partition
   localparam int ALLOC_DEPTH    = 64;
   localparam int OUTPUT_ENTRIES = 3;    // wr_desc register and the queue behind it
   localparam int RECORD_ENTRIES = 16;
@@ -1515,6 +1516,119 @@ module rdv_release_tb;
     drain("one_bank", 40000);
   endtask
 
+  // A head that waits behind a full output is read as soon as a place frees,
+  // so the output keeps one descriptor a cycle. Each arbiter group is tried
+  // after two waits a cycle apart.
+  task automatic directed_arbiter_restart();
+    int       first;
+    int       n;
+    bit [7:0] peer;
+
+    phase = "arbiter_restart";
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    for (int g = 0; g < 16; g++) begin
+      for (int hold = 12; hold < 14; hold++) begin
+        ready_rate = 0;
+        first = posts.size();
+        for (int i = 0; i < OUTPUT_ENTRIES; i++) begin
+          forced_peer.push_back(8'(16 * ((g + 1 + i) % 16) + i));
+          forced_kind.push_back(KIND_EAGER);
+        end
+        peer = 8'(16 * g + (hold + g) % 16);
+        forced_peer.push_back(peer);
+        forced_kind.push_back(KIND_EAGER);
+        n = first + OUTPUT_ENTRIES;
+        while (posts.size() <= n) begin
+          @(posedge clk);
+        end
+        wait_cycles(hold);
+        if (posts[n].shown >= 0 || posts[first].shown < 0) begin
+          fail($sformatf("arbiter_restart: output of peer %0d not held as set up", peer));
+        end
+        ready_rate = 1000;
+        wait_post(n, FIELD_SENT, $sformatf("arbiter_restart peer %0d", peer), 50);
+        if (posts[n].shown >= 0 && posts[n - 1].sent >= 0 && posts[n].shown != posts[n - 1].sent + 1) begin
+          fail($sformatf("arbiter_restart: post of peer %0d shown %0d cycles after the one ahead left, expected 1",
+                         peer, posts[n].shown - posts[n - 1].sent));
+        end
+      end
+    end
+    drain("arbiter_restart");
+  endtask
+
+  // A partition that takes no operations stops its rendezvous heads once its
+  // credits are spent and its queue is full but for the place kept for a
+  // fetch. The heads' records wait in the record buffer meanwhile.
+  task automatic directed_op_stall();
+    bit [7:0] peers[$];
+    int       first;
+    int       sent;
+    int       ops_before;
+    int       expected;
+
+    expected = OP_CREDITS + OP_QUEUE_DEPTH - 1;
+    for (int j = 0; j < 4; j++) begin
+      phase = $sformatf("op_stall_%0d", j);
+      flow_settings();
+      post_rate = 0;
+      note_rate = 0;
+      ready_rate = 0;
+      desc_lead_max = ALLOC_DEPTH;
+
+      // its peers in groups 2, 3 and 6
+      peers.delete();
+      for (int p = 0; p < 256; p++) begin
+        if (partition_of(8'(p)) == 2'(j) && (p / 16) inside {2, 3, 6}) begin
+          peers.push_back(8'(p));
+        end
+      end
+
+      // eager posts of another partition hold the output
+      for (int i = 0; i < OUTPUT_ENTRIES; i++) begin
+        forced_peer.push_back(peer_in((j + 1) % 4));
+        forced_kind.push_back(KIND_EAGER);
+      end
+      first = posts.size() + OUTPUT_ENTRIES;
+      foreach (peers[i]) begin
+        forced_peer.push_back(peers[i]);
+        forced_kind.push_back(KIND_RENDEZVOUS);
+      end
+      while (posts.size() < first + peers.size()) begin
+        @(posedge clk);
+      end
+      wait_cycles(6);
+      foreach (peers[i]) begin
+        forced_notes.push_back(first + i);
+      end
+      while (forced_notes.size() > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(10);
+
+      take_rate = 0;
+      ops_before = ops_received[j];
+      ready_rate = 1000;
+      wait_cycles(100);
+      sent = 0;
+      foreach (peers[i]) begin
+        if (posts[first + i].sent >= 0) begin
+          sent++;
+        end
+      end
+      if (sent != expected) begin
+        fail($sformatf("op_stall: %0d rendezvous posts of partition %0d left with its operations held, expected %0d",
+                       sent, j, expected));
+      end
+      if (ops_received[j] - ops_before != OP_CREDITS) begin
+        fail($sformatf("op_stall: %0d operations to partition %0d, expected %0d", ops_received[j] - ops_before, j,
+                       OP_CREDITS));
+      end
+      drain(phase);
+    end
+  endtask
+
   // PARKED POSTS
   function automatic int sent_of(bit [7:0] peers[$]);
     int count;
@@ -1669,6 +1783,89 @@ module rdv_release_tb;
     drain(phase, 40000);
   endtask
 
+  // Four parked heads hold every charge request, and in each fetch group the
+  // other peers but the last have a parked head that waits for one, with its
+  // length still to fetch. The last peer of the group has a rendezvous post
+  // notified before its descriptor came, so it wants its record fetched, and
+  // it must leave all the same.
+  task automatic parked_fetch_isolation();
+    bit [7:0] holders[$];
+    int       first;
+    int       n;
+    bit [7:0] peer;
+
+    phase = "parked_fetch";
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    cover_hold = 1'b1;
+    holders = '{8'h01, 8'h12, 8'h23, 8'h34};
+    first = posts.size();
+    foreach (holders[i]) begin
+      forced_peer.push_back(holders[i]);
+      forced_kind.push_back(KIND_PARKED);
+    end
+    while (posts.size() < first + holders.size()) begin
+      @(posedge clk);
+    end
+    foreach (holders[i]) begin
+      forced_notes.push_back(first + i);
+    end
+    for (int i = 0; i < 100 && charge_open < CHECK_CREDITS; i++) begin
+      @(posedge clk);
+    end
+    if (charge_open != CHECK_CREDITS) begin
+      fail($sformatf("parked_fetch: %0d charge requests outstanding, expected %0d", charge_open, CHECK_CREDITS));
+    end
+
+    for (int g = 0; g < 16; g++) begin
+      first = posts.size();
+      for (int i = 0; i < 15; i++) begin
+        peer = 8'(16 * g + i);
+        if (!(peer inside {holders})) begin
+          forced_peer.push_back(peer);
+          forced_kind.push_back(KIND_PARKED);
+        end
+      end
+      while (forced_peer.size() > 0) begin
+        @(posedge clk);
+      end
+      for (int k = first; k < posts.size(); k++) begin
+        forced_notes.push_back(k);
+      end
+      while (forced_notes.size() > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(6);
+
+      // post record ahead of the descriptor
+      peer = 8'(16 * g + 15);
+      desc_rate = 0;
+      post_lead_max = 1;
+      n = posts.size();
+      forced_peer.push_back(peer);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+      while (posts.size() <= n) begin
+        @(posedge clk);
+      end
+      forced_notes.push_back(n);
+      wait_post(n, FIELD_NOTED, "parked_fetch rendezvous notification", 50);
+      wait_cycles(4);
+      desc_rate = 1000;
+      post_lead_max = 0;
+      wait_post(n, FIELD_SENT,
+                $sformatf("parked_fetch: rendezvous post of peer %0d beside parked heads without credit", peer), 100);
+      for (int k = first; k < n; k++) begin
+        if (posts[k].fetched >= 0 || posts[k].checked >= 0) begin
+          fail($sformatf("parked_fetch: parked head of peer %0d fetched with every charge request held",
+                         posts[k].peer));
+        end
+      end
+    end
+    cover_hold = 1'b0;
+    drain("parked_fetch");
+  endtask
+
   // RANDOM TRAFFIC
   function automatic void random_settings();
     int choice;
@@ -1760,6 +1957,8 @@ module rdv_release_tb;
         directed_reset_in_flight();
         directed_fill();
         directed_throughput();
+        directed_arbiter_restart();
+        directed_op_stall();
       end
       "one_bank": begin
         directed_reset_and_enable();
@@ -1772,6 +1971,7 @@ module rdv_release_tb;
         parked_hold();
         parked_reset();
         parked_random(16);
+        parked_fetch_isolation();
         if (charge_open_max != CHECK_CREDITS || checks_fetched == 0 || checks_seen == checks_fetched
             || fetches_behind_parked == 0) begin
           fail($sformatf("parked cases not reached: %0d requests at most, %0d by fetch of %0d, %0d record fetches with a parked retire",
