@@ -238,7 +238,7 @@ module huesca_rdv_tb;
 
   // DESCRIPTOR KEYS
   int unsigned  serial;
-  bit           released_keys[bit [63:0]];
+  longint       released_keys[bit [63:0]];   // cycle of the wr_desc transfer
 
   // STATISTICS
   longint       hdr_fires;
@@ -548,7 +548,7 @@ module huesca_rdv_tb;
       end else if (message != "") begin
         fail(message);
       end else begin
-        released_keys[wr_desc_data[127:64]] = 1;
+        released_keys[wr_desc_data[127:64]] = cycle;
         peer_released[peer]++;
         leaving = 1;
         leaving_part = part_of(peer);
@@ -2214,6 +2214,8 @@ module huesca_rdv_tb;
 
     order_same_cycle_events();
     order_record_pressure();
+    order_record_buffer_depth();
+    order_fetch_round_robin();
     order_notified_head_waits();
     drain(5000);
   endtask
@@ -2519,6 +2521,164 @@ module huesca_rdv_tb;
       end
       wait_quiet();
     end
+  endtask
+
+  // RECORD BUFFER
+  // Sixteen peers from first, those of partitions 2 and 3 ahead, since only
+  // the bus of partitions 0 and 1 can store into the last free entry.
+  function automatic void record_heads(int first, ref bit [7:0] heads[$]);
+    heads.delete();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = first; p < first + 16; p++) begin
+        if ((part_of(8'(p)) < 2'd2) == (pass == 1)) begin
+          heads.push_back(8'(p));
+        end
+      end
+    end
+  endfunction
+
+  // Stops the output, lets the fillers' posts fill the output register and
+  // its queue, and then notifies the heads one at a time, so that each
+  // record goes into the record buffer.
+  task automatic fill_record_buffer(bit [7:0] fillers[$], bit [7:0] heads[$], bit [23:0] tag);
+    out_ready_permille = 0;
+    foreach (fillers[i]) begin
+      grant_queue.push_back(make_grant(fillers[i], tag, {$urandom, $urandom}));
+    end
+    wait_grants_sent();
+    wait_cycles(60);
+    foreach (heads[i]) begin
+      grant_queue.push_back(make_grant(heads[i], tag, {$urandom, $urandom}));
+      wait_grants_sent();
+      wait_cycles(4);
+    end
+  endtask
+
+  // RECORD BUFFER DEPTH
+  // Three posts fill the output and 16 heads the record buffer. The last
+  // head's peer has 120 more headers listed, and the grant of the newest
+  // one walks them as the output starts again, so a fetch of that peer's
+  // record would wait about 120 cycles. Every record is at hand, so all 19
+  // descriptors must leave on consecutive edges.
+  task automatic order_record_buffer_depth();
+    bit [7:0]  fillers[$];
+    bit [7:0]  heads[$];
+    bit [7:0]  walker;
+    bit [63:0] keys[$];
+    bit [63:0] walker_keys[$];
+    longint    first;
+    longint    last;
+    longint    mark;
+
+    note("order_record_buffer_depth");
+    auto_grants = 0;
+    fillers = '{8'd32, 8'd33, 8'd34};
+    record_heads(16, heads);
+    walker = heads[$];
+    foreach (fillers[i]) begin
+      keys.push_back(add_post(fillers[i], 24'hE0, 32'd4096, 0));
+    end
+    foreach (heads[i]) begin
+      keys.push_back(add_post(heads[i], 24'hE0, 32'd4096, 0));
+    end
+    for (int k = 0; k < 120; k++) begin
+      walker_keys.push_back(add_post(walker, 24'hE10000 + 24'(k), 32'd4096, 0));
+    end
+    wait_quiet_headers();
+    wait_cycles(40);
+    fill_record_buffer(fillers, heads, 24'hE0);
+    wait_cycles(100);
+    foreach (keys[i]) begin
+      expect_held(keys[i], "post with the output stopped");
+    end
+
+    mark = grant_fires;
+    grant_queue.push_back(make_grant(walker, 24'hE10000 + 24'(walker_keys.size() - 1), {$urandom, $urandom}));
+    wait_grant_taken(mark + 1);
+    wait_cycles(6);
+    out_ready_permille = 1000;
+    foreach (keys[i]) begin
+      wait_released(keys[i], 500, "post with its record at hand");
+    end
+    first = released_keys[keys[0]];
+    last = first;
+    foreach (keys[i]) begin
+      first = (released_keys[keys[i]] < first) ? released_keys[keys[i]] : first;
+      last = max_long(released_keys[keys[i]], last);
+    end
+    $display("record buffer: %0d descriptors left in %0d cycles", keys.size(), last - first + 1);
+    if (last - first + 1 != keys.size()) begin
+      fail($sformatf("%0d descriptors with their records at hand took %0d cycles to leave", keys.size(),
+                     last - first + 1));
+    end
+
+    for (int k = 0; k < walker_keys.size() - 1; k++) begin
+      grant_queue.push_back(make_grant(walker, 24'hE10000 + 24'(k), {$urandom, $urandom}));
+    end
+    wait_quiet();
+  endtask
+
+  // FETCH ROUND ROBIN
+  // The output and the record buffer are filled as above, and 33 more heads
+  // are then notified, so each of them needs its record fetched: the 16
+  // peers of group 9, the 16 of group 10 and one peer of group 12. The fetch
+  // pick goes round robin over the groups of 16 peers, so the lone peer must
+  // leave before half of the other two groups have.
+  task automatic order_fetch_round_robin();
+    bit [7:0]  fillers[$];
+    bit [7:0]  heads[$];
+    bit [7:0]  fetched[$];
+    bit [63:0] keys[$];
+    bit [63:0] fetched_keys[$];
+    bit [63:0] key_lone;
+    int        ahead;
+
+    note("order_fetch_round_robin");
+    auto_grants = 0;
+    fillers = '{8'd35, 8'd36, 8'd37};
+    record_heads(48, heads);
+    for (int i = 0; i < 16; i++) begin
+      fetched.push_back(8'(144 + i));
+      fetched.push_back(8'(160 + i));
+    end
+    foreach (fillers[i]) begin
+      keys.push_back(add_post(fillers[i], 24'hE2, 32'd4096, 0));
+    end
+    foreach (heads[i]) begin
+      keys.push_back(add_post(heads[i], 24'hE2, 32'd4096, 0));
+    end
+    foreach (fetched[i]) begin
+      fetched_keys.push_back(add_post(fetched[i], 24'hE2, 32'd4096, 0));
+    end
+    key_lone = add_post(8'd200, 24'hE2, 32'd4096, 0);
+    wait_quiet_headers();
+    wait_cycles(40);
+    fill_record_buffer(fillers, heads, 24'hE2);
+    foreach (fetched[i]) begin
+      grant_queue.push_back(make_grant(fetched[i], 24'hE2, {$urandom, $urandom}));
+    end
+    grant_queue.push_back(make_grant(8'd200, 24'hE2, {$urandom, $urandom}));
+    wait_grants_sent();
+    wait_cycles(100);
+
+    out_ready_permille = 1000;
+    foreach (keys[i]) begin
+      wait_released(keys[i], 500, "post with its record at hand");
+    end
+    foreach (fetched_keys[i]) begin
+      wait_released(fetched_keys[i], 1000, "post whose record was fetched");
+    end
+    wait_released(key_lone, 1000, "post of the lone group whose record was fetched");
+    ahead = 0;
+    foreach (fetched_keys[i]) begin
+      ahead += (released_keys[fetched_keys[i]] < released_keys[key_lone]);
+    end
+    $display("fetch round robin: lone group's post left after %0d of %0d", ahead, fetched_keys.size());
+    if (ahead > fetched_keys.size() / 2) begin
+      fail($sformatf("lone group's fetched post left behind %0d of the %0d posts of two other groups",
+                     ahead, fetched_keys.size()));
+    end
+    wait_quiet();
   endtask
 
   // POST CAP
@@ -3235,22 +3395,26 @@ module huesca_rdv_tb;
     drain(20000);
   endtask
 
-  // Writes REBASE with a STATUS read right behind it, so the read meets the
-  // re-base before the core can have applied it.
+  // Writes REBASE with two STATUS reads right behind it. Both must show
+  // bit 4, because the re-base reaches the core through a two-flop
+  // synchronizer and its completion returns through another, so the core
+  // cannot have reported it within four ring_clk edges of the write.
   task automatic rebase_write(bit [7:0] peer, string what);
     bit [15:0] value;
     int        waited;
 
     ring_tx.push_back({OP_WRITE, NODE_ID, REG_REBASE});
     ring_tx.push_back({8'd0, peer});
-    ring_tx.push_back({OP_READ, NODE_ID, REG_STATUS});
-    ring_tx.push_back(16'($urandom));
+    for (int i = 0; i < 2; i++) begin
+      ring_tx.push_back({OP_READ, NODE_ID, REG_STATUS});
+      ring_tx.push_back(16'($urandom));
+    end
     waited = 0;
-    while (ring_rx.size() < 4) begin
+    while (ring_rx.size() < 6) begin
       @(negedge clk);
       waited++;
       if (waited > 400) begin
-        fail({what, ": REBASE write and STATUS read got no answer"});
+        fail({what, ": REBASE write and STATUS reads got no answer"});
         ring_rx.delete();
         return;
       end
@@ -3264,6 +3428,14 @@ module huesca_rdv_tb;
     value = ring_rx[3];
     if ((value & (STATUS_REBASE | STATUS_RUN | STATUS_CORE_UP)) !== (STATUS_REBASE | STATUS_RUN | STATUS_CORE_UP)) begin
       fail($sformatf("%s: STATUS reads %04h right after the REBASE write, expected bit 4 set", what, value));
+    end
+    if (ring_rx[4] !== {OP_RESPONSE, NODE_ID, REG_STATUS}) begin
+      fail($sformatf("%s: second STATUS read answered with command %04h", what, ring_rx[4]));
+    end
+    value = ring_rx[5];
+    if ((value & STATUS_REBASE) !== STATUS_REBASE) begin
+      fail($sformatf("%s: STATUS reads %04h two messages after the REBASE write, before the core can have applied it",
+                     what, value));
     end
     ring_rx.delete();
     ring_wait_for(REG_STATUS, STATUS_REBASE, 16'h0000, {what, ": STATUS[4] falls once applied"});
@@ -3703,6 +3875,81 @@ module huesca_rdv_tb;
     ring_expect(REG_DROPPED, 16'hFFFF, dropped, {what, ": GRANT_DROPPED after the headers in a full bank"});
   endtask
 
+  // HEADERS WAITING IN BOTH BANKS
+  // Bank 1 of partition 2 is filled with 120 headers of one peer and with
+  // grants without a header, bank 0 with grants. A header of bank 1 starts
+  // to wait for an entry in the first walk context. A grant of the listed
+  // peer then walks to its newest header in the second context, so a
+  // header of bank 0 that misses meanwhile waits in the third. An entry
+  // freed in bank 0 must go to the bank 0 header at once, although the
+  // older header still waits for the other bank.
+  task automatic ring_headers_wait_in_both_banks();
+    bit [7:0]  bank_peers[2][$];
+    bit [7:0]  filler[2];
+    bit [7:0]  waiter[2];
+    bit [7:0]  lister;
+    bit [15:0] dropped;
+    bit [63:0] key_waiter[2];
+    bit [63:0] lister_keys[$];
+    bit [63:0] key;
+    longint    mark;
+
+    note("ring_headers_wait_in_both_banks");
+    auto_grants = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      partition_peers(2'd2, bank, bank_peers[bank]);
+      filler[bank] = bank_peers[bank][10];
+      waiter[bank] = bank_peers[bank][11];
+    end
+    lister = bank_peers[1][12];
+
+    // bank 0 still has one free entry, bank 1 has all of them
+    ring_read(REG_DROPPED, dropped);
+    for (int k = 0; k < 120; k++) begin
+      lister_keys.push_back(add_post(lister, 24'hA30000 + 24'(k), 32'd4096, 0));
+    end
+    wait_quiet_headers();
+    for (int k = 0; k < 2; k++) begin
+      grant_queue.push_back(make_grant(filler[0], 24'hA00000 + 24'(k), {$urandom, $urandom}));
+    end
+    for (int k = 0; k < 137; k++) begin
+      grant_queue.push_back(make_grant(filler[1], 24'hA10000 + 24'(k), {$urandom, $urandom}));
+    end
+    wait_grants_sent();
+    dropped += 2;
+    ring_wait_for(REG_DROPPED, 16'hFFFF, dropped, "GRANT_DROPPED with both banks of partition 2 full");
+
+    mark = hdr_fires;
+    key_waiter[1] = add_post(waiter[1], 24'hA20001, 32'd4096, 0);
+    wait_headers_taken(mark + 1);
+    wait_cycles(40);
+    mark = grant_fires;
+    grant_queue.push_back(make_grant(lister, 24'hA30000 + 24'(lister_keys.size() - 1), {$urandom, $urandom}));
+    wait_grant_taken(mark + 1);
+    wait_cycles(10);
+    mark = hdr_fires;
+    key_waiter[0] = add_post(waiter[0], 24'hA20000, 32'd4096, 0);
+    wait_headers_taken(mark + 1);
+    wait_cycles(20);
+
+    key = add_post(filler[0], 24'hA00000, 32'd4096, 0);
+    wait_released(key, 500, "header matching a grant in a full bank 0");
+    wait_cycles(40);
+    grant_queue.push_back(make_grant(waiter[0], 24'hA20000, {$urandom, $urandom}));
+    wait_released(key_waiter[0], 500, "bank 0 header given a freed entry while an older bank 1 header waits");
+
+    // the lister's posts leave and free bank 1
+    for (int k = 0; k < lister_keys.size() - 1; k++) begin
+      grant_queue.push_back(make_grant(lister, 24'hA30000 + 24'(k), {$urandom, $urandom}));
+    end
+    foreach (lister_keys[i]) begin
+      wait_released(lister_keys[i], 1000, "listed header in a full bank 1");
+    end
+    grant_queue.push_back(make_grant(waiter[1], 24'hA20001, {$urandom, $urandom}));
+    wait_released(key_waiter[1], 500, "bank 1 header given a freed entry");
+    ring_expect(REG_DROPPED, 16'hFFFF, dropped, "GRANT_DROPPED after the headers waiting in both banks");
+  endtask
+
   // GRANT LISTS OF ONE PEER
   // Grants without a header and headers without a grant of one peer,
   // interleaved, so that both lists of the peer grow and shrink together.
@@ -4037,6 +4284,7 @@ module huesca_rdv_tb;
     for (int part = 0; part < 4; part++) begin
       ring_header_parks_in_full_bank(2'(part));
     end
+    ring_headers_wait_in_both_banks();
 
     // In functional mode the readies of an idle unit stay 1 up to the 4th
     // edge after rst_n falls.
