@@ -28,7 +28,7 @@ beside a continuous integration run and ``make abstract-timing``, and ``make han
                          shift SS setup +5096.5 ps, shift FF hold -0.9 ps)
    flat skew: PASS
 
-.. image:: images/huesca_rdv.png
+.. image:: images/huesca_rdv-1.2.png
    :alt: huesca_rdv after routing, 607.14 x 121.23 um
 
 What changed since release 1.1

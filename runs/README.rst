@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 1.2 <2026-12-25-release-1.2.rst>`_. The placed designs are in `Placement of the three
+`release run 1.3 <2026-12-26-release-1.3.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -217,6 +217,27 @@ levels <placement.rst>`_.
      -
      -
      - FAIL: 8 port path groups, views 10.6 to 15.5 ps kinder (port budgets' reference register)
+
+   * - top on the partitions' mean clock (working copy)
+     - huesca_rdv
+     - 82afe83 (before commit)
+     - GDS, whole top sign-off run, flat timing, views against flat timing
+     - 0 / 0 (top +58.8; flat +66.3)
+     - +11.9 (also in mode shift); flat +5.1 in both modes
+     -
+     - 0
+     - 607.14 x 121.23
+     - FAIL: capacity goal, level check and record (the partitions' runs were copied in from the release 1.2 clone, so the level check did not take them and the power left them out); flat timing PASS; views against flat timing PASS
+   * - `release run 1.3 <2026-12-26-release-1.3.rst>`_
+     - all three, clean checkout
+     - 82afe83
+     - whole runs, own checks, flat timing, views against flat timing
+     - 0 / 0 (match +66.9, release +74.2, top +58.8; flat +66.3)
+     - +8.8, +4.6, +11.9 (also in mode shift); flat +5.1 in both modes
+     -
+     - 0
+     - 607.14 x 121.23
+     - FAIL: capacity goal at match and top (and the top's level check); release PASS; every own check PASS; views against flat timing PASS
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.

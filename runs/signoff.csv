@@ -8,19 +8,19 @@ huesca_rdv,bench_partition_match_permille,196
 huesca_rdv,bench_partition_random_list_tenths,37
 huesca_rdv,bench_partition_random_match_permille,90
 huesca_rdv,bench_release_permille,999
-huesca_rdv,cell_area_um2,2212.22
+huesca_rdv,cell_area_um2,2225.01
 huesca_rdv,core_area_um2,72032.8
 huesca_rdv,die_area_um2,73601.4
 huesca_rdv,excepted_endpoints,1844
 huesca_rdv,exceptions,22
-huesca_rdv,hold_slack_ns,0.005315
+huesca_rdv,hold_slack_ns,0.011935
 huesca_rdv,max_delays_ns,22.25
 huesca_rdv,period_ns,1.25
-huesca_rdv,power_mw,134.474
-huesca_rdv,setup_slack_ns,0.05454
+huesca_rdv,power_mw,134.5
+huesca_rdv,setup_slack_ns,0.05882
 huesca_rdv,synth_cells,10177
 huesca_rdv,timed_endpoints,15261
-huesca_rdv,wire_length_um,216792
+huesca_rdv,wire_length_um,217152
 rdv_match,bench_accept_permille,1000
 rdv_match,bench_cycles,23235
 rdv_match,bench_isolation_release_permille,799
