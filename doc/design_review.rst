@@ -470,7 +470,8 @@ a full bank.
      - Fixed. Only the oldest waiting header resumes when an entry is
        freed. A grant miss, or a header of another peer that starts while
        two contexts are idle, can still take the entry first.
-     - match unit bench ``full_drain``
+     - match unit bench ``full_drain``, ``ring`` (a freed entry goes to its
+       own bank's oldest waiting header)
    * - G10
      - A parked post heads its list before its partition has listed it (its
        header waits in the partition's queue or a walk context). The fetch

@@ -14,8 +14,8 @@ The outline fixed at RTL freeze (607.14 um) is rounded to the placement grid
 in the layout: 11,203 sites of 0.054 um and 20 sites of margin at each end
 give 607.122 um. The LEF and the GDS carry that width.
 
-Figures marked *current* are from release run 1.2, the layouts that ``make
-signoff`` built from a clean checkout of commit 3979776, and from ``make
+Figures marked *current* are from release run 1.3, the layouts that ``make
+signoff`` built from a clean checkout of commit 82afe83, and from ``make
 handoff`` and ``make abstract-timing`` run on them.
 
 
@@ -25,7 +25,8 @@ Hand-off views
 ``make handoff`` brings every level's layout up to date and copies the views
 to ``build/handoff/`` (``HANDOFF=DIR`` writes them elsewhere). A view that is
 missing or empty fails the target before anything is copied. For release run
-1.2 it rebuilt nothing and copied 32 files in about 2 s.
+1.3 it rebuilt no layout, wrote the resolved constraints and copied 32
+files.
 
 .. list-table::
    :header-rows: 1
@@ -38,23 +39,23 @@ missing or empty fails the target before anything is copied. For release run
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make gds-huesca_rdv``
-     - release run 1.2
+     - release run 1.3
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 1.2
+     - release run 1.3
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 1.2
+     - release run 1.3
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 1.2
+     - release run 1.3
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 1.2
+     - release run 1.3
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -62,7 +63,7 @@ missing or empty fails the target before anything is copied. For release run
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's final netlist and parasitics at SS
-     - release run 1.2
+     - release run 1.3
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -226,13 +227,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 319 to 381
-     - 242 to 294
-     - 196 to 246
+     - 316 to 383
+     - 241 to 291
+     - 196 to 243
    * - ``ring_clk``
-     - 138 to 166
-     - 109 to 127
-     - 92 to 105
+     - 136 to 165
+     - 107 to 125
+     - 91 to 104
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -347,9 +348,11 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the current layouts the target fails on 8 port path groups of the top,
-where the views read 10.6 to 15.5 ps kinder than flat timing (see the second
-cause below). No slack in its table is negative.
+On the current layouts the target passes. No slack in its table is negative,
+and no view is more than 10 ps kinder than flat timing. Three groups read
+more than 10 ps harsher with the views, all setup at SS: ``hq_desc`` into the
+release (59.0 against 70.6 ps) and, in mode ``shift``, ``scan_in`` into
+``u_match2`` and into the release.
 
 .. list-table:: Mode ``func``, current (views less flat, ps)
    :header-rows: 1
@@ -360,25 +363,25 @@ cause below). No slack in its table is negative.
      - Setup FF
      - Hold FF
    * - into the match placements
-     - -9.3 to -2.9
-     - -1.2 to -0.7
-     - -4.4 to -2.7
-     - -0.8 to -0.4
+     - -9.7 to -5.6
+     - -1.8 to -0.8
+     - -4.1 to -2.6
+     - -1.0 to -0.4
    * - out of the match placements
-     - -4.8 to -3.1
-     - +3.5 to +4.7
-     - -2.0 to -0.1
-     - +1.1 to +2.1
+     - -4.7 to -2.9
+     - +3.1 to +5.8
+     - -1.8 to -0.9
+     - +1.5 to +2.6
    * - into the release
      - -11.6
-     - +12.9
-     - -11.0
-     - +6.9
+     - +3.4
+     - -8.6
+     - +5.4
    * - out of the release
-     - +4.8
-     - +3.0
-     - +8.5
+     - -2.1
      - +1.0
+     - +1.9
+     - -0.3
 
 .. list-table:: Worst boundary slack, mode ``func``, current (ps)
    :header-rows: 1
@@ -387,11 +390,11 @@ cause below). No slack in its table is negative.
      - Views
      - Flat
    * - setup at SS
-     - +54.9, into the release
-     - +66.5, into the release
+     - +59.0, into the release
+     - +70.6, into the release
    * - hold at FF
      - +29.0, into the release
-     - +22.1, into the release
+     - +23.6, into the release
 
 The differences have three causes:
 
@@ -400,21 +403,21 @@ The differences have three causes:
   parasitics in both readings (mode ``func`` at SS), every boundary of the
   match placements agreed within 2 ps and the release within 3.8 ps.
 - With the views in place the partitions' registers are hidden, so the
-  reference register of the port budgets moves: 378.0 ps with the views and
-  368.6 ps flat for ``clk`` at SS (381.0 and 366.6 ps in release 1.1, 338.5
-  and 335.6 ps in release 1.0). Input
-  paths then read about 10 to 15 ps kinder for hold and output paths kinder
-  for setup with the views. The sign-off command times the top with the
-  views, so the top's hold repair sees only the later reference. In release
-  run 1.2 that left flat hold at FF in mode ``shift`` at -0.9 ps on
-  ``scan_in[6]`` into the first flop of the top's chain 6, a path inside the
-  top, which the top's own run read as met.
+  reference register of the port budgets is picked among the top's own
+  registers. The top's tree is balanced against each partition's mean
+  register insertion, so that the two readings pick nearly the same arrival:
+  374.9 ps with the views and 370.3 ps flat for ``clk`` at SS, and 234.4 and
+  229.5 ps at FF. The 4.6 ps left at SS come from the two extractions. In
+  release 1.2, balanced against the views' latest register instead, the
+  references stood 9.4 ps apart (378.0 and 368.6 ps), and input paths read
+  10 to 15 ps kinder for hold with the views.
 - The reset bounds into the partitions count the clock latency (see Clocks
   and resets), and on the release 1.1 layouts they read 11 to 23 ps harder
   with the views. They were not read apart on the current layouts.
 
-Mode ``shift`` agrees with mode ``func`` on every other boundary, within
-the same figures.
+In mode ``shift`` the scan inputs into ``u_match0`` and ``u_match1`` read
+5.5 to 6.5 ps kinder for hold with the views. The other boundaries agree
+with mode ``func`` within the same figures.
 
 
 Sensor interface
@@ -437,28 +440,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,256.8
-     - +4,477.2
-     - +9,256.8
-     - +9,477.2
+     - +4,250.8
+     - +4,475.5
+     - +9,250.8
+     - +9,475.5
    * - ``cfg``
      - hold
-     - +188.3
-     - +27.6
-     - +188.3
-     - +27.6
+     - +189.1
+     - +27.4
+     - +189.1
+     - +27.4
    * - ``code``, ``code_valid``
      - setup
-     - +3,787.4
-     - +3,862.8
-     - +8,787.4
-     - +8,862.8
+     - +3,785.7
+     - +3,862.2
+     - +8,785.7
+     - +8,862.2
    * - ``code``, ``code_valid``
      - hold
-     - +829.9
-     - +818.5
-     - +829.9
-     - +818.5
+     - +831.1
+     - +819.5
+     - +831.1
+     - +819.5
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -479,10 +482,10 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +66.5 ps
+     - +66.3 ps
      - SRAM views
-   * - hold at FF, flat, mode ``func``
-     - +5.1 ps (mode ``shift``: -0.9 ps)
+   * - hold at FF, flat, both modes
+     - +5.1 ps
      - SRAM views
    * - every slack in Timing with the views
      - as given

@@ -159,7 +159,7 @@ allows 1.5 times that after synthesis.
      - the release and scan
 
 The RTL of release 1.2, with ``WALK_CONTEXTS`` at 4, gives these figures in
-the flow. The per-peer credit hold (design review, finding B) added about
+the flow of release 1.3 (release run 1.3). The per-peer credit hold (design review, finding B) added about
 3,100 cells to the release (a parked-head bit per peer and its selects, the
 charge request queue) and 1,900 to the top's own logic (the park table, the
 charge request lane and the wider partition requests). The match partition
@@ -183,7 +183,7 @@ walk contexts grew, which was not traced.
      - 79%
    * - ``huesca_rdv``, own logic
      - 10,177
-     - 14,874
+     - 14,676
      -
 
 The sizes of the top and the credit loops are below. The release's own are
