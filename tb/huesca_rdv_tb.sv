@@ -3884,7 +3884,7 @@ module huesca_rdv_tb;
   // freed in bank 0 must go to the bank 0 header at once, although the
   // older header still waits for the other bank.
   task automatic ring_headers_wait_in_both_banks();
-    bit [7:0]  bank_peers[2][$];
+    bit [7:0]  bank_peers[$];
     bit [7:0]  filler[2];
     bit [7:0]  waiter[2];
     bit [7:0]  lister;
@@ -3897,11 +3897,11 @@ module huesca_rdv_tb;
     note("ring_headers_wait_in_both_banks");
     auto_grants = 0;
     for (int bank = 0; bank < 2; bank++) begin
-      partition_peers(2'd2, bank, bank_peers[bank]);
-      filler[bank] = bank_peers[bank][10];
-      waiter[bank] = bank_peers[bank][11];
+      partition_peers(2'd2, bank, bank_peers);
+      filler[bank] = bank_peers[10];
+      waiter[bank] = bank_peers[11];
     end
-    lister = bank_peers[1][12];
+    lister = bank_peers[12];
 
     // bank 0 still has one free entry, bank 1 has all of them
     ring_read(REG_DROPPED, dropped);
