@@ -169,5 +169,6 @@ Not checked, and noticed
   has no bad input of its own. A missing or unreadable file stops the top's
   clock tree stage with an error.
 - The benches of this release are those of commit 82afe83. The bench checks
-  added afterwards for surviving mutants were judged by partial sign-off runs
-  (``--only`` with the function checks), listed in ``runs/README.rst``.
+  added afterwards for its surviving mutants were judged by the sign-off
+  command's function checks alone (`bench checks for the surviving mutants
+  <2026-12-26-bench-checks.rst>`_).

@@ -239,5 +239,26 @@ levels <placement.rst>`_.
      - 607.14 x 121.23
      - FAIL: capacity goal at match and top (and the top's level check); release PASS; every own check PASS; views against flat timing PASS
 
+   * - `release checks at fe09745, stopped <2026-12-26-bench-checks.rst>`_
+     - all three, clean checkout
+     - fe09745
+     - layouts, then the match partition's sign-off run
+     - 0 / 0 (match +66.9)
+     - +8.8
+     -
+     - 0
+     - 607.14 x 121.23
+     - FAIL: the top bench did not compile in the sign-off command's build (bench, coverage, mutants, gatesim, power, IR); stopped
+   * - `function checks at 2ba4c1e <2026-12-26-bench-checks.rst>`_
+     - all three, working copy
+     - 2ba4c1e
+     - lock, design, bench, coverage, mutants, gatesim
+     -
+     -
+     -
+     -
+     -
+     - PARTIAL, all passed: mutants caught 30/30 and 20/20 (match), 29/30 and 20/20 (release), 29/30 and 20/20 (top)
+
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
