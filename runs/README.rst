@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 1.3 <2026-12-26-release-1.3.rst>`_. The placed designs are in `Placement of the three
+`release run 1.4 <2026-12-26-release-1.4.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -259,6 +259,26 @@ levels <placement.rst>`_.
      -
      -
      - PARTIAL, all passed: mutants caught 30/30 and 20/20 (match), 29/30 and 20/20 (release), 29/30 and 20/20 (top)
+   * - `release checks at 15dec04, stopped <2026-12-26-release-1.4.rst>`_
+     - all three, clean checkout
+     - 15dec04
+     - layouts, the partitions' sign-off runs
+     - 0 / 0 (match +66.9, release +74.2)
+     - +8.8, +4.6
+     -
+     - 0
+     - 607.14 x 121.23
+     - OPEN at match (capacity goal); FAIL at release: goals, a wildcard pending row under which nothing fails there; stopped during the top's run
+   * - `release run 1.4 <2026-12-26-release-1.4.rst>`_
+     - all three, clean checkout
+     - c230f22
+     - whole runs, own checks, flat timing, views against flat timing
+     - 0 / 0 (match +66.9, release +74.2, top +58.8; flat +66.3)
+     - +8.8, +4.6, +11.9 (also in mode shift); flat +5.1 in both modes
+     -
+     - 0
+     - 607.14 x 121.23
+     - OPEN at match and top (capacity goal, and the top's level check); release PASS; every own check PASS; views against flat timing PASS
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.

@@ -1,7 +1,7 @@
 name,figure,value
 huesca_rdv,bench_accept_permille,1000
 huesca_rdv,bench_cycles,23235
-huesca_rdv,bench_isolation_release_permille,799
+huesca_rdv,bench_isolation_release_permille,804
 huesca_rdv,bench_latency_cycles,10
 huesca_rdv,bench_partition_list_tenths,37
 huesca_rdv,bench_partition_match_permille,196
@@ -23,7 +23,7 @@ huesca_rdv,timed_endpoints,15261
 huesca_rdv,wire_length_um,217152
 rdv_match,bench_accept_permille,1000
 rdv_match,bench_cycles,23235
-rdv_match,bench_isolation_release_permille,799
+rdv_match,bench_isolation_release_permille,804
 rdv_match,bench_latency_cycles,10
 rdv_match,bench_partition_list_tenths,37
 rdv_match,bench_partition_match_permille,196
@@ -44,7 +44,7 @@ rdv_match,timed_endpoints,22461
 rdv_match,wire_length_um,158119
 rdv_release,bench_accept_permille,1000
 rdv_release,bench_cycles,23235
-rdv_release,bench_isolation_release_permille,799
+rdv_release,bench_isolation_release_permille,804
 rdv_release,bench_latency_cycles,10
 rdv_release,bench_partition_list_tenths,37
 rdv_release,bench_partition_match_permille,196
