@@ -14,9 +14,10 @@ The outline fixed at RTL freeze (607.14 um) is rounded to the placement grid
 in the layout: 11,203 sites of 0.054 um and 20 sites of margin at each end
 give 607.122 um. The LEF and the GDS carry that width.
 
-Figures marked *current* are from release run 1.3, the layouts that ``make
-signoff`` built from a clean checkout of commit 82afe83, and from ``make
-handoff`` and ``make abstract-timing`` run on them.
+Figures marked *current* are from release run 1.4, the layouts that ``make
+signoff`` built from a clean checkout of commit c230f22, and from ``make
+handoff`` and ``make abstract-timing`` run on them. Those layouts are the
+ones of release run 1.3, byte for byte.
 
 
 Hand-off views
@@ -25,7 +26,7 @@ Hand-off views
 ``make handoff`` brings every level's layout up to date and copies the views
 to ``build/handoff/`` (``HANDOFF=DIR`` writes them elsewhere). A view that is
 missing or empty fails the target before anything is copied. For release run
-1.3 it rebuilt no layout, wrote the resolved constraints and copied 32
+1.4 it rebuilt no layout, wrote the resolved constraints and copied 32
 files.
 
 .. list-table::
@@ -39,23 +40,23 @@ files.
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make gds-huesca_rdv``
-     - release run 1.3
+     - release run 1.4
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 1.3
+     - release run 1.4
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 1.3
+     - release run 1.4
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 1.3
+     - release run 1.4
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 1.3
+     - release run 1.4
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -63,7 +64,7 @@ files.
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's final netlist and parasitics at SS
-     - release run 1.3
+     - release run 1.4
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
