@@ -813,9 +813,8 @@ Requests that meet
        one peer out of match order. Each marks its own slot, so the
        descriptors still leave in posting order.
    * - A notification and a release of one peer in one cycle
-     - The notified slot is not yet the head, so it is only marked matched. When
-       it becomes the head the release sends retire and fetch in one message
-       and the slot leaves once the record returns.
+     - The notified slot is not yet the head. It is marked matched, and its
+       record is kept as for any slot behind the head.
    * - An append and the release of the last slot of that peer's list in one
        cycle
      - The appended slot becomes the head of a new list, and no link word is
@@ -827,6 +826,12 @@ Requests that meet
      - The record goes into the 16-entry record buffer and the peer becomes
        eligible. With the buffer full the record is fetched from the partition
        instead.
+   * - A notification for a slot behind the head
+     - The slot is marked matched. While at least 6 entries of the record
+       buffer are free, the record goes into the buffer and the slot needs no
+       fetch when it comes to head its list. Otherwise the release sends a
+       fetch when the slot comes to the head, with the retire of the slot
+       before it where it can, and the slot leaves once the record returns.
    * - A rendezvous descriptor has been read for release and is not yet taken
        at ``wr_desc``
      - Its retire, and every operation queued behind it for the same
@@ -836,11 +841,19 @@ Requests that meet
      - The read wins. The write waits in the 8-entry write queue of its bank,
        and ``hq_desc_ready`` falls while the queue of the next descriptor's
        bank is full.
-   * - A header or grant of a peer that is busy with an earlier list
-       operation
+   * - A header and a grant of one peer with equal tags
+     - They are searched in arrival order, header first within a cycle, so a
+       grant always sees the headers of its tag that came before it.
+   * - A header and a grant of one peer with different tags
+     - Neither can match the other, and no order holds between their
+       searches. Both can be in flight at once.
+   * - Two headers, or two grants, of one peer
+     - They are searched in arrival order whatever their tags, so headers
+       join the header list in posting order.
+   * - A header or grant that must wait for an earlier request of its peer
      - The request leaves its queue, parks in a walk context and waits there,
-       so requests of other peers go ahead. Headers and grants of one peer
-       keep their arrival order, header first within a cycle.
+       so requests of other peers go ahead. At most one search of a peer
+       starts a cycle.
    * - A retire or fetch meets a header or grant of the same peer
      - They exclude each other and keep no order between them. A retire never
        meets an entry in use.

@@ -206,8 +206,9 @@ given under Release partition.
      - 2
      - merge FIFO places per partition
    * - ``OP_CREDITS``
-     - 2
-     - retire and fetch messages in flight per partition
+     - 6
+     - retire and fetch messages in flight per partition, enough for the
+       loop from the release to the partition's operation queue and back
    * - ``SLOT_CREDITS``
      - 8
      - free slots queued in the ingress
@@ -362,23 +363,42 @@ tail word of every list links to itself, so a walk ends on a self link.
   behind it, while its grants still walk the header list. A freed entry goes
   to the bank's oldest waiting header, and waiting headers never take the
   last idle walk context (Huesca-RDV interface, Protocol errors).
-- The SRAMs have no write mask, so linking behind a tail reads and rewrites
-  the tail's tag word.
+- The tag SRAM and the data SRAM of a bank are granted separately, each to
+  one user a cycle, so a walk can read tags while a match writes a record.
+- Each header list keeps a first-unmatched pointer beside its head and tail.
+  A grant's walk starts there, not at the head, so it never reads the
+  matched entries that wait for their retire. A hit at that entry moves the
+  pointer on and needs no write of the matched flag. A hit further on writes
+  the flag as before.
+- Each header list holds a reservation, a free entry set aside for its next
+  append. A new entry's tag word is written once, with the tag and a link to
+  the list's new reservation, so the old tail's word already points at the
+  new entry and is neither read nor written again. The SRAMs have no write
+  mask, so a list without a reservation links behind its tail by reading and
+  rewriting the tail's word, as before. When the free map is empty, an
+  append takes another list's reservation, and that list later appends the
+  slow way.
 - A retire unlinks and frees the head of the header list, which is always
-  matched, and pulses ``post_done``. A fetch reads the head's record and sends
-  it back as a fetch reply. A fetch of an empty list is answered with a zero
-  record, and a retire of an empty list is ignored and gives no
-  ``post_done``. Both come only from protocol errors.
-- A search of a peer waits while another list operation of that peer is in
-  flight. A queue head whose peer is busy moves into a walk context and parks
-  there, so other peers go ahead, up to ``WALK_CONTEXTS`` searches at once.
+  matched, and pulses ``post_done``. The walk that matched an entry puts the
+  entry's next pointer into the bank's next cache (8 lines), so a retire
+  that finds its head there needs no tag read and completes in one cycle. A
+  fetch reads the head's record and sends it back as a fetch reply. A fetch
+  of an empty list is answered with a zero record, and a retire of an empty
+  list is ignored and gives no ``post_done``. Both come only from protocol
+  errors.
+- Retires and fetches arrive through a 6-entry operation queue, which covers
+  the release's six operation credits.
+- A header and a grant of one peer are ordered only when their tags are
+  equal, header first within a cycle. Headers of one peer keep their arrival
+  order among themselves, and so do grants. At most one search of a peer
+  starts a cycle. A search that must wait for an earlier request of its peer
+  moves into a walk context and parks there, so other peers go ahead, up to
+  ``WALK_CONTEXTS`` searches at once. Retires and fetches only exclude the
+  searches of their peer and keep no order with them.
 - When a header and a grant contend for the last idle walk context, the two
   queues take it in turn. The notification sources (the walk contexts and
   the fetch replies) are served round robin, so a fetch reply waits behind
   at most one notification of each context.
-- Headers and grants of one peer are served in arrival order, header first
-  within a cycle. Retires and fetches only exclude the searches of their peer
-  and keep no order with them.
 
 The walk is the partition's one-cycle loop. The next pointer out of the tag
 SRAM passes the tag compare and the pointer select and addresses the following
@@ -419,9 +439,12 @@ once. Reads win over descriptor writes.
 A notification whose slot heads its list and can leave at once is released
 with its record. If the head slot cannot leave in that cycle, the record goes
 into the record buffer, and with the buffer full the record is fetched from
-the partition later. A notification for a slot behind the head only marks it
-matched, and when that slot comes to head its list the release fetches the
-record, in one message with the retire of the slot before it where it can.
+the partition later. A notification for a slot behind the head marks it matched,
+and its record also goes into the record buffer while at least 6 of the 16
+entries are free, so that the slot needs no fetch when it comes to head its
+list. The 6 entries are kept for head slots. A slot behind the head whose
+record found no room is fetched when it comes to head its list, in one
+message with the retire of the slot before it where it can.
 
 A parked slot is armed by the partition's notification that it is listed,
 which carries the post's length in bits [63:32] and its slot in bits [8:0].
@@ -463,7 +486,8 @@ descriptor has left:
      - link words waiting for a cycle without a read of their bank
    * - record buffer
      - 16
-     - grant records of rendezvous head slots, stored or fetched
+     - grant records of rendezvous slots, fetched or stored at
+       notification, of which the last 6 are kept for head slots
    * - ``OP_QUEUE_DEPTH``
      - 8 per partition
      - retire and fetch messages, sent with ``OP_CREDITS``
@@ -575,12 +599,13 @@ the bank of its peer.
      - Accesses per post
      - Uniform traffic, per bank and cycle
    * - match tag
-     - 4 to 6 (append 1, or 3 behind a tail, walk read 1, matched write 1,
-       retire read 1)
-     - 0.50 to 0.75
+     - 2 (new entry write 1, walk read 1), plus a matched-flag write for a
+       hit past the first unmatched entry, a retire read on a next-cache
+       miss and 2 for an append without a reservation
+     - 0.25, up to 0.75
    * - match data
-     - 3 to 4 (slot write 1, slot read 1, record write 1, fetch 0 or 1)
-     - 0.38 to 0.50
+     - 2 to 3 (slot write 1, record write 1, fetch 0 or 1)
+     - 0.25 to 0.38
    * - release descriptor
      - 2 (write 1, read 1)
      - 1.0 at one post a cycle
