@@ -821,13 +821,14 @@ Requests that meet
        written.
    * - A notification and the append of its own slot in one cycle
      - When the append starts a new list, the notification counts as arriving
-       at the head. Otherwise the slot is only marked matched.
+       at the head. Otherwise it counts as a notification for a slot behind
+       the head.
    * - A notification for a head slot that cannot leave in that cycle
      - The record goes into the 16-entry record buffer and the peer becomes
        eligible. With the buffer full the record is fetched from the partition
        instead.
    * - A notification for a slot behind the head
-     - The slot is marked matched. While at least 6 entries of the record
+     - The slot is marked matched. While more than 6 entries of the record
        buffer are free, the record goes into the buffer and the slot needs no
        fetch when it comes to head its list. Otherwise the release sends a
        fetch when the slot comes to the head, with the retire of the slot

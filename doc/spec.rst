@@ -347,7 +347,8 @@ word. Its request carries length bits [23:0] in
 the tag field and bits [31:24] in ``hdr_length_high``. A grant entry holds its
 record. Free
 entries are found by a find-first search over a 256-bit map per bank. The
-tail word of every list links to itself, so a walk ends on a self link.
+walk ends at the entry that the list's tail pointer names, because the
+tail's link may already point at the list's reservation.
 
 - A grant walks its peer's header list from the head, one entry a cycle,
   skips matched entries and matches the oldest unmatched header with an equal
@@ -365,23 +366,32 @@ tail word of every list links to itself, so a walk ends on a self link.
   last idle walk context (Huesca-RDV interface, Protocol errors).
 - The tag SRAM and the data SRAM of a bank are granted separately, each to
   one user a cycle, so a walk can read tags while a match writes a record.
-- Each header list keeps a first-unmatched pointer beside its head and tail.
-  A grant's walk starts there, not at the head, so it never reads the
-  matched entries that wait for their retire. A hit at that entry moves the
-  pointer on and needs no write of the matched flag. A hit further on writes
-  the flag as before.
+- Each header list keeps a first-unmatched pointer and its valid bit beside
+  its head and tail. A grant's walk starts there, not at the head, so it
+  never reads the matched entries that wait for their retire. A hit at that
+  entry moves the pointer to the entry's successor, or clears its valid bit
+  when the entry is the tail, and needs no write of the matched flag. A hit
+  further on writes the flag as before. An append to a list whose pointer is
+  not valid sets it to the new entry, and a retire of the entry that it names
+  moves it to the new head, or clears it with the list.
 - Each header list holds a reservation, a free entry set aside for its next
   append. A new entry's tag word is written once, with the tag and a link to
   the list's new reservation, so the old tail's word already points at the
   new entry and is neither read nor written again. The SRAMs have no write
   mask, so a list without a reservation links behind its tail by reading and
-  rewriting the tail's word, as before. When the free map is empty, an
-  append takes another list's reservation, and that list later appends the
-  slow way.
+  rewriting the tail's word, as before. A header that takes over a grant's
+  entry joins its header list the same way, so it still needs no free
+  entry. When the free map is empty, a header or a grant that must append
+  takes another list's reservation, claimed in the cycle of the decision and
+  only from a list of a peer with no search in flight, and that list later
+  appends the slow way. A bank is full only when the free map is empty and
+  no reservation is left.
 - A retire unlinks and frees the head of the header list, which is always
   matched, and pulses ``post_done``. The walk that matched an entry puts the
   entry's next pointer into the bank's next cache (8 lines), so a retire
-  that finds its head there needs no tag read and completes in one cycle. A
+  that finds its head there needs no tag read and completes in one cycle.
+  Every write of an entry's tag word updates its line, and a free drops it,
+  so a line always equals the SRAM word. A
   fetch reads the head's record and sends it back as a fetch reply. A fetch
   of an empty list is answered with a zero record, and a retire of an empty
   list is ignored and gives no ``post_done``. Both come only from protocol
@@ -390,8 +400,12 @@ tail word of every list links to itself, so a walk ends on a self link.
   the release's six operation credits.
 - A header and a grant of one peer are ordered only when their tags are
   equal, header first within a cycle. Headers of one peer keep their arrival
-  order among themselves, and so do grants. At most one search of a peer
-  starts a cycle. A search that must wait for an earlier request of its peer
+  order among themselves, and so do grants: the next search on the same
+  side starts only once the last one's hit or append is written. At most one
+  search of a peer starts a cycle. Two searches of one peer may walk at
+  once, but their list updates (matched flag, append, pointer moves) are
+  made one at a time by the peer's context, so that no update works from a
+  word that the other has changed. A search that must wait for an earlier request of its peer
   moves into a walk context and parks there, so other peers go ahead, up to
   ``WALK_CONTEXTS`` searches at once. Retires and fetches only exclude the
   searches of their peer and keep no order with them.
@@ -440,9 +454,13 @@ A notification whose slot heads its list and can leave at once is released
 with its record. If the head slot cannot leave in that cycle, the record goes
 into the record buffer, and with the buffer full the record is fetched from
 the partition later. A notification for a slot behind the head marks it matched,
-and its record also goes into the record buffer while at least 6 of the 16
-entries are free, so that the slot needs no fetch when it comes to head its
-list. The 6 entries are kept for head slots. A slot behind the head whose
+and its record also goes into the record buffer while more than 6 of the
+16 entries are free, counting a store from the other notification bus in
+the same cycle, so that the slot needs no fetch when it comes to head its
+list. The last 6 entries are kept for head slots, and a parked post's
+notification behind the head takes none. When the slot that a notification
+names becomes the head in that cycle, a stored record makes it eligible at
+once, and without one the retire of the slot before it carries the fetch. A slot behind the head whose
 record found no room is fetched when it comes to head its list, in one
 message with the retire of the slot before it where it can.
 
