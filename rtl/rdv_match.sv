@@ -50,8 +50,8 @@ module rdv_match #(
   logic [3:0][93:0] grant_entry;
   logic [3:0]       grant_landing;
   logic             grant_take;
-  logic [1:0]       op_queued;
-  logic [1:0][7:0]  op_entry;
+  logic [5:0]       op_queued;
+  logic [5:0][7:0]  op_entry;
   logic             op_take;
 
   rdv_match_queue #(
@@ -83,7 +83,7 @@ module rdv_match #(
   );
 
   rdv_match_queue #(
-    .DEPTH (2),
+    .DEPTH (6),
     .WIDTH (8)
   ) u_op_queue (
     .clk       (clk),

@@ -216,6 +216,10 @@ module rdv_release (
   // LISTS
   logic                release_last;
   logic                promote_fetch;
+  logic                promote_kept;
+  logic                promote_drop;
+  logic                append_kept;
+  logic                append_drop;
   logic                read_reserve;
   logic [8:0]          read_slot;
   logic                express_allowed;
@@ -225,8 +229,11 @@ module rdv_release (
   logic                store0_room;
   logic                store1_room;
   logic                promote_room;
+  logic                keep_room;
   logic                store0;
   logic                store1;
+  logic                keep0;
+  logic                keep1;
   logic                link_write;
   logic [8:0]          link_slot;
   logic [10:0]         link_next;
@@ -275,7 +282,11 @@ module rdv_release (
     .promote_slot      (promote_slot_q),
     .promote_kind      (promote_kind_q),
     .promote_room      (promote_room),
+    .promote_kept      (promote_kept),
     .promote_fetch     (promote_fetch),
+    .promote_drop      (promote_drop),
+    .append_kept       (append_kept),
+    .append_drop       (append_drop),
     .read_reserve      (read_reserve),
     .read_bank         (read_slot[8]),
     .express_allowed   (express_allowed),
@@ -284,8 +295,11 @@ module rdv_release (
     .express_valid     (express_valid),
     .store0_room       (store0_room),
     .store1_room       (store1_room),
+    .keep_room         (keep_room),
     .store0            (store0),
     .store1            (store1),
+    .keep0             (keep0),
+    .keep1             (keep1),
     .link_write        (link_write),
     .link_slot         (link_slot),
     .link_next         (link_next),
@@ -561,12 +575,16 @@ module rdv_release (
     .clk             (clk),
     .rst_n           (rst_n),
     .store0          (store0),
+    .keep0           (keep0),
     .reply0_valid    (reply0_valid),
     .bus0_peer       (bus0_peer_q),
+    .bus0_slot       (bus0_slot_q),
     .bus0_record     (bus0_record_q),
     .store1          (store1),
+    .keep1           (keep1),
     .reply1_valid    (reply1_valid),
     .bus1_peer       (bus1_peer_q),
+    .bus1_slot       (bus1_slot_q),
     .bus1_record     (bus1_record_q),
     .reserve_promote (promote_fetch),
     .promote_peer    (promote_peer_q),
@@ -574,12 +592,20 @@ module rdv_release (
     .fetch_peer      (fetch_grant_peer),
     .lookup_valid    (release_valid_q),
     .lookup_peer     (release_peer_q),
+    .lookup_slot     (release_slot_q),
     .lookup_hit      (lookup_hit),
     .lookup_record   (lookup_record),
+    .promote_slot    (promote_slot_q),
+    .promote_kept    (promote_kept),
+    .promote_drop    (promote_drop),
+    .append_slot     (append_slot),
+    .append_kept     (append_kept),
+    .append_drop     (append_drop),
     .fetch_room      (fetch_room),
     .store0_room     (store0_room),
     .store1_room     (store1_room),
-    .promote_room    (promote_room)
+    .promote_room    (promote_room),
+    .keep_room       (keep_room)
   );
 
   // record merge
@@ -811,5 +837,6 @@ module rdv_release (
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(check_take & (check_credits_q == 3'd0)));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(check_push0 & check_push1 & (bus0_peer_q == bus1_peer_q)));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) check_count_q <= 3'(CHECK_CREDITS));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid_q |-> !(lookup_hit & release_parked));
 
 endmodule

@@ -41,7 +41,11 @@ module rdv_release_lists (
   input  logic [8:0]         promote_slot,
   input  logic [1:0]         promote_kind,
   input  logic               promote_room,
+  input  logic               promote_kept,      // the promoted slot's record is held
   output logic               promote_fetch,
+  output logic               promote_drop,      // a held length of a parked slot is not used
+  input  logic               append_kept,
+  output logic               append_drop,
 
   input  logic               read_reserve,
   input  logic               read_bank,
@@ -52,8 +56,11 @@ module rdv_release_lists (
 
   input  logic               store0_room,
   input  logic               store1_room,
+  input  logic               keep_room,
   output logic               store0,
   output logic               store1,
+  output logic               keep0,             // the notification of a slot behind its head is held
+  output logic               keep1,
 
   output logic               link_write,
   output logic [8:0]         link_slot,
@@ -158,25 +165,34 @@ module rdv_release_lists (
   // A parked eager post is armed once its partition has listed it. At the
   // head it then wants its length fetched, for its charge request.
   logic append_ready;
+  logic append_armed;
+  logic append_held;
   logic append_wanted;
 
   assign append_ready = append_to_empty & (append_kind == KIND_EAGER);
-  assign append_wanted = append_to_empty & (append_kind != KIND_EAGER) & armed_q[append_slot];
+  assign append_armed = append_to_empty & armed_q[append_slot];
+  assign append_held = append_armed & (append_kind == KIND_RENDEZVOUS) & append_kept;
+  assign append_wanted = append_armed & (append_kind != KIND_EAGER) & ~append_held;
+  assign append_drop = append_armed & (append_kind == KIND_PARKED);
 
   // NEW HEAD BY PROMOTION
   logic promote_armed;
   logic promote_ready;
   logic promote_matched;
+  logic promote_held;
   logic promote_wanted;
 
   // The release stage already marked the slot as head, so events of this cycle are taken
   // there and only the stored state counts here. Only a matched slot's fetch goes out with
-  // the retire.
+  // the retire. A parked slot's length held behind the head is dropped, and the length is
+  // fetched as before, because its charge request needs a request credit.
   assign promote_armed = armed_q[promote_slot];
   assign promote_ready = promote_valid & (promote_kind == KIND_EAGER);
   assign promote_matched = promote_valid & (promote_kind == KIND_RENDEZVOUS) & promote_armed;
-  assign promote_wanted = promote_matched | (promote_valid & (promote_kind == KIND_PARKED) & promote_armed);
-  assign promote_fetch = promote_matched & promote_room;
+  assign promote_held = promote_matched & promote_kept;
+  assign promote_wanted = (promote_matched & ~promote_kept) | (promote_valid & (promote_kind == KIND_PARKED) & promote_armed);
+  assign promote_fetch = promote_matched & ~promote_kept & promote_room;
+  assign promote_drop = promote_valid & (promote_kind == KIND_PARKED) & promote_armed;
 
   // EVENTS AT A HEAD
   logic note0_head;
@@ -217,8 +233,12 @@ module rdv_release_lists (
   assign express_valid = express_promote | express_append | express_note0 | express_note1 | express_cover;
 
   // RECORD STORES
+  // The kind of a slot behind its head is not known here, so a parked slot's length is
+  // held too, and dropped when the slot comes to the head.
   assign store0 = note0_head & ~express_note0 & store0_room;
   assign store1 = note1_head & ~express_note1 & store1_room;
+  assign keep0 = note0_valid & ~note0_at_head & keep_room;
+  assign keep1 = note1_valid & ~note1_at_head & keep_room;
 
   // RELEASE STAGE
   logic release_promote;
@@ -295,10 +315,10 @@ module rdv_release_lists (
     if (fetch_grant_valid) begin
       wanted_next[fetch_grant_peer] = 1'b0;
     end
-    if (promote_ready & ~express_promote) begin
+    if ((promote_ready & ~express_promote) | promote_held) begin
       eligible_next[promote_peer] = 1'b1;
     end
-    if (append_ready & ~express_append) begin
+    if ((append_ready & ~express_append) | append_held) begin
       eligible_next[append_peer] = 1'b1;
     end
     if (promote_wanted & ~promote_fetch) begin
@@ -383,6 +403,9 @@ module rdv_release_lists (
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) fetch_grant_valid |-> wanted_q[fetch_grant_peer]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (express_pick & (express_pick - 5'd1)) == 5'd0);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) promote_ready |-> !eligible_q[promote_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) promote_held |-> !eligible_q[promote_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) append_held |-> !eligible_q[append_peer]);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (promote_kept & promote_valid) |-> promote_armed);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) append_ready |-> !eligible_q[append_peer]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cover_head |-> !eligible_q[cover_peer]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) promote_valid |-> !wanted_q[promote_peer]);

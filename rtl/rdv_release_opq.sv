@@ -19,18 +19,18 @@ module rdv_release_opq #(
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
-  localparam logic [1:0] OP_CREDITS = 2'd2;
+  localparam logic [2:0] OP_CREDITS = 3'd6;
 
   logic [DEPTH-1:0][7:0]  queue_data;
   logic [INDEX_BITS-1:0]  queue_head;
   logic [INDEX_BITS-1:0]  queue_tail;
   logic [3:0]             queue_count;
-  logic [1:0]             credit_q;
+  logic [2:0]             credit_q;
   logic [3:0]             cleared_q;
   logic                   head_retire;
 
   assign head_retire = queue_data[queue_head][7];
-  assign send = (queue_count != 4'd0) & (credit_q != 2'd0) & (~head_retire | (cleared_q != 4'd0));
+  assign send = (queue_count != 4'd0) & (credit_q != 3'd0) & (~head_retire | (cleared_q != 4'd0));
   assign level = queue_count;
 
   always_ff @(posedge clk) begin
@@ -45,7 +45,7 @@ module rdv_release_opq #(
       queue_head <= queue_head + INDEX_BITS'(send);
       queue_tail <= queue_tail + INDEX_BITS'(push_valid);
       queue_count <= queue_count + 4'(push_valid) - 4'(send);
-      credit_q <= credit_q - 2'(send) + 2'(credit);
+      credit_q <= credit_q - 3'(send) + 3'(credit);
       cleared_q <= cleared_q + 4'(cleared) - 4'(send & head_retire);
       op_valid <= send;
     end
@@ -74,5 +74,6 @@ module rdv_release_opq #(
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) push_valid |-> (queue_count < 4'(DEPTH) || send));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) credit |-> (credit_q < OP_CREDITS || send));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cleared_q <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) credit_q <= OP_CREDITS);
 
 endmodule

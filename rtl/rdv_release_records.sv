@@ -1,15 +1,19 @@
-// Grant records held for eligible rendezvous heads until their release.
+// Grant records of rendezvous slots, held until the slot is released.
 module rdv_release_records (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         store0,
+  input  logic         keep0,           // record of a slot behind its head
   input  logic         reply0_valid,
   input  logic [7:0]   bus0_peer,
+  input  logic [8:0]   bus0_slot,
   input  logic [63:0]  bus0_record,
   input  logic         store1,
+  input  logic         keep1,
   input  logic         reply1_valid,
   input  logic [7:0]   bus1_peer,
+  input  logic [8:0]   bus1_slot,
   input  logic [63:0]  bus1_record,
 
   input  logic         reserve_promote,
@@ -19,23 +23,35 @@ module rdv_release_records (
 
   input  logic         lookup_valid,
   input  logic [7:0]   lookup_peer,
+  input  logic [8:0]   lookup_slot,
   output logic         lookup_hit,
   output logic [63:0]  lookup_record,
+
+  input  logic [8:0]   promote_slot,
+  output logic         promote_kept,    // the new head's record is held
+  input  logic         promote_drop,
+  input  logic [8:0]   append_slot,
+  output logic         append_kept,
+  input  logic         append_drop,
 
   output logic         fetch_room,
   output logic         store0_room,
   output logic         store1_room,
-  output logic         promote_room
+  output logic         promote_room,
+  output logic         keep_room
 );
 
   localparam int ENTRIES = 16;
+  localparam int KEEP_FREE = 6;
 
   localparam logic [1:0] STATE_FREE = 2'd0;
   localparam logic [1:0] STATE_PENDING = 2'd1;
   localparam logic [1:0] STATE_READY = 2'd2;
+  localparam logic [1:0] STATE_KEPT = 2'd3;
 
+  // A kept record is keyed by its slot, the others by their peer in the low bits.
   logic [ENTRIES-1:0][1:0]  entry_state;
-  logic [ENTRIES-1:0][7:0]  entry_peer;
+  logic [ENTRIES-1:0][8:0]  entry_key;
   logic [ENTRIES-1:0][63:0] entry_record;
 
   // FREE ENTRY RANKS
@@ -67,17 +83,30 @@ module rdv_release_records (
   assign store1_room = free_count > 5'(reserve_fetch) + 5'd1;
   assign promote_room = free_count > 5'(reserve_fetch) + 5'd2;
 
+  // Records of slots behind their heads are kept only while enough entries stay free for the
+  // heads, which would otherwise wait for fetches behind records that cannot leave yet.
+  assign keep_room = free_count >= 5'(KEEP_FREE);
+
   // LOOKUP
   logic [ENTRIES-1:0] lookup_match;
   logic [ENTRIES-1:0] reply0_match;
   logic [ENTRIES-1:0] reply1_match;
+  logic [ENTRIES-1:0] promote_match;
+  logic [ENTRIES-1:0] append_match;
+  logic [ENTRIES-1:0] kept0_match;
+  logic [ENTRIES-1:0] kept1_match;
 
   always_comb begin
     lookup_record = 64'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      lookup_match[i] = (entry_state[i] == STATE_READY) && (entry_peer[i] == lookup_peer);
-      reply0_match[i] = reply0_valid && (entry_state[i] == STATE_PENDING) && (entry_peer[i] == bus0_peer);
-      reply1_match[i] = reply1_valid && (entry_state[i] == STATE_PENDING) && (entry_peer[i] == bus1_peer);
+      lookup_match[i] = ((entry_state[i] == STATE_READY) && (entry_key[i][7:0] == lookup_peer))
+                      || ((entry_state[i] == STATE_KEPT) && (entry_key[i] == lookup_slot));
+      reply0_match[i] = reply0_valid && (entry_state[i] == STATE_PENDING) && (entry_key[i][7:0] == bus0_peer);
+      reply1_match[i] = reply1_valid && (entry_state[i] == STATE_PENDING) && (entry_key[i][7:0] == bus1_peer);
+      promote_match[i] = (entry_state[i] == STATE_KEPT) && (entry_key[i] == promote_slot);
+      append_match[i] = (entry_state[i] == STATE_KEPT) && (entry_key[i] == append_slot);
+      kept0_match[i] = (entry_state[i] == STATE_KEPT) && (entry_key[i] == bus0_slot);
+      kept1_match[i] = (entry_state[i] == STATE_KEPT) && (entry_key[i] == bus1_slot);
       if (lookup_match[i]) begin
         lookup_record = lookup_record | entry_record[i];
       end
@@ -85,6 +114,8 @@ module rdv_release_records (
   end
 
   assign lookup_hit = |lookup_match;
+  assign promote_kept = |promote_match;
+  assign append_kept = |append_match;
 
   // ENTRY UPDATES
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
@@ -93,21 +124,29 @@ module rdv_release_records (
     logic take_promote;
     logic take_fetch;
     logic row_write;
-    logic [7:0] row_peer;
+    logic [8:0] row_key;
 
-    assign write0 = reply0_match[i] | (store0 & rank[0][i]);
-    assign write1 = reply1_match[i] | (store1 & shifted_rank[0][i]);
+    logic keep_write;
+    logic drop;
+
+    // A bus brings either a head's record or a kept one, so both take the bus's rank.
+    assign write0 = reply0_match[i] | ((store0 | keep0) & rank[0][i]);
+    assign write1 = reply1_match[i] | ((store1 | keep1) & shifted_rank[0][i]);
+    assign keep_write = (keep0 & rank[0][i]) | (keep1 & shifted_rank[0][i]);
+    assign drop = (promote_drop & promote_match[i]) | (append_drop & append_match[i]);
     assign take_promote = reserve_promote & shifted_rank[1][i];
     assign take_fetch = reserve_fetch & rank[1][i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_state[i] <= STATE_FREE;
+      end else if (keep_write) begin
+        entry_state[i] <= STATE_KEPT;
       end else if (write0 | write1) begin
         entry_state[i] <= STATE_READY;
       end else if (take_promote | take_fetch) begin
         entry_state[i] <= STATE_PENDING;
-      end else if (lookup_valid & lookup_match[i]) begin
+      end else if ((lookup_valid & lookup_match[i]) | drop) begin
         entry_state[i] <= STATE_FREE;
       end
     end
@@ -117,19 +156,19 @@ module rdv_release_records (
     assign row_write = write0 | write1 | take_promote | take_fetch;
 
     always_comb begin
-      row_peer = fetch_peer;
+      row_key = {1'b0, fetch_peer};
       if (write0) begin
-        row_peer = bus0_peer;
+        row_key = keep0 ? bus0_slot : {1'b0, bus0_peer};
       end else if (write1) begin
-        row_peer = bus1_peer;
+        row_key = keep1 ? bus1_slot : {1'b0, bus1_peer};
       end else if (take_promote) begin
-        row_peer = promote_peer;
+        row_key = {1'b0, promote_peer};
       end
     end
 
     always_ff @(posedge clk) begin
       if (row_write) begin
-        entry_peer[i] <= row_peer;
+        entry_key[i] <= row_key;
         entry_record[i] <= write1 ? bus1_record : bus0_record;
       end
     end
@@ -148,10 +187,16 @@ module rdv_release_records (
 
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply0_valid |-> (reply0_match != 16'd0 && (reply0_match & (reply0_match - 16'd1)) == 16'd0));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply1_valid |-> (reply1_match != 16'd0 && (reply1_match & (reply1_match - 16'd1)) == 16'd0));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (lookup_match & (lookup_match - 16'd1)) == 16'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) lookup_valid |-> (lookup_match & (lookup_match - 16'd1)) == 16'd0);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) store0 |-> store0_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) store1 |-> store1_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reserve_promote |-> promote_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reserve_fetch |-> fetch_room);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (keep0 | keep1) |-> keep_room);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(keep0 & store0) && !(keep1 & store1));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) keep0 |-> kept0_match == 16'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) keep1 |-> kept1_match == 16'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (promote_match & (promote_match - 16'd1)) == 16'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (append_match & (append_match - 16'd1)) == 16'd0);
 
 endmodule

@@ -5,11 +5,12 @@ module rdv_release_tb;
   // SIZES
   localparam int SLOTS          = 512;
   localparam int SLOT_CREDITS   = 8;
-  localparam int OP_CREDITS     = 2;
+  localparam int OP_CREDITS     = 6;
   localparam int OP_QUEUE_DEPTH = 8;    // operations per partition
   localparam int ALLOC_DEPTH    = 64;
   localparam int OUTPUT_ENTRIES = 3;    // wr_desc register and the queue behind it
   localparam int RECORD_ENTRIES = 16;
+  localparam int KEEP_FREE      = 6;    // entries left free by records kept behind heads
   localparam int CHECK_CREDITS  = 4;    // charge requests outstanding at most
   localparam int MAX_ERRORS     = 30;
 
@@ -1375,6 +1376,92 @@ module rdv_release_tb;
     drain("records");
   endtask
 
+  // Rendezvous posts of a few peers of partition 0, whose notifications all
+  // come on bus 0, one a cycle. The slots behind the heads are notified
+  // first, tail first, then the heads. With the output held, only the record
+  // buffer changes until the heads are notified.
+  task automatic kept_round(string what, int peers, int depth, bit hold_output, bit heads_too, int expected);
+    bit [7:0] chosen[$];
+    bit [7:0] peer;
+    int       first;
+    int       fetches_before;
+
+    phase = what;
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    desc_lead_max = ALLOC_DEPTH;
+    while (chosen.size() < peers) begin
+      peer = peer_in(0);
+      if (!(peer inside {chosen})) begin
+        chosen.push_back(peer);
+      end
+    end
+    if (hold_output) begin
+      ready_rate = 0;
+      for (int i = 0; i < OUTPUT_ENTRIES; i++) begin
+        forced_peer.push_back(peer_in(1));
+        forced_kind.push_back(KIND_EAGER);
+      end
+    end
+    first = posts.size() + forced_peer.size();
+    for (int d = 0; d < depth; d++) begin
+      foreach (chosen[i]) begin
+        forced_peer.push_back(chosen[i]);
+        forced_kind.push_back(KIND_RENDEZVOUS);
+      end
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    fetches_before = fetches_seen;
+
+    for (int n = posts.size() - 1; n >= first + peers; n--) begin
+      forced_notes.push_back(n);
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    if (!heads_too) begin
+      return;
+    end
+    for (int n = first; n < first + peers; n++) begin
+      forced_notes.push_back(n);
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    ready_rate = 1000;
+    wait_cycles(50 + 4 * peers * depth);
+    if (sent_total != posts.size()) begin
+      fail($sformatf("%s: %0d of %0d posts sent", what, sent_total, posts.size()));
+      report_outstanding();
+    end
+    $display("%s: %0d records fetched for %0d slots notified behind their heads", what,
+             fetches_seen - fetches_before, peers * (depth - 1));
+    if (fetches_seen - fetches_before != expected) begin
+      fail($sformatf("%s: %0d records fetched, expected %0d", what, fetches_seen - fetches_before, expected));
+    end
+    drain(what);
+  endtask
+
+  // Records of slots behind their heads are kept while 6 of the 16 entries
+  // stay free, so 11 of them when they come one a cycle, and the others are
+  // fetched. One peer with 11 slots behind its head needs every entry free,
+  // which shows that none was lost after the buffer filled or after a reset
+  // with records kept.
+  task automatic directed_kept();
+    kept_round("kept_one_peer", 1, 12, 1'b0, 1'b1, 0);
+    kept_round("kept_full", 4, 5, 1'b1, 1'b1, 4 * 4 - (RECORD_ENTRIES - KEEP_FREE + 1));
+    kept_round("kept_after_full", 1, 12, 1'b1, 1'b1, 0);
+    kept_round("kept_reset", 2, 6, 1'b1, 1'b0, 0);
+    apply_reset(2);
+    kept_round("kept_after_reset", 1, 12, 1'b0, 1'b1, 0);
+  endtask
+
   // The match partitions stop taking operations, so retires back up in the queues.
   task automatic directed_operations();
     phase = "operations";
@@ -1577,10 +1664,10 @@ module rdv_release_tb;
       ready_rate = 0;
       desc_lead_max = ALLOC_DEPTH;
 
-      // its peers in groups 2, 3 and 6
+      // its peers in groups 2, 3, 6 and 9, more than the credits and queue places together
       peers.delete();
       for (int p = 0; p < 256; p++) begin
-        if (partition_of(8'(p)) == 2'(j) && (p / 16) inside {2, 3, 6}) begin
+        if (partition_of(8'(p)) == 2'(j) && (p / 16) inside {2, 3, 6, 9}) begin
           peers.push_back(8'(p));
         end
       end
@@ -1953,6 +2040,7 @@ module rdv_release_tb;
         directed_latency();
         directed_skew();
         directed_records();
+        directed_kept();
         directed_operations();
         directed_reset_in_flight();
         directed_fill();
