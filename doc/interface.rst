@@ -813,16 +813,18 @@ Requests that meet
        one peer out of match order. Each marks its own slot, so the
        descriptors still leave in posting order.
    * - A notification and a release of one peer in one cycle
-     - The notified slot is not yet the head, so it is only marked matched. When
-       it becomes the head the release sends retire and fetch in one message
-       and the slot leaves once the record returns.
+     - The notified slot is not yet the head. Its record is stored, keyed by
+       the slot, while 6 of the 16 record buffer entries are free, and the slot
+       is eligible as soon as it becomes the head. Otherwise it is only marked
+       matched, and when it becomes the head the release sends retire and
+       fetch in one message and the slot leaves once the record returns.
    * - An append and the release of the last slot of that peer's list in one
        cycle
      - The appended slot becomes the head of a new list, and no link word is
        written.
    * - A notification and the append of its own slot in one cycle
      - When the append starts a new list, the notification counts as arriving
-       at the head. Otherwise the slot is only marked matched.
+       at the head. Otherwise it is handled as one for a slot behind the head.
    * - A notification for a head slot that cannot leave in that cycle
      - The record goes into the 16-entry record buffer and the peer becomes
        eligible. With the buffer full the record is fetched from the partition

@@ -206,8 +206,10 @@ given under Release partition.
      - 2
      - merge FIFO places per partition
    * - ``OP_CREDITS``
-     - 2
-     - retire and fetch messages in flight per partition
+     - 6
+     - retire and fetch messages in flight per partition, enough for the
+       release's retire loop of at least five cycles, and the depth of the
+       partition's operation queue
    * - ``SLOT_CREDITS``
      - 8
      - free slots queued in the ingress
@@ -419,14 +421,22 @@ once. Reads win over descriptor writes.
 A notification whose slot heads its list and can leave at once is released
 with its record. If the head slot cannot leave in that cycle, the record goes
 into the record buffer, and with the buffer full the record is fetched from
-the partition later. A notification for a slot behind the head only marks it
-matched, and when that slot comes to head its list the release fetches the
-record, in one message with the retire of the slot before it where it can.
+the partition later. A notification for a slot behind the head marks it
+matched and also stores its record in the record buffer, keyed by the slot,
+while at least 6 of the 16 entries are free. The free count is taken at the
+start of the cycle, so heads always keep at least 4 entries. A slot that
+comes to head its list with its record stored is eligible at once. With
+fewer entries free the record is not stored, and when that slot comes to
+head its list the release fetches the record, in one message with the retire
+of the slot before it where it can. Records of one peer may arrive in any
+order.
 
 A parked slot is armed by the partition's notification that it is listed,
 which carries the post's length in bits [63:32] and its slot in bits [8:0].
 One that arrives at the head goes into a 4-entry charge request queue
-instead of the record buffer. A parked slot that comes to head its list
+instead of the record buffer. The kind of a slot behind the head is not
+known to the release, so a parked slot's notification there is stored like
+a record and dropped when the slot comes to the head. A parked slot that comes to head its list
 already armed is fetched, and the fetch reply goes into that queue. Either
 needs one of ``WAIT_ENTRIES`` (4) charge request credits, and a notification
 at the head without a free credit leaves a fetch wanted. The
@@ -463,7 +473,8 @@ descriptor has left:
      - link words waiting for a cycle without a read of their bank
    * - record buffer
      - 16
-     - grant records of rendezvous head slots, stored or fetched
+     - grant records of rendezvous head slots, stored or fetched, and of
+       notified slots behind their heads while 6 entries are free
    * - ``OP_QUEUE_DEPTH``
      - 8 per partition
      - retire and fetch messages, sent with ``OP_CREDITS``
