@@ -253,6 +253,33 @@ module rdv_release_tb;
   int         max_listed;
   int         resets_done;
 
+  // RECORD BUFFER PROBES
+  localparam int KEPT_MOST = RECORD_ENTRIES - KEEP_FREE + 2;   // two keeps in the cycle with 6 free
+
+  localparam int MEET_NONE          = 0;
+  localparam int MEET_BEHIND        = 1;    // slot behind its head, no move this cycle
+  localparam int MEET_RELEASE       = 2;    // its head is in the release stage
+  localparam int MEET_PROMOTE       = 3;    // the slot is in the promote stage
+  localparam int MEET_APPEND_EMPTY  = 4;    // the slot is appended to an empty list
+  localparam int MEET_APPEND_BEHIND = 5;    // the slot is appended behind a head
+  localparam int MEET_HEAD          = 6;    // the slot already heads its list
+
+  int       kept_now;
+  int       kept_most;
+  int       double_keeps;
+  int       double_keep_free;   // fewest entries free before a cycle with two keeps
+  int       parked_drops;       // kept lengths of parked slots dropped at the head
+  int       head_stores;
+  bit       watch_on;
+  bit [7:0] watch_peer;
+  bit [8:0] watch_head;
+  bit [8:0] watch_slot;
+  int       watch_meet;
+  bit       watch_kept;
+  int       watch_free;
+  int       watch_fetches;
+  int       watch_fetch_retire;
+
   // SMALL FUNCTIONS
   function automatic bit draw(int permille);
     return $urandom_range(999, 0) < permille;
@@ -404,6 +431,10 @@ module rdv_release_tb;
 
       if (op.fetch) begin
         fetches_seen++;
+        if (watch_on && op.peer == watch_peer) begin
+          watch_fetches++;
+          watch_fetch_retire += int'(op.retire);
+        end
         if (header_list[op.peer].size() == 0) begin
           fail($sformatf("fetch for peer %0d with no partition entry listed", op.peer));
           op.fetch = 1'b0;
@@ -1069,6 +1100,10 @@ module rdv_release_tb;
     if (charge_open != 0) begin
       fail($sformatf("%s: %0d charge requests still open after the drain", what, charge_open));
     end
+    if (dut.u_records.free_count != 5'(RECORD_ENTRIES)) begin
+      fail($sformatf("%s: %0d record entries free after the drain, expected %0d", what,
+                     dut.u_records.free_count, RECORD_ENTRIES));
+    end
   endtask
 
   localparam int FIELD_NOTED   = 0;
@@ -1136,6 +1171,81 @@ module rdv_release_tb;
       peer = 8'($urandom);
     end while (partition_of(peer) != 2'(part));
     return peer;
+  endfunction
+
+  // The buffer is sampled at the rising edge, so the values are those of the cycle that ends there.
+  always @(posedge clk) begin : record_probe
+    bit [1:0] note;
+    bit [1:0] keep;
+    bit [1:0][8:0] slot;
+
+    if (rst_n === 1'b1 && !reset_prev) begin
+      kept_now = 0;
+      for (int i = 0; i < RECORD_ENTRIES; i++) begin
+        kept_now += int'(dut.u_records.entry_state[i] == 2'd3);
+      end
+      if (kept_now > kept_most) begin
+        kept_most = kept_now;
+      end
+      if (kept_now > KEPT_MOST) begin
+        fail($sformatf("%0d records kept behind their heads, at most %0d expected", kept_now, KEPT_MOST));
+      end
+      if (dut.keep0 && dut.keep1) begin
+        double_keeps++;
+        if (int'(dut.u_records.free_count) < double_keep_free) begin
+          double_keep_free = int'(dut.u_records.free_count);
+        end
+      end
+      parked_drops += int'(dut.promote_drop && dut.promote_kept) + int'(dut.append_drop && dut.append_kept);
+      head_stores += int'(dut.store0) + int'(dut.store1);
+
+      note = {dut.note1_valid, dut.note0_valid};
+      keep = {dut.keep1, dut.keep0};
+      slot = {dut.bus1_slot_q, dut.bus0_slot_q};
+      for (int b = 0; b < 2; b++) begin
+        if (watch_on && note[b] && slot[b] == watch_slot) begin
+          watch_kept = keep[b];
+          watch_free = int'(dut.u_records.free_count);
+          if (dut.release_valid_q && dut.release_slot_q == watch_head && dut.release_next == watch_slot) begin
+            watch_meet = MEET_RELEASE;
+          end else if (dut.promote_valid_q && dut.promote_slot_q == watch_slot) begin
+            watch_meet = MEET_PROMOTE;
+          end else if (dut.append_valid && dut.append_done && dut.append_slot == watch_slot) begin
+            watch_meet = dut.append_head ? MEET_APPEND_EMPTY : MEET_APPEND_BEHIND;
+          end else if (dut.u_lists.at_head_q[watch_slot]) begin
+            watch_meet = MEET_HEAD;
+          end else begin
+            watch_meet = MEET_BEHIND;
+          end
+        end
+      end
+    end else begin
+      kept_now = 0;
+    end
+  end
+
+  function automatic string meet_name(int meet);
+    case (meet)
+      MEET_BEHIND: return "behind its head";
+      MEET_RELEASE: return "with its head released";
+      MEET_PROMOTE: return "in the promote stage";
+      MEET_APPEND_EMPTY: return "with its append to an empty list";
+      MEET_APPEND_BEHIND: return "with its append behind the head";
+      MEET_HEAD: return "at the head";
+      default: return "never";
+    endcase
+  endfunction
+
+  function automatic void watch_begin(bit [7:0] peer, bit [8:0] head_slot, bit [8:0] slot);
+    watch_on = 1'b1;
+    watch_peer = peer;
+    watch_head = head_slot;
+    watch_slot = slot;
+    watch_meet = MEET_NONE;
+    watch_kept = 1'b0;
+    watch_free = -1;
+    watch_fetches = 0;
+    watch_fetch_retire = 0;
   endfunction
 
   // DIRECTED CASES
@@ -1460,6 +1570,398 @@ module rdv_release_tb;
     kept_round("kept_reset", 2, 6, 1'b1, 1'b0, 0);
     apply_reset(2);
     kept_round("kept_after_reset", 1, 12, 1'b0, 1'b1, 0);
+  endtask
+
+  // Rendezvous posts of one peer whose head stays unnotified. The records of
+  // the slots behind it are kept, one a cycle, so the buffer is left with
+  // 16 - count entries free as long as count is at most 11.
+  task automatic hold_kept(bit [7:0] peer, int count, output int head_post);
+    head_post = posts.size() + forced_peer.size();
+    for (int i = 0; i <= count; i++) begin
+      forced_peer.push_back(peer);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    for (int n = head_post + 1; n <= head_post + count; n++) begin
+      forced_notes.push_back(n);
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    if (dut.u_records.free_count != 5'(RECORD_ENTRIES - count)) begin
+      fail($sformatf("%0d record entries free with %0d records kept, expected %0d", dut.u_records.free_count,
+                     count, RECORD_ENTRIES - count));
+    end
+  endtask
+
+  function automatic void meet_verdict(string what, int meet, int fetches, bit kept);
+    $display("%s: notification %s, %0d entries free, kept %0b, %0d fetches (%0d with the retire)", what,
+             meet_name(watch_meet), watch_free, watch_kept, watch_fetches, watch_fetch_retire);
+    if (watch_meet != meet) begin
+      fail($sformatf("%s: the notification came %s, the case needs it %s", what, meet_name(watch_meet),
+                     meet_name(meet)));
+    end
+    if (watch_kept != kept) begin
+      fail($sformatf("%s: record kept %0b, expected %0b", what, watch_kept, kept));
+    end
+    if (watch_fetches != fetches) begin
+      fail($sformatf("%s: %0d fetches for the slot, expected %0d", what, watch_fetches, fetches));
+    end
+  endfunction
+
+  // The head S1 of a peer on bus 1 and its next slot S2. S1 is notified at the
+  // head and leaves by the express read, and S2's notification follows after
+  // lag cycles, so that it meets S1's release (lag 1) or S2's promote stage
+  // (lag 2). Another peer's kept records leave fill entries taken.
+  task automatic meet_release(string what, int fill, int lag, int meet, int fetches, bit kept);
+    bit [7:0] holder;
+    bit [7:0] peer;
+    int       hold_head;
+    int       first;
+
+    phase = what;
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    desc_lead_max = ALLOC_DEPTH;
+    holder = peer_in(0);
+    peer = peer_in(2);
+    if (fill > 0) begin
+      hold_kept(holder, fill, hold_head);
+    end
+    first = posts.size();
+    for (int i = 0; i < 2; i++) begin
+      forced_peer.push_back(peer);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+
+    watch_begin(peer, posts[first].slot, posts[first + 1].slot);
+    forced_notes.push_back(first);
+    wait_cycles(lag);
+    forced_notes.push_back(first + 1);
+    wait_post(first + 1, FIELD_SENT, {what, ": S2 left"}, 300);
+    wait_cycles(20);
+    meet_verdict(what, meet, fetches, kept);
+    watch_on = 1'b0;
+    if (fill > 0) begin
+      forced_notes.push_back(hold_head);
+    end
+    drain(what);
+  endtask
+
+  // A post whose notification lands in the cycle of its append, which starts
+  // a new list or goes behind an unnotified head S1.
+  task automatic meet_append(string what, int fill, bit behind, int meet, int fetches, bit kept);
+    bit [7:0] holder;
+    bit [7:0] peer;
+    int       hold_head;
+    int       first;
+    int       n;
+
+    phase = what;
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    desc_lead_max = ALLOC_DEPTH;
+    holder = peer_in(0);
+    peer = peer_in(2);
+    if (fill > 0) begin
+      hold_kept(holder, fill, hold_head);
+    end
+    first = posts.size();
+    if (behind) begin
+      forced_peer.push_back(peer);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+      while (forced_peer.size() > 0) begin
+        @(posedge clk);
+      end
+    end
+    wait_cycles(10);
+
+    n = posts.size();
+    watch_begin(peer, behind ? posts[first].slot : 9'd0, 9'd0);
+    forced_peer.push_back(peer);
+    forced_kind.push_back(KIND_RENDEZVOUS);
+    while (posts.size() <= n) begin
+      @(posedge clk);
+    end
+    watch_slot = posts[n].slot;
+    note_delay = 0;
+    forced_notes.push_back(n);
+    wait_cycles(10);
+    if (behind) begin
+      forced_notes.push_back(first);
+    end
+    wait_post(n, FIELD_SENT, {what, ": appended post left"}, 300);
+    wait_cycles(20);
+    meet_verdict(what, meet, fetches, kept);
+    watch_on = 1'b0;
+    if (fill > 0) begin
+      forced_notes.push_back(hold_head);
+    end
+    drain(what);
+  endtask
+
+  task automatic directed_meet();
+    meet_release("meet_release_short", RECORD_ENTRIES - KEEP_FREE + 1, 1, MEET_RELEASE, 1, 1'b0);
+    meet_release("meet_release_edge", RECORD_ENTRIES - KEEP_FREE, 1, MEET_RELEASE, 0, 1'b1);
+    meet_release("meet_release_room", 0, 1, MEET_RELEASE, 0, 1'b1);
+    meet_release("meet_promote_short", RECORD_ENTRIES - KEEP_FREE + 1, 2, MEET_PROMOTE, 0, 1'b0);
+    meet_release("meet_promote_room", 0, 2, MEET_PROMOTE, 0, 1'b0);
+    meet_append("meet_append_new_short", RECORD_ENTRIES - KEEP_FREE + 1, 1'b0, MEET_APPEND_EMPTY, 0, 1'b0);
+    meet_append("meet_append_new_room", 0, 1'b0, MEET_APPEND_EMPTY, 0, 1'b0);
+    meet_append("meet_append_behind_short", RECORD_ENTRIES - KEEP_FREE + 1, 1'b1, MEET_APPEND_BEHIND, 1, 1'b0);
+    meet_append("meet_append_behind_room", 0, 1'b1, MEET_APPEND_BEHIND, 0, 1'b1);
+  endtask
+
+  // Two peers, one on each bus, with unnotified heads and slots behind them
+  // notified on both buses in the same cycles. From 16 free the pairs cross
+  // the threshold at 6 free and leave 12 kept and 4 free, the most possible.
+  // Heads of six other peers are then notified with the output held, and
+  // exactly four of them find an entry. The rest are fetched once entries are
+  // freed, and every post leaves with its own record.
+  task automatic kept_bound(string what, int lead);
+    bit [7:0] chosen[$];
+    bit [7:0] others[$];
+    bit [7:0] peer;
+    int       first;
+    int       heads_from;
+    int       stores_before;
+
+    phase = what;
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    desc_lead_max = ALLOC_DEPTH;
+    ready_rate = 0;
+    chosen = '{peer_in(0), peer_in(2)};
+    while (others.size() < 6) begin
+      peer = peer_in(1 + 2 * (others.size() % 2));
+      if (!(peer inside {others})) begin
+        others.push_back(peer);
+      end
+    end
+    for (int i = 0; i < OUTPUT_ENTRIES; i++) begin
+      forced_peer.push_back(peer_in(1));
+      forced_kind.push_back(KIND_EAGER);
+    end
+    first = posts.size() + forced_peer.size();
+    for (int d = 0; d < 9; d++) begin
+      foreach (chosen[i]) begin
+        forced_peer.push_back(chosen[i]);
+        forced_kind.push_back(KIND_RENDEZVOUS);
+      end
+    end
+    heads_from = first + forced_peer.size() - OUTPUT_ENTRIES;
+    foreach (others[i]) begin
+      forced_peer.push_back(others[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+
+    kept_most = 0;
+    double_keeps = 0;
+    double_keep_free = RECORD_ENTRIES + 1;
+    for (int i = 0; i < lead; i++) begin
+      forced_notes.push_back(first + 2 * (8 - i));
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    for (int d = 8; d >= 1; d--) begin
+      if (d <= 8 - lead) begin
+        forced_notes.push_back(first + 2 * d);
+      end
+      forced_notes.push_back(first + 2 * d + 1);
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    $display("%s: %0d kept at most, %0d cycles with two keeps, fewest free before two keeps %0d, %0d free now", what,
+             kept_most, double_keeps, double_keep_free, dut.u_records.free_count);
+    if (lead == 0 && (kept_most != KEPT_MOST || double_keep_free != KEEP_FREE)) begin
+      fail($sformatf("%s: %0d kept at most and two keeps from %0d free, expected %0d and %0d", what, kept_most,
+                     double_keep_free, KEPT_MOST, KEEP_FREE));
+    end
+    if (lead != 0 && kept_most != KEPT_MOST - 1) begin
+      fail($sformatf("%s: %0d kept at most, expected %0d", what, kept_most, KEPT_MOST - 1));
+    end
+
+    stores_before = head_stores;
+    for (int i = heads_from; i < heads_from + others.size(); i++) begin
+      forced_notes.push_back(i);
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(6);
+    $display("%s: %0d of %0d heads stored beside %0d kept records", what, head_stores - stores_before,
+             others.size(), kept_now);
+    if (head_stores - stores_before != RECORD_ENTRIES - kept_most) begin
+      fail($sformatf("%s: %0d heads stored, expected %0d", what, head_stores - stores_before,
+                     RECORD_ENTRIES - kept_most));
+    end
+    forced_notes.push_back(first);
+    forced_notes.push_back(first + 1);
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    ready_rate = 1000;
+    wait_cycles(300);
+    if (sent_total != posts.size()) begin
+      fail($sformatf("%s: %0d of %0d posts sent", what, sent_total, posts.size()));
+      report_outstanding();
+    end
+    drain(what);
+  endtask
+
+  // A parked post notified behind an unnotified rendezvous head keeps its
+  // length, which is dropped when it comes to the head. Its length is then
+  // fetched for the charge request, and the entry must be free by the time
+  // the post leaves.
+  task automatic parked_kept(string what, bit fill);
+    bit [7:0] holder;
+    bit [7:0] peer;
+    int       hold_head;
+    int       first;
+    int       drops_before;
+
+    phase = what;
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    desc_lead_max = ALLOC_DEPTH;
+    holder = peer_in(0);
+    peer = peer_in(2);
+    if (fill) begin
+      hold_kept(holder, RECORD_ENTRIES - KEEP_FREE - 1, hold_head);
+    end
+    first = posts.size();
+    forced_peer.push_back(peer);
+    forced_kind.push_back(KIND_RENDEZVOUS);
+    forced_peer.push_back(peer);
+    forced_kind.push_back(KIND_PARKED);
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    watch_begin(peer, posts[first].slot, posts[first + 1].slot);
+    forced_notes.push_back(first + 1);
+    wait_post(first + 1, FIELD_NOTED, {what, ": parked notification"}, 50);
+    wait_cycles(4);
+    drops_before = parked_drops;
+    forced_notes.push_back(first);
+    wait_post(first + 1, FIELD_SENT, {what, ": parked post left"}, 300);
+    wait_cycles(4);
+    $display("%s: parked length %s, kept %0b, %0d dropped at the head, fetched %0b, %0d entries free after it left",
+             what, meet_name(watch_meet), watch_kept, parked_drops - drops_before, posts[first + 1].fetched >= 0,
+             dut.u_records.free_count);
+    if (!watch_kept || parked_drops - drops_before != 1 || posts[first + 1].fetched < 0) begin
+      fail($sformatf("%s: kept %0b, %0d drops, fetched %0b, expected a kept length dropped once and fetched", what,
+                     watch_kept, parked_drops - drops_before, posts[first + 1].fetched >= 0));
+    end
+    if (dut.u_records.free_count != 5'(RECORD_ENTRIES - (fill ? RECORD_ENTRIES - KEEP_FREE - 1 : 0))) begin
+      fail($sformatf("%s: %0d entries free after the parked post left", what, dut.u_records.free_count));
+    end
+    watch_on = 1'b0;
+    if (fill) begin
+      forced_notes.push_back(hold_head);
+    end
+    drain(what);
+  endtask
+
+  // Parked and rendezvous posts of few peers, notified late and out of
+  // order, so that many slots are notified behind their heads.
+  task automatic parked_kept_mix(int phases);
+    int drops_before;
+
+    drops_before = parked_drops;
+    for (int i = 0; i < phases; i++) begin
+      phase = $sformatf("parked_kept_mix_%0d", i);
+      random_settings();
+      use_peers_random($urandom_range(6, 2));
+      parked_share = $urandom_range(600, 300);
+      eager_share = $urandom_range(100, 0);
+      note_delay = $urandom_range(60, 4);
+      note_rate = $urandom_range(1000, 300);
+      note_bank = -1;
+      wait_cycles($urandom_range(1200, 300));
+      if ($urandom_range(3, 0) == 0) begin
+        drain(phase, 40000);
+      end
+    end
+    phase = "parked_kept_mix_end";
+    drain(phase, 40000);
+    $display("parked_kept_mix: %0d kept parked lengths dropped at the head, %0d kept at most", parked_drops - drops_before,
+             kept_most);
+    if (parked_drops == drops_before) begin
+      fail("parked_kept_mix: no kept parked length reached its head");
+    end
+  endtask
+
+  // A reset while both buses keep records behind unnotified heads and heads
+  // hold records, then traffic again.
+  task automatic kept_reset_traffic();
+    bit [7:0] chosen[$];
+    int       first;
+    int       kept_before;
+
+    phase = "kept_reset";
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    desc_lead_max = ALLOC_DEPTH;
+    ready_rate = 0;
+    chosen = '{peer_in(0), peer_in(2), peer_in(1), peer_in(3)};
+    for (int i = 0; i < OUTPUT_ENTRIES; i++) begin
+      forced_peer.push_back(peer_in(1));
+      forced_kind.push_back(KIND_EAGER);
+    end
+    first = posts.size() + forced_peer.size();
+    for (int d = 0; d < 8; d++) begin
+      foreach (chosen[i]) begin
+        forced_peer.push_back(chosen[i]);
+        forced_kind.push_back(KIND_RENDEZVOUS);
+      end
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    for (int i = 2; i < 4; i++) begin
+      forced_notes.push_back(first + i);
+    end
+    for (int d = 7; d >= 1; d--) begin
+      forced_notes.push_back(first + 4 * d);
+      forced_notes.push_back(first + 4 * d + 1);
+    end
+    for (int i = 0; i < 100 && kept_now < 6; i++) begin
+      @(posedge clk);
+    end
+    kept_before = kept_now;
+    apply_reset(1);
+    wait_cycles(2);
+    $display("kept_reset: reset with %0d records kept, %0d entries free after it", kept_before,
+             dut.u_records.free_count);
+    if (kept_before == 0 || dut.u_records.free_count != 5'(RECORD_ENTRIES) || kept_now != 0) begin
+      fail($sformatf("kept_reset: %0d kept before the reset, %0d free and %0d kept after it", kept_before,
+                     dut.u_records.free_count, kept_now));
+    end
+    drain("kept_reset");
+    parked_kept_mix(3);
+    kept_round("kept_after_reset_traffic", 1, 12, 1'b0, 1'b1, 0);
   endtask
 
   // The match partitions stop taking operations, so retires back up in the queues.
@@ -2047,6 +2549,17 @@ module rdv_release_tb;
         directed_throughput();
         directed_arbiter_restart();
         directed_op_stall();
+      end
+      "kept": begin
+        directed_reset_and_enable();
+        directed_meet();
+        kept_bound("kept_bound", 0);
+        kept_bound("kept_bound_odd", 1);
+        parked_kept("parked_kept", 1'b0);
+        parked_kept("parked_kept_short", 1'b1);
+        parked_kept_mix(12);
+        kept_reset_traffic();
+        $display("kept: %0d records kept at most, %0d kept parked lengths dropped", kept_most, parked_drops);
       end
       "one_bank": begin
         directed_reset_and_enable();
