@@ -264,6 +264,15 @@ module rdv_release_tb;
   localparam int MEET_APPEND_BEHIND = 5;    // the slot is appended behind a head
   localparam int MEET_HEAD          = 6;    // the slot already heads its list
 
+  // The gate-level netlist keeps no internal names, so the probes are left out when the cell
+  // models are compiled (FUNCTIONAL), and the checks that need them are skipped there.
+`ifdef FUNCTIONAL
+  localparam bit PROBES = 1'b0;
+`else
+  localparam bit PROBES = 1'b1;
+`endif
+
+  int       record_free = RECORD_ENTRIES;
   int       kept_now;
   int       kept_most;
   int       double_keeps;
@@ -1100,9 +1109,9 @@ module rdv_release_tb;
     if (charge_open != 0) begin
       fail($sformatf("%s: %0d charge requests still open after the drain", what, charge_open));
     end
-    if (dut.u_records.free_count != 5'(RECORD_ENTRIES)) begin
-      fail($sformatf("%s: %0d record entries free after the drain, expected %0d", what,
-                     dut.u_records.free_count, RECORD_ENTRIES));
+    if (PROBES && record_free != RECORD_ENTRIES) begin
+      fail($sformatf("%s: %0d record entries free after the drain, expected %0d", what, record_free,
+                     RECORD_ENTRIES));
     end
   endtask
 
@@ -1174,6 +1183,7 @@ module rdv_release_tb;
   endfunction
 
   // The buffer is sampled at the rising edge, so the values are those of the cycle that ends there.
+`ifndef FUNCTIONAL
   always @(posedge clk) begin : record_probe
     bit [1:0] note;
     bit [1:0] keep;
@@ -1222,7 +1232,9 @@ module rdv_release_tb;
     end else begin
       kept_now = 0;
     end
+    record_free = int'(dut.u_records.free_count);
   end
+`endif
 
   function automatic string meet_name(int meet);
     case (meet)
@@ -1592,8 +1604,8 @@ module rdv_release_tb;
       @(posedge clk);
     end
     wait_cycles(4);
-    if (dut.u_records.free_count != 5'(RECORD_ENTRIES - count)) begin
-      fail($sformatf("%0d record entries free with %0d records kept, expected %0d", dut.u_records.free_count,
+    if (PROBES && record_free != RECORD_ENTRIES - count) begin
+      fail($sformatf("%0d record entries free with %0d records kept, expected %0d", record_free,
                      count, RECORD_ENTRIES - count));
     end
   endtask
@@ -1601,11 +1613,11 @@ module rdv_release_tb;
   function automatic void meet_verdict(string what, int meet, int fetches, bit kept);
     $display("%s: notification %s, %0d entries free, kept %0b, %0d fetches (%0d with the retire)", what,
              meet_name(watch_meet), watch_free, watch_kept, watch_fetches, watch_fetch_retire);
-    if (watch_meet != meet) begin
+    if (PROBES && watch_meet != meet) begin
       fail($sformatf("%s: the notification came %s, the case needs it %s", what, meet_name(watch_meet),
                      meet_name(meet)));
     end
-    if (watch_kept != kept) begin
+    if (PROBES && watch_kept != kept) begin
       fail($sformatf("%s: record kept %0b, expected %0b", what, watch_kept, kept));
     end
     if (watch_fetches != fetches) begin
@@ -1790,12 +1802,12 @@ module rdv_release_tb;
     end
     wait_cycles(4);
     $display("%s: %0d kept at most, %0d cycles with two keeps, fewest free before two keeps %0d, %0d free now", what,
-             kept_most, double_keeps, double_keep_free, dut.u_records.free_count);
-    if (lead == 0 && (kept_most != KEPT_MOST || double_keep_free != KEEP_FREE)) begin
+             kept_most, double_keeps, double_keep_free, record_free);
+    if (PROBES && lead == 0 && (kept_most != KEPT_MOST || double_keep_free != KEEP_FREE)) begin
       fail($sformatf("%s: %0d kept at most and two keeps from %0d free, expected %0d and %0d", what, kept_most,
                      double_keep_free, KEPT_MOST, KEEP_FREE));
     end
-    if (lead != 0 && kept_most != KEPT_MOST - 1) begin
+    if (PROBES && lead != 0 && kept_most != KEPT_MOST - 1) begin
       fail($sformatf("%s: %0d kept at most, expected %0d", what, kept_most, KEPT_MOST - 1));
     end
 
@@ -1809,7 +1821,7 @@ module rdv_release_tb;
     wait_cycles(6);
     $display("%s: %0d of %0d heads stored beside %0d kept records", what, head_stores - stores_before,
              others.size(), kept_now);
-    if (head_stores - stores_before != RECORD_ENTRIES - kept_most) begin
+    if (PROBES && head_stores - stores_before != RECORD_ENTRIES - kept_most) begin
       fail($sformatf("%s: %0d heads stored, expected %0d", what, head_stores - stores_before,
                      RECORD_ENTRIES - kept_most));
     end
@@ -1867,13 +1879,13 @@ module rdv_release_tb;
     wait_cycles(4);
     $display("%s: parked length %s, kept %0b, %0d dropped at the head, fetched %0b, %0d entries free after it left",
              what, meet_name(watch_meet), watch_kept, parked_drops - drops_before, posts[first + 1].fetched >= 0,
-             dut.u_records.free_count);
-    if (!watch_kept || parked_drops - drops_before != 1 || posts[first + 1].fetched < 0) begin
+             record_free);
+    if (posts[first + 1].fetched < 0 || (PROBES && (!watch_kept || parked_drops - drops_before != 1))) begin
       fail($sformatf("%s: kept %0b, %0d drops, fetched %0b, expected a kept length dropped once and fetched", what,
                      watch_kept, parked_drops - drops_before, posts[first + 1].fetched >= 0));
     end
-    if (dut.u_records.free_count != 5'(RECORD_ENTRIES - (fill ? RECORD_ENTRIES - KEEP_FREE - 1 : 0))) begin
-      fail($sformatf("%s: %0d entries free after the parked post left", what, dut.u_records.free_count));
+    if (PROBES && record_free != RECORD_ENTRIES - (fill ? RECORD_ENTRIES - KEEP_FREE - 1 : 0)) begin
+      fail($sformatf("%s: %0d entries free after the parked post left", what, record_free));
     end
     watch_on = 1'b0;
     if (fill) begin
@@ -1906,7 +1918,7 @@ module rdv_release_tb;
     drain(phase, 40000);
     $display("parked_kept_mix: %0d kept parked lengths dropped at the head, %0d kept at most", parked_drops - drops_before,
              kept_most);
-    if (parked_drops == drops_before) begin
+    if (PROBES && parked_drops == drops_before) begin
       fail("parked_kept_mix: no kept parked length reached its head");
     end
   endtask
@@ -1954,10 +1966,10 @@ module rdv_release_tb;
     apply_reset(1);
     wait_cycles(2);
     $display("kept_reset: reset with %0d records kept, %0d entries free after it", kept_before,
-             dut.u_records.free_count);
-    if (kept_before == 0 || dut.u_records.free_count != 5'(RECORD_ENTRIES) || kept_now != 0) begin
+             record_free);
+    if (PROBES && (kept_before == 0 || record_free != RECORD_ENTRIES || kept_now != 0)) begin
       fail($sformatf("kept_reset: %0d kept before the reset, %0d free and %0d kept after it", kept_before,
-                     dut.u_records.free_count, kept_now));
+                     record_free, kept_now));
     end
     drain("kept_reset");
     parked_kept_mix(3);
