@@ -336,7 +336,8 @@ Match partition
 ---------------
 
 Each of the 64 peer contexts holds a header list and a grant list (head,
-tail, non-empty) and a busy bit, in flops. Bank b holds both lists of the 32
+tail, non-empty), a first-unmatched pointer and a reserved entry for its
+header list, and a busy bit, in flops. Bank b holds both lists of the 32
 peers whose local index has bit 0 equal to b. A bank is a tag SRAM (tag, next
 pointer, matched flag) and a data SRAM. A header entry holds its slot until it
 is matched and the grant record after. A parked eager post's entry is
@@ -345,14 +346,19 @@ appended already matched, without a walk, and holds the post's length in bits
 word. Its request carries length bits [23:0] in
 the tag field and bits [31:24] in ``hdr_length_high``. A grant entry holds its
 record. Free
-entries are found by a find-first search over a 256-bit map per bank. The
-tail word of every list links to itself, so a walk ends on a self link.
+entries are found by a find-first search over a 256-bit map per bank, which
+keeps two of them ready as spares. A walk latches the tail of its list when
+it starts and ends there, and the peer stays busy until it ends.
 
-- A grant walks its peer's header list from the head, one entry a cycle,
-  skips matched entries and matches the oldest unmatched header with an equal
-  tag. The record goes into the header's data word, the matched flag into its
-  tag word, and a notification goes out. On a miss the grant joins the grant
-  list, or is dropped and counted when the bank is full.
+- The tag and data SRAM of a bank are granted separately, so a walk read
+  and a data write of another user share a cycle.
+- A grant walks its peer's header list from the first unmatched entry, one
+  entry a cycle, skips matched entries and matches the oldest unmatched
+  header with an equal tag. The record goes into the header's data word and
+  a notification goes out. A hit at the first unmatched entry moves that
+  pointer to the next entry and writes no matched flag, while a hit further
+  on writes the flag into the entry's tag word. On a miss the grant joins the
+  grant list, or is dropped and counted when the bank is full.
 - A header walks the grant list. On a hit the header takes over the grant's
   entry as its own matched entry, which already holds the record, so it needs
   no free entry even when the bank is full. On a miss it joins unmatched. When
@@ -362,13 +368,22 @@ tail word of every list links to itself, so a walk ends on a self link.
   behind it, while its grants still walk the header list. A freed entry goes
   to the bank's oldest waiting header, and waiting headers never take the
   last idle walk context (Huesca-RDV interface, Protocol errors).
-- The SRAMs have no write mask, so linking behind a tail reads and rewrites
-  the tail's tag word.
+- A header list keeps one free entry reserved for its next append, and the
+  tail's word already links to it. An append that uses the reservation
+  writes its one tag word, linked to a new reservation taken from the
+  spares. A list without a reservation is appended on the slow path: the
+  SRAMs have no write mask, so linking behind a tail reads and rewrites the
+  tail's tag word. When the free map is empty, an append takes the
+  reservation of the lowest peer of the bank that holds one, and that list
+  goes back to the slow path.
 - A retire unlinks and frees the head of the header list, which is always
   matched, and pulses ``post_done``. A fetch reads the head's record and sends
   it back as a fetch reply. A fetch of an empty list is answered with a zero
   record, and a retire of an empty list is ignored and gives no
-  ``post_done``. Both come only from protocol errors.
+  ``post_done``. Both come only from protocol errors. An operation of
+  another peer may start in the cycle in which a retire unlinks its head.
+- The operation queue holds six retire and fetch messages, so the release
+  may send with up to six credits.
 - A search of a peer waits while another list operation of that peer is in
   flight. A queue head whose peer is busy moves into a walk context and parks
   there, so other peers go ahead, up to ``WALK_CONTEXTS`` searches at once.
@@ -614,20 +629,20 @@ each peer's waiting headers in random order, each with a tag of its own, and
 gives ``partition_random_match_permille`` and ``partition_random_list_tenths``
 without a goal.
 
-The bank as built grants its tag and data SRAM together to one user a cycle
-and spends 4 to 6 tag and 3 to 4 data accesses on a post. The run gives
+The bank at RTL freeze granted its tag and data SRAM together to one user a
+cycle and spent 4 to 6 tag and 3 to 4 data accesses on a post. The run gave
 ``partition_match_permille`` 196 and 90 in random order, with lists of 3.7
-headers, and the tag SRAM of the busier bank is enabled in 872 of every
+headers, and the tag SRAM of the busier bank was enabled in 872 of every
 thousand cycles (Match partition capacity, run record). None of those
-accesses comes from the SRAMs themselves. A redesigned bank, attempt 1,
-removed them as follows.
+accesses comes from the SRAMs themselves. The redesigned bank of attempt 1
+removed them as follows, and it is now built without its next cache.
 
 .. list-table:: Accesses of one rendezvous post in its bank (grant last, in posting order)
    :header-rows: 1
 
    * - Access
+     - Bank at RTL freeze
      - Bank as built
-     - Attempt 1
      - How
    * - tag write of the new entry
      - 1
@@ -648,9 +663,9 @@ removed them as follows.
      - a hit at the first unmatched entry moves that pointer on instead
    * - tag read of the retire
      - 1
-     - 0 on a cache hit
-     - the walk that matched the entry put its next pointer into the bank's
-       next cache
+     - 1
+     - attempt 1 saved it on a hit in a next cache of 8 lines a bank, which
+       was left out
    * - data write of the slot
      - 1
      - 1
@@ -675,7 +690,13 @@ were not at the head of their list, the release kept no record for them, and
 each needed a fetch, which costs a second notification on the partition's
 one notification bus and a round trip. The attempt also needed 1,183 um2
 more cell area a partition, where the outline fixed at RTL freeze leaves
-about 370 um2 a partition within 54 +- 2% utilization, so it was not taken.
+about 370 um2 a partition within 54 +- 2% utilization, so it was not taken
+at first. It is now built for the later steps that remove the release's
+limits, without the next cache and the one-cycle retire on a cache hit,
+which gave no throughput for their 220 um2 (Match partition bank, attempt
+1 built, run record). Synthesis gives 30,891 cells and 6,263 um2 for
+``rdv_match`` (22,755 cells and 5,225 um2 before), more than the outline
+fixed at RTL freeze holds.
 
 Even with those limits removed, one match a cycle is the bound of this data
 layout. At one match a cycle attempt 1 uses each SRAM of each bank in every

@@ -50,8 +50,8 @@ module rdv_match #(
   logic [3:0][93:0] grant_entry;
   logic [3:0]       grant_landing;
   logic             grant_take;
-  logic [1:0]       op_queued;
-  logic [1:0][7:0]  op_entry;
+  logic [5:0]       op_queued;
+  logic [5:0][7:0]  op_entry;
   logic             op_take;
 
   rdv_match_queue #(
@@ -82,8 +82,9 @@ module rdv_match #(
     .landing   (grant_landing)
   );
 
+  // Six entries, one for each operation credit of the release.
   rdv_match_queue #(
-    .DEPTH (2),
+    .DEPTH (6),
     .WIDTH (8)
   ) u_op_queue (
     .clk       (clk),
@@ -206,45 +207,73 @@ module rdv_match #(
   end
 
   // PEER LISTS
-  logic [1:0][44:0] bank_update;
+  logic [1:0][64:0] bank_update;
+  logic [1:0]       steal_take;
+  logic [1:0]       steal_valid;
+  logic [1:0][5:0]  steal_peer;
+  logic [1:0][7:0]  steal_entry;
   logic [5:0]       op_update_peer;
   logic             op_update_head_en;
   logic [7:0]       op_update_head;
   logic             op_update_clear;
+  logic             op_update_fu_en;
+  logic [7:0]       op_update_fu;
+  logic             op_update_fu_valid;
   logic             hdr_walk_nonempty;
   logic [7:0]       hdr_walk_head;
+  logic [7:0]       hdr_walk_tail;
+  logic             hdr_fu_valid;
+  logic             hdr_reserve_valid;
+  logic [7:0]       hdr_reserve;
   logic             hdr_append_nonempty;
   logic [7:0]       hdr_append_tail;
   logic             grant_walk_nonempty;
   logic [7:0]       grant_walk_head;
+  logic [7:0]       grant_walk_tail;
   logic             grant_append_nonempty;
   logic [7:0]       grant_append_tail;
   logic             op_list_nonempty;
   logic [7:0]       op_list_head;
   logic [7:0]       op_list_tail;
+  logic             op_list_fu_valid;
+  logic [7:0]       op_list_fu;
 
   rdv_match_peers u_peers (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .bank_update           (bank_update),
+    .steal_take            (steal_take),
+    .steal_valid           (steal_valid),
+    .steal_peer            (steal_peer),
+    .steal_entry           (steal_entry),
     .op_update_peer        (op_update_peer),
     .op_update_head_en     (op_update_head_en),
     .op_update_head        (op_update_head),
     .op_update_clear       (op_update_clear),
+    .op_update_fu_en       (op_update_fu_en),
+    .op_update_fu          (op_update_fu),
+    .op_update_fu_valid    (op_update_fu_valid),
     .hdr_peer              (hdr_lookup_peer),
     .hdr_walk_nonempty     (hdr_walk_nonempty),
     .hdr_walk_head         (hdr_walk_head),
+    .hdr_walk_tail         (hdr_walk_tail),
     .hdr_append_nonempty   (hdr_append_nonempty),
     .hdr_append_tail       (hdr_append_tail),
+    .hdr_fu_valid          (hdr_fu_valid),
+    .hdr_reserve_valid     (hdr_reserve_valid),
+    .hdr_reserve           (hdr_reserve),
     .grant_peer            (grant_lookup_peer),
     .grant_walk_nonempty   (grant_walk_nonempty),
     .grant_walk_head       (grant_walk_head),
+    .grant_walk_tail       (grant_walk_tail),
     .grant_append_nonempty (grant_append_nonempty),
     .grant_append_tail     (grant_append_tail),
     .op_peer               (op_head_peer),
     .op_list_nonempty      (op_list_nonempty),
     .op_list_head          (op_list_head),
-    .op_list_tail          (op_list_tail)
+    .op_list_tail          (op_list_tail),
+    .op_list_fu_valid      (op_list_fu_valid),
+    .op_list_fu            (op_list_fu)
   );
 
   // BUSY PEERS
@@ -392,10 +421,10 @@ module rdv_match #(
   end
 
   // BANK OUTPUTS
-  logic [1:0]       spare_valid;
-  logic [1:0][7:0]  spare;
-  logic [1:0][33:0] tag_rdata;
-  logic [1:0][63:0] data_rdata;
+  logic [1:0][1:0]      spare_valid;
+  logic [1:0][1:0][7:0] spare;
+  logic [1:0][33:0]     tag_rdata;
+  logic [1:0][63:0]     data_rdata;
 
   // DISPATCH
   logic [WALK_CONTEXTS-1:0] ctx_idle;
@@ -411,7 +440,7 @@ module rdv_match #(
   logic                     op_claim;
   logic                     hdr_yield_peer;
   logic                     grant_yield_peer;
-  logic                     hdr_reserve;
+  logic                     last_context_kept;
   logic                     hdr_reserve_hold;
   logic                     grant_passes;
 
@@ -441,8 +470,8 @@ module rdv_match #(
   // always finds one. With legal traffic no header waits, and the hold only
   // delays a header while its bank has no spare entry ready, as when every
   // entry holds a post.
-  assign hdr_reserve = (|ctx_waiting) | ~spare_valid[hdr_head_peer[0]];
-  assign hdr_reserve_hold = hdr_reserve & ~two_idle;
+  assign last_context_kept = (|ctx_waiting) | ~(spare_valid[hdr_head_peer[0]][0] | steal_valid[hdr_head_peer[0]]);
+  assign hdr_reserve_hold = last_context_kept & ~two_idle;
 
   // While a header waits for an entry, or headers are held off the last
   // context, a grant goes ahead of the queued headers of its peer. It can only
@@ -479,63 +508,87 @@ module rdv_match #(
     end
   end
 
-  // BANK SLOT ARBITRATION
-  // A context that read the tag SRAM at the last edge keeps the slot, so the
-  // walk loop never waits on an arbiter. Others take a free slot in the order
-  // retire unit, waiting contexts (round robin), new header, new grant.
-  logic [WALK_CONTEXTS-1:0]      ctx_hold;
-  logic [WALK_CONTEXTS-1:0]      ctx_req;
+  // BANK PORT ARBITRATION
+  // The tag and data SRAM of a bank are granted separately. A context
+  // that read the tag SRAM at the last edge keeps the ports it needs, so the
+  // walk loop never waits on an arbiter. Others take what is left in the
+  // order retire unit, waiting contexts (round robin), new header, new grant.
+  // A user that needs both ports in one cycle gets both or neither.
+  logic [WALK_CONTEXTS-1:0]      ctx_tag_hold;
+  logic [WALK_CONTEXTS-1:0]      ctx_data_hold;
+  logic [WALK_CONTEXTS-1:0]      ctx_tag_req;
+  logic [WALK_CONTEXTS-1:0]      ctx_data_req;
   logic [WALK_CONTEXTS-1:0]      ctx_bank;
   logic [WALK_CONTEXTS-1:0]      ctx_cmd_bank;
   logic [WALK_CONTEXTS-1:0]      ctx_grant;
-  logic                          op_slot_req;
+  logic                          op_tag_req;
+  logic                          op_data_req;
   logic                          op_slot_grant;
-  logic                          op_hold;
-  logic                          op_bank;
-  logic [1:0]                    bank_hold;
+  logic                          op_data_hold;
+  logic                          op_hold_bank;
+  logic [1:0]                    tag_held;
+  logic [1:0]                    data_held;
   logic [1:0]                    bank_op;
-  logic [1:0]                    bank_waiting;
+  logic [1:0]                    tag_open;
+  logic [1:0]                    data_open;
   logic [1:0][WALK_CONTEXTS-1:0] wait_grant;
   logic [1:0][WALK_CONTEXTS-1:0] wait_last_q;
   logic [1:0]                    hdr_first_step;
   logic [WALK_CONTEXTS-1:0]      hdr_start_ctx;
   logic [WALK_CONTEXTS-1:0]      grant_start_ctx;
   logic [1:0]                    grant_first_step;
+  logic [1:0]                    tag_spare;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic [WALK_CONTEXTS-1:0] on_bank;
-      logic [WALK_CONTEXTS-1:0] waiting;
       logic [WALK_CONTEXTS-1:0] above;
-      logic [WALK_CONTEXTS-1:0] upper;
+      logic                     tag_used;
+      logic                     data_used;
+      logic                     in_turn;
+      logic                     fits;
       for (int k = 0; k < WALK_CONTEXTS; k++) begin
         on_bank[k] = ctx_bank[k] == b[0];
       end
-      bank_hold[b] = |(ctx_hold & on_bank) | (op_hold & (op_bank == b[0]));
-      bank_op[b] = ~bank_hold[b] & op_slot_req & (op_head_peer[0] == b[0]);
-      waiting = ctx_req & on_bank;
-      bank_waiting[b] = |waiting;
+      tag_held[b] = |(ctx_tag_hold & on_bank);
+      data_held[b] = |(ctx_data_hold & on_bank) | (op_data_hold & (op_hold_bank == b[0]));
+      bank_op[b] = (op_tag_req | op_data_req) & (op_head_peer[0] == b[0])
+                 & ~(op_tag_req & tag_held[b]) & ~(op_data_req & data_held[b]);
+      tag_used = tag_held[b] | (bank_op[b] & op_tag_req);
+      data_used = data_held[b] | (bank_op[b] & op_data_req);
+
+      // contexts after the last one served go first
       above = ~((wait_last_q[b] << 1) - 1'b1);
-      upper = waiting & above;
-      if (bank_hold[b] || bank_op[b]) begin
-        wait_grant[b] = '0;
-      end else if (|upper) begin
-        wait_grant[b] = upper & (~upper + 1'b1);
-      end else begin
-        wait_grant[b] = waiting & (~waiting + 1'b1);
+      wait_grant[b] = '0;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < WALK_CONTEXTS; k++) begin
+          in_turn = (pass == 0) ? above[k] : ~above[k];
+          fits = ~(ctx_tag_req[k] & tag_used) & ~(ctx_data_req[k] & data_used);
+          if (in_turn && on_bank[k] && (ctx_tag_req[k] || ctx_data_req[k]) && fits) begin
+            wait_grant[b][k] = 1'b1;
+            tag_used = tag_used | ctx_tag_req[k];
+            data_used = data_used | ctx_data_req[k];
+          end
+        end
       end
+      tag_open[b] = ~tag_used;
+      data_open[b] = ~data_used;
     end
   end
 
-  // A new search takes its first step at once when its bank has no other user.
+  // A new search takes its first step at once when the ports it needs are
+  // left: the tag SRAM for a read, both for an append.
   for (genvar b = 0; b < 2; b++) begin : g_first_step
-    logic open;
+    logic hdr_fits;
+    logic grant_fits;
 
-    assign open = ~bank_hold[b] & ~bank_op[b] & ~bank_waiting[b];
-    assign hdr_first_step[b] = open & hdr_start & (hdr_walks | spare_valid[b])
-                             & (hdr_lookup_peer[0] == b[0]);
-    assign grant_first_step[b] = open & ~hdr_first_step[b] & grant_start
-                               & (grant_walk_nonempty | spare_valid[b]) & (grant_lookup_peer[0] == b[0]);
+    assign hdr_fits = hdr_walks ? tag_open[b]
+                    : (tag_open[b] & data_open[b] & (hdr_reserve_valid | spare_valid[b][0] | steal_valid[b]));
+    assign grant_fits = grant_walk_nonempty ? tag_open[b]
+                      : (tag_open[b] & data_open[b] & (spare_valid[b][0] | steal_valid[b]));
+    assign hdr_first_step[b] = hdr_fits & hdr_start & (hdr_lookup_peer[0] == b[0]);
+    assign grant_first_step[b] = grant_fits & ~hdr_first_step[b] & grant_start & (grant_lookup_peer[0] == b[0]);
+    assign tag_spare[b] = tag_open[b] & ~hdr_first_step[b] & ~grant_first_step[b];
   end
 
   always_ff @(posedge clk) begin
@@ -544,7 +597,7 @@ module rdv_match #(
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (|wait_grant[b]) begin
-          wait_last_q[b] <= wait_grant[b];
+          wait_last_q[b] <= wait_grant[b] & (~wait_grant[b] + 1'b1);
         end
       end
     end
@@ -562,8 +615,8 @@ module rdv_match #(
   logic [WALK_CONTEXTS-1:0]         ctx_drop_req;
   logic [WALK_CONTEXTS-1:0]         ctx_drop_ok;
   logic [WALK_CONTEXTS-1:0]         ctx_dropped;
-  logic [WALK_CONTEXTS-1:0][118:0]  ctx_cmd;
-  logic [WALK_CONTEXTS-1:0][44:0]   ctx_update;
+  logic [WALK_CONTEXTS-1:0][120:0]  ctx_cmd;
+  logic [WALK_CONTEXTS-1:0][64:0]   ctx_update;
   logic [SOURCES-1:0]               note_req;
   logic [SOURCES-1:0]               note_ack;
   logic [SOURCES-1:0][8:0]          source_slot;
@@ -594,8 +647,12 @@ module rdv_match #(
       .load_slot            (hdr_head_slot),
       .load_walk_nonempty   (header_port ? hdr_walks : grant_walk_nonempty),
       .load_walk_head       (header_port ? hdr_walk_head : grant_walk_head),
+      .load_walk_tail       (header_port ? hdr_walk_tail : grant_walk_tail),
       .load_append_nonempty (header_port ? hdr_append_nonempty : grant_append_nonempty),
       .load_append_tail     (header_port ? hdr_append_tail : grant_append_tail),
+      .load_fu_valid        (hdr_fu_valid),
+      .load_reserve_valid   (hdr_reserve_valid),
+      .load_reserve         (hdr_reserve),
       .load_park            (by_header ? hdr_park : grant_park),
       .resume               (hdr_resume[k] | grant_resume[k]),
       .busy_next            (busy_next),
@@ -612,16 +669,23 @@ module rdv_match #(
       .wait_held            (ctx_wait_held[k]),
       .wait_turn            (ctx_wait_turn[k]),
       .grant                (ctx_grant[k]),
+      .tag_spare            (tag_spare[ctx_bank[k]]),
       .drop_ok              (ctx_drop_ok[k]),
       .spare_valid          (spare_valid),
       .spare                (spare),
+      .steal_valid          (steal_valid),
+      .steal_entry          (steal_entry),
+      .steal_peer           (steal_peer),
+      .steal_take           (steal_take),
       .tag_rdata            (tag_rdata),
       .data_rdata           (data_rdata),
       .idle                 (ctx_idle[k]),
       .bank                 (ctx_bank[k]),
       .cmd_bank             (ctx_cmd_bank[k]),
-      .hold                 (ctx_hold[k]),
-      .req                  (ctx_req[k]),
+      .tag_hold             (ctx_tag_hold[k]),
+      .data_hold            (ctx_data_hold[k]),
+      .tag_req              (ctx_tag_req[k]),
+      .data_req             (ctx_data_req[k]),
       .drop_req             (ctx_drop_req[k]),
       .dropped              (ctx_dropped[k]),
       .cmd                  (ctx_cmd[k]),
@@ -637,8 +701,8 @@ module rdv_match #(
   end
 
   // RETIRE AND FETCH UNIT
-  logic [118:0] op_cmd;
-  logic         op_resume_peer;
+  logic [1:0][120:0] op_cmd;
+  logic              op_resume_peer;
 
   // A search that resumes this cycle takes its peer before the retire unit.
   assign op_resume_peer = (hdr_resuming & (hdr_lookup_peer == op_head_peer))
@@ -650,46 +714,52 @@ module rdv_match #(
   logic         op_retired;
 
   rdv_match_op u_op (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .valid          (op_queued[0]),
-    .retire         (op_head_retire),
-    .fetch          (op_head_fetch),
-    .peer           (op_head_peer),
-    .peer_busy      (busy_q[op_head_peer] | op_resume_peer),
-    .list_nonempty  (op_list_nonempty),
-    .list_head      (op_list_head),
-    .list_tail      (op_list_tail),
-    .claim          (op_claim),
-    .take           (op_take),
-    .busy_set       (op_busy_set),
-    .slot_req       (op_slot_req),
-    .slot_grant     (op_slot_grant),
-    .hold           (op_hold),
-    .bank           (op_bank),
-    .cmd            (op_cmd),
-    .tag_rdata      (tag_rdata),
-    .data_rdata     (data_rdata),
-    .update_peer    (op_update_peer),
-    .update_head_en (op_update_head_en),
-    .update_head    (op_update_head),
-    .update_clear   (op_update_clear),
-    .free_en        (op_free_en),
-    .free_bank      (op_free_bank),
-    .free_addr      (op_free_addr),
-    .retired        (op_retired),
-    .busy_clr       (op_busy_clr),
-    .busy_peer      (op_busy_peer),
-    .note_req       (note_req[WALK_CONTEXTS]),
-    .note_ack       (note_ack[WALK_CONTEXTS]),
-    .note_peer      (source_peer[WALK_CONTEXTS]),
-    .note_record    (source_record[WALK_CONTEXTS])
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .valid           (op_queued[0]),
+    .retire          (op_head_retire),
+    .fetch           (op_head_fetch),
+    .peer            (op_head_peer),
+    .peer_busy       (busy_q[op_head_peer] | op_resume_peer),
+    .list_nonempty   (op_list_nonempty),
+    .list_head       (op_list_head),
+    .list_tail       (op_list_tail),
+    .list_fu_valid   (op_list_fu_valid),
+    .list_fu         (op_list_fu),
+    .claim           (op_claim),
+    .take            (op_take),
+    .busy_set        (op_busy_set),
+    .tag_req         (op_tag_req),
+    .data_req        (op_data_req),
+    .slot_grant      (op_slot_grant),
+    .data_hold       (op_data_hold),
+    .hold_bank       (op_hold_bank),
+    .cmd             (op_cmd),
+    .tag_rdata       (tag_rdata),
+    .data_rdata      (data_rdata),
+    .update_peer     (op_update_peer),
+    .update_head_en  (op_update_head_en),
+    .update_head     (op_update_head),
+    .update_clear    (op_update_clear),
+    .update_fu_en    (op_update_fu_en),
+    .update_fu       (op_update_fu),
+    .update_fu_valid (op_update_fu_valid),
+    .free_en         (op_free_en),
+    .free_bank       (op_free_bank),
+    .free_addr       (op_free_addr),
+    .retired         (op_retired),
+    .busy_clr        (op_busy_clr),
+    .busy_peer       (op_busy_peer),
+    .note_req        (note_req[WALK_CONTEXTS]),
+    .note_ack        (note_ack[WALK_CONTEXTS]),
+    .note_peer       (source_peer[WALK_CONTEXTS]),
+    .note_record     (source_record[WALK_CONTEXTS])
   );
 
   assign source_slot[WALK_CONTEXTS] = '0;
 
   // BANK BUSES
-  logic [1:0][118:0] bank_cmd;
+  logic [1:0][120:0] bank_cmd;
 
   always_comb begin
     bank_cmd = '0;
@@ -701,9 +771,7 @@ module rdv_match #(
           bank_update[b] = bank_update[b] | ctx_update[k];
         end
       end
-      if (op_bank == b[0]) begin
-        bank_cmd[b] = bank_cmd[b] | op_cmd;
-      end
+      bank_cmd[b] = bank_cmd[b] | op_cmd[b];
     end
   end
 
@@ -716,53 +784,54 @@ module rdv_match #(
   logic [1:0]       data_we;
   logic [1:0][7:0]  data_addr;
   logic [1:0][63:0] data_wdata;
-  logic [1:0]       alloc;
+  logic [1:0][1:0]  alloc;
   logic [1:0]       free_en;
 
   for (genvar b = 0; b < 2; b++) begin : g_bus
-    assign {alloc[b], data_wdata[b], data_addr[b], data_we[b], data_ce[b],
+    assign {steal_take[b], alloc[b],
+            data_wdata[b], data_addr[b], data_we[b], data_ce[b],
             tag_wdata[b], tag_addr[b], tag_we[b], tag_ce[b]} = bank_cmd[b];
     assign free_en[b] = op_free_en & (op_free_bank == b[0]);
   end
 
   rdv_match_bank u_bank0 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .tag_ce      (tag_ce[0]),
-    .tag_we      (tag_we[0]),
-    .tag_addr    (tag_addr[0]),
-    .tag_wdata   (tag_wdata[0]),
-    .tag_rdata   (tag_rdata[0]),
-    .data_ce     (data_ce[0]),
-    .data_we     (data_we[0]),
-    .data_addr   (data_addr[0]),
-    .data_wdata  (data_wdata[0]),
-    .data_rdata  (data_rdata[0]),
-    .alloc       (alloc[0]),
-    .free_en     (free_en[0]),
-    .free_addr   (op_free_addr),
-    .spare_valid (spare_valid[0]),
-    .spare       (spare[0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tag_ce       (tag_ce[0]),
+    .tag_we       (tag_we[0]),
+    .tag_addr     (tag_addr[0]),
+    .tag_wdata    (tag_wdata[0]),
+    .tag_rdata    (tag_rdata[0]),
+    .data_ce      (data_ce[0]),
+    .data_we      (data_we[0]),
+    .data_addr    (data_addr[0]),
+    .data_wdata   (data_wdata[0]),
+    .data_rdata   (data_rdata[0]),
+    .alloc        (alloc[0]),
+    .free_en      (free_en[0]),
+    .free_addr    (op_free_addr),
+    .spare_valid  (spare_valid[0]),
+    .spare        (spare[0])
   );
 
   rdv_match_bank u_bank1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .tag_ce      (tag_ce[1]),
-    .tag_we      (tag_we[1]),
-    .tag_addr    (tag_addr[1]),
-    .tag_wdata   (tag_wdata[1]),
-    .tag_rdata   (tag_rdata[1]),
-    .data_ce     (data_ce[1]),
-    .data_we     (data_we[1]),
-    .data_addr   (data_addr[1]),
-    .data_wdata  (data_wdata[1]),
-    .data_rdata  (data_rdata[1]),
-    .alloc       (alloc[1]),
-    .free_en     (free_en[1]),
-    .free_addr   (op_free_addr),
-    .spare_valid (spare_valid[1]),
-    .spare       (spare[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tag_ce       (tag_ce[1]),
+    .tag_we       (tag_we[1]),
+    .tag_addr     (tag_addr[1]),
+    .tag_wdata    (tag_wdata[1]),
+    .tag_rdata    (tag_rdata[1]),
+    .data_ce      (data_ce[1]),
+    .data_we      (data_we[1]),
+    .data_addr    (data_addr[1]),
+    .data_wdata   (data_wdata[1]),
+    .data_rdata   (data_rdata[1]),
+    .alloc        (alloc[1]),
+    .free_en      (free_en[1]),
+    .free_addr    (op_free_addr),
+    .spare_valid  (spare_valid[1]),
+    .spare        (spare[1])
   );
 
   // NOTIFICATIONS
@@ -884,16 +953,22 @@ module rdv_match #(
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_check
-    logic [SOURCES-1:0] users;
+    logic [SOURCES-1:0] tag_users;
+    logic [SOURCES-1:0] data_users;
 
     always_comb begin
       for (int k = 0; k < WALK_CONTEXTS; k++) begin
-        users[k] = (ctx_cmd[k][0] | ctx_cmd[k][44]) & (ctx_cmd_bank[k] == b[0]);
+        tag_users[k] = ctx_cmd[k][0] & (ctx_cmd_bank[k] == b[0]);
+        data_users[k] = ctx_cmd[k][44] & (ctx_cmd_bank[k] == b[0]);
       end
-      users[WALK_CONTEXTS] = (op_cmd[0] | op_cmd[44]) & (op_bank == b[0]);
+      tag_users[WALK_CONTEXTS] = op_cmd[b][0];
+      data_users[WALK_CONTEXTS] = op_cmd[b][44];
     end
 
-    a_one_user: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (users & (users - 1'b1)) == '0);
+    a_one_tag_user: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+      (tag_users & (tag_users - 1'b1)) == '0);
+    a_one_data_user: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+      (data_users & (data_users - 1'b1)) == '0);
   end
 
   a_note_credit: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)

@@ -1,22 +1,22 @@
 // One match bank: tag SRAM, data SRAM and the free map.
 module rdv_match_bank (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        tag_ce,
-  input  logic        tag_we,
-  input  logic [7:0]  tag_addr,
-  input  logic [33:0] tag_wdata,
-  output logic [33:0] tag_rdata,
-  input  logic        data_ce,
-  input  logic        data_we,
-  input  logic [7:0]  data_addr,
-  input  logic [63:0] data_wdata,
-  output logic [63:0] data_rdata,
-  input  logic        alloc,
-  input  logic        free_en,
-  input  logic [7:0]  free_addr,
-  output logic        spare_valid,
-  output logic [7:0]  spare
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            tag_ce,
+  input  logic            tag_we,
+  input  logic [7:0]      tag_addr,
+  input  logic [33:0]     tag_wdata,
+  output logic [33:0]     tag_rdata,
+  input  logic            data_ce,
+  input  logic            data_we,
+  input  logic [7:0]      data_addr,
+  input  logic [63:0]     data_wdata,
+  output logic [63:0]     data_rdata,
+  input  logic [1:0]      alloc,
+  input  logic            free_en,
+  input  logic [7:0]      free_addr,
+  output logic [1:0]      spare_valid,
+  output logic [1:0][7:0] spare
 );
 
   rdv_sram_256x34 u_tag (

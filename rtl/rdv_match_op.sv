@@ -12,16 +12,19 @@ module rdv_match_op (
   input  logic             list_nonempty,
   input  logic [7:0]       list_head,
   input  logic [7:0]       list_tail,
+  input  logic             list_fu_valid,
+  input  logic [7:0]       list_fu,
   output logic             claim,
   output logic             take,
   output logic             busy_set,
 
-  // BANK SLOT
-  output logic             slot_req,
+  // BANK PORTS
+  output logic             tag_req,
+  output logic             data_req,
   input  logic             slot_grant,
-  output logic             hold,
-  output logic             bank,
-  output logic [118:0]     cmd,
+  output logic             data_hold,            // data SRAM kept for the fetch behind an unlink
+  output logic             hold_bank,
+  output logic [1:0][120:0] cmd,
   input  logic [1:0][33:0] tag_rdata,
   input  logic [1:0][63:0] data_rdata,
 
@@ -30,6 +33,9 @@ module rdv_match_op (
   output logic             update_head_en,
   output logic [7:0]       update_head,
   output logic             update_clear,
+  output logic             update_fu_en,
+  output logic [7:0]       update_fu,
+  output logic             update_fu_valid,
   output logic             free_en,
   output logic             free_bank,
   output logic [7:0]       free_addr,
@@ -48,6 +54,7 @@ module rdv_match_op (
   logic        unlink_fetch_q;
   logic [5:0]  unlink_peer_q;
   logic [7:0]  unlink_head_q;
+  logic        unlink_fu_q;     // the first unmatched pointer is on the head
   logic        note_wait_q;     // reserved for the fetch behind an unlink
   logic        note_fresh_q;
   logic        note_held_q;
@@ -57,22 +64,25 @@ module rdv_match_op (
   // FIRST STAGE, FROM THE QUEUE HEAD
   // The only entry of a list is retired without a read, since the list just
   // empties. A fetch that finds no entry, which only a protocol error can
-  // cause, still gets a reply, with a zero record.
-  logic single;
-  logic note_free;
-  logic ready;
-  logic need_read;
-  logic need_data;
-  logic retire_now;
-  logic zero_note;
+  // cause, still gets a reply, with a zero record. An operation may start in
+  // the cycle of an unlink, unless it too would free an entry then.
+  logic       single;
+  logic       note_free;
+  logic       ready;
+  logic       need_read;
+  logic       need_data;
+  logic       retire_now;
+  logic       zero_note;
 
   assign single = list_head == list_tail;
   assign note_free = ~note_wait_q & ~note_fresh_q & ~note_held_q;
-  assign ready = valid & ~peer_busy & ~unlink_q & (~fetch | note_free);
+  assign ready = valid & ~peer_busy & (~fetch | note_free)
+               & ~(unlink_q & retire & list_nonempty & single);
   assign need_read = retire & list_nonempty & ~single;
-  assign need_data = ~retire & fetch & list_nonempty;
+  assign need_data = fetch & list_nonempty & ~retire;
   assign claim = ready;
-  assign slot_req = ready & (need_read | need_data);
+  assign tag_req = ready & need_read;
+  assign data_req = ready & need_data;
   assign take = ready & (~(need_read | need_data) | slot_grant);
   assign retire_now = take & retire & list_nonempty & single;
   assign zero_note = take & fetch & ~need_read & ~need_data;
@@ -84,34 +94,32 @@ module rdv_match_op (
 
   assign word = tag_rdata[unlink_peer_q[0]];
   assign word_next = word[31:24];
-  assign hold = unlink_q & unlink_fetch_q;
+  assign data_hold = unlink_q & unlink_fetch_q;
+  assign hold_bank = unlink_peer_q[0];
 
-  // SRAM COMMAND
-  logic        tag_ce;
-  logic        data_ce;
-  logic [7:0]  addr;
+  // SRAM COMMANDS
+  logic [120:0] unlink_cmd;
+  logic [120:0] start_cmd;
+
+  assign unlink_cmd = {3'd0, 64'd0, word_next, 1'b0, 1'b1, 44'd0} & {121{data_hold}};
+  assign start_cmd = {3'd0,
+                      {64'd0, list_head, 1'b0, 1'b1} & {74{take & need_data}},
+                      {34'd0, list_head, 1'b0, 1'b1} & {44{take & need_read}}};
 
   always_comb begin
-    tag_ce = 1'b0;
-    data_ce = 1'b0;
-    addr = list_head;
-    if (unlink_q) begin
-      data_ce = unlink_fetch_q;
-      addr = word_next;
-    end else if (take) begin
-      tag_ce = need_read;
-      data_ce = need_data;
-    end
+    cmd = '0;
+    cmd[unlink_peer_q[0]] = unlink_cmd;
+    cmd[peer[0]] = cmd[peer[0]] | start_cmd;
   end
-
-  assign bank = unlink_q ? unlink_peer_q[0] : peer[0];
-  assign cmd = {1'b0, 64'd0, addr, 1'b0, data_ce, 34'd0, addr, 1'b0, tag_ce} & {119{tag_ce | data_ce}};
 
   // LIST UPDATE AND FREE
   assign update_peer = unlink_q ? unlink_peer_q : peer;
   assign update_head_en = unlink_q;
   assign update_head = word_next;
   assign update_clear = retire_now;
+  assign update_fu_en = unlink_q & unlink_fu_q;
+  assign update_fu = update_head;
+  assign update_fu_valid = 1'b1;
   assign free_en = unlink_q | retire_now;
   assign free_bank = unlink_q ? unlink_peer_q[0] : peer[0];
   assign free_addr = unlink_q ? unlink_head_q : list_head;
@@ -128,7 +136,7 @@ module rdv_match_op (
     end else begin
       unlink_q <= busy_set;
       note_wait_q <= (note_wait_q & ~unlink_q) | (busy_set & fetch);
-      note_fresh_q <= (take & need_data) | hold;
+      note_fresh_q <= (take & need_data) | data_hold;
       note_held_q <= ((note_held_q | note_fresh_q) & ~note_ack) | zero_note;
     end
   end
@@ -138,6 +146,7 @@ module rdv_match_op (
       unlink_fetch_q <= fetch;
       unlink_peer_q <= peer;
       unlink_head_q <= list_head;
+      unlink_fu_q <= list_fu_valid & (list_fu == list_head);
     end
   end
 
@@ -168,7 +177,8 @@ module rdv_match_op (
     end
   end
 
-  a_grant_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !slot_grant || slot_req);
+  a_grant_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !slot_grant || tag_req || data_req);
   a_ack_asked: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !note_ack || note_req);
   a_zero_note_free: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !zero_note || note_free);
 

@@ -7,7 +7,7 @@ module rdv_match_tb;
   localparam int BANK_ENTRIES = 256;
   localparam int REQ_CREDITS  = 4;
   localparam int NOTE_CREDITS = 2;
-  localparam int OP_CREDITS   = 2;
+  localparam int OP_CREDITS   = 6;
   localparam int WALK_CONTEXTS = 4;
   localparam int MAX_ERRORS   = 30;
   localparam int STALL_LIMIT  = 3000;
@@ -1170,14 +1170,12 @@ module rdv_match_tb;
     op_plan.push_back('{peer: 6'(peer), retire: retire, fetch: fetch});
   endtask
 
-  // A header list of matched entries that a later grant walks a word a cycle.
+  // A header list that a later grant walks a word a cycle. Its entries stay
+  // unmatched, because a grant walk starts at the first unmatched entry and
+  // would pass matched ones at once.
   task automatic build_list(int peer, int length);
-    bit [23:0] tag;
-
     for (int i = 0; i < length; i++) begin
-      tag = random_tag();
-      plan_header(peer, tag, 9'($urandom));
-      plan_grant(peer, tag, random_record());
+      plan_header(peer, random_tag(), 9'($urandom));
     end
     settle(20);
   endtask
