@@ -753,11 +753,17 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A header and a grant of one peer are taken in one cycle
+   * - A header and a grant of one peer with equal tags are taken in one
+       cycle
      - Both leave the ingress at edge 1 and reach the partition together. The
        header is handled first. It walks the grant list and misses, then the
        grant walks the header list and matches the oldest unmatched header
        with its tag.
+   * - A header and a grant of one peer with different tags
+     - They keep no order. A grant can match before a header of its peer
+       that came in earlier, and a header and a grant that reach the
+       partition together are taken together, the grant waiting until the
+       header has finished. Neither can hit the other, so no outcome changes.
    * - A grant overtakes its own header, which waits in the ingress behind a
        held eager header or for a request credit
      - The grant misses and is listed. The header then matches it as header
@@ -839,8 +845,9 @@ Requests that meet
    * - A header or grant of a peer that is busy with an earlier list
        operation
      - The request leaves its queue, parks in a walk context and waits there,
-       so requests of other peers go ahead. Headers and grants of one peer
-       keep their arrival order, header first within a cycle.
+       so requests of other peers go ahead. A header and a grant of one peer
+       with equal tags keep their arrival order, header first within a cycle,
+       and headers of one peer, like grants, keep theirs.
    * - A retire or fetch meets a header or grant of the same peer
      - They exclude each other and keep no order between them. A retire never
        meets an entry in use.

@@ -385,15 +385,22 @@ it starts and ends there, and the peer stays busy until it ends.
 - The operation queue holds six retire and fetch messages, so the release
   may send with up to six credits.
 - A search of a peer waits while another list operation of that peer is in
-  flight. A queue head whose peer is busy moves into a walk context and parks
-  there, so other peers go ahead, up to ``WALK_CONTEXTS`` searches at once.
+  flight, and at most one search of a peer starts a cycle. A queue head whose
+  peer is busy moves into a walk context and parks there, so other peers go
+  ahead, up to ``WALK_CONTEXTS`` searches at once. A queue head that would
+  start beside a search of its peer from the other queue parks too, the
+  grant when both come from the queues.
 - When a header and a grant contend for the last idle walk context, the two
   queues take it in turn. The notification sources (the walk contexts and
   the fetch replies) are served round robin, so a fetch reply waits behind
   at most one notification of each context.
-- Headers and grants of one peer are served in arrival order, header first
-  within a cycle. Retires and fetches only exclude the searches of their peer
-  and keep no order with them.
+- A header and a grant of one peer are served in arrival order only when
+  their tags are equal, header first within a cycle. Headers of one peer keep
+  their order among themselves, and so do grants. A queue head waits behind
+  a parked search of its peer that it must follow, so a peer can have one
+  parked header and one parked grant with different tags at once. They
+  resume header first. Retires and fetches only exclude the searches of their
+  peer and keep no order with them.
 
 The walk is the partition's one-cycle loop. The next pointer out of the tag
 SRAM passes the tag compare and the pointer select and addresses the following
@@ -696,7 +703,9 @@ limits, without the next cache and the one-cycle retire on a cache hit,
 which gave no throughput for their 220 um2 (Match partition bank, attempt
 1 built, run record). Synthesis gives 30,891 cells and 6,263 um2 for
 ``rdv_match`` (22,755 cells and 5,225 um2 before), more than the outline
-fixed at RTL freeze holds.
+fixed at RTL freeze holds. The order rule of attempt 3, which lets a header
+and a grant of one peer pass each other when their tags differ, is built
+too and adds 75 um2.
 
 Even with those limits removed, one match a cycle is the bound of this data
 layout. At one match a cycle attempt 1 uses each SRAM of each bank in every

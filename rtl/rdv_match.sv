@@ -115,6 +115,7 @@ module rdv_match #(
 
   // ARRIVAL ORDER OF HEADERS AND GRANTS
   // Bit [h][g] is set when header entry h came in no later than grant entry g.
+  // Only a header and a grant of one peer with equal tags keep that order.
   logic [3:0][3:0] older_q;
   logic [4:0][4:0] older_wide;
   logic [3:0][3:0] older_d;
@@ -150,12 +151,14 @@ module rdv_match #(
     hdr_blocked = 1'b0;
     grant_blocked = 1'b0;
     for (int g = 0; g < 4; g++) begin
-      if (grant_queued[g] && grant_entry[g][5:0] == hdr_head_peer && !older_q[0][g]) begin
+      if (grant_queued[g] && grant_entry[g][5:0] == hdr_head_peer && grant_entry[g][29:6] == hdr_head_tag
+          && !older_q[0][g]) begin
         hdr_blocked = 1'b1;
       end
     end
     for (int h = 0; h < 4; h++) begin
-      if (hdr_queued[h] && hdr_entry[h][5:0] == grant_head_peer && older_q[h][0]) begin
+      if (hdr_queued[h] && hdr_entry[h][5:0] == grant_head_peer && hdr_entry[h][29:6] == grant_head_tag
+          && older_q[h][0]) begin
         grant_blocked = 1'b1;
       end
     end
@@ -164,20 +167,21 @@ module rdv_match #(
   // RESUMING SEARCHES
   // A search parked on a busy peer takes the lookup port of its queue in the
   // cycle it resumes, so the queue head cannot start in that cycle.
-  logic [WALK_CONTEXTS-1:0]      ctx_resume_req;
-  logic [WALK_CONTEXTS-1:0]      ctx_resume_header;
-  logic [WALK_CONTEXTS-1:0][5:0] ctx_resume_peer;
-  logic [WALK_CONTEXTS-1:0]      ctx_resume_step;
-  logic [WALK_CONTEXTS-1:0]      ctx_resume_eager;
-  logic [WALK_CONTEXTS-1:0]      ctx_yielding;
-  logic [WALK_CONTEXTS-1:0]      hdr_wants_resume;
-  logic [WALK_CONTEXTS-1:0]      grant_wants_resume;
-  logic [WALK_CONTEXTS-1:0]      hdr_resume;
-  logic [WALK_CONTEXTS-1:0]      grant_resume;
-  logic                          hdr_resuming;
-  logic                          grant_resuming;
-  logic [5:0]                    hdr_lookup_peer;
-  logic [5:0]                    grant_lookup_peer;
+  logic [WALK_CONTEXTS-1:0]       ctx_resume_req;
+  logic [WALK_CONTEXTS-1:0]       ctx_resume_header;
+  logic [WALK_CONTEXTS-1:0][5:0]  ctx_resume_peer;
+  logic [WALK_CONTEXTS-1:0][23:0] ctx_resume_tag;
+  logic [WALK_CONTEXTS-1:0]       ctx_resume_step;
+  logic [WALK_CONTEXTS-1:0]       ctx_resume_eager;
+  logic [WALK_CONTEXTS-1:0]       ctx_yielding;
+  logic [WALK_CONTEXTS-1:0]       hdr_wants_resume;
+  logic [WALK_CONTEXTS-1:0]       grant_wants_resume;
+  logic [WALK_CONTEXTS-1:0]       hdr_resume;
+  logic [WALK_CONTEXTS-1:0]       grant_resume;
+  logic                           hdr_resuming;
+  logic                           grant_resuming;
+  logic [5:0]                     hdr_lookup_peer;
+  logic [5:0]                     grant_lookup_peer;
 
   assign hdr_wants_resume = ctx_resume_req & ctx_resume_header;
   assign grant_wants_resume = ctx_resume_req & ~ctx_resume_header;
@@ -324,8 +328,9 @@ module rdv_match #(
   end
 
   // PARKED PEERS
-  // A peer with a search parked in a context takes no other search from the
-  // queues until every parked search of it has resumed, save that its grants
+  // A queue head waits while a parked search of its peer is one it must
+  // follow: a header follows parked headers, a grant follows parked grants,
+  // and a header and a grant follow each other only with equal tags. Grants
   // pass headers held back for want of an entry. Retires and fetches still
   // run, because a parked search holds no pointer.
   logic [WALK_CONTEXTS-1:0] ctx_parked;
@@ -378,10 +383,12 @@ module rdv_match #(
     hdr_parked = 1'b0;
     grant_parked = 1'b0;
     for (int k = 0; k < WALK_CONTEXTS; k++) begin
-      if (ctx_parked[k] && ctx_resume_peer[k] == hdr_head_peer) begin
+      if (ctx_parked[k] && ctx_resume_peer[k] == hdr_head_peer
+          && (ctx_resume_header[k] || ctx_resume_tag[k] == hdr_head_tag)) begin
         hdr_parked = 1'b1;
       end
-      if (ctx_parked[k] && !ctx_held_back[k] && ctx_resume_peer[k] == grant_head_peer) begin
+      if (ctx_parked[k] && !ctx_held_back[k] && ctx_resume_peer[k] == grant_head_peer
+          && (!ctx_resume_header[k] || ctx_resume_tag[k] == grant_head_tag)) begin
         grant_parked = 1'b1;
       end
     end
@@ -495,8 +502,11 @@ module rdv_match #(
   assign hdr_ctx = first_idle;
   assign grant_ctx = hdr_take ? second_idle : first_idle;
 
-  assign hdr_park = hdr_take & busy_q[hdr_head_peer];
-  assign grant_park = grant_take & busy_q[grant_head_peer];
+  // At most one search of a peer starts a cycle. A head that would start
+  // beside a search of its peer from the other queue parks instead, the
+  // grant when both come from the queues.
+  assign hdr_park = hdr_take & (busy_q[hdr_head_peer] | (grant_resuming & (grant_lookup_peer == hdr_head_peer)));
+  assign grant_park = grant_take & (busy_q[grant_head_peer] | (hdr_start & (hdr_lookup_peer == grant_head_peer)));
   assign hdr_start = (hdr_take & ~hdr_park) | hdr_resuming;
   assign grant_start = (grant_take & ~grant_park) | grant_resuming;
 
@@ -660,6 +670,7 @@ module rdv_match #(
       .resume_header        (ctx_resume_header[k]),
       .resume_eager         (ctx_resume_eager[k]),
       .resume_peer          (ctx_resume_peer[k]),
+      .resume_tag           (ctx_resume_tag[k]),
       .resume_step          (ctx_resume_step[k]),
       .yielding             (ctx_yielding[k]),
       .parked               (ctx_parked[k]),

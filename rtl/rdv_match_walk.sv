@@ -26,6 +26,7 @@ module rdv_match_walk (
   output logic             resume_header,
   output logic             resume_eager,
   output logic [5:0]       resume_peer,
+  output logic [23:0]      resume_tag,
   output logic             resume_step,          // parked and ready to resume once the peer is free
   output logic             yielding,
   output logic             parked,               // holds a search that has not yet resumed
@@ -226,6 +227,7 @@ module rdv_match_walk (
   assign wait_start = yielding & ~space_wait_q;
   assign wait_held = space_wait_q & (step_q != IDLE);
   assign resume_peer = peer_q;
+  assign resume_tag = tag_q;
   assign resume_step = step_q == RESUME;
 
   // ACTION OF THIS CYCLE

@@ -99,6 +99,48 @@ Results
   and data SRAM of the busier bank 395 per thousand (875 and 207 in random
   order).
 
+Order only equal tags
+---------------------
+
+The order rule of attempt 3 followed. A header and a grant of one peer keep
+their arrival order only when their tags are equal, and at most one search
+of a peer starts a cycle. The busy bit still gives a peer one list operation
+at a time, so no two searches of a peer touch its lists together. A header
+and a grant of one peer can now be parked in walk contexts at once (they
+resume header first), and a grant can pass an older header of its peer in
+the header queue. A new unit run, ``tag_order``, checks both cases, a header
+and a grant taken in one cycle, and the equal-tag order. It fails on the
+previous commit in all three new cases and passes now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order rule
+     - ``rdv_match`` cells, um2
+     - mean, seeds 1 to 8
+     - mean, seeds 1 to 24
+     - random order, seeds 1 to 8
+     - with 6 credits, seeds 1 to 16
+   * - arrival order
+     - 30,891, 6,263
+     - 256
+     - 250
+     - 121
+     - 429
+   * - equal tags only
+     - 31,534, 6,339
+     - 251
+     - 238
+     - 98
+     - 438
+
+With the release as it is, the rule gains nothing, since the release's fetch
+loop sets the rate. With 6 credits the seeds in the fast mode move from
+about 445 to about 500, but more seeds fall into the slow mode, so the mean
+hardly moves. The random-order figure drops, as in attempt 3. Seed 1 gives
+264 and 96, SRAMs of the busier bank 396 per thousand (891 and 147 in random
+order), and the sign-off bench check 261 and 91 at its own seed.
+
 Not checked: layout, timing after placement, equivalence, and the area
 against the outline, which leaves about 370 um2 a partition where the bank
-needs 1,038 um2 more.
+needs 1,114 um2 more.

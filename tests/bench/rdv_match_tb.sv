@@ -187,6 +187,10 @@ module rdv_match_tb;
   op_plan_t     op_plan[$];
   int           hdr_credits;
   int           grant_credits;
+  int           hdr_credit_seen;   // credit pulses since the start, and the cycle of the last
+  int           grant_credit_seen;
+  longint       hdr_credit_cycle;
+  longint       grant_credit_cycle;
   int           op_credits;
   int           merge_fill;        // notifications held by the merge buffer
   int           note_count;        // the partition's note credits, two edges back
@@ -684,6 +688,8 @@ module rdv_match_tb;
       end else begin
         hdr_credits++;
       end
+      hdr_credit_seen++;
+      hdr_credit_cycle = cycle;
     end
     if (grant_credit) begin
       if (grant_credits >= REQ_CREDITS) begin
@@ -691,6 +697,8 @@ module rdv_match_tb;
       end else begin
         grant_credits++;
       end
+      grant_credit_seen++;
+      grant_credit_cycle = cycle;
     end
     if (op_credit) begin
       if (op_credits >= OP_CREDITS || op_flight.size() == 0) begin
@@ -2118,6 +2126,101 @@ module rdv_match_tb;
     apply_reset(2, 1'b0);
   endtask
 
+  // Headers and grants of one peer keep their arrival order only with equal
+  // tags, and at most one search of a peer starts a cycle. The credit pulses
+  // show when the partition took each request.
+  task automatic scenario_tag_order(int bank);
+    int        peer;
+    int        stall;                 // peer of the other bank with a long walk
+    bit [23:0] tags[8];
+    int        grants_before;
+    bit        passed;
+    bit        walk_due;
+    bit [63:0] walk_record;
+    longint    start;
+
+    begin_scenario($sformatf("tag order in bank %0d", bank));
+    peer = bank_peer(bank);
+    stall = bank_peer(1 - bank);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+    end
+
+    // a header and a grant with other tags in one cycle are taken together,
+    // and the grant parks until the header has finished
+    plan_header(peer, tags[0], 9'($urandom));
+    settle(20);
+    plan_header(peer, tags[1], 9'($urandom));
+    plan_grant(peer, tags[0], random_record());
+    settle(20);
+    if (hdr_credit_cycle != grant_credit_cycle) begin
+      fail("a header and a grant of one peer with other tags were not taken in one cycle");
+    end
+
+    // with equal tags the header goes first and the grant matches it
+    plan_header(peer, tags[2], 9'($urandom));
+    plan_grant(peer, tags[2], random_record());
+    settle(20);
+    if (grant_credit_cycle <= hdr_credit_cycle) begin
+      fail("a grant was taken no later than the header of its peer with its tag");
+    end
+
+    // a grant passes a queued header of its peer with another tag, which
+    // waits behind a header parked on a long walk of a peer in the other bank
+    build_list(stall, 24);
+    plan_header(stall, tags[3], 9'($urandom));
+    plan_header(peer, tags[4], 9'($urandom));
+    settle(20);
+    plan_grant(stall, tags[3], random_record());
+    plan_header(stall, random_tag(), 9'($urandom), .delay(2));
+    plan_header(stall, random_tag(), 9'($urandom), .delay(3));
+    plan_header(peer, tags[5], 9'($urandom), .delay(4));
+    plan_grant(peer, tags[4], random_record(), .delay(6));
+    start = cycle;
+    passed = 1'b0;
+    while (grant_plan.size() != 0 || match_notes[peer].size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > STALL_LIMIT) begin
+        fail("grant behind a header of its peer with another tag got no notification");
+        break;
+      end
+    end
+    passed = walks_open('{stall});
+    if (!passed) begin
+      fail("a grant waited behind a queued header of its peer with another tag");
+    end
+    settle(40);
+
+    // a header and a grant of one peer with other tags park together behind a
+    // long walk of that peer, and a grant with the parked header's tag waits
+    build_list(peer, 20);
+    plan_header(peer, tags[6], 9'($urandom));
+    settle(20);
+    grants_before = grant_credit_seen;
+    walk_record = random_record();
+    plan_grant(peer, tags[6], walk_record);
+    plan_header(peer, tags[7], 9'($urandom), .delay(2));
+    plan_grant(peer, random_tag(), random_record(), .delay(3));
+    plan_grant(peer, tags[7], random_record(), .delay(4));
+    start = cycle;
+    do begin
+      @(negedge clk);
+      walk_due = 1'b0;
+      foreach (match_notes[peer][i]) begin
+        if (match_notes[peer][i].record == walk_record) begin
+          walk_due = 1'b1;
+        end
+      end
+    end while ((walk_due || grant_plan.size() != 0) && cycle - start < STALL_LIMIT);
+    if (grant_credit_seen - grants_before != 2) begin
+      fail($sformatf("%0d of the grants behind a walk of their peer were taken during the walk, 2 expected",
+                     grant_credit_seen - grants_before));
+    end
+    await_notes('{peer}, "grant with the tag of a parked header got no notification");
+    settle(40);
+    drain_all();
+  endtask
+
   // Random traffic over all peers, with the note credit return rate varied.
   task automatic scenario_mixed(int rounds, int length);
     int rates[4] = '{1000, 600, 200, 40};
@@ -2652,6 +2755,10 @@ module rdv_match_tb;
           fail($sformatf("eager cases not reached: %0d fetch replies for eager heads, %0d grants with eager length bits",
                          eager_fetches, eager_tag_grants));
         end
+      end
+      "tag_order": begin
+        scenario_tag_order(0);
+        scenario_tag_order(1);
       end
       "full_drain": begin
         scenario_drain_one(0);
