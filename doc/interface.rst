@@ -753,11 +753,17 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A header and a grant of one peer are taken in one cycle
+   * - A header and a grant of one peer with equal tags are taken in one
+       cycle
      - Both leave the ingress at edge 1 and reach the partition together. The
        header is handled first. It walks the grant list and misses, then the
        grant walks the header list and matches the oldest unmatched header
        with its tag.
+   * - A header and a grant of one peer with different tags
+     - They keep no order. A grant can match before a header of its peer
+       that came in earlier, and a header and a grant that reach the
+       partition together are taken together, the grant waiting until the
+       header has finished. Neither can hit the other, so no outcome changes.
    * - A grant overtakes its own header, which waits in the ingress behind a
        held eager header or for a request credit
      - The grant misses and is listed. The header then matches it as header
@@ -849,7 +855,8 @@ Requests that meet
        grant always sees the headers of its tag that came before it.
    * - A header and a grant of one peer with different tags
      - Neither can match the other, and no order holds between their
-       searches. Both can be in flight at once.
+       searches, so either may go first. Their walks still take the peer's
+       lists one at a time.
    * - Two headers, or two grants, of one peer
      - They are searched in arrival order whatever their tags, so headers
        join the header list in posting order.
