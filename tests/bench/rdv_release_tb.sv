@@ -1182,6 +1182,15 @@ module rdv_release_tb;
     return peer;
   endfunction
 
+  function automatic bit [7:0] peer_of_group(int group, int part);
+    for (int i = 0; i < 16; i++) begin
+      if (partition_of(8'(16 * group + i)) == 2'(part)) begin
+        return 8'(16 * group + i);
+      end
+    end
+    return 8'(16 * group);
+  endfunction
+
   // The buffer is sampled at the rising edge, so the values are those of the cycle that ends there.
 `ifndef FUNCTIONAL
   always @(posedge clk) begin : record_probe
@@ -2230,6 +2239,146 @@ module rdv_release_tb;
     end
   endtask
 
+  // As above, but each head is notified at the head, one a cycle on one bus
+  // with the output open, so that every post leaves by the express read. The
+  // express read must keep its queue place in its own cycle as the arbiter's
+  // grant does, or one post more leaves before the partition's queue is full.
+  task automatic directed_op_stall_express();
+    bit [7:0] peers[$];
+    bit [7:0] peer;
+    int       first;
+    int       sent;
+    int       ops_before;
+    int       expected;
+
+    expected = OP_CREDITS + OP_QUEUE_DEPTH - 1;
+    for (int j = 0; j < 4; j++) begin
+      phase = $sformatf("op_stall_express_%0d", j);
+      flow_settings();
+      post_rate = 0;
+      note_rate = 0;
+      desc_lead_max = ALLOC_DEPTH;
+      peers.delete();
+      while (peers.size() < expected + 3) begin
+        peer = peer_in(j);
+        if (!(peer inside {peers})) begin
+          peers.push_back(peer);
+        end
+      end
+
+      first = posts.size();
+      foreach (peers[i]) begin
+        forced_peer.push_back(peers[i]);
+        forced_kind.push_back(KIND_RENDEZVOUS);
+      end
+      while (posts.size() < first + peers.size()) begin
+        @(posedge clk);
+      end
+      wait_cycles(10);
+
+      take_rate = 0;
+      ops_before = ops_received[j];
+      foreach (peers[i]) begin
+        forced_notes.push_back(first + i);
+      end
+      while (forced_notes.size() > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(60);
+      sent = 0;
+      foreach (peers[i]) begin
+        if (posts[first + i].sent >= 0) begin
+          sent++;
+        end
+      end
+      if (sent != expected) begin
+        fail($sformatf("op_stall_express: %0d rendezvous posts of partition %0d left by express reads with its operations held, expected %0d",
+                       sent, j, expected));
+      end
+      if (ops_received[j] - ops_before != OP_CREDITS) begin
+        fail($sformatf("op_stall_express: %0d operations to partition %0d, expected %0d", ops_received[j] - ops_before,
+                       j, OP_CREDITS));
+      end
+      drain(phase);
+    end
+  endtask
+
+  // Twelve heads of one partition in arbiter groups 1 to 12 leave by grants
+  // with its operations held, which leaves its queue one read short of full.
+  // Heads in groups 15 and 0 are then granted in that order, back to back. The
+  // grant of group 15 must keep its queue place in its own cycle, so the head
+  // of group 0 stays.
+  task automatic directed_op_stall_edge();
+    bit [7:0] peers[$];
+    int       first;
+    int       sent;
+    int       ops_before;
+    int       from;
+    int       count;
+    int       start;
+
+    for (int j = 0; j < 4; j++) begin
+      phase = $sformatf("op_stall_edge_%0d", j);
+      flow_settings();
+      post_rate = 0;
+      note_rate = 0;
+      desc_lead_max = ALLOC_DEPTH;
+      peers.delete();
+      for (int g = 1; g <= 12; g++) begin
+        peers.push_back(peer_of_group(g, j));
+      end
+      peers.push_back(peer_of_group(15, j));
+      peers.push_back(peer_of_group(0, j));
+      take_rate = 0;
+      ops_before = ops_received[j];
+      start = posts.size();
+
+      for (int round = 0; round < 2; round++) begin
+        ready_rate = 0;
+        for (int i = 0; i < OUTPUT_ENTRIES; i++) begin
+          forced_peer.push_back(peer_of_group(5, (j + 1) % 4));
+          forced_kind.push_back(KIND_EAGER);
+        end
+        first = posts.size() + OUTPUT_ENTRIES;
+        from = (round == 0) ? 0 : 12;
+        count = (round == 0) ? 12 : 2;
+        for (int k = 0; k < count; k++) begin
+          forced_peer.push_back(peers[from + k]);
+          forced_kind.push_back(KIND_RENDEZVOUS);
+        end
+        while (posts.size() < first + count) begin
+          @(posedge clk);
+        end
+        wait_cycles(6);
+        for (int k = 0; k < count; k++) begin
+          forced_notes.push_back(first + k);
+        end
+        while (forced_notes.size() > 0) begin
+          @(posedge clk);
+        end
+        wait_cycles(6);
+        ready_rate = 1000;
+        wait_cycles(60);
+      end
+
+      sent = 0;
+      for (int n = start; n < posts.size(); n++) begin
+        if (posts[n].sent >= 0 && posts[n].kind == KIND_RENDEZVOUS) begin
+          sent++;
+        end
+      end
+      if (sent != OP_CREDITS + OP_QUEUE_DEPTH - 1 || posts[first + 1].sent >= 0) begin
+        fail($sformatf("op_stall_edge: %0d rendezvous posts of partition %0d left with its operations held, head of group 0 sent %0b, expected %0d and 0",
+                       sent, j, posts[first + 1].sent >= 0, OP_CREDITS + OP_QUEUE_DEPTH - 1));
+      end
+      if (ops_received[j] - ops_before != OP_CREDITS) begin
+        fail($sformatf("op_stall_edge: %0d operations to partition %0d, expected %0d", ops_received[j] - ops_before,
+                       j, OP_CREDITS));
+      end
+      drain(phase);
+    end
+  endtask
+
   // PARKED POSTS
   function automatic int sent_of(bit [7:0] peers[$]);
     int count;
@@ -2388,17 +2537,24 @@ module rdv_release_tb;
   // other peers but the last have a parked head that waits for one, with its
   // length still to fetch. The last peer of the group has a rendezvous post
   // notified before its descriptor came, so it wants its record fetched, and
-  // it must leave all the same.
+  // it must leave all the same. Another peer keeps 11 records behind its
+  // unnotified head first. That leaves 5 entries free, so the early
+  // notification is not kept and the record must be fetched.
   task automatic parked_fetch_isolation();
     bit [7:0] holders[$];
+    bit [7:0] keeper;
+    int       keeper_head;
     int       first;
     int       n;
+    int       fetches_before;
     bit [7:0] peer;
 
     phase = "parked_fetch";
     flow_settings();
     post_rate = 0;
     note_rate = 0;
+    keeper = 8'h45;
+    hold_kept(keeper, RECORD_ENTRIES - KEEP_FREE + 1, keeper_head);
     cover_hold = 1'b1;
     holders = '{8'h01, 8'h12, 8'h23, 8'h34};
     first = posts.size();
@@ -2423,7 +2579,7 @@ module rdv_release_tb;
       first = posts.size();
       for (int i = 0; i < 15; i++) begin
         peer = 8'(16 * g + i);
-        if (!(peer inside {holders})) begin
+        if (!(peer inside {holders}) && peer != keeper) begin
           forced_peer.push_back(peer);
           forced_kind.push_back(KIND_PARKED);
         end
@@ -2452,10 +2608,15 @@ module rdv_release_tb;
       forced_notes.push_back(n);
       wait_post(n, FIELD_NOTED, "parked_fetch rendezvous notification", 50);
       wait_cycles(4);
+      fetches_before = fetches_seen;
       desc_rate = 1000;
       post_lead_max = 0;
       wait_post(n, FIELD_SENT,
                 $sformatf("parked_fetch: rendezvous post of peer %0d beside parked heads without credit", peer), 100);
+      if (fetches_seen - fetches_before != 1) begin
+        fail($sformatf("parked_fetch: %0d fetches for the rendezvous post of peer %0d, expected 1",
+                       fetches_seen - fetches_before, peer));
+      end
       for (int k = first; k < n; k++) begin
         if (posts[k].fetched >= 0 || posts[k].checked >= 0) begin
           fail($sformatf("parked_fetch: parked head of peer %0d fetched with every charge request held",
@@ -2464,6 +2625,7 @@ module rdv_release_tb;
       end
     end
     cover_hold = 1'b0;
+    forced_notes.push_back(keeper_head);
     drain("parked_fetch");
   endtask
 
@@ -2561,6 +2723,8 @@ module rdv_release_tb;
         directed_throughput();
         directed_arbiter_restart();
         directed_op_stall();
+        directed_op_stall_express();
+        directed_op_stall_edge();
       end
       "kept": begin
         directed_reset_and_enable();
