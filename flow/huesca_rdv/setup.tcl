@@ -91,13 +91,15 @@ proc read_corner_libraries {masters {corners ""}} {
 
 # OUTLINE
 # The die is a 5:1 strip whose core holds its content at 54%. The content
-# after routing is about 38,900 um2 (four matches of 5,790, the release
-# 13,400 with its SRAMs, the top's own cells, taps and macros), so the core
-# needs 72,030 um2. A die of 607.14 x 121.23 um gives a core of 604.98 x
-# 119.07 um, 441 rows. The release is 11 rows shorter at each end, which
+# after routing is taken from the synthesized areas with the growth that
+# release 1.4 showed to routing (x1.125 for a match partition, x1.192 for
+# the release): four matches of 7,425 um2, the release 13,939 um2 and the
+# top's own cells, taps and macros about 2,150 um2, 45,790 um2 in all, so the
+# core needs 84,800 um2. A die of 657.45 x 131.49 um gives a core of 655.29 x
+# 129.33 um, 479 rows. The release is 11 rows shorter at each end, which
 # leaves rows for the buffers of the descriptor ports above and below it.
-set core_rows 441
-set core_sites 11203
+set core_rows 479
+set core_sites 12135
 set core_margin_rows 4
 set core_margin_sites 20
 

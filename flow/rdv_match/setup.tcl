@@ -6,8 +6,8 @@ set macro_masters {fakeram7_256x34 fakeram_256x64}
 # Two 42 um SRAMs stack in each side column, which sets the height. The width
 # puts the synthesized cells, their scan flops and the SRAMs at the planned
 # share of the outline, which the floorplan log reports.
-set core_rows 319
-set core_sites 1650
+set core_rows 356
+set core_sites 1800
 set core_margin_rows 4
 set core_margin_sites 20
 set planned_utilization 0.70

@@ -3,13 +3,14 @@ set rtl_files [concat $rtl_dir/rdv_pkg.sv [lsort [glob $rtl_dir/rdv_release*.sv]
 set macro_masters {fakeram7_256x34 fakeram_256x128}
 
 # OUTLINE
-# The release spans the top's core (441 rows, 119.07 um) but for 11 rows at
+# The release spans the top's core (479 rows, 129.33 um) but for 11 rows at
 # each end, where the top's port buffers of the host and wire descriptor
-# ports stand. Its die is 113.13 um tall, 411 rows inside its own margins.
-# The width puts the placed content (cells, repair buffers, taps and SRAMs,
-# about 13,400 um2) at 74% of the outline: 13,400 / 0.74 / 113.13 um = 160 um.
-set core_rows 411
-set core_sites 2943
+# ports stand. Its die is 123.39 um tall, 449 rows inside its own margins.
+# The outline keeps the placed share of release 1.4, whose synthesized area
+# of 11,651 um2 took a die of 18,223 um2: 11,694 um2 now takes 18,290 um2,
+# which is 148.2 um wide at this height.
+set core_rows 449
+set core_sites 2704
 set core_margin_rows 4
 set core_margin_sites 20
 set planned_utilization 0.70
