@@ -64,7 +64,9 @@ messages_silent_EDITS = $(MODEL_SILENT_EDITS)
 messages_silent_park_SOURCE = model/rdv_messages.m
 messages_silent_park_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  PARK_ENTRIES: 2;/  PARK_ENTRIES: 1;/'
 walk_SOURCE = model/rdv_walk.m
-walk_EDITS = -e '/^cover "full bank: /,/;/d'
+walk_EDITS = $(WALK_EDITS)
+walk_live_SOURCE = model/rdv_walk.m
+walk_live_EDITS = $(WALK_LIVE_EDITS)
 walk_full_SOURCE = model/rdv_walk.m
 walk_full_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER)
 walk_full_wide_SOURCE = model/rdv_walk.m
@@ -147,11 +149,76 @@ cex_full_pass_EDITS = $(WALK_CROSS_EDITS) \
   -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
 cex_full_pass_EXPECT = every admitted post is retired
 
+# The record buffer has one entry in these, so that the two posts of the
+# cap can fill it.
+ONE_RECORD = -e 's/^  RECORD_ENTRIES: 2;/  RECORD_ENTRIES: 1;/'
+
+cex_keep_level_SOURCE = model/rdv_messages.m
+cex_keep_level_EDITS = $(HELD_BEHIND) $(ONE_RECORD) -e 's/^  KEEP_LEVEL: 2; /  KEEP_LEVEL: 1; /'
+cex_keep_level_EXPECT = deadlock
+
+cex_fetch_room_SOURCE = model/rdv_messages.m
+cex_fetch_room_EDITS = $(MODEL_SPLIT_EDITS) $(MODEL_RENDEZVOUS_EDITS) \
+  -e 's/^  FETCH_RESERVES: true; /  FETCH_RESERVES: false; /'
+cex_fetch_room_EXPECT = record buffer overflow
+
+cex_op_order_SOURCE = model/rdv_messages.m
+cex_op_order_EDITS = $(MODEL_SPLIT_EDITS) $(MODEL_RENDEZVOUS_EDITS) $(ONE_RECORD) \
+  -e 's/^  OPS_IN_ORDER: true;/  OPS_IN_ORDER: false;/'
+cex_op_order_EXPECT = released descriptor carries its own grant record
+
+# Each of these drops one rule of the bank's appends, its next cache or the
+# order of one peer's operations from the walk model.
+
+# The liveness pass of rumur proves a few thousand states a second, so the
+# walk runs with three posts check deadlock but not liveness, and walk_live
+# checks liveness with two posts.
+WALK_EDITS = -e '/^cover "full bank: /,/;/d' -e 's/^  NOTE_CREDITS: 2;/  NOTE_CREDITS: 1;/' \
+  -e '/^liveness "every admitted post is retired"/,/;/d'
+WALK_LIVE_EDITS = -e '/^cover "full bank: /,/;/d' -e 's/^  POSTS: 3; /  POSTS: 2; /' \
+  -e '/^cover "two walks in flight"/,/;/d' -e '/^ *cover "header and grant start in one cycle"/d'
+
+cex_equal_tags_SOURCE = model/rdv_walk.m
+cex_equal_tags_EDITS = $(WALK_EDITS) -e 's/^  EQUAL_TAGS_ORDERED: true; /  EQUAL_TAGS_ORDERED: false; /'
+cex_equal_tags_EXPECT = legal grant dropped on a full bank
+
+cex_one_start_SOURCE = model/rdv_walk.m
+cex_one_start_EDITS = $(WALK_EDITS) -e 's/^  ONE_START_PER_PEER: true; /  ONE_START_PER_PEER: false; /'
+cex_one_start_EXPECT = missed
+
+cex_retire_walk_SOURCE = model/rdv_walk.m
+cex_retire_walk_EDITS = $(WALK_EDITS) -e 's/^  RETIRE_EXCLUDES_SEARCHES: true;/  RETIRE_EXCLUDES_SEARCHES: false;/'
+cex_retire_walk_EXPECT = retire unlinks an entry that a walk of its peer holds
+
+cex_link_wait_SOURCE = model/rdv_walk.m
+cex_link_wait_EDITS = $(WALK_EDITS) -e 's/^  LINK_WAITS_FOR_WALKS: true; /  LINK_WAITS_FOR_WALKS: false; /'
+cex_link_wait_EXPECT = lists of idle peers are well formed
+
+cex_link_SOURCE = model/rdv_walk.m
+cex_link_EDITS = $(WALK_EDITS) -e 's/^  LINK_WITHOUT_RESERVATION: true;/  LINK_WITHOUT_RESERVATION: false;/'
+cex_link_EXPECT = lists of idle peers are well formed
+
+cex_takeover_SOURCE = model/rdv_walk.m
+cex_takeover_EDITS = $(WALK_EDITS) -e 's/^  TAKEOVER_LINKS_RESERVATION: true;/  TAKEOVER_LINKS_RESERVATION: false;/'
+cex_takeover_EXPECT = lists of idle peers are well formed
+
+cex_retire_fu_SOURCE = model/rdv_walk.m
+cex_retire_fu_EDITS = $(WALK_EDITS) -e 's/^  RETIRE_MOVES_FIRST_UNMATCHED: true;/  RETIRE_MOVES_FIRST_UNMATCHED: false;/'
+cex_retire_fu_EXPECT = access to an entry outside the lists of its peer
+
+cex_free_line_SOURCE = model/rdv_walk.m
+cex_free_line_EDITS = $(WALK_EDITS) -e 's/^  FREE_DROPS_LINE: true;/  FREE_DROPS_LINE: false;/' \
+  -e 's/^  WRITE_UPDATES_LINE: true;/  WRITE_UPDATES_LINE: false;/'
+cex_free_line_EXPECT = lists of idle peers are well formed
+
 MODEL_PASS = messages messages_split messages_silent messages_silent_park \
-  walk walk_full walk_full_wide walk_full_cross
+  walk walk_live walk_full walk_full_wide walk_full_cross
 MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
   cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_silent_cap \
-  cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass
+  cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass \
+  cex_keep_level cex_fetch_room cex_op_order \
+  cex_equal_tags cex_one_start cex_retire_walk cex_link_wait \
+  cex_link cex_takeover cex_retire_fu cex_free_line
 
 # BUILD
 # $(1) is the configuration name.

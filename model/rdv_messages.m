@@ -11,6 +11,9 @@ const
   CORE_RESETS: 1;
   INGRESS_DEPTH: 2;
   CHANNEL_DEPTH: 1;
+  OP_DEPTH: 2;                    -- retire and fetch credits of a partition
+  RECORD_ENTRIES: 2;
+  KEEP_LEVEL: 2;                  -- free record entries needed to keep a record behind the head
   CREDIT_DEPTH: 3;
   GRANT_DEPTH: 4;
   ERROR_GRANTS: 0;
@@ -27,6 +30,8 @@ const
   CHARGE_IN_ORDER: true;          -- no charge at admission while the peer has a parked post
   CHARGE_WHEN_COVERED: true;
   HOLD_UNBASED: false;            -- eager header of a peer without a base held at the decision
+  OPS_IN_ORDER: true;
+  FETCH_RESERVES: true;           -- a fetch goes out only with a record entry reserved
 
 type
   peer_t: scalarset(PEER_COUNT);
@@ -147,8 +152,8 @@ var
 
   -- OPERATION AND NOTIFICATION CHANNELS
   ops: array [part_t] of record
-    len: 0 .. CHANNEL_DEPTH;
-    q: array [0 .. CHANNEL_DEPTH - 1] of op_t;
+    len: 0 .. OP_DEPTH;
+    q: array [0 .. OP_DEPTH - 1] of op_t;
   end;
   notes: array [part_t] of record
     len: 0 .. CHANNEL_DEPTH;
@@ -177,7 +182,14 @@ var
   end;
   fetch_due: array [peer_t] of boolean;
   fetch_out: array [peer_t] of boolean;
-  held_record: array [peer_t] of record_t;
+  records: record
+    len: 0 .. RECORD_ENTRIES;
+    q: array [0 .. RECORD_ENTRIES - 1] of record
+      slot: slot_t;
+      ready: boolean;             -- false while its fetch reply is due
+      rec: record_t;
+    end;
+  end;
   held_length: array [peer_t] of 0 .. EAGER_LENGTH;
 
   -- POSTING ORDER, OBSERVED ONLY
@@ -221,9 +233,89 @@ begin
   return used;
 end;
 
+-- RECORD BUFFER
+
+function record_index(s: slot_t): 0 .. RECORD_ENTRIES;
+begin
+  for i: 0 .. RECORD_ENTRIES - 1 do
+    if i < records.len then
+      if records.q[i].slot = s then
+        return i;
+      end;
+    end;
+  end;
+  return RECORD_ENTRIES;
+end;
+
+-- stored, or reserved for a fetch reply
+function record_held(s: slot_t): boolean;
+begin
+  return record_index(s) < RECORD_ENTRIES;
+end;
+
+function record_ready(s: slot_t): boolean;
+var
+  i: 0 .. RECORD_ENTRIES;
+begin
+  i := record_index(s);
+  if i = RECORD_ENTRIES then
+    return false;
+  end;
+  return records.q[i].ready;
+end;
+
+function records_free(): 0 .. RECORD_ENTRIES;
+begin
+  return RECORD_ENTRIES - records.len;
+end;
+
+procedure store_record(s: slot_t; ready: boolean; rec: record_t);
+begin
+  assert "record buffer overflow" records.len < RECORD_ENTRIES;
+  assert "second record of one slot" !record_held(s);
+  records.q[records.len].slot := s;
+  records.q[records.len].ready := ready;
+  if ready then
+    records.q[records.len].rec := rec;
+  end;
+  records.len := records.len + 1;
+end;
+
+procedure drop_record(s: slot_t);
+var
+  found: boolean;
+begin
+  found := false;
+  for i: 0 .. RECORD_ENTRIES - 1 do
+    if i + 1 < records.len & (found | records.q[i].slot = s) then
+      found := true;
+      records.q[i] := records.q[i + 1];
+    end;
+  end;
+  records.len := records.len - 1;
+  undefine records.q[records.len];
+end;
+
 function needs_fetch(s: slot_t): boolean;
 begin
-  return slots[s].kind != EAGER & slots[s].matched;
+  return slots[s].kind != EAGER & slots[s].matched & !record_held(s);
+end;
+
+-- A rendezvous fetch needs a record entry for its reply. A parked head's
+-- reply goes to the charge request queue instead.
+function fetch_room(p: peer_t): boolean;
+begin
+  if slots[list[p].q[0]].kind = PARKED | !FETCH_RESERVES then
+    return true;
+  end;
+  return records.len < RECORD_ENTRIES;
+end;
+
+procedure reserve_fetch(p: peer_t);
+begin
+  if slots[list[p].q[0]].kind = RENDEZVOUS & FETCH_RESERVES then
+    store_record(list[p].q[0], false, record_of(list[p].q[0]));
+  end;
 end;
 
 function head_waits_for_fetch(p: peer_t): boolean;
@@ -237,7 +329,7 @@ begin
   if slots[s].kind = PARKED then
     return slots[s].matched & held_length[p] = 0;
   end;
-  return slots[s].kind = RENDEZVOUS & slots[s].matched & isundefined(held_record[p].epoch);
+  return slots[s].kind = RENDEZVOUS & slots[s].matched & !record_held(s);
 end;
 
 -- CREDIT FUNCTIONS
@@ -348,7 +440,7 @@ end;
 
 procedure push_op(part: part_t; p: peer_t; retire: boolean; fetch: boolean);
 begin
-  assert "operation channel overflow" ops[part].len < CHANNEL_DEPTH;
+  assert "operation channel overflow" ops[part].len < OP_DEPTH;
   ops[part].q[ops[part].len].peer := p;
   ops[part].q[ops[part].len].retire := retire;
   ops[part].q[ops[part].len].fetch := fetch;
@@ -467,8 +559,9 @@ end;
 -- otherwise remembered until it has.
 procedure request_fetch(p: peer_t);
 begin
-  if !fetch_out[p] & ops[part_of(p)].len < CHANNEL_DEPTH then
+  if !fetch_out[p] & ops[part_of(p)].len < OP_DEPTH & fetch_room(p) then
     push_op(part_of(p), p, false, true);
+    reserve_fetch(p);
     fetch_out[p] := true;
   else
     fetch_due[p] := true;
@@ -477,7 +570,7 @@ end;
 
 -- Release the head slot of peer p. A rendezvous post takes the record held
 -- for it.
-procedure release_head(p: peer_t);
+procedure release_head(p: peer_t; express: boolean; rec: record_t);
 var
   s: slot_t;
   next_fetch: boolean;
@@ -489,7 +582,13 @@ begin
   -- checks
   assert "per-peer posting order on release" oldest_posted(p) = s;
   if slots[s].kind = RENDEZVOUS then
-    assert "released descriptor carries its own grant record" held_record[p] = record_of(s);
+    if express then
+      assert "released descriptor carries its own grant record" rec = record_of(s);
+    else
+      assert "released descriptor carries its own grant record"
+        records.q[record_index(s)].rec = record_of(s);
+      drop_record(s);
+    end;
   end;
   if slots[s].kind = PARKED then
     assert "parked post leaves without a cover" slots[s].covered;
@@ -509,7 +608,6 @@ begin
   end;
   list[p].len := list[p].len - 1;
   undefine list[p].q[list[p].len];
-  undefine held_record[p];
   held_length[p] := 0;
 
   next_fetch := false;
@@ -523,10 +621,14 @@ begin
     if next_fetch then
       request_fetch(p);
     end;
+  elsif next_fetch & fetch_room(p) then
+    push_op(part, p, true, true);
+    reserve_fetch(p);
+    fetch_out[p] := true;
   else
-    push_op(part, p, true, next_fetch);
+    push_op(part, p, true, false);
     if next_fetch then
-      fetch_out[p] := true;
+      fetch_due[p] := true;
     end;
   end;
 
@@ -569,7 +671,6 @@ begin
     list[p].len := 0;
     fetch_due[p] := false;
     fetch_out[p] := false;
-    undefine held_record[p];
     held_length[p] := 0;
     base_due[p] := true;
     limit_due[p] := false;
@@ -583,6 +684,8 @@ begin
   end;
   undefine posted;
   posted.len := 0;
+  undefine records;
+  records.len := 0;
 end;
 
 startstate
@@ -1027,17 +1130,18 @@ end;
 
 -- MATCH PARTITION OPERATIONS
 
-ruleset part: part_t do
+ruleset part: part_t; k: 0 .. OP_DEPTH - 1 do
   rule "partition takes an operation"
-    ops[part].len > 0
-    & (!ops[part].q[0].fetch | notes[part].len < CHANNEL_DEPTH)
+    k < ops[part].len
+    & (OPS_IN_ORDER -> k = 0)
+    & (!ops[part].q[k].fetch | notes[part].len < CHANNEL_DEPTH)
   ==>
   var
     o: op_t;
   begin
-    o := ops[part].q[0];
-    for i: 0 .. CHANNEL_DEPTH - 1 do
-      if i + 1 < ops[part].len then
+    o := ops[part].q[k];
+    for i: 0 .. OP_DEPTH - 2 do
+      if i >= k & i + 1 < ops[part].len then
         ops[part].q[i] := ops[part].q[i + 1];
       end;
     end;
@@ -1151,7 +1255,13 @@ ruleset part: part_t; at_once: boolean do
         held_length[p] := n.length;
       else
         assert "fetch reply for a head that is not matched" slots[s].matched & !n.parked;
-        held_record[p] := n.rec;
+        if FETCH_RESERVES then
+          assert "fetch reply without its record entry" record_held(s) & !record_ready(s);
+          records.q[record_index(s)].ready := true;
+          records.q[record_index(s)].rec := n.rec;
+        else
+          store_record(s, true, n.rec);
+        end;
       end;
     else
       s := n.slot;
@@ -1175,18 +1285,23 @@ ruleset part: part_t; at_once: boolean do
         -- A head slot may leave with the notification's record, but only
         -- when the release can take it in that cycle, which is not always
         -- the case.
-        if at_once
-           & list[p].len > 0
-           & list[p].q[0] = s
-           & ops[part].len < CHANNEL_DEPTH
-        then
-          held_record[p] := n.rec;
-          release_head(p);
-        else
-          slots[s].matched := true;
-          if FETCH_ON_NOTE & list[p].len > 0 & list[p].q[0] = s then
+        slots[s].matched := true;
+        if list[p].len > 0 & list[p].q[0] = s then
+          if at_once & ops[part].len < OP_DEPTH then
+            release_head(p, true, n.rec);
+          elsif records_free() > 0 then
+            store_record(s, true, n.rec);
+          elsif FETCH_ON_NOTE then
             request_fetch(p);
           end;
+
+        -- Behind the head the record is kept only while enough entries stay
+        -- free for the heads and their fetch replies.
+        elsif records_free() >= KEEP_LEVEL then
+          cover "record kept for a slot behind its head" list[p].len > 0;
+          store_record(s, true, n.rec);
+        else
+          cover "record of a slot behind its head left for a fetch" list[p].len > 0;
         end;
       end;
     end;
@@ -1205,12 +1320,14 @@ ruleset p: peer_t do
   rule "release sends a fetch"
     fetch_due[p]
     & !fetch_out[p]
-    & ops[part_of(p)].len < CHANNEL_DEPTH
+    & ops[part_of(p)].len < OP_DEPTH
+    & (!head_waits_for_fetch(p) | fetch_room(p))
   ==>
   begin
     fetch_due[p] := false;
     if head_waits_for_fetch(p) then
       push_op(part_of(p), p, false, true);
+      reserve_fetch(p);
       fetch_out[p] := true;
     end;
   end;
@@ -1220,13 +1337,16 @@ ruleset p: peer_t do
     & (slots[list[p].q[0]].kind = EAGER
        | (slots[list[p].q[0]].kind = PARKED
           & slots[list[p].q[0]].covered
-          & ops[part_of(p)].len < CHANNEL_DEPTH)
+          & ops[part_of(p)].len < OP_DEPTH)
        | (slots[list[p].q[0]].kind = RENDEZVOUS
-          & !isundefined(held_record[p].epoch)
-          & ops[part_of(p)].len < CHANNEL_DEPTH))
+          & record_ready(list[p].q[0])
+          & ops[part_of(p)].len < OP_DEPTH))
   ==>
+  var
+    unused: record_t;
   begin
-    release_head(p);
+    undefine unused;
+    release_head(p, false, unused);
   end;
 end;
 
@@ -1276,6 +1396,12 @@ cover "notification before its post record"
 
 cover "late head waits for its fetched record"
   exists p: peer_t do fetch_out[p] end;
+
+cover "record buffer full"
+  records.len = RECORD_ENTRIES;
+
+cover "retire and fetch of one partition queued together"
+  exists part: part_t do ops[part].len = OP_DEPTH end;
 
 cover "parked head waits for its fetched length"
   !EAGER_POSTS

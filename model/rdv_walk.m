@@ -6,6 +6,7 @@ const
   QUEUE_DEPTH: 2;                 -- headers and grants
   OP_QUEUE_DEPTH: 1;              -- retires and fetches
   NOTE_CREDITS: 2;
+  NEXT_LINES: 1;
   RETIRE_UNIT: CONTEXTS;
   ERROR_GRANTS: 0;                -- grants that answer no header, over the whole run
   EARLY_GRANTS: true;             -- a legal grant may come before its header is listed
@@ -19,6 +20,18 @@ const
   WAITING_KEEPS_ORDER: true;
   OLDEST_WAITING_FIRST: true;
 
+  -- BANK AND ORDER RULES
+  LINK_WITHOUT_RESERVATION: true;
+  TAKEOVER_LINKS_RESERVATION: true;
+  RETIRE_MOVES_FIRST_UNMATCHED: true;
+  FREE_DROPS_LINE: true;
+  WRITE_UPDATES_LINE: true;
+  EQUAL_TAGS_ORDERED: true;       -- a header and a grant of one peer with equal tags
+  ONE_START_PER_PEER: true;       -- at most one search of a peer starts a cycle
+  RETIRE_EXCLUDES_SEARCHES: true;
+  LINK_WAITS_FOR_WALKS: true;     -- an old tail is linked only while no walk of its peer reads that list
+  WALK_WAITS_FOR_LINK: true;      -- and no walk of that list starts during the link
+
 type
   peer_t: scalarset(2);
   entry_t: scalarset(ENTRIES);
@@ -28,13 +41,14 @@ type
   legal_tag_t: 0 .. TAG_COUNT - 1;
   post_t: scalarset(POSTS);
   kind_t: enum { GRANT, HEADER, RETIRE, FETCH, RETIRE_FETCH };
-  phase_t: enum { IDLE, READ, COMPARE, REWRITE, ALLOCATE, LINK_READ, LINK_WRITE,
-                  NOTIFY, RETIRE_READ, RETIRE_UNLINK, FETCH_READ, PARK, RESUME };
-  list_t: enum { HEADERS, GRANTS };
+  phase_t: enum { IDLE, READ, COMPARE, MARK, REWRITE, ALLOCATE, LINK_READ, LINK_WRITE,
+                  NOTIFY, RETIRE_START, RETIRE_UNLINK, FETCH_READ, PARK, RESUME };
+  list_t: enum { HEADERS, GRANTS, RESERVED };
+  line_t: 0 .. NEXT_LINES - 1;
 
   word_t: record
     tag: tag_t;
-    next: entry_t;                -- undefined in a tail word
+    next: entry_t;                -- the reservation or the entry itself in a tail word
     matched: boolean;
   end;
 
@@ -59,6 +73,7 @@ type
     target: list_t;
     value: post_t;                -- data word read
     notify: boolean;              -- a notification follows the link
+    link: boolean;                -- old tail word to be rewritten
     waited: boolean;              -- the header has parked for want of an entry
   end;
 
@@ -66,10 +81,19 @@ type
     hhead: entry_t;
     htail: entry_t;
     hne: boolean;
+    fu: entry_t;                  -- first unmatched header
+    fu_valid: boolean;
+    reserve: entry_t;
+    reserve_valid: boolean;
     ghead: entry_t;
     gtail: entry_t;
     gne: boolean;
-    busy: boolean;
+  end;
+
+  line_record_t: record
+    entry: entry_t;
+    next: entry_t;
+    valid: boolean;
   end;
 
   post_state_t: record
@@ -78,6 +102,7 @@ type
     tag: tag_t;
     header_sent: boolean;
     grant_sent: boolean;
+    matched: boolean;             -- a hit at fu leaves the matched bit clear
     notified: boolean;
     retire_sent: boolean;
     fetch_sent: boolean;
@@ -88,9 +113,9 @@ var
   peers: array [peer_t] of peer_context_t;
   tag_ram: array [entry_t] of word_t;
   data_ram: array [entry_t] of post_t;
-  free: array [entry_t] of boolean;        -- the spare included
-  spare_valid: boolean;
-  spare: entry_t;
+  free: array [entry_t] of boolean;
+  lines: array [line_t] of line_record_t;
+  oldest_line: line_t;
   walks: array [unit_t] of walk_t;
   wait_older: array [context_t] of array [context_t] of boolean;
   turn: unit_t;                   -- round-robin pointer of the bank port
@@ -119,9 +144,9 @@ var
   data_used: boolean;
   note_used: boolean;
   drop_used: boolean;
-  alloc_used: boolean;
   wait_start: array [context_t] of boolean;
   to_free: array [entry_t] of boolean;
+  peer_started: array [peer_t] of boolean;
 
 -- LIST CHECKS
 
@@ -215,7 +240,7 @@ begin
     tail := peers[p].gtail;
   end;
   for i: 0 .. ENTRIES - 1 do
-    if tag_ram[e].tag = t & (which = GRANTS | !tag_ram[e].matched) then
+    if tag_ram[e].tag = t & (which = GRANTS | !posts[data_ram[e]].matched) then
       return any & data_ram[e] = x;
     end;
     if e = tail then
@@ -276,11 +301,110 @@ begin
   return false;
 end;
 
--- WAITING HEADERS
+-- Whether every entry that is not free is in exactly one list or is the
+-- reservation of exactly one list, of the peer that owns it, and no free
+-- entry is either.
+function entries_accounted(): boolean;
+var
+  seen: array [entry_t] of boolean;
+  e: entry_t;
+  tail: entry_t;
+  ne: boolean;
+  done: boolean;
+begin
+  for x: entry_t do
+    seen[x] := false;
+  end;
+  for p: peer_t do
+    for which: list_t do
+      switch which
+      case HEADERS:
+        ne := peers[p].hne;
+        if ne then
+          e := peers[p].hhead;
+          tail := peers[p].htail;
+        end;
+      case GRANTS:
+        ne := peers[p].gne;
+        if ne then
+          e := peers[p].ghead;
+          tail := peers[p].gtail;
+        end;
+      case RESERVED:
+        ne := peers[p].reserve_valid;
+        if ne then
+          e := peers[p].reserve;
+          tail := e;
+        end;
+      end;
+      done := !ne;
+      while !done do
+        if seen[e] | free[e] | owner[e] != p | holds[e] != which then
+          return false;
+        end;
+        seen[e] := true;
+        if e = tail then
+          done := true;
+        else
+          e := tag_ram[e].next;
+        end;
+      end;
+    end;
+  end;
+  return forall x: entry_t do seen[x] | free[x] end;
+end;
+
+-- OPERATIONS IN FLIGHT
 
 function parked(c: context_t): boolean;
 begin
   return walks[c].phase = PARK | walks[c].phase = RESUME;
+end;
+
+function active(c: unit_t): boolean;
+begin
+  return walks[c].phase != IDLE & (c = RETIRE_UNIT | !parked(c));
+end;
+
+function peer_active(p: peer_t): boolean;
+begin
+  return exists c: unit_t do active(c) & walks[c].peer = p end;
+end;
+
+-- Whether a search of peer p reads list which or holds a word of it. A
+-- header walks the grant list, a grant the header list.
+function list_walked(p: peer_t; which: list_t): boolean;
+begin
+  return exists c: context_t do
+    active(c) & walks[c].peer = p
+    & (walks[c].phase = READ | walks[c].phase = COMPARE | walks[c].phase = MARK)
+    & ((walks[c].kind = GRANT & which = HEADERS) | (walks[c].kind = HEADER & which = GRANTS))
+  end;
+end;
+
+function list_linking(p: peer_t; which: list_t): boolean;
+begin
+  return exists c: context_t do
+    active(c) & walks[c].peer = p
+    & (walks[c].phase = LINK_READ | walks[c].phase = LINK_WRITE) & walks[c].target = which
+  end;
+end;
+
+-- Whether a search of peer p may run beside the operations of p in flight.
+-- Searches of one kind run one at a time, and a header and a grant only
+-- when their tags differ.
+function search_clear(p: peer_t; kind: kind_t; t: tag_t): boolean;
+begin
+  if RETIRE_EXCLUDES_SEARCHES & active(RETIRE_UNIT) & walks[RETIRE_UNIT].peer = p then
+    return false;
+  end;
+  if WALK_WAITS_FOR_LINK & list_linking(p, kind = GRANT ? HEADERS : GRANTS) then
+    return false;
+  end;
+  return forall c: context_t do
+    !active(c) | walks[c].peer != p
+    | (walks[c].kind != kind & (!EQUAL_TAGS_ORDERED | walks[c].tag != t))
+  end;
 end;
 
 function peer_waiting(p: peer_t): boolean;
@@ -301,8 +425,21 @@ begin
     | forall j: context_t do j = c | !wait_held(j) | !wait_older[j][c] end;
 end;
 
+function any_free(): boolean;
+begin
+  return exists x: entry_t do free[x] end;
+end;
+
+-- An entry that a header of peer p can take: its own reservation, a free
+-- one or the reservation of another peer.
+function header_entry(p: peer_t): boolean;
+begin
+  return peers[p].reserve_valid | any_free()
+    | exists q: peer_t do q != p & peers[q].reserve_valid end;
+end;
+
 -- A header takes the last idle context only while no header waits and the
--- bank has a spare entry, so a grant always finds a context.
+-- bank has a free entry, so a grant always finds a context.
 function reserve_hold(): boolean;
 var
   idle: 0 .. CONTEXTS;
@@ -316,14 +453,15 @@ begin
       idle := idle + 1;
     end;
   end;
-  return ((exists c: context_t do parked(c) end) | !spare_valid) & idle < 2;
+  return ((exists c: context_t do parked(c) end) | !any_free()) & idle < 2;
 end;
 
 -- BANK ACCESS
 
 procedure check_access(c: unit_t; e: entry_t);
 begin
-  assert "access to an entry of another peer or a free entry" !free[e] & owner[e] = walks[c].peer;
+  assert "access to an entry outside the lists of its peer"
+    !free[e] & owner[e] = walks[c].peer & holds[e] != RESERVED;
 end;
 
 function grab(tag_port: boolean; data_port: boolean): boolean;
@@ -340,6 +478,52 @@ begin
   return true;
 end;
 
+-- NEXT CACHE
+
+procedure write_tag(e: entry_t; w: word_t);
+begin
+  tag_ram[e] := w;
+  if WRITE_UPDATES_LINE then
+    for l: line_t do
+      if lines[l].valid & lines[l].entry = e then
+        lines[l].next := w.next;
+      end;
+    end;
+  end;
+end;
+
+procedure insert_line(e: entry_t; n: entry_t);
+begin
+  lines[oldest_line].entry := e;
+  lines[oldest_line].next := n;
+  lines[oldest_line].valid := true;
+  oldest_line := (oldest_line + 1) % NEXT_LINES;
+end;
+
+procedure lookup_line(e: entry_t; var n: entry_t; var found: boolean);
+begin
+  found := false;
+  for l: line_t do
+    if !found & lines[l].valid & lines[l].entry = e then
+      n := lines[l].next;
+      found := true;
+    end;
+  end;
+end;
+
+procedure drop_line(e: entry_t);
+begin
+  for l: line_t do
+    if lines[l].valid & lines[l].entry = e then
+      lines[l].valid := false;
+      undefine lines[l].entry;
+      undefine lines[l].next;
+    end;
+  end;
+end;
+
+-- FREE MAP AND RESERVATIONS
+
 -- Free entries are all alike, so taking the first one found loses nothing
 -- under symmetry reduction.
 procedure first_free(var e: entry_t; var found: boolean);
@@ -353,9 +537,50 @@ begin
   end;
 end;
 
+-- An entry for an append that holds no reservation of its own. A header
+-- takes the reservation of the other peer's list. A grant takes that one
+-- first and else the reservation of its own peer's header list.
+procedure find_entry(p: peer_t; header: boolean; var e: entry_t; var found: boolean;
+                     var stolen: boolean; var victim: peer_t);
+begin
+  first_free(e, found);
+  stolen := false;
+  if found then
+    return;
+  end;
+  for q: peer_t do
+    if !found & q != p & peers[q].reserve_valid then
+      victim := q;
+      found := true;
+    end;
+  end;
+  if !found & !header & peers[p].reserve_valid then
+    victim := p;
+    found := true;
+  end;
+  if found then
+    e := peers[victim].reserve;
+    stolen := true;
+  end;
+end;
+
+procedure take_entry(p: peer_t; e: entry_t; stolen: boolean; victim: peer_t; which: list_t);
+begin
+  if stolen then
+    assert "stolen entry is the reservation of its list" holds[e] = RESERVED & owner[e] = victim;
+    peers[victim].reserve_valid := false;
+    undefine peers[victim].reserve;
+  else
+    free[e] := false;
+  end;
+  owner[e] := p;
+  holds[e] := which;
+end;
+
+-- WALK CONTEXTS
+
 procedure finish(c: unit_t);
 begin
-  peers[walks[c].peer].busy := false;
   undefine walks[c];
   walks[c].phase := IDLE;
   if c != RETIRE_UNIT then
@@ -371,8 +596,8 @@ var
   p: peer_t;
 begin
   p := walks[c].peer;
-  if walks[c].kind = GRANT & peers[p].hne then
-    walks[c].cur := peers[p].hhead;
+  if walks[c].kind = GRANT & peers[p].fu_valid then
+    walks[c].cur := peers[p].fu;
     walks[c].phase := READ;
   elsif walks[c].kind = HEADER & peers[p].gne then
     walks[c].cur := peers[p].ghead;
@@ -382,32 +607,280 @@ begin
   end;
 end;
 
+-- The entry joins its list, after the old tail word has been rewritten when
+-- needed.
+procedure join(c: unit_t);
+var
+  p: peer_t;
+  e: entry_t;
+begin
+  p := walks[c].peer;
+  e := walks[c].entry;
+  if walks[c].target = HEADERS then
+    if !peers[p].hne then
+      peers[p].hhead := e;
+      peers[p].hne := true;
+    end;
+    peers[p].htail := e;
+    if !walks[c].notify & !peers[p].fu_valid then
+      peers[p].fu := e;
+      peers[p].fu_valid := true;
+    end;
+  else
+    if !peers[p].gne then
+      peers[p].ghead := e;
+      peers[p].gne := true;
+    end;
+    peers[p].gtail := e;
+  end;
+  undefine walks[c].cur;
+  undefine walks[c].word;
+  undefine walks[c].prev;
+  undefine walks[c].prev_word;
+  undefine walks[c].entry;
+  undefine walks[c].target;
+  undefine walks[c].link;
+  if walks[c].notify then
+    walks[c].phase := NOTIFY;
+  else
+    finish(c);
+  end;
+end;
+
 procedure start_link(c: unit_t);
 var
   p: peer_t;
 begin
   p := walks[c].peer;
-  if walks[c].target = HEADERS & peers[p].hne then
-    walks[c].cur := peers[p].htail;
-    walks[c].phase := LINK_READ;
-  elsif walks[c].target = GRANTS & peers[p].gne then
-    walks[c].cur := peers[p].gtail;
+  undefine walks[c].word;
+  undefine walks[c].prev;
+  undefine walks[c].prev_word;
+  if walks[c].link then
+    undefine walks[c].cur;
     walks[c].phase := LINK_READ;
   else
-    if walks[c].target = HEADERS then
-      peers[p].hhead := walks[c].entry;
-      peers[p].htail := walks[c].entry;
-      peers[p].hne := true;
-    else
-      peers[p].ghead := walks[c].entry;
-      peers[p].gtail := walks[c].entry;
-      peers[p].gne := true;
+    join(c);
+  end;
+end;
+
+-- Header that missed, or a waiting header let go. It parks when the bank
+-- has no entry for it.
+procedure append_header(c: context_t; starting: boolean);
+var
+  p: peer_t;
+  e: entry_t;
+  spare: entry_t;
+  found: boolean;
+  spare_found: boolean;
+  stolen: boolean;
+  victim: peer_t;
+  reserved: boolean;
+  w: word_t;
+begin
+  p := walks[c].peer;
+  reserved := peers[p].reserve_valid;
+  if reserved then
+    e := peers[p].reserve;
+    found := true;
+    stolen := false;
+  else
+    find_entry(p, true, e, found, stolen, victim);
+  end;
+
+  -- the full-bank decision waits for the cycle after the start
+  if !found then
+    if !starting then
+      assert "header finds the bank full without a grant in error" errors_sent > 0;
+      if !walks[c].waited then
+        walks[c].waited := true;
+        wait_start[c] := true;
+      end;
+      undefine walks[c].cur;
+      undefine walks[c].word;
+      undefine walks[c].prev;
+      undefine walks[c].prev_word;
+      walks[c].phase := PARK;
     end;
-    if walks[c].notify then
-      walks[c].phase := NOTIFY;
-    else
+    return;
+  end;
+
+  if !grab(true, true) then
+    return;
+  end;
+
+  if reserved then
+    holds[e] := HEADERS;
+  else
+    take_entry(p, e, stolen, victim, HEADERS);
+  end;
+  first_free(spare, spare_found);
+  w.tag := walks[c].tag;
+  w.matched := false;
+  if spare_found then
+    free[spare] := false;
+    owner[spare] := p;
+    holds[spare] := RESERVED;
+    peers[p].reserve := spare;
+    peers[p].reserve_valid := true;
+    w.next := spare;
+  else
+    peers[p].reserve_valid := false;
+    undefine peers[p].reserve;
+    w.next := e;
+  end;
+  write_tag(e, w);
+  data_ram[e] := walks[c].post;
+  walks[c].entry := e;
+  walks[c].target := HEADERS;
+  walks[c].notify := false;
+  walks[c].link := peers[p].hne & !reserved & LINK_WITHOUT_RESERVATION;
+  start_link(c);
+end;
+
+-- Grant that missed. Without an entry it is dropped.
+procedure append_grant(c: context_t; starting: boolean);
+var
+  p: peer_t;
+  e: entry_t;
+  found: boolean;
+  stolen: boolean;
+  victim: peer_t;
+  w: word_t;
+begin
+  p := walks[c].peer;
+  find_entry(p, false, e, found, stolen, victim);
+  if !found then
+    if !starting & !drop_used then
+      drop_used := true;
+      assert "legal grant dropped on a full bank" walks[c].tag = STRAY_TAG;
       finish(c);
     end;
+    return;
+  end;
+  if !grab(true, true) then
+    return;
+  end;
+
+  take_entry(p, e, stolen, victim, GRANTS);
+  w.tag := walks[c].tag;
+  w.next := e;
+  w.matched := false;
+  write_tag(e, w);
+  if walks[c].tag = STRAY_TAG then
+    undefine data_ram[e];
+  else
+    data_ram[e] := walks[c].post;
+  end;
+  walks[c].entry := e;
+  walks[c].target := GRANTS;
+  walks[c].notify := false;
+  walks[c].link := peers[p].gne;
+  start_link(c);
+end;
+
+-- A grant hit writes the record into the data word, which returns the slot.
+-- A hit at fu moves fu on, and a hit behind it also marks its tag word, in
+-- this cycle when the tag port is free or else in a later one.
+procedure grant_hit(c: context_t);
+var
+  p: peer_t;
+  e: entry_t;
+  at_tail: boolean;
+  first: boolean;
+begin
+  p := walks[c].peer;
+  e := walks[c].cur;
+  if !grab(false, true) then
+    return;
+  end;
+  check_access(c, e);
+  assert "grant matches the oldest unmatched header with its tag"
+    oldest_with_tag(p, HEADERS, walks[c].tag, true, data_ram[e]);
+  walks[c].value := data_ram[e];
+  data_ram[e] := walks[c].post;
+  posts[walks[c].value].matched := true;
+
+  at_tail := e = peers[p].htail;
+  first := e = peers[p].fu;
+  if first then
+    if at_tail then
+      peers[p].fu_valid := false;
+      undefine peers[p].fu;
+    else
+      peers[p].fu := walks[c].word.next;
+    end;
+  end;
+  if !at_tail then
+    insert_line(e, walks[c].word.next);
+  end;
+
+  if first then
+    walks[c].phase := NOTIFY;
+  elsif grab(true, false) then
+    walks[c].word.matched := true;
+    write_tag(e, walks[c].word);
+    walks[c].phase := NOTIFY;
+  else
+    walks[c].phase := MARK;
+  end;
+  if walks[c].phase = NOTIFY then
+    undefine walks[c].cur;
+    undefine walks[c].word;
+  end;
+end;
+
+-- Retire of the head. The next pointer comes from the cache or, when the
+-- head is not the tail and has no line, from a tag read in the cycle before.
+procedure unlink_head(c: unit_t; next: entry_t);
+var
+  p: peer_t;
+  h: entry_t;
+  at_tail: boolean;
+begin
+  p := walks[c].peer;
+  h := peers[p].hhead;
+  at_tail := h = peers[p].htail;
+  check_access(c, h);
+  assert "retire finds a matched head" posts[data_ram[h]].matched;
+  assert "retire frees the released post" data_ram[h] = head_post(p);
+  assert "retire unlinks an entry that a walk of its peer holds"
+    forall k: context_t do
+      !active(k) | walks[k].peer != p
+      | ((isundefined(walks[k].cur) | walks[k].cur != h)
+         & (isundefined(walks[k].prev) | walks[k].prev != h))
+    end;
+
+  if RETIRE_MOVES_FIRST_UNMATCHED & peers[p].fu_valid & peers[p].fu = h then
+    if at_tail then
+      peers[p].fu_valid := false;
+      undefine peers[p].fu;
+    else
+      peers[p].fu := next;
+    end;
+  end;
+  if at_tail then
+    peers[p].hne := false;
+    undefine peers[p].hhead;
+    undefine peers[p].htail;
+  else
+    peers[p].hhead := next;
+  end;
+  to_free[h] := true;
+
+  undefine posts[head_post(p)];
+  posts[head_post(p)].live := false;
+  for i: 0 .. POSTS - 2 do
+    if i + 1 < order[p].len then
+      order[p].q[i] := order[p].q[i + 1];
+    end;
+  end;
+  order[p].len := order[p].len - 1;
+  undefine order[p].q[order[p].len];
+  undefine walks[c].word;
+  if walks[c].kind = RETIRE_FETCH then
+    walks[c].phase := FETCH_READ;
+  else
+    finish(c);
   end;
 end;
 
@@ -417,8 +890,10 @@ procedure advance(c: unit_t; starting: boolean);
 var
   p: peer_t;
   e: entry_t;
+  found: boolean;
   hit: boolean;
   at_tail: boolean;
+  w: word_t;
 begin
   p := walks[c].peer;
 
@@ -440,17 +915,7 @@ begin
     end;
 
     if hit & walks[c].kind = GRANT then
-      -- tag word marked matched, record written and slot read in one cycle
-      if grab(true, true) then
-        check_access(c, walks[c].cur);
-        assert "grant matches the oldest unmatched header with its tag"
-          oldest_with_tag(p, HEADERS, walks[c].tag, true, data_ram[walks[c].cur]);
-        walks[c].value := data_ram[walks[c].cur];
-        data_ram[walks[c].cur] := walks[c].post;
-        walks[c].word.matched := true;
-        tag_ram[walks[c].cur] := walks[c].word;
-        walks[c].phase := NOTIFY;
-      end;
+      grant_hit(c);
 
     elsif hit then
       -- record read, grant unlinked behind its predecessor
@@ -468,12 +933,12 @@ begin
         else
           check_access(c, walks[c].prev);
           if walks[c].cur = peers[p].gtail then
-            undefine walks[c].prev_word.next;
+            walks[c].prev_word.next := walks[c].prev;
             peers[p].gtail := walks[c].prev;
           else
             walks[c].prev_word.next := walks[c].word.next;
           end;
-          tag_ram[walks[c].prev] := walks[c].prev_word;
+          write_tag(walks[c].prev, walks[c].prev_word);
         end;
         walks[c].phase := REWRITE;
       end;
@@ -486,6 +951,10 @@ begin
         assert "header missed a grant with its tag"
           oldest_with_tag(p, GRANTS, walks[c].tag, false, walks[c].post);
       end;
+      undefine walks[c].cur;
+      undefine walks[c].word;
+      undefine walks[c].prev;
+      undefine walks[c].prev_word;
       walks[c].phase := ALLOCATE;
 
     else
@@ -504,80 +973,63 @@ begin
       end;
     end;
 
-  case REWRITE:
+  case MARK:
     if grab(true, false) then
       check_access(c, walks[c].cur);
-      tag_ram[walks[c].cur].tag := walks[c].tag;
-      undefine tag_ram[walks[c].cur].next;
-      tag_ram[walks[c].cur].matched := true;
-      holds[walks[c].cur] := HEADERS;
-      walks[c].entry := walks[c].cur;
+      walks[c].word.matched := true;
+      write_tag(walks[c].cur, walks[c].word);
+      undefine walks[c].cur;
+      undefine walks[c].word;
+      walks[c].phase := NOTIFY;
+    end;
+
+  -- The grant's entry becomes a matched header entry that points at the
+  -- list's reservation, so that the next append still needs no link.
+  case REWRITE:
+    if grab(true, false) then
+      e := walks[c].cur;
+      check_access(c, e);
+      w.tag := walks[c].tag;
+      w.matched := true;
+      if peers[p].reserve_valid & TAKEOVER_LINKS_RESERVATION then
+        w.next := peers[p].reserve;
+      else
+        w.next := e;
+      end;
+      write_tag(e, w);
+      holds[e] := HEADERS;
+      posts[walks[c].post].matched := true;
+      walks[c].entry := e;
       walks[c].target := HEADERS;
       walks[c].notify := true;
-      undefine walks[c].word;
-      undefine walks[c].prev;
-      undefine walks[c].prev_word;
+      walks[c].link := peers[p].hne;
       start_link(c);
     end;
 
-  -- A miss takes the spare entry. Without one a grant is dropped, and a
-  -- header parks and gives up its peer so that a retire of the peer can
-  -- free an entry. The decision waits for the cycle after the start.
   case ALLOCATE:
-    if !spare_valid then
-      if starting then
-        -- first cycle, nothing to do
-      elsif walks[c].kind = GRANT then
-        if !drop_used then
-          drop_used := true;
-          assert "legal grant dropped on a full bank" walks[c].tag = STRAY_TAG;
-          finish(c);
-        end;
-      else
-        assert "header finds the bank full without a grant in error" errors_sent > 0;
-        peers[p].busy := false;
-        if !walks[c].waited then
-          walks[c].waited := true;
-          wait_start[c] := true;
-        end;
-        undefine walks[c].cur;
-        undefine walks[c].word;
-        undefine walks[c].prev;
-        undefine walks[c].prev_word;
-        walks[c].phase := PARK;
-      end;
-    elsif grab(true, true) then
-      e := spare;
-      alloc_used := true;
-      free[e] := false;
-      owner[e] := p;
-      tag_ram[e].tag := walks[c].tag;
-      undefine tag_ram[e].next;
-      tag_ram[e].matched := false;
-      if walks[c].tag = STRAY_TAG then
-        undefine data_ram[e];
-      else
-        data_ram[e] := walks[c].post;
-      end;
-      walks[c].entry := e;
-      walks[c].notify := false;
-      if walks[c].kind = GRANT then
-        walks[c].target := GRANTS;
-      else
-        walks[c].target := HEADERS;
-      end;
-      holds[e] := walks[c].target;
-      undefine walks[c].cur;
-      undefine walks[c].word;
-      undefine walks[c].prev;
-      undefine walks[c].prev_word;
-      start_link(c);
+    if walks[c].kind = GRANT then
+      append_grant(c, starting);
+    else
+      append_header(c, starting);
     end;
 
   -- The tag SRAM has no write mask, so the tail word is read before its
   -- next pointer is rewritten.
+  -- A walk of the other kind may hold the old tail's word, so the link
+  -- waits for it.
+  -- The tail is taken when it is read, because a header may have unlinked
+  -- the grant list's tail, or its only entry, meanwhile.
   case LINK_READ:
-    if grab(true, false) then
+    if LINK_WAITS_FOR_WALKS & list_walked(p, walks[c].target) then
+      -- held
+    elsif walks[c].target = GRANTS & !peers[p].gne then
+      join(c);
+    elsif grab(true, false) then
+      if walks[c].target = HEADERS then
+        walks[c].cur := peers[p].htail;
+      else
+        walks[c].cur := peers[p].gtail;
+      end;
       check_access(c, walks[c].cur);
       walks[c].word := tag_ram[walks[c].cur];
       walks[c].phase := LINK_WRITE;
@@ -587,18 +1039,8 @@ begin
     if grab(true, false) then
       check_access(c, walks[c].cur);
       walks[c].word.next := walks[c].entry;
-      tag_ram[walks[c].cur] := walks[c].word;
-      if walks[c].target = HEADERS then
-        peers[p].htail := walks[c].entry;
-      else
-        peers[p].gtail := walks[c].entry;
-      end;
-      if walks[c].notify then
-        undefine walks[c].word;
-        walks[c].phase := NOTIFY;
-      else
-        finish(c);
-      end;
+      write_tag(walks[c].cur, walks[c].word);
+      join(c);
     end;
 
   case NOTIFY:
@@ -615,44 +1057,28 @@ begin
       finish(c);
     end;
 
-  case RETIRE_READ:
-    if grab(true, false) then
-      check_access(c, peers[p].hhead);
-      walks[c].word := tag_ram[peers[p].hhead];
-      walks[c].phase := RETIRE_UNLINK;
+  case RETIRE_START:
+    if peers[p].hhead = peers[p].htail then
+      unlink_head(c, peers[p].hhead);
+    else
+      lookup_line(peers[p].hhead, e, found);
+      if found then
+        cover "retire takes its next pointer from the cache" true;
+        unlink_head(c, e);
+      elsif grab(true, false) then
+        check_access(c, peers[p].hhead);
+        walks[c].word := tag_ram[peers[p].hhead];
+        walks[c].phase := RETIRE_UNLINK;
+      end;
     end;
 
   case RETIRE_UNLINK:
-    assert "retire finds a matched head" walks[c].word.matched;
-    assert "retire frees the released post" data_ram[peers[p].hhead] = head_post(p);
-    to_free[peers[p].hhead] := true;
-    if peers[p].hhead = peers[p].htail then
-      peers[p].hne := false;
-      undefine peers[p].hhead;
-      undefine peers[p].htail;
-    else
-      peers[p].hhead := walks[c].word.next;
-    end;
-    undefine posts[head_post(p)];
-    posts[head_post(p)].live := false;
-    for i: 0 .. POSTS - 2 do
-      if i + 1 < order[p].len then
-        order[p].q[i] := order[p].q[i + 1];
-      end;
-    end;
-    order[p].len := order[p].len - 1;
-    undefine order[p].q[order[p].len];
-    undefine walks[c].word;
-    if walks[c].kind = RETIRE_FETCH then
-      walks[c].phase := FETCH_READ;
-    else
-      finish(c);
-    end;
+    unlink_head(c, walks[c].word.next);
 
   case FETCH_READ:
     if grab(false, true) then
       check_access(c, peers[p].hhead);
-      assert "fetch finds a matched head" tag_ram[peers[p].hhead].matched;
+      assert "fetch finds a matched head" posts[data_ram[peers[p].hhead]].matched;
       walks[c].value := data_ram[peers[p].hhead];
       walks[c].phase := NOTIFY;
     end;
@@ -665,8 +1091,9 @@ begin
   end;
 end;
 
--- Whether the request at i is held by the requests of its own peer or by the
--- full bank rules. A search of a busy peer is not held here.
+-- Whether the request at i is held by the older requests of its own peer
+-- or by the full bank rules. A request whose peer has a conflicting
+-- operation in flight is not held here.
 function held(i: 0 .. QUEUE_DEPTH - 1): boolean;
 var
   r: request_t;
@@ -687,7 +1114,8 @@ begin
   end;
   passes := passes & r.kind = GRANT & GRANTS_PASS_WAITING;
   for j: 0 .. QUEUE_DEPTH - 1 do
-    if j < i & queue.q[j].peer = r.peer & !(passes & queue.q[j].kind = HEADER) then
+    if j < i & queue.q[j].peer = r.peer & !(passes & queue.q[j].kind = HEADER)
+       & (queue.q[j].kind = r.kind | !EQUAL_TAGS_ORDERED | queue.q[j].tag = r.tag) then
       return true;
     end;
   end;
@@ -695,14 +1123,18 @@ begin
 end;
 
 -- Headers and grants leave their own queues in arrival order. A queue head
--- whose peer is busy would park in a context in the RTL, so only a head held
--- for another reason keeps the requests of other peers behind it.
+-- that must wait for its own peer would park in a context in the RTL, so
+-- only a head held for another reason keeps the requests of other peers
+-- behind it.
 function startable(i: 0 .. QUEUE_DEPTH - 1): boolean;
 var
   r: request_t;
 begin
   r := queue.q[i];
-  if peers[r.peer].busy | held(i) then
+  if !search_clear(r.peer, r.kind, r.tag) | held(i) then
+    return false;
+  end;
+  if ONE_START_PER_PEER & peer_started[r.peer] then
     return false;
   end;
   for j: 0 .. QUEUE_DEPTH - 1 do
@@ -727,40 +1159,55 @@ begin
   undefine queue.q[queue.len];
 end;
 
-procedure claim_peer(p: peer_t);
+-- Oldest request of one kind that can start, or QUEUE_DEPTH.
+function pick_request(kind: kind_t): 0 .. QUEUE_DEPTH;
 begin
-  assert "second operation of one peer in flight"
-    forall c: unit_t do
-      walks[c].phase = IDLE | (c != RETIRE_UNIT & parked(c)) | walks[c].peer != p
+  for i: 0 .. QUEUE_DEPTH - 1 do
+    if i < queue.len then
+      if queue.q[i].kind = kind & startable(i) then
+        return i;
+      end;
     end;
-  peers[p].busy := true;
+  end;
+  return QUEUE_DEPTH;
 end;
 
 -- A waiting header that has been let go resumes first and walks the grant
--- list again from its head. Retires and fetches then go to the retire unit
--- in arrival order, and if no header resumed, the oldest search that can
--- start takes the first idle context.
-procedure dispatch(var retire_started: boolean; var started: 0 .. CONTEXTS);
+-- list again from its head. Retires and fetches go to the retire unit in
+-- arrival order. Then the header queue and the grant queue may each start
+-- their oldest search that can start, in the first idle contexts, header
+-- first. Every start is judged on the state at the start of the cycle.
+procedure dispatch(var retire_started: boolean; var started: array [context_t] of boolean);
 var
-  pick: 0 .. QUEUE_DEPTH;
+  resumed: 0 .. CONTEXTS;
+  picks: array [0 .. 1] of 0 .. QUEUE_DEPTH;
   slot: 0 .. CONTEXTS;
   r: request_t;
   p: peer_t;
+  taken: 0 .. 1;
 begin
-  started := CONTEXTS;
   for c: context_t do
-    if started = CONTEXTS & walks[c].phase = RESUME & !peers[walks[c].peer].busy then
-      started := c;
-    end;
+    started[c] := false;
   end;
-  if started < CONTEXTS then
-    claim_peer(walks[started].peer);
-    start_walk(started);
+  for q: peer_t do
+    peer_started[q] := false;
   end;
 
+  -- resume
+  resumed := CONTEXTS;
+  for c: context_t do
+    if resumed = CONTEXTS & walks[c].phase = RESUME
+       & search_clear(walks[c].peer, HEADER, walks[c].tag) then
+      resumed := c;
+    end;
+  end;
+
+  -- retire unit
   retire_started := false;
   if ops.len > 0 & walks[RETIRE_UNIT].phase = IDLE then
-    if !peers[ops.q[0].peer].busy then
+    p := ops.q[0].peer;
+    if !RETIRE_EXCLUDES_SEARCHES
+       | forall c: context_t do !active(c) | walks[c].peer != p end then
       r := ops.q[0];
       for k: 0 .. OP_QUEUE_DEPTH - 1 do
         if k + 1 < ops.len then
@@ -769,8 +1216,6 @@ begin
       end;
       ops.len := ops.len - 1;
       undefine ops.q[ops.len];
-      p := r.peer;
-      claim_peer(p);
       walks[RETIRE_UNIT].kind := r.kind;
       walks[RETIRE_UNIT].peer := p;
       if r.kind = FETCH then
@@ -778,71 +1223,80 @@ begin
         walks[RETIRE_UNIT].phase := FETCH_READ;
       else
         assert "retire of an empty header list" peers[p].hne;
-        walks[RETIRE_UNIT].phase := RETIRE_READ;
+        walks[RETIRE_UNIT].phase := RETIRE_START;
       end;
       retire_started := true;
     end;
   end;
 
-  if started < CONTEXTS then
+  if resumed < CONTEXTS then
+    peer_started[walks[resumed].peer] := true;
+    start_walk(resumed);
+    started[resumed] := true;
     return;
   end;
 
-  slot := CONTEXTS;
-  for c: context_t do
-    if slot = CONTEXTS & walks[c].phase = IDLE then
-      slot := c;
+  -- both queues judged before either takes
+  picks[0] := pick_request(HEADER);
+  picks[1] := pick_request(GRANT);
+  if picks[0] < QUEUE_DEPTH & picks[1] < QUEUE_DEPTH then
+    if ONE_START_PER_PEER & queue.q[picks[0]].peer = queue.q[picks[1]].peer then
+      picks[1] := QUEUE_DEPTH;
     end;
   end;
-  if slot = CONTEXTS then
-    return;
-  end;
 
-  pick := QUEUE_DEPTH;
-  for i: 0 .. QUEUE_DEPTH - 1 do
-    if pick = QUEUE_DEPTH & i < queue.len then
-      if startable(i) then
-        pick := i;
+  taken := 0;
+  for k: 0 .. 1 do
+    if picks[k] < QUEUE_DEPTH then
+      slot := CONTEXTS;
+      for c: context_t do
+        if slot = CONTEXTS & walks[c].phase = IDLE then
+          slot := c;
+        end;
+      end;
+      if slot < CONTEXTS then
+        -- the header's removal moves the grant forward in the queue
+        if k = 1 & taken = 1 & picks[0] < picks[1] then
+          take(picks[1] - 1, r);
+        else
+          take(picks[k], r);
+        end;
+        if k = 0 then
+          taken := 1;
+        end;
+        cover "header and grant start in one cycle" k = 1 & taken = 1;
+        p := r.peer;
+        peer_started[p] := true;
+        walks[slot].kind := r.kind;
+        walks[slot].peer := p;
+        walks[slot].tag := r.tag;
+        if r.tag != STRAY_TAG then
+          walks[slot].post := r.post;
+        end;
+        if r.kind = HEADER then
+          walks[slot].waited := false;
+        end;
+        start_walk(slot);
+        started[slot] := true;
       end;
     end;
   end;
-  if pick = QUEUE_DEPTH then
-    return;
-  end;
-
-  take(pick, r);
-  p := r.peer;
-  claim_peer(p);
-  walks[slot].kind := r.kind;
-  walks[slot].peer := p;
-  walks[slot].tag := r.tag;
-  if r.tag != STRAY_TAG then
-    walks[slot].post := r.post;
-  end;
-  if r.kind = HEADER then
-    walks[slot].waited := false;
-  end;
-  start_walk(slot);
-  started := slot;
 end;
 
 -- One clock cycle of the bank. The requests started in this cycle read their
--- peer context and take the port only after the walks already in flight.
+-- peer context and take the ports only after the walks already in flight.
 procedure clock();
 var
-  started: 0 .. CONTEXTS;
+  started: array [context_t] of boolean;
   retire_started: boolean;
   c: unit_t;
   first: 0 .. CONTEXTS + 1;
   let_go: array [context_t] of boolean;
-  e: entry_t;
-  found: boolean;
 begin
   tag_used := false;
   data_used := false;
   note_used := false;
   drop_used := false;
-  alloc_used := false;
   for k: context_t do
     wait_start[k] := false;
   end;
@@ -852,7 +1306,8 @@ begin
 
   -- waiting headers judged on the registers at the start of the cycle
   for k: context_t do
-    let_go[k] := walks[k].phase = PARK & !peers[walks[k].peer].busy & spare_valid & wait_turn(k);
+    let_go[k] := walks[k].phase = PARK & header_entry(walks[k].peer) & wait_turn(k)
+                 & search_clear(walks[k].peer, HEADER, walks[k].tag);
   end;
 
   dispatch(retire_started, started);
@@ -860,7 +1315,7 @@ begin
   first := CONTEXTS + 1;
   for k: 0 .. CONTEXTS do
     c := (turn + k) % (CONTEXTS + 1);
-    if walks[c].phase != IDLE & (c = RETIRE_UNIT ? !retire_started : c != started) then
+    if walks[c].phase != IDLE & (c = RETIRE_UNIT ? !retire_started : !started[c]) then
       advance(c, false);
       if first = CONTEXTS + 1 & (tag_used | data_used) then
         first := c;
@@ -870,8 +1325,10 @@ begin
   if retire_started then
     advance(RETIRE_UNIT, true);
   end;
-  if started < CONTEXTS then
-    advance(started, true);
+  for k: context_t do
+    if started[k] then
+      advance(k, true);
+    end;
   end;
   if first <= CONTEXTS then
     turn := (first + 1) % (CONTEXTS + 1);
@@ -897,18 +1354,6 @@ begin
     end;
   end;
 
-  -- The spare is refilled from the entries that were free at the start of
-  -- the cycle, so an entry freed now is handed out one cycle later.
-  if alloc_used | !spare_valid then
-    first_free(e, found);
-    spare_valid := found;
-    if found then
-      spare := e;
-    else
-      undefine spare;
-    end;
-  end;
-
   -- free map written at the end of the cycle
   for x: entry_t do
     if to_free[x] then
@@ -917,6 +1362,9 @@ begin
       undefine holds[x];
       undefine tag_ram[x];
       undefine data_ram[x];
+      if FREE_DROPS_LINE then
+        drop_line(x);
+      end;
     end;
   end;
 
@@ -924,9 +1372,9 @@ begin
   undefine data_used;
   undefine note_used;
   undefine drop_used;
-  undefine alloc_used;
   undefine wait_start;
   undefine to_free;
+  undefine peer_started;
 end;
 
 procedure push_request(kind: kind_t; p: peer_t);
@@ -1004,12 +1452,11 @@ startstate
 begin
   for p: peer_t do
     peers[p].hne := false;
+    undefine peers[p];
+    peers[p].hne := false;
+    peers[p].fu_valid := false;
+    peers[p].reserve_valid := false;
     peers[p].gne := false;
-    peers[p].busy := false;
-    undefine peers[p].hhead;
-    undefine peers[p].htail;
-    undefine peers[p].ghead;
-    undefine peers[p].gtail;
     undefine order[p];
     order[p].len := 0;
   end;
@@ -1020,13 +1467,11 @@ begin
     undefine owner[e];
     undefine holds[e];
   end;
-  undefine spare;
-  for e: entry_t do
-    if isundefined(spare) then
-      spare := e;
-    end;
+  for l: line_t do
+    undefine lines[l];
+    lines[l].valid := false;
   end;
-  spare_valid := true;
+  oldest_line := 0;
   for c: unit_t do
     undefine walks[c];
     walks[c].phase := IDLE;
@@ -1047,9 +1492,9 @@ begin
   undefine data_used;
   undefine note_used;
   undefine drop_used;
-  undefine alloc_used;
   undefine wait_start;
   undefine to_free;
+  undefine peer_started;
 end;
 
 -- CYCLES WITH THEIR ARRIVALS
@@ -1078,6 +1523,7 @@ ruleset credit: boolean do
       posts[x].tag := t;
       posts[x].header_sent := false;
       posts[x].grant_sent := false;
+      posts[x].matched := false;
       posts[x].notified := false;
       posts[x].retire_sent := false;
       posts[x].fetch_sent := false;
@@ -1184,24 +1630,16 @@ end;
 
 invariant "lists of idle peers are well formed"
   forall p: peer_t do
-    peers[p].busy
+    peer_active(p)
     | (list_length(p, HEADERS) <= ENTRIES & list_length(p, GRANTS) <= ENTRIES)
   end;
 
 invariant "headers of every idle peer listed in posting order"
-  forall p: peer_t do peers[p].busy | headers_in_order(p) end;
+  forall p: peer_t do peer_active(p) | headers_in_order(p) end;
 
-invariant "no entry lost or doubly owned while no walk holds one"
-  (exists c: unit_t do walks[c].phase != IDLE & (c = RETIRE_UNIT | !parked(c)) end)
-  | forall e: entry_t do
-      (free[e] & forall p: peer_t do !in_list(p, HEADERS, e) & !in_list(p, GRANTS, e) end)
-      | (!free[e]
-         & exists p: peer_t do in_list(p, holds[e], e) end
-         & forall p: peer_t do
-             (in_list(p, HEADERS, e) -> (owner[e] = p & holds[e] = HEADERS))
-             & (in_list(p, GRANTS, e) -> (owner[e] = p & holds[e] = GRANTS))
-           end)
-    end;
+-- A waiting header holds no entry.
+invariant "every entry is free, in one list or reserved by one list"
+  (exists c: unit_t do active(c) end) | entries_accounted();
 
 liveness "every admitted post is retired"
   forall x: post_t do !posts[x].live end
@@ -1255,7 +1693,8 @@ cover "full bank: header of a waiting peer holds a header and grant of the other
 
 cover "full bank: grant in error finds no entry"
   exists c: context_t do
-    walks[c].phase = ALLOCATE & walks[c].kind = GRANT & !spare_valid & walks[c].tag = STRAY_TAG
+    walks[c].phase = ALLOCATE & walks[c].kind = GRANT & walks[c].tag = STRAY_TAG
+    & !any_free() & forall p: peer_t do !peers[p].reserve_valid end
   end;
 
 cover "grant unlinked from the middle of its list"
@@ -1265,4 +1704,22 @@ cover "grant unlinked from the middle of its list"
 
 cover "retire then fetch in one operation"
   walks[RETIRE_UNIT].phase = FETCH_READ & walks[RETIRE_UNIT].kind = RETIRE_FETCH;
+
+cover "header and grant of one peer in flight together"
+  exists c: context_t do exists d: context_t do
+    active(c) & active(d) & walks[c].peer = walks[d].peer
+    & walks[c].kind = HEADER & walks[d].kind = GRANT
+  end end;
+
+cover "hit behind the first unmatched entry"
+  exists c: context_t do
+    walks[c].phase = COMPARE & walks[c].kind = GRANT & walks[c].cur != peers[walks[c].peer].fu
+    & walks[c].word.tag = walks[c].tag & !walks[c].word.matched
+  end;
+
+cover "append links an old tail"
+  exists c: context_t do walks[c].phase = LINK_WRITE & walks[c].target = HEADERS end;
+
+cover "retire reads its next pointer"
+  walks[RETIRE_UNIT].phase = RETIRE_UNLINK;
 
