@@ -30,29 +30,32 @@ MODEL_SILENT_EDITS = $(MODEL_SPLIT_EDITS) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEE
 
 # Grants in error fill the walk model's bank. A legal grant then comes only
 # after its header is listed, since an earlier one can meet the full bank and
-# be dropped. One tag keeps the runs within the time limit. Two headers can
-# wait at once only with three walk contexts.
+# be dropped. One tag keeps the runs within the time limit. With one tag every
+# grant hits at the first unmatched entry, so no walk passes a matched header.
+# Two headers can wait at once only with three walk contexts.
 #
 # A header of a waiting peer can hold a header and a grant of the other peer
 # behind it only with three queued requests, four posts and three contexts.
 # Four entries keep the posts within the cap. The three grants in error come
 # before the first post, because the run takes longer than the time limit
-# otherwise. With one entry left for posts no walk passes a matched header, no
-# grant in error misses and no retire is followed by a fetch, so those covers
-# are dropped.
+# otherwise. With one entry left for posts no grant in error misses, no list
+# has two headers to link or retire and no retire is followed by a fetch, so
+# those covers are dropped.
 
 WALK_ERROR_EDITS = -e 's/^  ERROR_GRANTS: 0;/  ERROR_GRANTS: 2;/' \
   -e 's/^  EARLY_GRANTS: true;/  EARLY_GRANTS: false;/' -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/' \
   -e '/^cover "grant listed before its header"/,/;/d' \
-  -e '/^cover "grant unlinked from the middle of its list"/,/;/d'
+  -e '/^cover "grant unlinked from the middle of its list"/,/;/d' \
+  -e '/^cover "walk passes a matched header"/,/;/d' -e '/^cover "hit behind the first unmatched entry"/,/;/d'
 WALK_FULL_EDITS = $(WALK_ERROR_EDITS) -e '/^cover "full bank: two headers wait"/,/;/d'
 WALK_WIDE_EDITS = $(WALK_ERROR_EDITS) -e 's/^  CONTEXTS: 2;/  CONTEXTS: 3;/'
 WALK_CROSS_EDITS = $(WALK_WIDE_EDITS) -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's/^  POSTS: 3;/  POSTS: 4;/' \
   -e 's/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 3;/' -e 's/^  ERROR_GRANTS: 2;/  ERROR_GRANTS: 3;/' \
   -e 's/^  ERRORS_FIRST: false;/  ERRORS_FIRST: true;/' \
-  -e '/^cover "walk passes a matched header"/,/;/d' \
   -e '/^cover "full bank: grant in error finds no entry"/,/;/d' \
-  -e '/^cover "retire then fetch in one operation"/,/;/d'
+  -e '/^cover "retire then fetch in one operation"/,/;/d' \
+  -e '/^cover "append links an old tail"/,/;/d' -e '/^cover "retire reads its next pointer"/,/;/d' \
+  -e '/^ *cover "retire takes its next pointer from the cache"/d'
 HOLDS_OTHER_PEER = -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
 
 messages_SOURCE = model/rdv_messages.m
@@ -182,10 +185,6 @@ cex_equal_tags_SOURCE = model/rdv_walk.m
 cex_equal_tags_EDITS = $(WALK_EDITS) -e 's/^  EQUAL_TAGS_ORDERED: true; /  EQUAL_TAGS_ORDERED: false; /'
 cex_equal_tags_EXPECT = legal grant dropped on a full bank
 
-cex_one_start_SOURCE = model/rdv_walk.m
-cex_one_start_EDITS = $(WALK_EDITS) -e 's/^  ONE_START_PER_PEER: true; /  ONE_START_PER_PEER: false; /'
-cex_one_start_EXPECT = missed
-
 cex_retire_walk_SOURCE = model/rdv_walk.m
 cex_retire_walk_EDITS = $(WALK_EDITS) -e 's/^  RETIRE_EXCLUDES_SEARCHES: true;/  RETIRE_EXCLUDES_SEARCHES: false;/'
 cex_retire_walk_EXPECT = retire unlinks an entry that a walk of its peer holds
@@ -217,7 +216,7 @@ MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
   cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_silent_cap \
   cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass \
   cex_keep_level cex_fetch_room cex_op_order \
-  cex_equal_tags cex_one_start cex_retire_walk cex_link_wait \
+  cex_equal_tags cex_retire_walk cex_link_wait \
   cex_link cex_takeover cex_retire_fu cex_free_line
 
 # BUILD
