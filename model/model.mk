@@ -57,6 +57,10 @@ WALK_CROSS_EDITS = $(WALK_WIDE_EDITS) -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's
   -e '/^cover "append links an old tail"/,/;/d' -e '/^cover "retire reads its next pointer"/,/;/d' \
   -e '/^ *cover "retire takes its next pointer from the cache"/d'
 HOLDS_OTHER_PEER = -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
+TWO_POSTS = -e 's/^  POSTS: 3; /  POSTS: 2; /'
+NO_LIVENESS = -e '/^liveness "every admitted post is retired"/,/;/d'
+NO_COVERS = -e '/^cover "/,/;/d' -e '/^ *cover "/d'
+RELAXED = -e 's/^  PEER_BUSY: true; /  PEER_BUSY: false; /'
 
 messages_SOURCE = model/rdv_messages.m
 messages_EDITS = $(HELD_BEHIND)
@@ -71,9 +75,11 @@ walk_EDITS = $(WALK_EDITS)
 walk_live_SOURCE = model/rdv_walk.m
 walk_live_EDITS = $(WALK_LIVE_EDITS)
 walk_full_SOURCE = model/rdv_walk.m
-walk_full_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER)
+walk_full_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) $(NO_LIVENESS)
+walk_full_live_SOURCE = model/rdv_walk.m
+walk_full_live_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) $(TWO_POSTS)
 walk_full_wide_SOURCE = model/rdv_walk.m
-walk_full_wide_EDITS = $(WALK_WIDE_EDITS) $(HOLDS_OTHER_PEER)
+walk_full_wide_EDITS = $(WALK_WIDE_EDITS) $(HOLDS_OTHER_PEER) $(NO_LIVENESS)
 walk_full_cross_SOURCE = model/rdv_walk.m
 walk_full_cross_EDITS = $(WALK_CROSS_EDITS)
 
@@ -126,13 +132,14 @@ cex_silent_cap_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  SILENT_POSTS: 1;/  SILENT_
 cex_silent_cap_EXPECT = deadlock
 
 cex_full_grant_SOURCE = model/rdv_walk.m
-cex_full_grant_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
+cex_full_grant_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) $(TWO_POSTS) \
   -e 's/^  GRANTS_PASS_WAITING: true;/  GRANTS_PASS_WAITING: false;/' \
   -e '/^cover "full bank: grant walks beside/,/;/d'
 cex_full_grant_EXPECT = every admitted post is retired
 
 cex_full_context_SOURCE = model/rdv_walk.m
-cex_full_context_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
+cex_full_context_EDITS = $(WALK_FULL_EDITS) $(NO_COVERS) \
+  -e 's/^  ERRORS_FIRST: false;/  ERRORS_FIRST: true;/' \
   -e 's/^  CONTEXT_RESERVE: true;/  CONTEXT_RESERVE: false;/'
 cex_full_context_EXPECT = every admitted post is retired
 
@@ -182,7 +189,7 @@ WALK_LIVE_EDITS = -e '/^cover "full bank: /,/;/d' -e 's/^  POSTS: 3; /  POSTS: 2
   -e '/^cover "two walks in flight"/,/;/d' -e '/^ *cover "header and grant start in one cycle"/d'
 
 cex_equal_tags_SOURCE = model/rdv_walk.m
-cex_equal_tags_EDITS = $(WALK_EDITS) -e 's/^  EQUAL_TAGS_ORDERED: true; /  EQUAL_TAGS_ORDERED: false; /'
+cex_equal_tags_EDITS = $(WALK_EDITS) $(RELAXED) -e 's/^  EQUAL_TAGS_ORDERED: true; /  EQUAL_TAGS_ORDERED: false; /'
 cex_equal_tags_EXPECT = legal grant dropped on a full bank
 
 cex_retire_walk_SOURCE = model/rdv_walk.m
@@ -190,7 +197,7 @@ cex_retire_walk_EDITS = $(WALK_EDITS) -e 's/^  RETIRE_EXCLUDES_SEARCHES: true;/ 
 cex_retire_walk_EXPECT = retire unlinks an entry that a walk of its peer holds
 
 cex_link_wait_SOURCE = model/rdv_walk.m
-cex_link_wait_EDITS = $(WALK_EDITS) -e 's/^  LINK_WAITS_FOR_WALKS: true; /  LINK_WAITS_FOR_WALKS: false; /'
+cex_link_wait_EDITS = $(WALK_EDITS) $(RELAXED) -e 's/^  LINK_WAITS_FOR_WALKS: true; /  LINK_WAITS_FOR_WALKS: false; /'
 cex_link_wait_EXPECT = lists of idle peers are well formed
 
 cex_link_SOURCE = model/rdv_walk.m
@@ -211,7 +218,7 @@ cex_free_line_EDITS = $(WALK_EDITS) -e 's/^  FREE_DROPS_LINE: true;/  FREE_DROPS
 cex_free_line_EXPECT = lists of idle peers are well formed
 
 MODEL_PASS = messages messages_split messages_silent messages_silent_park \
-  walk walk_live walk_full walk_full_wide walk_full_cross
+  walk walk_live walk_full walk_full_live walk_full_wide walk_full_cross
 MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
   cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_silent_cap \
   cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass \

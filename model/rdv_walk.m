@@ -26,6 +26,7 @@ const
   RETIRE_MOVES_FIRST_UNMATCHED: true;
   FREE_DROPS_LINE: true;
   WRITE_UPDATES_LINE: true;
+  PEER_BUSY: true;                -- one search of a peer on the lists at a time
   EQUAL_TAGS_ORDERED: true;       -- a header and a grant of one peer with equal tags
   ONE_START_PER_PEER: true;       -- at most one search of a peer starts a cycle
   RETIRE_EXCLUDES_SEARCHES: true;
@@ -391,14 +392,18 @@ begin
 end;
 
 -- Whether a search of peer p may run beside the operations of p in flight.
--- Searches of one kind run one at a time, and a header and a grant only
--- when their tags differ.
+-- Searches of one kind run one at a time. A header and a grant with
+-- different tags may run together unless the peer's busy bit is kept, as the
+-- RTL does.
 function search_clear(p: peer_t; kind: kind_t; t: tag_t): boolean;
 begin
   if RETIRE_EXCLUDES_SEARCHES & active(RETIRE_UNIT) & walks[RETIRE_UNIT].peer = p then
     return false;
   end;
   if WALK_WAITS_FOR_LINK & list_linking(p, kind = GRANT ? HEADERS : GRANTS) then
+    return false;
+  end;
+  if PEER_BUSY & exists c: context_t do active(c) & walks[c].peer = p end then
     return false;
   end;
   return forall c: context_t do
@@ -1134,7 +1139,7 @@ begin
   if !search_clear(r.peer, r.kind, r.tag) | held(i) then
     return false;
   end;
-  if ONE_START_PER_PEER & peer_started[r.peer] then
+  if (ONE_START_PER_PEER | PEER_BUSY) & peer_started[r.peer] then
     return false;
   end;
   for j: 0 .. QUEUE_DEPTH - 1 do
@@ -1240,7 +1245,7 @@ begin
   picks[0] := pick_request(HEADER);
   picks[1] := pick_request(GRANT);
   if picks[0] < QUEUE_DEPTH & picks[1] < QUEUE_DEPTH then
-    if ONE_START_PER_PEER & queue.q[picks[0]].peer = queue.q[picks[1]].peer then
+    if (ONE_START_PER_PEER | PEER_BUSY) & queue.q[picks[0]].peer = queue.q[picks[1]].peer then
       picks[1] := QUEUE_DEPTH;
     end;
   end;
@@ -1705,11 +1710,11 @@ cover "grant unlinked from the middle of its list"
 cover "retire then fetch in one operation"
   walks[RETIRE_UNIT].phase = FETCH_READ & walks[RETIRE_UNIT].kind = RETIRE_FETCH;
 
-cover "header and grant of one peer in flight together"
-  exists c: context_t do exists d: context_t do
-    active(c) & active(d) & walks[c].peer = walks[d].peer
-    & walks[c].kind = HEADER & walks[d].kind = GRANT
-  end end;
+invariant "one search of a busy peer in flight"
+  !PEER_BUSY
+  | forall c: context_t do forall d: context_t do
+      c = d | !active(c) | !active(d) | walks[c].peer != walks[d].peer
+    end end;
 
 cover "hit behind the first unmatched entry"
   exists c: context_t do
