@@ -41,6 +41,14 @@ MODEL_SILENT_EDITS = $(MODEL_SPLIT_EDITS) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEE
 # otherwise. With one entry left for posts no grant in error misses, no list
 # has two headers to link or retire and no retire is followed by a fetch, so
 # those covers are dropped.
+#
+# With three posts the liveness pass of walk_full proves too few states a
+# second to finish, so walk_full and walk_full_wide check safety alone and
+# walk_full_live checks liveness with two posts. cex_full_context needs three
+# live posts, so its grants in error come first, and its covers are removed
+# because one that is not hit would stop the run before its liveness pass.
+# The busy bit is dropped where the rule removed matters only when a header
+# and a grant of one peer run together.
 
 WALK_ERROR_EDITS = -e 's/^  ERROR_GRANTS: 0;/  ERROR_GRANTS: 2;/' \
   -e 's/^  EARLY_GRANTS: true;/  EARLY_GRANTS: false;/' -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/' \
@@ -87,8 +95,12 @@ walk_full_cross_EDITS = $(WALK_CROSS_EDITS)
 # Each one drops one rule of a model and must be reported with the property
 # given.
 
+# The record buffer has one entry in some, so that the two posts of the cap
+# can fill it.
+ONE_RECORD = -e 's/^  RECORD_ENTRIES: 2;/  RECORD_ENTRIES: 1;/'
+
 cex_fetch_SOURCE = model/rdv_messages.m
-cex_fetch_EDITS = -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
+cex_fetch_EDITS = $(HELD_BEHIND) $(ONE_RECORD) -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
 cex_fetch_EXPECT = deadlock
 
 cex_credit_SOURCE = model/rdv_messages.m
@@ -158,10 +170,6 @@ cex_full_pass_EDITS = $(WALK_CROSS_EDITS) \
   -e 's/^  GRANTS_PASS_ANY_WAIT: true;/  GRANTS_PASS_ANY_WAIT: false;/' \
   -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
 cex_full_pass_EXPECT = every admitted post is retired
-
-# The record buffer has one entry in these, so that the two posts of the
-# cap can fill it.
-ONE_RECORD = -e 's/^  RECORD_ENTRIES: 2;/  RECORD_ENTRIES: 1;/'
 
 cex_keep_level_SOURCE = model/rdv_messages.m
 cex_keep_level_EDITS = $(HELD_BEHIND) $(ONE_RECORD) -e 's/^  KEEP_LEVEL: 2; /  KEEP_LEVEL: 1; /'
