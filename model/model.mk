@@ -30,30 +30,45 @@ MODEL_SILENT_EDITS = $(MODEL_SPLIT_EDITS) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEE
 
 # Grants in error fill the walk model's bank. A legal grant then comes only
 # after its header is listed, since an earlier one can meet the full bank and
-# be dropped. One tag keeps the runs within the time limit. Two headers can
-# wait at once only with three walk contexts.
+# be dropped. One tag keeps the runs within the time limit. With one tag every
+# grant hits at the first unmatched entry, so no walk passes a matched header.
+# Two headers can wait at once only with three walk contexts.
 #
 # A header of a waiting peer can hold a header and a grant of the other peer
 # behind it only with three queued requests, four posts and three contexts.
 # Four entries keep the posts within the cap. The three grants in error come
 # before the first post, because the run takes longer than the time limit
-# otherwise. With one entry left for posts no walk passes a matched header, no
-# grant in error misses and no retire is followed by a fetch, so those covers
-# are dropped.
+# otherwise. With one entry left for posts no grant in error misses, no list
+# has two headers to link or retire and no retire is followed by a fetch, so
+# those covers are dropped.
+#
+# With three posts the liveness pass of walk_full proves too few states a
+# second to finish, so walk_full and walk_full_wide check safety alone and
+# walk_full_live checks liveness with two posts. cex_full_context needs three
+# live posts, so its grants in error come first, and its covers are removed
+# because one that is not hit would stop the run before its liveness pass.
+# The busy bit is dropped where the rule removed matters only when a header
+# and a grant of one peer run together.
 
 WALK_ERROR_EDITS = -e 's/^  ERROR_GRANTS: 0;/  ERROR_GRANTS: 2;/' \
   -e 's/^  EARLY_GRANTS: true;/  EARLY_GRANTS: false;/' -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/' \
   -e '/^cover "grant listed before its header"/,/;/d' \
-  -e '/^cover "grant unlinked from the middle of its list"/,/;/d'
+  -e '/^cover "grant unlinked from the middle of its list"/,/;/d' \
+  -e '/^cover "walk passes a matched header"/,/;/d' -e '/^cover "hit behind the first unmatched entry"/,/;/d'
 WALK_FULL_EDITS = $(WALK_ERROR_EDITS) -e '/^cover "full bank: two headers wait"/,/;/d'
 WALK_WIDE_EDITS = $(WALK_ERROR_EDITS) -e 's/^  CONTEXTS: 2;/  CONTEXTS: 3;/'
 WALK_CROSS_EDITS = $(WALK_WIDE_EDITS) -e 's/^  ENTRIES: 3;/  ENTRIES: 4;/' -e 's/^  POSTS: 3;/  POSTS: 4;/' \
   -e 's/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 3;/' -e 's/^  ERROR_GRANTS: 2;/  ERROR_GRANTS: 3;/' \
   -e 's/^  ERRORS_FIRST: false;/  ERRORS_FIRST: true;/' \
-  -e '/^cover "walk passes a matched header"/,/;/d' \
   -e '/^cover "full bank: grant in error finds no entry"/,/;/d' \
-  -e '/^cover "retire then fetch in one operation"/,/;/d'
+  -e '/^cover "retire then fetch in one operation"/,/;/d' \
+  -e '/^cover "append links an old tail"/,/;/d' -e '/^cover "retire reads its next pointer"/,/;/d' \
+  -e '/^ *cover "retire takes its next pointer from the cache"/d'
 HOLDS_OTHER_PEER = -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
+TWO_POSTS = -e 's/^  POSTS: 3; /  POSTS: 2; /'
+NO_LIVENESS = -e '/^liveness "every admitted post is retired"/,/;/d'
+NO_COVERS = -e '/^cover "/,/;/d' -e '/^ *cover "/d'
+RELAXED = -e 's/^  PEER_BUSY: true; /  PEER_BUSY: false; /'
 
 messages_SOURCE = model/rdv_messages.m
 messages_EDITS = $(HELD_BEHIND)
@@ -64,11 +79,15 @@ messages_silent_EDITS = $(MODEL_SILENT_EDITS)
 messages_silent_park_SOURCE = model/rdv_messages.m
 messages_silent_park_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  PARK_ENTRIES: 2;/  PARK_ENTRIES: 1;/'
 walk_SOURCE = model/rdv_walk.m
-walk_EDITS = -e '/^cover "full bank: /,/;/d'
+walk_EDITS = $(WALK_EDITS)
+walk_live_SOURCE = model/rdv_walk.m
+walk_live_EDITS = $(WALK_LIVE_EDITS)
 walk_full_SOURCE = model/rdv_walk.m
-walk_full_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER)
+walk_full_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) $(NO_LIVENESS)
+walk_full_live_SOURCE = model/rdv_walk.m
+walk_full_live_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) $(TWO_POSTS)
 walk_full_wide_SOURCE = model/rdv_walk.m
-walk_full_wide_EDITS = $(WALK_WIDE_EDITS) $(HOLDS_OTHER_PEER)
+walk_full_wide_EDITS = $(WALK_WIDE_EDITS) $(HOLDS_OTHER_PEER) $(NO_LIVENESS)
 walk_full_cross_SOURCE = model/rdv_walk.m
 walk_full_cross_EDITS = $(WALK_CROSS_EDITS)
 
@@ -76,8 +95,12 @@ walk_full_cross_EDITS = $(WALK_CROSS_EDITS)
 # Each one drops one rule of a model and must be reported with the property
 # given.
 
+# The record buffer has one entry in some, so that the two posts of the cap
+# can fill it.
+ONE_RECORD = -e 's/^  RECORD_ENTRIES: 2;/  RECORD_ENTRIES: 1;/'
+
 cex_fetch_SOURCE = model/rdv_messages.m
-cex_fetch_EDITS = -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
+cex_fetch_EDITS = $(HELD_BEHIND) $(ONE_RECORD) -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
 cex_fetch_EXPECT = deadlock
 
 cex_credit_SOURCE = model/rdv_messages.m
@@ -121,13 +144,14 @@ cex_silent_cap_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  SILENT_POSTS: 1;/  SILENT_
 cex_silent_cap_EXPECT = deadlock
 
 cex_full_grant_SOURCE = model/rdv_walk.m
-cex_full_grant_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
+cex_full_grant_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) $(TWO_POSTS) \
   -e 's/^  GRANTS_PASS_WAITING: true;/  GRANTS_PASS_WAITING: false;/' \
   -e '/^cover "full bank: grant walks beside/,/;/d'
 cex_full_grant_EXPECT = every admitted post is retired
 
 cex_full_context_SOURCE = model/rdv_walk.m
-cex_full_context_EDITS = $(WALK_FULL_EDITS) $(HOLDS_OTHER_PEER) \
+cex_full_context_EDITS = $(WALK_FULL_EDITS) $(NO_COVERS) \
+  -e 's/^  ERRORS_FIRST: false;/  ERRORS_FIRST: true;/' \
   -e 's/^  CONTEXT_RESERVE: true;/  CONTEXT_RESERVE: false;/'
 cex_full_context_EXPECT = every admitted post is retired
 
@@ -147,11 +171,68 @@ cex_full_pass_EDITS = $(WALK_CROSS_EDITS) \
   -e '/^cover "full bank: header of a waiting peer holds/,/;/d'
 cex_full_pass_EXPECT = every admitted post is retired
 
+cex_keep_level_SOURCE = model/rdv_messages.m
+cex_keep_level_EDITS = $(HELD_BEHIND) $(ONE_RECORD) -e 's/^  KEEP_LEVEL: 2; /  KEEP_LEVEL: 1; /'
+cex_keep_level_EXPECT = deadlock
+
+cex_fetch_room_SOURCE = model/rdv_messages.m
+cex_fetch_room_EDITS = $(MODEL_SPLIT_EDITS) $(MODEL_RENDEZVOUS_EDITS) \
+  -e 's/^  FETCH_RESERVES: true; /  FETCH_RESERVES: false; /'
+cex_fetch_room_EXPECT = record buffer overflow
+
+cex_op_order_SOURCE = model/rdv_messages.m
+cex_op_order_EDITS = $(MODEL_SPLIT_EDITS) $(MODEL_RENDEZVOUS_EDITS) $(ONE_RECORD) \
+  -e 's/^  OPS_IN_ORDER: true;/  OPS_IN_ORDER: false;/'
+cex_op_order_EXPECT = released descriptor carries its own grant record
+
+# Each of these drops one rule of the bank's appends, its next cache or the
+# order of one peer's operations from the walk model.
+
+# The liveness pass of rumur proves a few thousand states a second, so the
+# walk runs with three posts check deadlock but not liveness, and walk_live
+# checks liveness with two posts.
+WALK_EDITS = -e '/^cover "full bank: /,/;/d' -e 's/^  NOTE_CREDITS: 2;/  NOTE_CREDITS: 1;/' \
+  -e '/^liveness "every admitted post is retired"/,/;/d'
+WALK_LIVE_EDITS = -e '/^cover "full bank: /,/;/d' -e 's/^  POSTS: 3; /  POSTS: 2; /' \
+  -e '/^cover "two walks in flight"/,/;/d' -e '/^ *cover "header and grant start in one cycle"/d'
+
+cex_equal_tags_SOURCE = model/rdv_walk.m
+cex_equal_tags_EDITS = $(WALK_EDITS) $(RELAXED) -e 's/^  EQUAL_TAGS_ORDERED: true; /  EQUAL_TAGS_ORDERED: false; /'
+cex_equal_tags_EXPECT = legal grant dropped on a full bank
+
+cex_retire_walk_SOURCE = model/rdv_walk.m
+cex_retire_walk_EDITS = $(WALK_EDITS) -e 's/^  RETIRE_EXCLUDES_SEARCHES: true;/  RETIRE_EXCLUDES_SEARCHES: false;/'
+cex_retire_walk_EXPECT = retire unlinks an entry that a walk of its peer holds
+
+cex_link_wait_SOURCE = model/rdv_walk.m
+cex_link_wait_EDITS = $(WALK_EDITS) $(RELAXED) -e 's/^  LINK_WAITS_FOR_WALKS: true; /  LINK_WAITS_FOR_WALKS: false; /'
+cex_link_wait_EXPECT = lists of idle peers are well formed
+
+cex_link_SOURCE = model/rdv_walk.m
+cex_link_EDITS = $(WALK_EDITS) -e 's/^  LINK_WITHOUT_RESERVATION: true;/  LINK_WITHOUT_RESERVATION: false;/'
+cex_link_EXPECT = lists of idle peers are well formed
+
+cex_takeover_SOURCE = model/rdv_walk.m
+cex_takeover_EDITS = $(WALK_EDITS) -e 's/^  TAKEOVER_LINKS_RESERVATION: true;/  TAKEOVER_LINKS_RESERVATION: false;/'
+cex_takeover_EXPECT = lists of idle peers are well formed
+
+cex_retire_fu_SOURCE = model/rdv_walk.m
+cex_retire_fu_EDITS = $(WALK_EDITS) -e 's/^  RETIRE_MOVES_FIRST_UNMATCHED: true;/  RETIRE_MOVES_FIRST_UNMATCHED: false;/'
+cex_retire_fu_EXPECT = access to an entry outside the lists of its peer
+
+cex_free_line_SOURCE = model/rdv_walk.m
+cex_free_line_EDITS = $(WALK_EDITS) -e 's/^  FREE_DROPS_LINE: true;/  FREE_DROPS_LINE: false;/' \
+  -e 's/^  WRITE_UPDATES_LINE: true;/  WRITE_UPDATES_LINE: false;/'
+cex_free_line_EXPECT = lists of idle peers are well formed
+
 MODEL_PASS = messages messages_split messages_silent messages_silent_park \
-  walk walk_full walk_full_wide walk_full_cross
+  walk walk_live walk_full walk_full_live walk_full_wide walk_full_cross
 MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
   cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_silent_cap \
-  cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass
+  cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass \
+  cex_keep_level cex_fetch_room cex_op_order \
+  cex_equal_tags cex_retire_walk cex_link_wait \
+  cex_link cex_takeover cex_retire_fu cex_free_line
 
 # BUILD
 # $(1) is the configuration name.
