@@ -144,3 +144,100 @@ order), and the sign-off bench check 261 and 91 at its own seed.
 Not checked: layout, timing after placement, equivalence, and the area
 against the outline, which leaves about 370 um2 a partition where the bank
 needs 1,114 um2 more.
+
+Next cache and one-cycle retire with the kept records
+-----------------------------------------------------
+
+With the release keeping the records of slots notified behind the head and
+sending with 6 operation credits, retires now follow their matches closely.
+The base bank gives ``partition_match_permille`` 513 at the sign-off seed
+and 512 over seeds 1 to 8, with the tag SRAM of the busier bank enabled in
+770 of every thousand cycles and the data SRAM in 513, which is 3 tag
+accesses a post. We brought the next cache of attempt 1 (8 lines a bank)
+and the one-cycle retire back onto the current RTL and measured them in the
+top testbench with the SRAM probes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - ``rdv_match`` cells, um2
+     - sign-off seed
+     - mean, seeds 1 to 8
+     - random order, mean
+     - tag and data SRAM, busier bank (per thousand)
+     - unit run ``full``, seeds 1 to 40
+   * - base
+     - 31,534, 6,339
+     - 513
+     - 512
+     - 120
+     - 768, 512
+     - all pass
+   * - next cache, retire by the unlink step
+     - 32,234, 6,520
+     - 563
+     - 562
+     - 117
+     - 562, 562
+     - seed 35 fails
+   * - next cache and one-cycle retire
+     - 32,987, 6,538
+     - 603
+     - 604
+     - 113
+     - 604, 604
+     - seeds 3, 17 and 20 fail
+
+The cache now hits on nearly every retire, so each post costs exactly 2 tag
+and 2 data accesses. The cache adds 181 um2 and 10% of throughput, the
+one-cycle retire 18 um2 and another 7%. The random-order figure does not
+move, since there the walks are the limit. Synthesis estimates the clock at
+1,250 ps met with 2 ps to spare for the whole attempt (8 ps for the base)
+and missed by 92 ps for the cache alone.
+
+Both variants fail the unit run ``full`` on some seeds, which the base
+passes on all 40. The registered run ``+test=full +seed=3`` fails with the
+whole attempt. The partition goes idle with bank 0 holding 256 entries,
+247 of them unmatched headers, and the testbench still holds those headers
+as waiting for room, so it sends no grant for them:
+
+.. code-block:: text
+
+   ERROR cycle 55792 [full bank traffic] nothing returned for 3000 cycles with requests outstanding
+   ERROR cycle 88369 [full bank traffic] 247 headers still listed after 30000 cycles of drain
+
+A check of every valid cache line against its SRAM word, and of every
+cached retire against the head's word, found no difference, so the lines
+are right and the fault lies in the changed timing of retires in a full
+bank. It is not yet known whether the partition lists a header that it
+should hold back or the testbench's room count is late by the cycle that a
+retire without a tag read saves. Neither part was kept.
+
+Port counters of partition 0 in the capacity window of the base (10,000
+cycles, sign-off seed) show that the partition is not the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Cycles
+   * - header queue full, not taken
+     - 86 (31 no idle context, 18 lost to the grant, 35 peer held)
+   * - grant queue full, not taken
+     - 74 (25 no idle context, 18 lost to the header)
+   * - header and grant taken
+     - 5,141 and 5,139
+   * - all four walk contexts busy
+     - 2,028
+   * - notification credits at 0
+     - 1,963, with a notification waiting in 1,096
+   * - operation queue full
+     - 0
+
+The input queues are full in fewer than 5% of the cycles, so headers and
+grants reach the partition at about 0.51 a cycle, although the testbench
+offers a header in 9,340 of 10,000 cycles. The limit lies upstream, between
+the testbench's offer and the partition's queues (ingress and slot credits),
+and was not traced further. A deeper queue or more notification credits
+would not raise the figure.
