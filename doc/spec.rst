@@ -199,9 +199,11 @@ given under Release partition.
      - 3
      - headers taken and not yet in the post count
    * - ``REQ_CREDITS``
-     - 4
-     - requests in flight per channel and partition, enough for the band
-       round trip of about four cycles
+     - 8
+     - requests in flight per channel and partition, and the depth of the
+       partition's header and grant queues. The credit loop is four cycles
+       with no wait in the queue and averaged 7.5 under full load with 4
+       credits
    * - ``NOTE_CREDITS``
      - 2
      - merge FIFO places per partition
@@ -384,6 +386,9 @@ it starts and ends there, and the peer stays busy until it ends.
   record, and a retire of an empty list is ignored and gives no
   ``post_done``. Both come only from protocol errors. An operation of
   another peer may start in the cycle in which a retire unlinks its head.
+- The header and grant queues hold eight requests each, one for each request
+  credit of the ingress. The partition repeats the depth as ``REQ_DEPTH``,
+  because it is built without the package.
 - The operation queue holds six retire and fetch messages, so the release
   may send with up to six credits.
 - A search of a peer waits while another list operation of that peer is in

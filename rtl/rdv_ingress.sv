@@ -97,13 +97,13 @@ module rdv_ingress
   logic        skid_load;
   logic        dec_valid_next;
   logic        skid_valid_next;
-  logic [2:0]  hdr_credits_q [PARTITIONS];
+  logic [3:0]  hdr_credits_q [PARTITIONS];
   logic        dec_credit_ok;
 
   // An eager header may be parked, which sends it to its partition, so every
   // header waits for a request credit before its decision.
   assign dec_part = partition_of(dec_peer_q);
-  assign dec_credit_ok = hdr_credits_q[dec_part] != 3'd0;
+  assign dec_credit_ok = hdr_credits_q[dec_part] != 4'd0;
   assign dec_advance = dec_valid_q & dec_credit_ok & (!dec_eager_q | (!dec_stale_q & !credit_hold));
   assign dec_stay = dec_valid_q & !dec_advance;
   assign dec_load_skid = !dec_stay & skid_valid_q;
@@ -286,12 +286,12 @@ module rdv_ingress
     for (int part = 0; part < PARTITIONS; part++) begin
       if (!rst_n) begin
         hdr_valid_q[part] <= 1'b0;
-        hdr_credits_q[part] <= 3'(REQ_CREDITS);
+        hdr_credits_q[part] <= 4'(REQ_CREDITS);
       end else begin
         hdr_valid_q[part] <= hdr_send & (dec_part == part[1:0]);
         hdr_credits_q[part] <= hdr_credits_q[part]
-                             - {2'd0, hdr_send & (dec_part == part[1:0])}
-                             + {2'd0, hdr_credit[part]};
+                             - {3'd0, hdr_send & (dec_part == part[1:0])}
+                             + {3'd0, hdr_credit[part]};
       end
     end
   end
@@ -369,10 +369,10 @@ module rdv_ingress
   logic        g0_load_port;
   logic        g1_load;
   logic        g1_valid_next;
-  logic [2:0]  grant_credits_q [PARTITIONS];
+  logic [3:0]  grant_credits_q [PARTITIONS];
 
   assign g0_part = partition_of(g0_peer_q);
-  assign g0_advance = g0_valid_q & (grant_credits_q[g0_part] != 3'd0);
+  assign g0_advance = g0_valid_q & (grant_credits_q[g0_part] != 4'd0);
   assign g0_stay = g0_valid_q & !g0_advance;
   assign g0_load_skid = !g0_stay & g1_valid_q;
   assign g0_load_port = !g0_stay & !g1_valid_q & grant_take;
@@ -432,12 +432,12 @@ module rdv_ingress
     for (int part = 0; part < PARTITIONS; part++) begin
       if (!rst_n) begin
         grant_valid_q[part] <= 1'b0;
-        grant_credits_q[part] <= 3'(REQ_CREDITS);
+        grant_credits_q[part] <= 4'(REQ_CREDITS);
       end else begin
         grant_valid_q[part] <= g0_advance & (g0_part == part[1:0]);
         grant_credits_q[part] <= grant_credits_q[part]
-                               - {2'd0, g0_advance & (g0_part == part[1:0])}
-                               + {2'd0, grant_credit[part]};
+                               - {3'd0, g0_advance & (g0_part == part[1:0])}
+                               + {3'd0, grant_credit[part]};
       end
     end
   end
@@ -513,9 +513,9 @@ module rdv_ingress
     post_count_cap: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
       post_count_q[part] <= 9'(POST_CAP));
     header_credit_range: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
-      hdr_credits_q[part] <= 3'(REQ_CREDITS));
+      hdr_credits_q[part] <= 4'(REQ_CREDITS));
     grant_credit_range: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
-      grant_credits_q[part] <= 3'(REQ_CREDITS));
+      grant_credits_q[part] <= 4'(REQ_CREDITS));
   end
 
   header_skid_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)

@@ -41,21 +41,25 @@ module rdv_match #(
 
   localparam int SOURCES = WALK_CONTEXTS + 1;
 
+  // The partition is built without the package, so the depth of the request
+  // queues is repeated here and must equal REQ_CREDITS of rdv_pkg.
+  localparam int REQ_DEPTH = 8;
+
   // INPUT QUEUES
-  logic [3:0]       hdr_queued;
-  logic [3:0][47:0] hdr_entry;
-  logic [3:0]       hdr_landing;
-  logic             hdr_take;
-  logic [3:0]       grant_queued;
-  logic [3:0][93:0] grant_entry;
-  logic [3:0]       grant_landing;
+  logic [REQ_DEPTH-1:0]       hdr_queued;
+  logic [REQ_DEPTH-1:0][47:0] hdr_entry;
+  logic [REQ_DEPTH-1:0]       hdr_landing;
+  logic                       hdr_take;
+  logic [REQ_DEPTH-1:0]       grant_queued;
+  logic [REQ_DEPTH-1:0][93:0] grant_entry;
+  logic [REQ_DEPTH-1:0]       grant_landing;
   logic             grant_take;
   logic [5:0]       op_queued;
   logic [5:0][7:0]  op_entry;
   logic             op_take;
 
   rdv_match_queue #(
-    .DEPTH (4),
+    .DEPTH (REQ_DEPTH),
     .WIDTH (48)
   ) u_hdr_queue (
     .clk       (clk),
@@ -69,7 +73,7 @@ module rdv_match #(
   );
 
   rdv_match_queue #(
-    .DEPTH (4),
+    .DEPTH (REQ_DEPTH),
     .WIDTH (94)
   ) u_grant_queue (
     .clk       (clk),
@@ -116,25 +120,25 @@ module rdv_match #(
   // ARRIVAL ORDER OF HEADERS AND GRANTS
   // Bit [h][g] is set when header entry h came in no later than grant entry g.
   // Only a header and a grant of one peer with equal tags keep that order.
-  logic [3:0][3:0] older_q;
-  logic [4:0][4:0] older_wide;
-  logic [3:0][3:0] older_d;
-  logic            hdr_blocked;
-  logic            grant_blocked;
+  logic [REQ_DEPTH-1:0][REQ_DEPTH-1:0] older_q;
+  logic [REQ_DEPTH:0][REQ_DEPTH:0]     older_wide;
+  logic [REQ_DEPTH-1:0][REQ_DEPTH-1:0] older_d;
+  logic                                hdr_blocked;
+  logic                                grant_blocked;
 
   always_comb begin
     older_wide = '0;
-    for (int h = 0; h < 4; h++) begin
-      for (int g = 0; g < 4; g++) begin
+    for (int h = 0; h < REQ_DEPTH; h++) begin
+      for (int g = 0; g < REQ_DEPTH; g++) begin
         older_wide[h][g] = older_q[h][g];
       end
     end
   end
 
   always_comb begin
-    for (int h = 0; h < 4; h++) begin
-      for (int g = 0; g < 4; g++) begin
-        logic [4:0] row;
+    for (int h = 0; h < REQ_DEPTH; h++) begin
+      for (int g = 0; g < REQ_DEPTH; g++) begin
+        logic [REQ_DEPTH:0] row;
         logic       kept;
         row = hdr_take ? older_wide[h + 1] : older_wide[h];
         kept = grant_take ? row[g + 1] : row[g];
@@ -150,13 +154,13 @@ module rdv_match #(
   always_comb begin
     hdr_blocked = 1'b0;
     grant_blocked = 1'b0;
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 0; g < REQ_DEPTH; g++) begin
       if (grant_queued[g] && grant_entry[g][5:0] == hdr_head_peer && grant_entry[g][29:6] == hdr_head_tag
           && !older_q[0][g]) begin
         hdr_blocked = 1'b1;
       end
     end
-    for (int h = 0; h < 4; h++) begin
+    for (int h = 0; h < REQ_DEPTH; h++) begin
       if (hdr_queued[h] && hdr_entry[h][5:0] == grant_head_peer && hdr_entry[h][29:6] == grant_head_tag
           && older_q[h][0]) begin
         grant_blocked = 1'b1;

@@ -10,7 +10,7 @@ package rdv_pkg;
   localparam int BASE_ENTRIES   = 4;
 
   // CREDITS
-  localparam int REQ_CREDITS  = 4;
+  localparam int REQ_CREDITS  = 8;
   localparam int NOTE_CREDITS = 2;
   localparam int SLOT_CREDITS = 8;
 
