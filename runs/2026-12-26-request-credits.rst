@@ -121,3 +121,90 @@ at its own seed (512 and 106 before). The isolation figure moved from 804 to
 1 to 40.
 
 Not checked: placement, timing after placement and the equivalence check.
+
+Next cache and one-cycle retire with 8 credits
+----------------------------------------------
+
+We measured the next cache and the one-cycle retire of the match bank record
+again on top of the 8 credits, in scratch copies of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank, 8 credits
+     - sign-off seed
+     - mean, seeds 1 to 8
+     - random order, sign-off seed and mean
+     - tag and data SRAM, mean
+     - ``rdv_match`` cells, um2
+     - clock by estimate
+   * - base (as committed)
+     - 521
+     - 525
+     - 97, 121
+     - 788, 525
+     - 33,441, 6,656
+     - met by 2 ps
+   * - next cache, retire by the unlink step
+     - 596
+     - 547 (one seed at 400)
+     - 90, 110
+     - 550, 547
+     - 35,150, 6,886
+     - missed by 93 ps
+   * - next cache and one-cycle retire
+     - 631
+     - 607
+     - 135, 117
+     - 610, 607
+     - 35,117, 6,898
+     - missed by 94 ps
+
+Both together give 16% more throughput for 3.6% more area of ``rdv_match``,
+so by throughput for area they should go in. With the cache the rate is set
+by the notification credits (at 0 in 2,978 of 10,000 cycles, with a
+notification waiting in 2,517) and by grants waiting in the partition's
+queue, not by the SRAMs. Synthesis now misses the clock by about 93 ps with
+the cache, on a path from the grant queue to a clock gate and on one from a
+walk context's peer to another context's busy flag. All 12 top runs pass
+with both, ``latency_cycles`` 10.
+
+Hang of the unit run full
+-------------------------
+
+With the cache, ``+test=full +seed=3`` stops with bank 0 holding 256 entries,
+247 unmatched headers and 9 orphan grants. No walk context is busy or waiting,
+so the partition has nothing left to do, and the testbench sends no grant.
+The partition's state agrees with the testbench's own count (256 entries,
+no retire unconfirmed).
+
+We followed one header. Header 2338 (peer 32, tag ``d4ffc0``) was sent at
+cycle 21,001, when the testbench counted 256 entries and 2 unconfirmed
+retires, so it was marked as sent without room. It waited for an entry in
+walk context 2 from cycle 21,122 and was listed at cycle 21,127 when a
+retire freed one. It was still marked at the stall at cycle 55,792, at the
+head of its peer's list and never granted.
+
+The fault is in the testbench. It holds back the grant of a header marked as
+sent without room until ``room()`` is seen, which needs fewer than 256
+entries counted. In an overflowing bank every freed entry is taken again at
+once by a new header, sent under the rule that allows up to two headers
+beyond the bank's size, so a count below 256 is rare (6 cycles between cycles
+21,000 and 22,600 in this run) and the marks are cleared only when a grant
+draw happens to fall in one of them. Unmarked headers are granted, matched
+and retired, marked ones take their places, and once every unmatched header
+in the full bank is marked no grant is sent again. A retire that completes
+sooner, as with the cache, shortens those windows, which is why the base
+rarely meets the case. A header can only be waiting for an entry while more
+than 256 entries are counted, so the mark can be cleared as soon as
+``entries + unconfirmed`` is at most 256 (``<=`` in place of the ``<`` of
+``room()`` in ``pick_owed``).
+
+With that one comparison changed in a copy of the testbench, the base with 8
+credits, the cache alone and the cache with the one-cycle retire pass the ten
+registered unit runs and ``full`` at seeds 1 to 40. With the testbench as it
+stands, ``full`` fails at seed 35 with the cache alone and at seeds 3, 17,
+20, 33 and 34 with the cache and the one-cycle retire.
+
+Neither is kept yet. They wait for the testbench change, and the clock miss
+must be closed before they go in.
