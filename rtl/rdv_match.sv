@@ -629,7 +629,7 @@ module rdv_match #(
   logic [WALK_CONTEXTS-1:0]         ctx_drop_req;
   logic [WALK_CONTEXTS-1:0]         ctx_drop_ok;
   logic [WALK_CONTEXTS-1:0]         ctx_dropped;
-  logic [WALK_CONTEXTS-1:0][120:0]  ctx_cmd;
+  logic [WALK_CONTEXTS-1:0][129:0]  ctx_cmd;
   logic [WALK_CONTEXTS-1:0][64:0]   ctx_update;
   logic [SOURCES-1:0]               note_req;
   logic [SOURCES-1:0]               note_ack;
@@ -716,7 +716,9 @@ module rdv_match #(
   end
 
   // RETIRE AND FETCH UNIT
-  logic [1:0][120:0] op_cmd;
+  logic [1:0][129:0] op_cmd;
+  logic [1:0]        lookup_hit;
+  logic [1:0][7:0]   lookup_next;
   logic              op_resume_peer;
 
   // A search that resumes this cycle takes its peer before the retire unit.
@@ -750,6 +752,8 @@ module rdv_match #(
     .data_hold       (op_data_hold),
     .hold_bank       (op_hold_bank),
     .cmd             (op_cmd),
+    .cached          (lookup_hit[op_head_peer[0]]),
+    .cached_next     (lookup_next[op_head_peer[0]]),
     .tag_rdata       (tag_rdata),
     .data_rdata      (data_rdata),
     .update_peer     (op_update_peer),
@@ -774,7 +778,7 @@ module rdv_match #(
   assign source_slot[WALK_CONTEXTS] = '0;
 
   // BANK BUSES
-  logic [1:0][120:0] bank_cmd;
+  logic [1:0][129:0] bank_cmd;
 
   always_comb begin
     bank_cmd = '0;
@@ -800,10 +804,12 @@ module rdv_match #(
   logic [1:0][7:0]  data_addr;
   logic [1:0][63:0] data_wdata;
   logic [1:0][1:0]  alloc;
+  logic [1:0]       cache_insert;
+  logic [1:0][7:0]  cache_next;
   logic [1:0]       free_en;
 
   for (genvar b = 0; b < 2; b++) begin : g_bus
-    assign {steal_take[b], alloc[b],
+    assign {cache_next[b], cache_insert[b], steal_take[b], alloc[b],
             data_wdata[b], data_addr[b], data_we[b], data_ce[b],
             tag_wdata[b], tag_addr[b], tag_we[b], tag_ce[b]} = bank_cmd[b];
     assign free_en[b] = op_free_en & (op_free_bank == b[0]);
@@ -826,7 +832,13 @@ module rdv_match #(
     .free_en      (free_en[0]),
     .free_addr    (op_free_addr),
     .spare_valid  (spare_valid[0]),
-    .spare        (spare[0])
+    .spare        (spare[0]),
+    .cache_insert (cache_insert[0]),
+    .cache_entry  (data_addr[0]),
+    .cache_next   (cache_next[0]),
+    .lookup_entry (op_list_head),
+    .lookup_hit   (lookup_hit[0]),
+    .lookup_next  (lookup_next[0])
   );
 
   rdv_match_bank u_bank1 (
@@ -846,7 +858,13 @@ module rdv_match #(
     .free_en      (free_en[1]),
     .free_addr    (op_free_addr),
     .spare_valid  (spare_valid[1]),
-    .spare        (spare[1])
+    .spare        (spare[1]),
+    .cache_insert (cache_insert[1]),
+    .cache_entry  (data_addr[1]),
+    .cache_next   (cache_next[1]),
+    .lookup_entry (op_list_head),
+    .lookup_hit   (lookup_hit[1]),
+    .lookup_next  (lookup_next[1])
   );
 
   // NOTIFICATIONS

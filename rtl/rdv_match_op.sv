@@ -24,7 +24,9 @@ module rdv_match_op (
   input  logic             slot_grant,
   output logic             data_hold,            // data SRAM kept for the fetch behind an unlink
   output logic             hold_bank,
-  output logic [1:0][120:0] cmd,
+  output logic [1:0][129:0] cmd,
+  input  logic             cached,               // the next cache holds the head
+  input  logic [7:0]       cached_next,
   input  logic [1:0][33:0] tag_rdata,
   input  logic [1:0][63:0] data_rdata,
 
@@ -62,29 +64,37 @@ module rdv_match_op (
   logic [63:0] record_q;
 
   // FIRST STAGE, FROM THE QUEUE HEAD
-  // The only entry of a list is retired without a read, since the list just
-  // empties. A fetch that finds no entry, which only a protocol error can
-  // cause, still gets a reply, with a zero record. An operation may start in
-  // the cycle of an unlink, unless it too would free an entry then.
+  // The head is retired at once when the list just empties or the next
+  // cache holds its next pointer (quick retire), and by a tag read otherwise.
+  // A fetch behind a quick retire reads the new head in the same cycle. A
+  // fetch that finds no entry, which only a protocol error can cause, still
+  // gets a reply, with a zero record. An operation may start in the cycle of
+  // an unlink, unless it too would free an entry or move a head pointer then.
   logic       single;
   logic       note_free;
   logic       ready;
+  logic       quick;
   logic       need_read;
   logic       need_data;
+  logic [7:0] fetch_addr;
   logic       retire_now;
+  logic       quick_now;
   logic       zero_note;
 
   assign single = list_head == list_tail;
   assign note_free = ~note_wait_q & ~note_fresh_q & ~note_held_q;
+  assign quick = retire & list_nonempty & ~single & cached;
   assign ready = valid & ~peer_busy & (~fetch | note_free)
-               & ~(unlink_q & retire & list_nonempty & single);
-  assign need_read = retire & list_nonempty & ~single;
-  assign need_data = fetch & list_nonempty & ~retire;
+               & ~(unlink_q & retire & list_nonempty & (single | cached));
+  assign need_read = retire & list_nonempty & ~single & ~cached;
+  assign need_data = fetch & list_nonempty & (~retire | quick);
+  assign fetch_addr = quick ? cached_next : list_head;
   assign claim = ready;
   assign tag_req = ready & need_read;
   assign data_req = ready & need_data;
   assign take = ready & (~(need_read | need_data) | slot_grant);
   assign retire_now = take & retire & list_nonempty & single;
+  assign quick_now = take & quick;
   assign zero_note = take & fetch & ~need_read & ~need_data;
   assign busy_set = take & need_read;
 
@@ -98,12 +108,12 @@ module rdv_match_op (
   assign hold_bank = unlink_peer_q[0];
 
   // SRAM COMMANDS
-  logic [120:0] unlink_cmd;
-  logic [120:0] start_cmd;
+  logic [129:0] unlink_cmd;
+  logic [129:0] start_cmd;
 
-  assign unlink_cmd = {3'd0, 64'd0, word_next, 1'b0, 1'b1, 44'd0} & {121{data_hold}};
-  assign start_cmd = {3'd0,
-                      {64'd0, list_head, 1'b0, 1'b1} & {74{take & need_data}},
+  assign unlink_cmd = {12'd0, 64'd0, word_next, 1'b0, 1'b1, 44'd0} & {130{data_hold}};
+  assign start_cmd = {12'd0,
+                      {64'd0, fetch_addr, 1'b0, 1'b1} & {74{take & need_data}},
                       {34'd0, list_head, 1'b0, 1'b1} & {44{take & need_read}}};
 
   always_comb begin
@@ -114,16 +124,16 @@ module rdv_match_op (
 
   // LIST UPDATE AND FREE
   assign update_peer = unlink_q ? unlink_peer_q : peer;
-  assign update_head_en = unlink_q;
-  assign update_head = word_next;
+  assign update_head_en = unlink_q | quick_now;
+  assign update_head = unlink_q ? word_next : cached_next;
   assign update_clear = retire_now;
-  assign update_fu_en = unlink_q & unlink_fu_q;
+  assign update_fu_en = unlink_q ? unlink_fu_q : (quick_now & list_fu_valid & (list_fu == list_head));
   assign update_fu = update_head;
   assign update_fu_valid = 1'b1;
-  assign free_en = unlink_q | retire_now;
+  assign free_en = unlink_q | retire_now | quick_now;
   assign free_bank = unlink_q ? unlink_peer_q[0] : peer[0];
   assign free_addr = unlink_q ? unlink_head_q : list_head;
-  assign retired = unlink_q | retire_now;
+  assign retired = unlink_q | retire_now | quick_now;
   assign busy_clr = unlink_q;
   assign busy_peer = unlink_peer_q;
 

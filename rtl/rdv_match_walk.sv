@@ -57,7 +57,7 @@ module rdv_match_walk (
   output logic             data_req,
   output logic             drop_req,
   output logic             dropped,
-  output logic [120:0]     cmd,
+  output logic [129:0]     cmd,
   output logic [64:0]      update,
   output logic [5:0]       peer,
   output logic             busy_clr,
@@ -386,8 +386,14 @@ module rdv_match_walk (
   end
 
   // Other users share the bank bus through an OR, so every field stays 0
-  // while its port is not used.
-  assign cmd = {steal,
+  // while its port is not used. A hit before the tail puts its next
+  // pointer into the next cache, at the entry of the data write.
+  logic cache_insert;
+
+  assign cache_insert = ((action == ACT_MATCH) | (action == ACT_MATCH_FIRST)) & ~last;
+  assign cmd = {word_next & {8{cache_insert}},
+                cache_insert,
+                steal,
                 alloc,
                 {data_wdata, data_addr, data_we, data_ce} & {74{data_ce}},
                 {tag_wdata, tag_addr, tag_we, tag_ce} & {44{tag_ce}}};
