@@ -3,11 +3,13 @@ set rtl_files [concat $rtl_dir/rdv_pkg.sv [lsort [glob $rtl_dir/rdv_match*.sv]] 
 set macro_masters {fakeram7_256x34 fakeram_256x64}
 
 # OUTLINE
-# Two 42 um SRAMs stack in each side column, which sets the height. The width
-# puts the synthesized cells, their scan flops and the SRAMs at the planned
-# share of the outline, which the floorplan log reports.
+# The partition stands between the top's north and south bands, about 15 um
+# each, which sets its height at 356 rows. The SRAM columns stack a 42 um tag
+# SRAM above a 42 um data SRAM with 12 um between them. The width puts the
+# synthesized cells, their scan flops and the SRAMs (about 6,950 um2) at 68%
+# of the core: 6,950 / 0.68 / 96.12 um = 106 um.
 set core_rows 356
-set core_sites 1800
+set core_sites 1960
 set core_margin_rows 4
 set core_margin_sites 20
 set planned_utilization 0.70
