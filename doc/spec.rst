@@ -142,49 +142,52 @@ allows 1.5 times that after synthesis.
      - Cause
    * - ``rdv_match``
      - 22,000
-     - 24,000
-     - ``WALK_CONTEXTS`` at 4, the value nearest the estimate, and the
-       full-bank rules
+     - 35,000
+     - ``WALK_CONTEXTS`` at 4, the full-bank rules, and the faster bank of
+       release 2.0: a first-unmatched pointer and a reservation per header
+       list (1,152 flip-flops), the next cache, and 8-entry header and grant
+       queues for the 8 request credits
    * - ``rdv_release``
      - 18,000
-     - 48,000
-     - per-peer and per-slot tables in flops (about 12,000 flip-flops)
+     - 51,000
+     - per-peer and per-slot tables in flops (about 13,800 flip-flops)
    * - ``huesca_rdv``, own logic
      - 12,000
-     - 8,000
+     - 10,500
      -
    * - placed in all, with repair, clock tree and taps
      - 118,000
-     - 174,000
-     - the release and scan
+     - 250,000
+     - the release, the faster bank and scan
 
-The RTL of release 1.2, with ``WALK_CONTEXTS`` at 4, gives these figures in
-the flow of release 1.3 (release run 1.3). The per-peer credit hold (design review, finding B) added about
-3,100 cells to the release (a parked-head bit per peer and its selects, the
-charge request queue) and 1,900 to the top's own logic (the park table, the
-charge request lane and the wider partition requests). The match partition
-came out 391 cells smaller than in release 1.1 although its header queue and
-walk contexts grew, which was not traced.
+The RTL of release 2.0 was frozen for the capacity goal (Match partition
+capacity for release 2.0, run record). Its first synthesis gave the counts
+below. The match partition grew by 12,362 cells and 1,673 um2 over the RTL of
+release 1.4: the bank of attempt 1 took 8,136 cells and 1,038 um2, the order
+rule 643 cells and 76 um2, the request credits and deeper queues 1,907 cells
+and 317 um2, and the next cache with the one-cycle retire 1,676 cells and 242
+um2. The release lost 178 cells and gained 43 um2, with 20 more flip-flops
+for the kept records and the operation credits.
 
-.. list-table:: Cell counts of the current flow
+.. list-table:: Cell counts at the RTL freeze of release 2.0
    :header-rows: 1
 
    * - Level
      - Synthesis (cells)
-     - Routed (cells)
-     - Utilization of the core after routing
+     - Synthesis (um2)
+     - Release 1.4 (cells)
    * - ``rdv_match``
-     - 22,751
-     - 24,836
-     - 77%
+     - 35,117
+     - 6,898
+     - 22,755
    * - ``rdv_release``
-     - 50,877
-     - 61,576
-     - 79%
+     - 50,703
+     - 11,694
+     - 50,881
    * - ``huesca_rdv``, own logic
-     - 10,177
-     - 14,676
+     - 10,229
      -
+     - 10,185
 
 The sizes of the top and the credit loops are below. The release's own are
 given under Release partition.
@@ -653,20 +656,19 @@ each peer's waiting headers in random order, each with a tag of its own, and
 gives ``partition_random_match_permille`` and ``partition_random_list_tenths``
 without a goal.
 
-The bank at RTL freeze granted its tag and data SRAM together to one user a
-cycle and spent 4 to 6 tag and 3 to 4 data accesses on a post. The run gave
-``partition_match_permille`` 196 and 90 in random order, with lists of 3.7
-headers, and the tag SRAM of the busier bank was enabled in 872 of every
-thousand cycles (Match partition capacity, run record). None of those
-accesses comes from the SRAMs themselves. The redesigned bank of attempt 1
-removed them as follows, and it is now built without its next cache.
+The bank of release 1.4 granted its tag and data SRAM together to one user
+a cycle and spent 4 to 6 tag and 3 to 4 data accesses on a post. The run
+gave ``partition_match_permille`` 196 and 90 in random order, with the tag
+SRAM of the busier bank enabled in 872 of every thousand cycles (Match
+partition capacity, run record). The bank of release 2.0 removes those
+accesses as follows.
 
 .. list-table:: Accesses of one rendezvous post in its bank (grant last, in posting order)
    :header-rows: 1
 
    * - Access
-     - Bank at RTL freeze
-     - Bank as built
+     - Release 1.4
+     - Release 2.0
      - How
    * - tag write of the new entry
      - 1
@@ -687,9 +689,9 @@ removed them as follows, and it is now built without its next cache.
      - a hit at the first unmatched entry moves that pointer on instead
    * - tag read of the retire
      - 1
-     - 1
-     - attempt 1 saved it on a hit in a next cache of 8 lines a bank, which
-       was left out
+     - 0 on a cache hit
+     - the walk that matched the entry put its next pointer into the bank's
+       next cache
    * - data write of the slot
      - 1
      - 1
@@ -700,37 +702,52 @@ removed them as follows, and it is now built without its next cache.
      -
    * - data read of a fetch
      - 0 or 1
-     - 0 or 1
-     - only when the release could not keep the record
+     - 0 in this run
+     - the release keeps the record of a slot notified behind its head
    * - ports
      - one user a cycle for both SRAMs
      - tag and data SRAM granted separately
      -
 
-Attempt 1 passed every bench run and gave 264, and 129 in random order. Its
-SRAMs were then enabled in only about 40% of the cycles, because the limit
-had moved to the release. Peers that fell behind built up matched posts that
-were not at the head of their list, the release kept no record for them, and
-each needed a fetch, which costs a second notification on the partition's
-one notification bus and a round trip. The attempt also needed 1,183 um2
-more cell area a partition, where the outline fixed at RTL freeze leaves
-about 370 um2 a partition within 54 +- 2% utilization, so it was not taken
-at first. It is now built for the later steps that remove the release's
-limits, without the next cache and the one-cycle retire on a cache hit,
-which gave no throughput for their 220 um2 (Match partition bank, attempt
-1 built, run record). Synthesis gives 30,891 cells and 6,263 um2 for
-``rdv_match`` (22,755 cells and 5,225 um2 before), more than the outline
-fixed at RTL freeze holds. The order rule of attempt 3, which lets a header
-and a grant of one peer pass each other when their tags differ, is built
-too and adds 75 um2.
+The steps were taken one at a time, each through the unit benches and the
+12 runs of the top testbench (Match partition capacity for release 2.0, run
+record).
 
-Even with those limits removed, one match a cycle is the bound of this data
-layout. At one match a cycle attempt 1 uses each SRAM of each bank in every
-cycle, since a header's tag word must be written once and read once and its
-data word must hold the slot and then the record. So the goal of 990 per
-thousand needs 99% occupancy of every SRAM of both banks, and the input
-queues and walk contexts absorb only short imbalances between the banks.
-The requirement is not met and stays listed as open.
+.. list-table:: Capacity run, release 1.4 and release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 2.0
+   * - ``partition_match_permille`` (goal 990 or more)
+     - 196
+     - 631
+   * - ``partition_random_match_permille``
+     - 90
+     - 135
+   * - ``partition_list_tenths``
+     - 37
+     - 38
+   * - tag SRAM enabled, busier bank, per thousand cycles
+     - 872
+     - 631
+   * - data SRAM enabled, busier bank, per thousand cycles
+     - 228
+     - 631
+
+At 631 a post costs exactly 2 tag and 2 data accesses, and the limit is the
+notification credits of the partition (``NOTE_CREDITS``), which stood at 0
+in 2,978 of the 10,000 cycles of the window with a notification waiting in
+2,517 of them. More credits need wider merges in the top and were not taken
+for release 2.0.
+
+Even with every such limit removed, one match a cycle is the bound of this
+data layout. A header's tag word must be written once and read once, and its
+data word must hold the slot and then the record, so at one match a cycle
+each SRAM of each bank is busy in every cycle. The goal of 990 per thousand
+needs 99% occupancy of every SRAM of both banks, and the input queues and
+walk contexts absorb only short imbalances between the banks. The
+requirement is not met and stays listed as open.
 
 The descriptor banks are the tight point. At one post a cycle both banks are
 always busy, so the release needs the allocator's bank alternation and
@@ -741,9 +758,12 @@ the arbiter's bank preference to reach the goal of 990 per thousand. The
 RTL freeze
 ==========
 
-The RTL is frozen at commit 6e4b79e. From there on a change of ``rtl/`` needs
-a reason from a report, a review or a failing test, named in its commit. The
-outline below is fixed with it.
+The RTL was first frozen at commit 6e4b79e, with the outline of release 1.4.
+It is frozen again at commit FREEZE for release 2.0, whose faster match bank
+is needed for the capacity goal (Match partition capacity for release 2.0,
+run record) and does not fit the first outline. From there on a change of
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit. The outline below is fixed with it.
 
 
 Floorplan
@@ -791,10 +811,13 @@ macro areas come from the platform LEFs.
      - 400
 
 The first estimate of 520 x 104 um rested on 118,000 estimated cells and no
-longer holds. With the content measured after routing at RTL freeze (about
-38,900 um2, four match partitions of 5,790 um2 each, the release's 13,400 um2
-and the top's own cells, taps and macros), 54% needs a core of 72,030 um2.
-The outline is fixed at:
+longer holds. Release 1.4 had a die of 607.14 x 121.23 um for about 38,900
+um2 of routed content. The RTL of release 2.0 adds about 1,700 um2 of
+synthesized cells to each match partition, and its routed content is 49,300
+um2: four match partitions of 8,006 um2, the release's 13,945 um2 and the
+top's own cells, taps and macros, 3,330 um2 (routed layouts of the RTL at its
+freeze, before release run 2.0). 54% of the core then needs 90,450 um2. The
+outline is fixed at:
 
 .. list-table::
    :header-rows: 1
@@ -802,11 +825,15 @@ The outline is fixed at:
    * - Figure
      - Value
    * - die
-     - 607.14 x 121.23 um, 73,604 um2
+     - 679.05 x 135.81 um, 92,222 um2
    * - core
-     - 604.98 x 119.07 um, 441 rows
+     - 676.89 x 133.65 um, 495 rows
    * - utilization after routing
-     - 54.8% (floorplan check on the routed top, release run 1.2)
+     - 54.5% (floorplan check on the routed top of the RTL at its freeze)
+
+The die is 18,618 um2 larger than the outline of release 1.4, whose area
+stands in the limits as ``die_area_um2`` (73,604 um2). That goal stays listed
+as open until the limits take the new outline.
 
 The strip also leaves room east of the sensor keep-out at 0.4 W for M2, M3
 and the release with their channels.
@@ -841,18 +868,19 @@ partitions, between the ring column and the release.
    * - south band
      - notifications, merge of M2 and M3, operations, scan pins at the west end
 
-A match partition is 91.26 x 88.29 um. It was planned with its content at
-about 70% of the outline, and its routed figures are given under Levels. Each
-side column stacks two 42 um SRAMs, the tag SRAM above the data SRAM, and
-that sets the height. Bank 0 takes the west column and bank 1 the east one. The platform SRAMs have their signal pins on M4 along one side edge,
-so the west column is mirrored and all pins face the logic in the middle, with
-a 2 um strip at the pins for hold buffers. The width puts the synthesized
-cells, their scan flops and the SRAMs at 70%. The release is 161.08 x
-113.13 um, with 411 rows of its own. It spans the top's core but for 11 rows
-at each end, where the top's buffers of the descriptor ports stand, and its
-routed content fills about 76% of its core. Its descriptor SRAMs face each other across a channel in
-its middle, and its link SRAMs stand at mid height of its side edges, all
-facing the logic.
+A match partition is 108.00 x 98.28 um, with 356 rows of its own, and leaves
+bands of about 18 um above and below it. Each side column stacks two 42 um
+SRAMs, the tag SRAM at the top and the data SRAM at the bottom, 12 um apart.
+Bank 0 takes the west column and bank 1 the east one. The platform SRAMs
+have their signal pins on M4 along one side edge, so the west column is
+mirrored and all pins face the logic in the middle, with a 2 um strip at the
+pins for hold buffers. The width puts the synthesized cells, their scan
+flops and the SRAMs at 68% of the core, and the routed content fills 79% of
+it. The release is 143.21 x 127.71 um, with 465 rows of its own. It spans
+the top's core but for 11 rows at each end, where the top's buffers of the
+descriptor ports stand, and its routed content fills about 79% of its core.
+Its descriptor SRAMs face each other across a channel in its middle, and its
+link SRAMs stand at mid height of its side edges, all facing the logic.
 
 Partitions take requests on their north face and send notifications from their
 south face.

@@ -91,16 +91,14 @@ proc read_corner_libraries {masters {corners ""}} {
 
 # OUTLINE
 # The die is a 5:1 strip whose core holds its content at 54%. The content
-# after routing is taken from the synthesized areas with the growth that
-# release 1.4 showed from the floorplan to routing (x1.115 for a match
-# partition, x1.19 for the release): four matches of 7,750 um2, the release
-# 13,940 um2 and the top's own cells, taps and macros about 2,150 um2, 47,090
-# um2 in all, so the core needs 87,200 um2. A die of 664.20 x 132.84 um gives
-# a core of 662.04 x 130.68 um, 484 rows, which the content fills to 54.4%.
-# The release is 11 rows shorter at each end, which leaves rows for the
-# buffers of the descriptor ports above and below it.
-set core_rows 484
-set core_sites 12260
+# after routing is 49,300 um2: four matches of 8,006 um2, the release 13,945
+# um2 and the top's own cells, taps and macros 3,330 um2 (routed layouts of
+# the RTL at its freeze), so the core needs 90,450 um2. A die of 679.05 x
+# 135.81 um gives a core of 676.89 x 133.65 um, 495 rows. The release is 11
+# rows shorter at each end, which leaves rows for the buffers of the
+# descriptor ports above and below it.
+set core_rows 495
+set core_sites 12535
 set core_margin_rows 4
 set core_margin_sites 20
 

@@ -3,7 +3,7 @@ set rtl_files [concat $rtl_dir/rdv_pkg.sv [lsort [glob $rtl_dir/rdv_match*.sv]] 
 set macro_masters {fakeram7_256x34 fakeram_256x64}
 
 # OUTLINE
-# The partition stands between the top's north and south bands, about 15 um
+# The partition stands between the top's north and south bands, about 18 um
 # each, which sets its height at 356 rows. The SRAM columns stack a 42 um tag
 # SRAM above a 42 um data SRAM with 12 um between them. The width puts the
 # synthesized cells, their scan flops and the SRAMs (about 6,950 um2) at 68%

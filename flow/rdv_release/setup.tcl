@@ -3,19 +3,19 @@ set rtl_files [concat $rtl_dir/rdv_pkg.sv [lsort [glob $rtl_dir/rdv_release*.sv]
 set macro_masters {fakeram7_256x34 fakeram_256x128}
 
 # OUTLINE
-# The release spans the top's core (484 rows, 130.68 um) but for 11 rows at
+# The release spans the top's core (495 rows, 133.65 um) but for 11 rows at
 # each end, where the top's port buffers of the host and wire descriptor
-# ports stand. Its die is 124.74 um tall, 454 rows inside its own margins.
+# ports stand. Its die is 127.71 um tall, 465 rows inside its own margins.
 # The outline keeps the placed share of release 1.4, whose synthesized area
 # of 11,651 um2 took a die of 18,223 um2: 11,694 um2 now takes 18,290 um2,
-# which is 146.6 um wide at this height.
-set core_rows 454
-set core_sites 2675
+# which is 143.2 um wide at this height.
+set core_rows 465
+set core_sites 2612
 set core_margin_rows 4
 set core_margin_sites 20
 set planned_utilization 0.70
 
-# The top's bands run above and below the match partitions, about 15 um
+# The top's bands run above and below the match partitions, about 18 um
 # each. The band ports keep to this height at the north and south ends of the
 # west face, so that the top's band logic meets them on a straight line.
 set band_height 14.0

@@ -1,0 +1,153 @@
+Match partition capacity for release 2.0
+========================================
+
+Release 2.0 takes the three attempts of the capacity record (Match partition
+capacity, run record) into the RTL, one step at a time, and two further
+levers that the port counters showed as the limit. Every step passed the
+match and release unit benches and the 12 runs of the top testbench before
+the next one. The testbench is the locked one of commit 538e89c, so the
+capacity run, its workload and its figures are the same as for release 1.4.
+
+Figures are from the top testbench in Verilator. The sign-off seed is the
+run without ``+seed``, as the sign-off command runs it, and the mean is over
+seeds 1 to 8. Occupancies are from a build with ``BENCH_PROBES`` defined, for
+the busier bank of partition 0, per thousand cycles of the capacity window.
+
+.. list-table:: ``partition_match_permille`` step by step
+   :header-rows: 1
+
+   * - Step
+     - Sign-off seed
+     - Mean, seeds 1 to 8
+     - Random order, sign-off seed
+     - Tag / data SRAM enabled
+     - Run record
+   * - bank at the earlier freeze (release 1.4)
+     - 196
+     - 160
+     - 90
+     - 872 / 228
+     - Match partition capacity
+   * - records of slots behind the head kept, 6 operation credits, on that
+       bank
+     - 285
+     - 264
+     - 112
+     - 945 / 289
+     - Release records kept behind the head
+   * - attempt 1's bank without its next cache, on the old release
+     - 262
+     - 256
+     - 123
+     - 388 / 379 (mean)
+     - Match partition bank
+   * - and the order of equal tags only
+     - 261
+     - 251
+     - 91
+     - 396 / 396 (seed 1)
+     - Match partition bank
+   * - both, with the release change
+     - 513
+     - 512
+     - 110
+     - 770 / 513
+     - Match partition bank
+   * - and 8 request credits
+     - 521
+     - 525
+     - 97
+     - 788 / 525
+     - Request credits
+   * - and the next cache with the one-cycle retire (as built)
+     - 631
+     - 607
+     - 135
+     - 631 / 631
+     - this record
+
+The last row is the RTL of release 2.0, measured from the merged tree
+(means of seeds 1 to 8: 619, 605, 609, 615, 582, 598, 626 and 601). The
+lists held 3.8 unmatched headers a peer in both parts of the run.
+
+Why each step
+-------------
+
+The release change came first in effect. With the bank at the earlier
+freeze it moved the figure to 285, and the tag SRAM stayed busy in about 90%
+of the cycles, so the old bank was again the limit. Attempt 1's bank halved
+the tag accesses of a post, but alone it gave 262, because the release's
+fetch loop then set the rate (two notifications and a round trip for every
+post matched behind its list's head). Together they gave 513.
+
+At 513 the partition's queues were full in under 5% of the cycles while the
+bench offered a header in 93% of them. A counter in a scratch build showed
+the ingress holding a header for partition 0 without a request credit in
+4,221 of the 10,000 cycles (grants 4,337), on a credit loop of 7.5 cycles on
+average. Four credits give at most 0.53 requests a cycle, which is the 513.
+Eight credits and 8-entry partition queues moved the limit into the
+partition for 317 um2 a partition (521).
+
+A post then cost 3 tag accesses, the third being the retire's read of the
+head's next pointer. The next cache, which the walk fills when it matches an
+entry, removes that read, and the one-cycle retire completes a retire on a
+cache hit without the second cycle. Both were left out of the first step,
+because with the old release the retires came long after the walk and
+missed the cache. With the release change they hit, and a post costs
+exactly 2 tag and 2 data accesses. The unit run ``full`` then hung at some
+seeds. The fault was in the unit bench, which cleared a header's
+sent-without-room mark only below 256 counted entries, so a full bank of
+marked headers got no grant. With that fixed, all ten unit runs pass, and
+``full`` passes at seeds 1 to 40.
+
+The order rule of attempt 3 gave nothing on its own here, since the busy bit
+still gives a peer one list operation at a time. It lets a header and a
+grant of one peer with different tags pass each other at the queue heads,
+and it lowered the random-order figure, as the capacity record found.
+
+What limits 631
+---------------
+
+With the next cache in, the notification credits of partition 0 were at 0 in
+2,978 of the 10,000 cycles, with a notification waiting in 2,517 of them
+(``NOTE_CREDITS`` is 2, the merge FIFO's places). That is the next lever. It
+was not taken for this release, because it changes the top's merges, which
+would need a new bench pass, layout and review of their own. At 631 the tag
+and data SRAMs of each bank are enabled in 631 of every thousand cycles, so
+the bound of this data layout (one match a cycle with every SRAM busy in
+every cycle) is still 1.6 times away.
+
+Area
+----
+
+.. list-table:: Synthesis of ``rdv_match``
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Area (um2)
+   * - bank at the earlier freeze
+     - 22,755
+     - 5,225
+   * - attempt 1's bank without its next cache
+     - 30,891
+     - 6,263
+   * - and the order of equal tags only
+     - 31,534
+     - 6,339
+   * - and 8 request credits
+     - 33,441
+     - 6,656
+   * - and the next cache with the one-cycle retire (as built)
+     - 35,117
+     - 6,898
+
+The release changed by 43 um2 (50,703 cells, 11,694 um2) and the top's own
+logic by 8 registers.
+
+Not checked here
+----------------
+
+These are RTL simulations. The layouts and the sign-off of the RTL as built
+are in release run 2.0. The notification credits were not changed or
+measured beyond the counter above.
