@@ -103,4 +103,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[extra_bench]]
 top = "rdv_match_tb"
 files = ["rtl/rdv_match.sv", "rtl/rdv_match_bank.sv", "rtl/rdv_match_free_map.sv", "rtl/rdv_match_op.sv", "rtl/rdv_match_peers.sv", "rtl/rdv_match_queue.sv", "rtl/rdv_match_walk.sv", "rtl/rdv_sram_256x34.sv", "rtl/rdv_sram_256x64.sv", "tests/bench/rdv_match_tb.sv"]
-plusargs = ["+test=directed", "+test=mixed +seed=1", "+test=contention +seed=2", "+test=full +seed=3", "+test=resets +seed=4", "+test=yield_order +seed=5", "+test=full_drain +seed=6", "+test=cross_peer +seed=7", "+test=eager_park +seed=8", "+test=tag_order +seed=9"]
+plusargs = ["+test=directed", "+test=mixed +seed=1", "+test=contention +seed=2", "+test=full +seed=3", "+test=resets +seed=4", "+test=yield_order +seed=5", "+test=full_drain +seed=6", "+test=cross_peer +seed=7", "+test=eager_park +seed=8", "+test=tag_order +seed=9", "+test=bank_lists +seed=10", "+test=bank_steal +seed=11"]

@@ -205,6 +205,7 @@ module rdv_match_tb;
   bit           skip_events;
   longint       probe_sent;
   int           probe_peer;
+  int           probe_walk;        // entries a probed grant passes before its hit
 
   // NEXT PORT VALUES
   bit        next_rst_n;
@@ -537,6 +538,7 @@ module rdv_match_tb;
     op_credits = OP_CREDITS;
     merge_fill = 0;
     probe_sent = 0;
+    probe_walk = 0;
   endfunction
 
   function automatic void report_notes();
@@ -613,9 +615,9 @@ module rdv_match_tb;
       fail($sformatf("notification peer %0d slot %0d for a header no longer listed", peer, slot));
     end
     if (probe_sent != 0 && peer == probe_peer) begin
-      if (cycle - probe_sent != NOTE_LATENCY) begin
+      if (cycle - probe_sent != NOTE_LATENCY + probe_walk) begin
         fail($sformatf("notification of peer %0d came %0d edges after its request, expected %0d",
-                       peer, cycle - probe_sent, NOTE_LATENCY));
+                       peer, cycle - probe_sent, NOTE_LATENCY + probe_walk));
       end
       probe_sent = 0;
       probes_checked++;
@@ -2641,6 +2643,475 @@ module rdv_match_tb;
     apply_reset(2, 1'b0);
   endtask
 
+  // INTERNAL PROBES
+  // The netlist keeps no internal names, so the probes are left out when the
+  // cell models are compiled (FUNCTIONAL), and the checks that need them are
+  // skipped there. The cases below start from reset, so the entries they
+  // reach are the same in every build.
+`ifdef FUNCTIONAL
+  localparam bit PROBES = 1'b0;
+`else
+  localparam bit PROBES = 1'b1;
+`endif
+
+  int     steals[2];
+  longint taken_cycle[PEERS];      // last reservation of each peer taken by another
+  longint append_cycle[PEERS];     // last change of each header list tail
+  longint start_cycle[PEERS];      // last header search of each peer to start
+
+`ifndef FUNCTIONAL
+  always @(posedge clk) begin : bank_probe
+    int peer;
+
+    if (rst_n === 1'b1) begin
+      for (int b = 0; b < 2; b++) begin
+        if (dut.steal_take[b]) begin
+          steals[b]++;
+          taken_cycle[dut.steal_peer[b]] = cycle;
+        end
+        if (dut.u_peers.update_header_tail_en[b]) begin
+          peer = int'(dut.u_peers.update_peer[b]);
+          append_cycle[peer] = cycle;
+        end
+      end
+      if (dut.hdr_start) begin
+        start_cycle[dut.hdr_lookup_peer] = cycle;
+      end
+    end
+  end
+`endif
+
+  function automatic bit [8:0] reservation(int peer);
+`ifndef FUNCTIONAL
+    return {dut.u_peers.reserve_valid_q[peer], dut.u_peers.reserve_q[peer]};
+`else
+    return '0;
+`endif
+  endfunction
+
+  function automatic bit [8:0] first_unmatched(int peer);
+`ifndef FUNCTIONAL
+    return {dut.u_peers.first_unmatched_valid_q[peer], dut.u_peers.first_unmatched_q[peer]};
+`else
+    return '0;
+`endif
+  endfunction
+
+  function automatic bit [7:0] header_head(int peer);
+`ifndef FUNCTIONAL
+    return dut.u_peers.header_head_q[peer];
+`else
+    return '0;
+`endif
+  endfunction
+
+  function automatic bit [7:0] header_tail(int peer);
+`ifndef FUNCTIONAL
+    return dut.u_peers.header_tail_q[peer];
+`else
+    return '0;
+`endif
+  endfunction
+
+  function automatic bit [33:0] tag_word(int bank, bit [7:0] entry);
+`ifndef FUNCTIONAL
+    return (bank == 0) ? dut.u_bank0.u_tag.u_macro.memory[entry] : dut.u_bank1.u_tag.u_macro.memory[entry];
+`else
+    return '0;
+`endif
+  endfunction
+
+  function automatic bit [1:0] spares_ready(int bank);
+`ifndef FUNCTIONAL
+    return dut.spare_valid[bank];
+`else
+    return '0;
+`endif
+  endfunction
+
+  function automatic void reached(bit condition, string what);
+    if (PROBES && !condition) begin
+      fail({"case not reached: ", what});
+    end
+  endfunction
+
+  function automatic int peer_of(int bank, int index);
+    return 2 * index + bank;
+  endfunction
+
+  // BANK CASES
+  // A header matched where the walk starts keeps an unflagged tag word. Its
+  // retire frees the entry, which then becomes the reservation that the tail
+  // of another list links to. A grant with the old tag must stop at the tail.
+  task automatic scenario_old_word(int bank);
+    int        owner;
+    int        peer;
+    bit [23:0] old_tag;
+    bit [23:0] tags[2];
+    bit [7:0]  old_entry;
+    bit [33:0] word;
+
+    begin_scenario($sformatf("old word behind the tail in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    owner = peer_of(bank, 3);
+    peer = peer_of(bank, 5);
+    old_tag = random_tag();
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+    end
+    plan_header(owner, old_tag, 9'($urandom));
+    settle(20);
+    old_entry = header_tail(owner);
+    plan_grant(owner, old_tag, random_record());
+    settle(20);
+    plan_op(owner, 1'b1, 1'b0);
+    settle(20);
+
+    plan_header(peer, tags[0], 9'($urandom));
+    settle(20);
+    plan_header(peer, tags[1], 9'($urandom));
+    settle(20);
+    word = tag_word(bank, old_entry);
+    reached(reservation(peer) == {1'b1, old_entry} && tag_word(bank, header_tail(peer)) [31:24] == old_entry
+            && word[23:0] == old_tag && !word[32], "reservation holding an unmatched word with the grant's tag");
+
+    // the grant misses and is listed, then a header takes it over
+    plan_grant(peer, old_tag, random_record());
+    settle(20);
+    plan_header(peer, old_tag, 9'($urandom));
+    plan_grant(peer, tags[0], random_record());
+    plan_grant(peer, tags[1], random_record());
+    settle(20);
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b1);
+    plan_op(peer, 1'b1, 1'b0);
+    settle(40);
+  endtask
+
+  // A grant hits the first unmatched entry, which is the tail, so the list
+  // has no unmatched entry left. The next header must become the first
+  // unmatched entry, or the next grant with the same tag would hit the old
+  // entry again, whose tag word carries no matched flag. With stolen set the
+  // list's reservation is taken first by an append of another peer in the
+  // full bank, so the next header goes on the slow path.
+  task automatic scenario_tail_hit(int bank, bit stolen);
+    int        owner;
+    int        thief;
+    int        filler;
+    bit [23:0] tags[2];
+
+    begin_scenario($sformatf("hit at the tail in bank %0d, reservation %s", bank, stolen ? "taken" : "kept"));
+    apply_reset(3, 1'b0);
+    orphan_limit = BANK_ENTRIES;
+    owner = peer_of(bank, 2);
+    thief = peer_of(bank, 6);
+    filler = peer_of(bank, 9);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+    end
+    plan_header(owner, tags[0], 9'($urandom));
+    settle(20);
+    plan_grant(owner, tags[0], random_record());
+    settle(20);
+    plan_header(owner, tags[1], 9'($urandom));
+    settle(20);
+    if (stolen) begin
+      fill_bank(bank, filler, 1);
+      plan_grant(thief, {ORPHAN_MARK, 20'($urandom)}, random_record(), .orphan(1'b1));
+      settle(40);
+    end
+    reached(first_unmatched(owner) == {1'b1, header_tail(owner)} && reservation(owner)[8] == !stolen,
+            "first unmatched entry at the tail");
+
+    plan_grant(owner, tags[1], random_record());
+    settle(20);
+    reached(!first_unmatched(owner)[8], "list without an unmatched entry");
+    if (stolen) begin
+      plan_op(owner, 1'b1, 1'b0);
+      settle(40);
+    end
+    plan_header(owner, tags[1], 9'($urandom));
+    settle(20);
+    plan_grant(owner, tags[1], random_record());
+    settle(20);
+    if (!stolen) begin
+      plan_op(owner, 1'b1, 1'b0);
+    end
+    plan_op(owner, 1'b1, 1'b1);
+    plan_op(owner, 1'b1, 1'b0);
+    settle(40);
+    orphan_limit = 24;
+  endtask
+
+  // A hit further on flags the second header, and a hit at the first moves
+  // the first unmatched pointer onto it. The second header is then retired
+  // while the pointer names it, and its entry goes to another peer's list. A
+  // grant of the first peer with that list's tags must not find them.
+  task automatic scenario_retire_first(int bank);
+    int        owner;
+    int        other;
+    bit [23:0] tags[3];
+    bit [23:0] other_tags[4];
+    bit [8:0]  named;
+    bit        reused;
+
+    begin_scenario($sformatf("retire at the first unmatched entry in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    owner = peer_of(bank, 1);
+    other = peer_of(bank, 4);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+      plan_header(owner, tags[i], 9'($urandom));
+    end
+    settle(20);
+    plan_grant(owner, tags[1], random_record());
+    settle(20);
+    plan_grant(owner, tags[0], random_record());
+    settle(20);
+    plan_op(owner, 1'b1, 1'b0);
+    settle(20);
+    named = first_unmatched(owner);
+    reached(named == {1'b1, header_head(owner)}, "first unmatched pointer on the head at its retire");
+    plan_op(owner, 1'b1, 1'b0);
+    settle(20);
+
+    reused = 1'b0;
+    foreach (other_tags[i]) begin
+      other_tags[i] = random_tag();
+      plan_header(other, other_tags[i], 9'($urandom));
+      settle(20);
+      reused |= header_tail(other) == named[7:0];
+    end
+    reached(reused, "retired entry reused by another list");
+
+    foreach (other_tags[i]) begin
+      plan_grant(owner, other_tags[i], random_record());
+    end
+    settle(20);
+    plan_grant(owner, tags[2], random_record());
+    plan_header(owner, other_tags[0], 9'($urandom));
+    settle(20);
+    foreach (other_tags[i]) begin
+      plan_grant(other, other_tags[i], random_record());
+    end
+    settle(20);
+    plan_op(owner, 1'b1, 1'b1);
+    plan_op(owner, 1'b1, 1'b0);
+    repeat (4) begin
+      plan_op(other, 1'b1, 1'b0);
+    end
+    settle(40);
+  endtask
+
+  // Three lists hold a reservation each and no other entry is free. Grants
+  // that miss take the reservations, lowest peer first, and only the grant
+  // after them is dropped. Headers then take the listed grants over.
+  task automatic scenario_steal_grant(int bank);
+    int        holders[3];
+    int        plain;
+    int        filler;
+    int        first_steal;
+    bit [23:0] hold_tags[3];
+    bit [23:0] tags[3];
+    int        owners[3];
+
+    begin_scenario($sformatf("grants take reservations in full bank %0d", bank));
+    apply_reset(3, 1'b0);
+    orphan_limit = BANK_ENTRIES;
+    foreach (holders[i]) begin
+      holders[i] = peer_of(bank, 2 * i + 1);
+      hold_tags[i] = random_tag();
+      tags[i] = random_tag();
+      plan_header(holders[i], hold_tags[i], 9'($urandom));
+      settle(20);
+    end
+    plain = peer_of(bank, 10);
+    filler = peer_of(bank, 20);
+    fill_bank(bank, filler, 3);
+    reached(spares_ready(bank) == 2'b00 && reservation(holders[0])[8] && reservation(holders[1])[8]
+            && reservation(holders[2])[8], "free map empty with three reservations");
+
+    // on an empty header list, then after a walk
+    owners = '{plain, holders[0], holders[2]};
+    first_steal = steals[bank];
+    foreach (owners[i]) begin
+      plan_grant(owners[i], tags[i], random_record());
+      settle(20);
+    end
+    reached(steals[bank] - first_steal == 3 && !reservation(holders[2])[8], "three reservations taken by grants");
+    plan_grant(plain, {ORPHAN_MARK, 20'($urandom)}, random_record(), .orphan(1'b1), .forced(1'b1),
+               .dropped(1'b1));
+    settle(20);
+
+    foreach (owners[i]) begin
+      plan_header(owners[i], tags[i], 9'($urandom));
+    end
+    foreach (holders[i]) begin
+      plan_grant(holders[i], hold_tags[i], random_record());
+    end
+    settle(40);
+    plan_op(plain, 1'b1, 1'b0);
+    foreach (holders[i]) begin
+      plan_op(holders[i], 1'b1, 1'b1);
+    end
+    plan_op(holders[0], 1'b1, 1'b0);
+    plan_op(holders[2], 1'b1, 1'b0);
+    settle(40);
+    orphan_limit = 24;
+  endtask
+
+  // An unmatched header whose tail links to the reservation, three listed
+  // grants taken over in the middle, at the head and as the last, and a
+  // header appended on the fast path behind them. Every entry is then
+  // retired in order, with a fetch of each new head.
+  task automatic scenario_take_chain(int bank);
+    int        owner;
+    bit [23:0] first_tag;
+    bit [23:0] last_tag;
+    bit [23:0] tags[3];
+    bit [8:0]  reserve;
+
+    begin_scenario($sformatf("takeovers behind a reservation in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    owner = peer_of(bank, 2);
+    first_tag = random_tag();
+    last_tag = random_tag();
+    plan_header(owner, first_tag, 9'($urandom));
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+      plan_grant(owner, tags[i], random_record());
+    end
+    settle(20);
+    reserve = reservation(owner);
+    reached(reserve[8] && tag_word(bank, header_tail(owner)) [31:24] == reserve[7:0], "tail linked to the reservation");
+
+    plan_header(owner, tags[1], 9'($urandom));
+    settle(20);
+    reached(tag_word(bank, header_tail(owner)) [31:24] == reservation(owner)[7:0] && reservation(owner)[8],
+            "taken entry linked to the reservation");
+    plan_header(owner, tags[0], 9'($urandom));
+    settle(20);
+    plan_header(owner, tags[2], 9'($urandom));
+    settle(20);
+    plan_header(owner, last_tag, 9'($urandom));
+    settle(20);
+    plan_grant(owner, first_tag, random_record());
+    plan_grant(owner, last_tag, random_record());
+    settle(20);
+    repeat (4) begin
+      plan_op(owner, 1'b1, 1'b1);
+    end
+    plan_op(owner, 1'b1, 1'b0);
+    settle(40);
+  endtask
+
+  // Both appends need the bank's tag SRAM, so a reservation can be taken at
+  // the earliest in the cycle before its owner appends. A long walk holds the
+  // tag SRAM while a grant that will take the owner's reservation and the
+  // owner's header queue behind it, and the header's arrival is swept so
+  // that it also starts in the cycle of the steal. Returns the cycles from
+  // the steal to the owner's append, or -1 when the owner's reservation was
+  // not the one taken.
+  task automatic scenario_steal_race(int bank, int delay, output int gap, output bit same_cycle);
+    int        owner;
+    int        holder;
+    int        walker;
+    int        thief;
+    int        filler;
+    bit [23:0] walk_tags[12];
+    bit [23:0] tags[4];
+
+    begin_scenario($sformatf("reservation taken beside its owner's append in bank %0d, delay %0d", bank, delay));
+    apply_reset(3, 1'b0);
+    orphan_limit = BANK_ENTRIES;
+    owner = peer_of(bank, 1);
+    holder = peer_of(bank, 3);
+    walker = peer_of(bank, 5);
+    thief = peer_of(bank, 7);
+    filler = peer_of(bank, 20);
+    foreach (walk_tags[i]) begin
+      walk_tags[i] = random_tag();
+      plan_header(walker, walk_tags[i], 9'($urandom));
+    end
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+    end
+    settle(20);
+    plan_header(owner, tags[0], 9'($urandom));
+    settle(20);
+    plan_header(holder, tags[1], 9'($urandom));
+    settle(20);
+    fill_bank(bank, filler, 3);
+    reached(spares_ready(bank) == 2'b00 && reservation(owner)[8] && reservation(holder)[8] && reservation(walker)[8],
+            "free map empty with three reservations");
+
+    taken_cycle[owner] = -1;
+    plan_grant(walker, walk_tags[11], random_record());
+    plan_grant(thief, tags[2], random_record(), .delay(2));
+    plan_header(owner, tags[3], 9'($urandom), .delay(2 + delay));
+    settle(40);
+    gap = (taken_cycle[owner] >= 0) ? int'(append_cycle[owner] - taken_cycle[owner]) : -1;
+    same_cycle = taken_cycle[owner] >= 0 && start_cycle[owner] == taken_cycle[owner];
+
+    plan_header(thief, tags[2], 9'($urandom));
+    plan_grant(owner, tags[0], random_record());
+    plan_grant(owner, tags[3], random_record());
+    plan_grant(holder, tags[1], random_record());
+    settle(40);
+    plan_op(owner, 1'b1, 1'b1);
+    plan_op(owner, 1'b1, 1'b0);
+    plan_op(thief, 1'b1, 1'b0);
+    plan_op(holder, 1'b1, 1'b0);
+    settle(40);
+    orphan_limit = 24;
+  endtask
+
+  task automatic sweep_steal_race(int bank);
+    int gap;
+    int nearest;
+    bit same_cycle;
+    bit any_same;
+
+    nearest = -1;
+    any_same = 1'b0;
+    for (int delay = 0; delay < 16; delay++) begin
+      scenario_steal_race(bank, delay, gap, same_cycle);
+      if (gap > 0 && (nearest < 0 || gap < nearest)) begin
+        nearest = gap;
+      end
+      any_same |= same_cycle;
+    end
+    $display("bank %0d: nearest steal of a reservation before its owner's append %0d cycles, owner started in the steal cycle %0d",
+             bank, nearest, any_same);
+    reached(nearest == 1 && any_same, "reservation taken in the cycle before its owner's append");
+  endtask
+
+  // A grant that hits the second unmatched entry takes one edge more than a
+  // hit at the head. An orphan of the peer comes right behind it and parks.
+  task automatic scenario_second_entry(int bank);
+    int        peer;
+    bit [23:0] tags[2];
+
+    begin_scenario($sformatf("hit at the second entry in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    peer = peer_of(bank, 4);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+      plan_header(peer, tags[i], 9'($urandom));
+    end
+    settle(20);
+    probe_walk = 1;
+    plan_grant(peer, tags[1], random_record(), .probe(1'b1));
+    plan_grant(peer, {ORPHAN_MARK, 20'($urandom)}, random_record(), .orphan(1'b1), .forced(1'b1), .delay(1));
+    settle(20);
+    probe_walk = 0;
+    plan_grant(peer, tags[0], random_record());
+    settle(20);
+    plan_op(peer, 1'b1, 1'b0);
+    plan_op(peer, 1'b1, 1'b0);
+    settle(40);
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -2759,6 +3230,22 @@ module rdv_match_tb;
       "tag_order": begin
         scenario_tag_order(0);
         scenario_tag_order(1);
+      end
+      "bank_lists": begin
+        for (int bank = 0; bank < 2; bank++) begin
+          scenario_old_word(bank);
+          scenario_tail_hit(bank, 1'b0);
+          scenario_tail_hit(bank, 1'b1);
+          scenario_retire_first(bank);
+          scenario_take_chain(bank);
+          scenario_second_entry(bank);
+        end
+      end
+      "bank_steal": begin
+        for (int bank = 0; bank < 2; bank++) begin
+          scenario_steal_grant(bank);
+          sweep_steal_race(bank);
+        end
       end
       "full_drain": begin
         scenario_drain_one(0);
