@@ -2800,7 +2800,11 @@ module rdv_match_tb;
     int        filler;
     bit [23:0] tags[2];
 
-    begin_scenario($sformatf("hit at the tail in bank %0d, reservation %s", bank, stolen ? "taken" : "kept"));
+    if (stolen) begin
+      begin_scenario($sformatf("hit at the tail in bank %0d, reservation taken", bank));
+    end else begin
+      begin_scenario($sformatf("hit at the tail in bank %0d, reservation kept", bank));
+    end
     apply_reset(3, 1'b0);
     orphan_limit = BANK_ENTRIES;
     owner = peer_of(bank, 2);
@@ -3081,8 +3085,10 @@ module rdv_match_tb;
       end
       any_same |= same_cycle;
     end
-    $display("bank %0d: nearest steal of a reservation before its owner's append %0d cycles, owner started in the steal cycle %0d",
-             bank, nearest, any_same);
+    if (PROBES) begin
+      $display("bank %0d: nearest steal of a reservation before its owner's append %0d cycles, owner started in the steal cycle %0d",
+               bank, nearest, any_same);
+    end
     reached(nearest == 1 && any_same, "reservation taken in the cycle before its owner's append");
   endtask
 
