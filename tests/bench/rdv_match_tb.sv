@@ -870,7 +870,9 @@ module rdv_match_tb;
     tag = '0;
     for (int p = 0; p < PEERS; p++) begin
       for (int i = 0; i < headers[p].size(); i++) begin
-        if (headers[p][i].over && room(p % 2)) begin
+        // A header waits for an entry only while the count is above the
+        // bank's size, so a full bank of listed headers has been served.
+        if (headers[p][i].over && entries[p % 2] + unconfirmed[p % 2] <= BANK_ENTRIES) begin
           headers[p][i].over = 1'b0;
         end
         if (!headers[p][i].matched && !headers[p][i].over && (grant_any_time || headers[p][i].due <= cycle)) begin
