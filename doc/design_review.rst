@@ -539,3 +539,120 @@ a full bank.
        since starvation is a fairness property (Protocol models, Walk
        model).
      - ``make model``, ``make model-cex``
+
+The faster match bank, the release's kept records and the relaxed request
+order of release 2.0 changed the architecture, and the changed plan went
+through a review of its own before the RTL landed, by a reviewer who had no
+part in it and read only the requirements and the plan. It found H1 to H11
+below. The cases that held include the operation queue against six credits,
+a header waiting in a full bank, a fetch or retire of an empty list, the
+latency of a match at the head, and core resets with records kept,
+reservations held and retires in flight. The walk model and the message model
+take the new rules, and a counterexample run of each shows what a rule
+prevents (Protocol models, Counterexamples).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 33 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - H1
+     - A list's tail links to its reservation, a free entry that still holds
+       a retired header's word. A grant whose tag equals that old word walks
+       past the tail, matches the reservation and notifies a slot of
+       another post.
+     - high
+     - Fixed in the plan. A walk latches its list's tail when it starts and
+       ends there.
+     - match unit bench ``bank_lists`` (``scenario_old_word``)
+   * - H2
+     - A hit at the first-unmatched entry that is the tail moves the pointer
+       to the tail's link, which is the tail itself or a reservation that
+       another list may take. A later grant then matches the same header
+       again or walks another peer's list.
+     - high
+     - Fixed in the plan. Such a hit leaves the pointer invalid, and the
+       next append sets it.
+     - ``bank_lists`` (``scenario_tail_hit``, reservation kept and taken)
+   * - H3
+     - A retire of the entry that the first-unmatched pointer names leaves
+       the pointer on a freed entry, which another peer's list may reuse.
+     - high
+     - Fixed in the plan. The retire moves the pointer to the new head or
+       clears it with the list.
+     - ``bank_lists`` (``scenario_retire_first``), walk model ``cex_retire_fu``
+   * - H4
+     - A next-cache line outlives a write of its entry's link or the free of
+       its entry, and a later retire takes a stale next pointer.
+     - high
+     - Fixed in the plan. Every tag write refreshes the line of its entry
+       and a free drops it. No directed unit case of its own.
+     - walk model ``cex_free_line``; match unit run ``full`` at seeds 1 to 40
+       with the cache built
+   * - H5
+     - With every free entry held as a reservation, a legal grant that
+       misses finds the free map empty and is dropped, and its header never
+       matches.
+     - high
+     - Fixed in the plan. A missing grant takes a reservation too, and a
+       bank is full only with no free entry and no reservation left.
+     - ``bank_steal`` (``scenario_steal_grant``)
+   * - H6
+     - A header that takes over a grant's entry cannot join a header list
+       whose tail already links to the list's reservation.
+     - high
+     - Fixed in the plan. The takeover joins by the slow link, reading and
+       rewriting the tail's word, and needs no free entry.
+     - ``bank_lists`` (``scenario_take_chain``), walk model ``cex_takeover``
+   * - H7
+     - One peer takes another list's reservation in the cycle in which the
+       owner appends into it, and one entry ends up in two lists.
+     - high
+     - Fixed in the plan. A reservation is claimed in the cycle of the
+       decision, only from a peer with no search in flight. Both appends
+       need the tag SRAM, so they cannot share a cycle.
+     - ``bank_steal`` (``sweep_steal_race``, steal one cycle before the
+       owner's append), walk model ``cex_link``
+   * - H8
+     - A header and a grant of one peer with different tags update the same
+       tag word or pointer at once, and the matched flag or the new link is
+       lost.
+     - high
+     - Not possible as built. The busy bit still gives a peer one list
+       operation at a time, and only the dispatch order is relaxed.
+     - match unit bench ``tag_order``; walk model ``cex_equal_tags`` and
+       ``cex_link_wait`` (with the busy bit removed)
+   * - H9
+     - Two grants of one peer with equal tags start back to back and both
+       match the first unmatched header.
+     - high
+     - Not possible as built, for the same reason. Grants of one peer keep
+       their order, and the next starts only after the last one's update.
+     - ``tag_order``; the walk model's busy rule, which it checks as an
+       invariant
+   * - H10
+     - A notification for the next slot of a peer meets the release of its
+       head in one cycle with fewer than 6 record entries free, and the
+       retire leaves without a fetch, so the new head waits for ever. Two
+       buses storing in one cycle take the keep level below 6.
+     - medium
+     - Held as built. The retire is built a cycle after the release, from
+       the state after the edge, so it carries the fetch. The free count is
+       taken at the start of the cycle, so kept records hold at most 12
+       entries and head slots keep at least 4.
+     - release unit bench ``kept`` (``meet_release_*``, ``kept_bound``),
+       message model ``cex_keep_level``
+   * - H11
+     - The interface said both that a notification meeting its own append is
+       only marked matched and that such a record is kept. A parked post's
+       notification behind the head could take a buffer entry that is never
+       used.
+     - low
+     - Fixed. The interface treats it as a notification behind the head. A
+       parked post's kept length is dropped when the slot heads its list and
+       is fetched again.
+     - ``kept`` (``parked_kept_mix``, buffer empty after 84 drops)
