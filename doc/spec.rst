@@ -363,9 +363,13 @@ it starts and ends there, and the peer stays busy until it ends.
   entry a cycle, skips matched entries and matches the oldest unmatched
   header with an equal tag. The record goes into the header's data word and
   a notification goes out. A hit at the first unmatched entry moves that
-  pointer to the next entry and writes no matched flag, while a hit further
-  on writes the flag into the entry's tag word. On a miss the grant joins the
-  grant list, or is dropped and counted when the bank is full.
+  pointer to the next entry, or leaves it invalid when the entry is the
+  tail, and writes no matched flag, while a hit further on writes the flag
+  into the entry's tag word. An append to a list without a valid pointer
+  sets it, and a retire of the entry that it names moves it to the new
+  head. On a miss the grant joins the grant list, taking another list's
+  reservation if no spare is left, or is dropped and counted when the bank
+  has neither.
 - A header walks the grant list. On a hit the header takes over the grant's
   entry as its own matched entry, which already holds the record, so it needs
   no free entry even when the bank is full. On a miss it joins unmatched. When
@@ -381,10 +385,16 @@ it starts and ends there, and the peer stays busy until it ends.
   spares. A list without a reservation is appended on the slow path: the
   SRAMs have no write mask, so linking behind a tail reads and rewrites the
   tail's tag word. When the free map is empty, an append takes the
-  reservation of the lowest peer of the bank that holds one, and that list
-  goes back to the slow path.
+  reservation of the lowest peer of the bank that holds one and has no
+  search in flight, and that list goes back to the slow path. A header that
+  takes over a grant's entry joins its list by the slow path too.
 - A retire unlinks and frees the head of the header list, which is always
-  matched, and pulses ``post_done``. A fetch reads the head's record and sends
+  matched, and pulses ``post_done``. The walk that matched an entry put the
+  entry's next pointer into the bank's next cache (8 lines, oldest replaced
+  first), so a retire that finds its head there needs no tag read and
+  completes in one cycle. Every tag write refreshes the line of its entry
+  and a free drops it, so a line always equals the SRAM word. A fetch reads
+  the head's record and sends
   it back as a fetch reply. A fetch of an empty list is answered with a zero
   record, and a retire of an empty list is ignored and gives no
   ``post_done``. Both come only from protocol errors. An operation of
