@@ -1749,7 +1749,7 @@ module rdv_release_tb;
   // Heads of six other peers are then notified with the output held, and
   // exactly four of them find an entry. The rest are fetched once entries are
   // freed, and every post leaves with its own record.
-  task automatic kept_bound(string what, int lead);
+  task automatic kept_bound(string what, int offset);
     bit [7:0] chosen[$];
     bit [7:0] others[$];
     bit [7:0] peer;
@@ -1794,14 +1794,14 @@ module rdv_release_tb;
     kept_most = 0;
     double_keeps = 0;
     double_keep_free = RECORD_ENTRIES + 1;
-    for (int i = 0; i < lead; i++) begin
+    for (int i = 0; i < offset; i++) begin
       forced_notes.push_back(first + 2 * (8 - i));
     end
     while (forced_notes.size() > 0) begin
       @(posedge clk);
     end
     for (int d = 8; d >= 1; d--) begin
-      if (d <= 8 - lead) begin
+      if (d <= 8 - offset) begin
         forced_notes.push_back(first + 2 * d);
       end
       forced_notes.push_back(first + 2 * d + 1);
@@ -1812,11 +1812,11 @@ module rdv_release_tb;
     wait_cycles(4);
     $display("%s: %0d kept at most, %0d cycles with two keeps, fewest free before two keeps %0d, %0d free now", what,
              kept_most, double_keeps, double_keep_free, record_free);
-    if (PROBES && lead == 0 && (kept_most != KEPT_MOST || double_keep_free != KEEP_FREE)) begin
+    if (PROBES && offset == 0 && (kept_most != KEPT_MOST || double_keep_free != KEEP_FREE)) begin
       fail($sformatf("%s: %0d kept at most and two keeps from %0d free, expected %0d and %0d", what, kept_most,
                      double_keep_free, KEPT_MOST, KEEP_FREE));
     end
-    if (PROBES && lead != 0 && kept_most != KEPT_MOST - 1) begin
+    if (PROBES && offset != 0 && kept_most != KEPT_MOST - 1) begin
       fail($sformatf("%s: %0d kept at most, expected %0d", what, kept_most, KEPT_MOST - 1));
     end
 
