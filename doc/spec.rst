@@ -769,7 +769,7 @@ RTL freeze
 ==========
 
 The RTL was first frozen at commit 6e4b79e, with the outline of release 1.4.
-It is frozen again at commit FREEZE for release 2.0, whose faster match bank
+It is frozen again at commit c1470c8 for release 2.0, whose faster match bank
 is needed for the capacity goal (Match partition capacity for release 2.0,
 run record) and does not fit the first outline. From there on a change of
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
