@@ -3,16 +3,18 @@ Huesca-RDV integration notes
 =============================
 
 Huesca-RDV is delivered as one hard block, ``huesca_rdv``, a 5:1 strip of
-607.122 x 121.23 um. It contains four ``rdv_match`` placements, one
+679.05 x 135.81 um. It contains four ``rdv_match`` placements, one
 ``rdv_release``, 22 SRAM macros and the thermal sensor. The host queue engine
 connects on the north long edge, the transmit pipeline and the credit return
 on the south, and the register ring and the alarm on the west short edge. The
 design is described in the Huesca-RDV specification and the ports and rules
 in Huesca-RDV interface.
 
-The outline fixed at RTL freeze (607.14 um) is rounded to the placement grid
-in the layout: 11,203 sites of 0.054 um and 20 sites of margin at each end
-give 607.122 um. The LEF and the GDS carry that width.
+The outline is the one fixed at the RTL freeze of release 2.0. Its width is
+12,535 sites of 0.054 um with 20 sites of margin at each end, and its height
+495 rows of 0.27 um with 4 rows of margin at each end. It is 18,618 um2
+larger than the outline of release 1.4 (607.14 x 121.23 um), because the
+match partitions grew for the capacity goal.
 
 Figures marked *current* are from release run 1.4, the layouts that ``make
 signoff`` built from a clean checkout of commit c230f22, and from ``make
@@ -112,36 +114,36 @@ are from the west end (north and south) or from the south edge (west).
    * - ``clk``, ``rst_n``
      - north
      - M5
-     - 300.6 to 300.7
+     - 336.5 to 337.1
    * - ``hq_hdr_*``
      - north
      - M5
-     - 193.8 to 258.1
+     - 227.3 to 314.4
    * - ``hq_desc_*``
      - north
      - M5
-     - 516.9 to 529.4
+     - 605.8 to 618.3
    * - ``wr_grant_*``
      - south
      - M5
-     - 193.8 to 258.1
+     - 227.3 to 314.4
    * - ``cr_*``
      - south
      - M5
-     - 206.8 to 213.0
+     - 239.8 to 253.9
    * - ``wr_desc_*``
      - south
      - M5
-     - 513.6 to 525.9
+     - 594.4 to 606.8
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - 1.1 to 102.4
+     - 1.1 to 119.2
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
        ``ts_alarm``
      - west
      - M4
-     - 99.9 to 118.0
+     - 112.9 to 127.1
 
 The LEF blocks M1 to M9 over the whole outline, so the chip must route no
 signal and lay no metal over the block.
@@ -151,7 +153,7 @@ Power
 =====
 
 The block's supply pins are its M9 straps, which run north to south over the
-full height (1.07 to 120.16 um). The M8 straps beneath them run east to west
+full height (1.07 to 134.74 um, VDD to 135.48 um). The M8 straps beneath them run east to west
 inside the block and lie under the LEF's obstruction, so the chip reaches
 them only through the M9 pins. The obstruction on M9 covers the pins too, so
 the chip's grid must connect to the pin shapes themselves.
@@ -163,15 +165,15 @@ the chip's grid must connect to the pin shapes themselves.
      - M9 pins
      - Position (um from the west end)
    * - ``VDD``
-     - 23 straps, 1.6 um wide, 27 um pitch
-     - 10.95 to 606.55
+     - 25 straps, 1.6 um wide, 27 um pitch
+     - 12.73 to 662.33
    * - ``VSS``
-     - 22 straps, 1.6 um wide, 27 um pitch, and a short one between the
-       sensor's straps (25.94 to 95.42 um from the south edge)
-     - 14.15 to 582.75, the short one at 242.04 to 243.64
+     - 25 straps, 1.6 um wide, 27 um pitch, and a short one between the
+       sensor's straps (33.23 to 102.71 um from the south edge)
+     - 15.93 to 665.53, the short one at 270.84 to 272.44
    * - ``VDDS``
      - 2 straps, 1.6 um wide
-     - 234.45 to 236.05 and 249.65 to 251.25
+     - 263.23 to 264.83 and 278.43 to 280.03
 
 - The chip must tie every VDD and VSS strap to its grid. The static drop
   inside the block is measured from these pins, and the chip's grid drop
@@ -180,8 +182,8 @@ the chip's grid must connect to the pin shapes themselves.
   come from a separate quiet source and must never be joined to VDD. Inside
   the block it feeds three M8 straps over the sensor and the sensor's pins.
   VSS is shared.
-- The sensor is a 20 x 20 um black box at 232.85 to 252.85 um from the west
-  end and 50.49 to 70.49 um from the south edge, with a 5 um placement halo
+- The sensor is a 20 x 20 um black box at 261.63 to 281.63 um from the west
+  end and 57.78 to 77.78 um from the south edge, with a 5 um placement halo
   and a routing blockage on M1 to M6 over its outline. The chip adds nothing
   over it, as over the rest of the block, and should keep noisy supply
   straps of its own away from the two VDDS pins.

@@ -279,6 +279,86 @@ levels <placement.rst>`_.
      - 0
      - 607.14 x 121.23
      - OPEN at match and top (capacity goal, and the top's level check); release PASS; every own check PASS; views against flat timing PASS
+   * - `release records kept behind the head <2026-12-26-release-records.rst>`_
+     - rdv_release, RTL
+     - b7ea429
+     - bench ``capacity``, release unit bench
+     -
+     -
+     -
+     -
+     -
+     - 285 with the bank of release 1.4 (196); 12 top runs pass
+   * - `release cases for the kept records <2026-12-26-release-meet-cases.rst>`_
+     - rdv_release, RTL
+     - 68b4f3b
+     - release unit bench ``kept``
+     -
+     -
+     -
+     -
+     -
+     - review finding H10 holds; mutants 26 of 30, 20 of 20
+   * - `release mutant survivors <2026-12-26-release-mutants.rst>`_
+     - rdv_release, RTL
+     - 5969066
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - mutants 29 of 30, 20 of 20; coverage 100%
+   * - `match bank of attempt 1 <2026-12-26-match-bank.rst>`_
+     - rdv_match, RTL
+     - 5ad7535 to c7b7a9b
+     - bench ``capacity``, match unit bench, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 262 alone, 513 with the release change; next cache first left out
+   * - `request credits <2026-12-26-request-credits.rst>`_
+     - rdv_match, top, RTL
+     - e3697f7, 652e0bf
+     - bench ``capacity``, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 521 with 8 credits; 631 with the next cache; the unit bench's full-bank fault found
+   * - `match bank cases <2026-12-26-match-bank-cases.rst>`_
+     - rdv_match, RTL
+     - 336932f
+     - match unit bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - review findings H1 to H7 hold; mutants 28 of 30, 20 of 20; coverage 100%
+   * - `capacity for release 2.0 <2026-12-26-capacity-2.0.rst>`_
+     - rdv_match, RTL
+     - c1470c8
+     - bench ``capacity``
+     -
+     -
+     -
+     -
+     -
+     - 631 as built (196 in release 1.4); random order 135; goal 990
+   * - `outline for release 2.0 <2026-12-26-outline-2.0.rst>`_
+     - all three, working tree
+     - RTL of c1470c8
+     - GDS, three tries
+     - 0 / 0 (try 3: match +71.3, release +55.6, top +58.7)
+     - +9.0, +7.9, +13.3
+     -
+     - 0
+     - 679.05 x 135.81
+     - try 2 missed utilization (57.0%), try 3 54.5%
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
