@@ -745,11 +745,10 @@ record).
      - 228
      - 631
 
-At 631 a post costs exactly 2 tag and 2 data accesses, and the limit is the
-notification credits of the partition (``NOTE_CREDITS``), which stood at 0
-in 2,978 of the 10,000 cycles of the window with a notification waiting in
-2,517 of them. More credits need wider merges in the top and were not taken
-for release 2.0.
+At 631 a post costs exactly 2 tag and 2 data accesses. The partition's
+notification credits (``NOTE_CREDITS``) stood at 0 in 2,978 of the 10,000
+cycles of the window, but a copy with 4 credits gave 610, so they were left
+at 2. What holds the rate at 631 was not traced further.
 
 Even with every such limit removed, one match a cycle is the bound of this
 data layout. A header's tag word must be written once and read once, and its

@@ -110,12 +110,13 @@ What limits 631
 
 With the next cache in, the notification credits of partition 0 were at 0 in
 2,978 of the 10,000 cycles, with a notification waiting in 2,517 of them
-(``NOTE_CREDITS`` is 2, the merge FIFO's places). That is the next lever. It
-was not taken for this release, because it changes the top's merges, which
-would need a new bench pass, layout and review of their own. At 631 the tag
-and data SRAMs of each bank are enabled in 631 of every thousand cycles, so
-the bound of this data layout (one match a cycle with every SRAM busy in
-every cycle) is still 1.6 times away.
+(``NOTE_CREDITS`` is 2, the merge FIFO's places). A copy of the RTL with 4
+credits and 4-entry merge FIFOs gave 610 at the sign-off seed, no better than
+631, so the credits are not what holds the rate, and they were left at 2. The
+limit at 631 was not traced further. The tag and data SRAMs of each bank are
+enabled in 631 of every thousand cycles, so the bound of this data layout
+(one match a cycle with every SRAM busy in every cycle) is still 1.6 times
+away.
 
 Area
 ----
