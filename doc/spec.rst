@@ -745,10 +745,12 @@ record).
      - 228
      - 631
 
-At 631 a post costs exactly 2 tag and 2 data accesses. The partition's
-notification credits (``NOTE_CREDITS``) stood at 0 in 2,978 of the 10,000
-cycles of the window, but a copy with 4 credits gave 610, so they were left
-at 2. What holds the rate at 631 was not traced further.
+At 631 a post costs exactly 2 tag and 2 data accesses, and the partition is
+short of idle walk contexts, which stay busy until their notification is
+taken. Neither four notification credits (610) nor five or six walk contexts
+(500, a lockstep in which every search parks on a busy peer) raised it, so
+both stay as they are (Match partition capacity for release 2.0, run
+record).
 
 Even with every such limit removed, one match a cycle is the bound of this
 data layout. A header's tag word must be written once and read once, and its

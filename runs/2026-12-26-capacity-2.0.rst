@@ -108,15 +108,47 @@ and it lowered the random-order figure, as the capacity record found.
 What limits 631
 ---------------
 
-With the next cache in, the notification credits of partition 0 were at 0 in
-2,978 of the 10,000 cycles, with a notification waiting in 2,517 of them
-(``NOTE_CREDITS`` is 2, the merge FIFO's places). A copy of the RTL with 4
-credits and 4-entry merge FIFOs gave 610 at the sign-off seed, no better than
-631, so the credits are not what holds the rate, and they were left at 2. The
-limit at 631 was not traced further. The tag and data SRAMs of each bank are
-enabled in 631 of every thousand cycles, so the bound of this data layout
-(one match a cycle with every SRAM busy in every cycle) is still 1.6 times
-away.
+Counters added to a scratch copy of the RTL (not committed) over the window
+of the sign-off seed show the partition short of idle walk contexts. The
+bench offers a grant in 9,990 of the 10,000 cycles, but ``wr_grant_ready``
+is low in 3,678, whenever the ingress has no request credit for partition 0,
+because the grant queue always holds 5 or more grants. Its head was not
+taken in 3,688 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Why the grant queue's head was not taken
+     - Cycles
+   * - no idle walk context
+     - 1,509
+   * - the last idle context went to the header queue (they take turns)
+     - 1,221
+   * - a resume took the lookup port
+     - 439
+   * - a retire of the same peer went first
+     - 415
+   * - behind a parked search of its peer
+     - 104
+
+Of the 40,000 context-cycles, 35% were idle and 31% held a notification: a
+context stays busy until its notification is taken, and notifications leave
+one a cycle with 2 credits. Four notification credits with 4-entry merge
+FIFOs gave 610 at the sign-off seed, no better than 631, so they were left
+at 2. Five and six walk contexts (the requirements accept 2 to 6) gave 500 at
+the sign-off seed and 519 and 531 over seeds 1 to 8. At 500 the partition
+falls into a lockstep of period two in which every search parks on a busy
+peer and then resumes, one peer at a time. That convoy in the dispatch rules
+was not traced further, and it is listed as a weakness. The next levers
+would be a fix of the convoy and then a notification FIFO that frees a
+grant's context when its compare ends. Neither was built for this release.
+
+The SRAMs are not the limit: the tag and data SRAMs of each bank are enabled
+in 631 of every thousand cycles, and a context's request for a port was
+refused in about 1% of them. The release is not the limit either: its record
+buffer never held more than 3 entries, its operation credits were at 0 in 21
+cycles and ``wr_desc`` never stalled. The bound of this data layout (one
+match a cycle with every SRAM busy in every cycle) is still 1.6 times away.
 
 Area
 ----
