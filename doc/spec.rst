@@ -731,21 +731,21 @@ record).
      - Release 2.0
    * - ``partition_match_permille`` (goal 990 or more)
      - 196
-     - 631
+     - 621
    * - ``partition_random_match_permille``
      - 90
-     - 135
+     - 112
    * - ``partition_list_tenths``
      - 37
      - 38
    * - tag SRAM enabled, busier bank, per thousand cycles
      - 872
-     - 631
+     - 622
    * - data SRAM enabled, busier bank, per thousand cycles
      - 228
-     - 631
+     - 621
 
-At 631 a post costs exactly 2 tag and 2 data accesses, and the partition is
+At 621 a post costs exactly 2 tag and 2 data accesses, and the partition is
 short of idle walk contexts, which stay busy until their notification is
 taken. Neither four notification credits (610) nor five or six walk contexts
 (500, a lockstep in which every search parks on a busy peer) raised it, so

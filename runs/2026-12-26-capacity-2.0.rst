@@ -8,18 +8,22 @@ match and release unit benches and the 12 runs of the top testbench before
 the next one. The testbench is the locked one of commit 538e89c, so the
 capacity run, its workload and its figures are the same as for release 1.4.
 
-Figures are from the top testbench in Verilator. The sign-off seed is the
-run without ``+seed``, as the sign-off command runs it, and the mean is over
-seeds 1 to 8. Occupancies are from a build with ``BENCH_PROBES`` defined, for
+Figures are from the top testbench in Verilator, in a build of our own
+with ``BENCH_PROBES`` defined. The first column is the run without ``+seed``
+and without the simulator's options, and the mean is over seeds 1 to 8. The
+sign-off command starts the same run with ``+verilator+seed+1`` and random
+reset values, and for the RTL as built it gives 621 (random order 112, tag
+and data SRAM enabled 622 and 621 per thousand), which is the figure as
+built. Our build repeats those figures with the same options. Occupancies are from a build with ``BENCH_PROBES`` defined, for
 the busier bank of partition 0, per thousand cycles of the capacity window.
 
 .. list-table:: ``partition_match_permille`` step by step
    :header-rows: 1
 
    * - Step
-     - Sign-off seed
+     - Without ``+seed``
      - Mean, seeds 1 to 8
-     - Random order, sign-off seed
+     - Random order, without ``+seed``
      - Tag / data SRAM enabled
      - Run record
    * - bank at the earlier freeze (release 1.4)
@@ -105,11 +109,11 @@ still gives a peer one list operation at a time. It lets a header and a
 grant of one peer with different tags pass each other at the queue heads,
 and it lowered the random-order figure, as the capacity record found.
 
-What limits 631
----------------
+What limits the rate
+--------------------
 
 Counters added to a scratch copy of the RTL (not committed) over the window
-of the sign-off seed show the partition short of idle walk contexts. The
+of the run without ``+seed`` (631) show the partition short of idle walk contexts. The
 bench offers a grant in 9,990 of the 10,000 cycles, but ``wr_grant_ready``
 is low in 3,678, whenever the ingress has no request credit for partition 0,
 because the grant queue always holds 5 or more grants. Its head was not
@@ -134,9 +138,9 @@ taken in 3,688 cycles:
 Of the 40,000 context-cycles, 35% were idle and 31% held a notification: a
 context stays busy until its notification is taken, and notifications leave
 one a cycle with 2 credits. Four notification credits with 4-entry merge
-FIFOs gave 610 at the sign-off seed, no better than 631, so they were left
-at 2. Five and six walk contexts (the requirements accept 2 to 6) gave 500 at
-the sign-off seed and 519 and 531 over seeds 1 to 8. At 500 the partition
+FIFOs gave 610 in that run, no better than 631, so they were left
+at 2. Five and six walk contexts (the requirements accept 2 to 6) gave 500 in
+that run and 519 and 531 over seeds 1 to 8. At 500 the partition
 falls into a lockstep of period two in which every search parks on a busy
 peer and then resumes, one peer at a time. That convoy in the dispatch rules
 was not traced further, and it is listed as a weakness. The next levers

@@ -150,7 +150,7 @@ Next cache and one-cycle retire with the kept records
 
 With the release keeping the records of slots notified behind the head and
 sending with 6 operation credits, retires now follow their matches closely.
-The base bank gives ``partition_match_permille`` 513 at the sign-off seed
+The base bank gives ``partition_match_permille`` 513 at the run without +seed
 and 512 over seeds 1 to 8, with the tag SRAM of the busier bank enabled in
 770 of every thousand cycles and the data SRAM in 513, which is 3 tag
 accesses a post. We brought the next cache of attempt 1 (8 lines a bank)
@@ -162,7 +162,7 @@ top testbench with the SRAM probes.
 
    * - Bank
      - ``rdv_match`` cells, um2
-     - sign-off seed
+     - run without +seed
      - mean, seeds 1 to 8
      - random order, mean
      - tag and data SRAM, busier bank (per thousand)
@@ -215,7 +215,7 @@ should hold back or the testbench's room count is late by the cycle that a
 retire without a tag read saves. Neither part was kept.
 
 Port counters of partition 0 in the capacity window of the base (10,000
-cycles, sign-off seed) show that the partition is not the limit:
+cycles, run without +seed) show that the partition is not the limit:
 
 .. list-table::
    :header-rows: 1

@@ -10,15 +10,17 @@ credits rose from 2 to 6 a partition, and the match partition's operation
 queue from 2 to 6 entries.
 
 We ran the top testbench in Verilator with ``BENCH_PROBES`` defined, from the
-commit before (538e89c) and from b7ea429. The sign-off seed is the run
-without ``+seed``, which the sign-off command uses.
+commit before (538e89c) and from b7ea429. The first columns are the run without ``+seed``
+and without the simulator's seed options. The sign-off command adds
+``+verilator+seed+1`` and random reset values, which changes the figures a
+little (Match partition capacity for release 2.0, run record).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before, sign-off seed
-     - After, sign-off seed
+     - Before, run without +seed
+     - After, run without +seed
      - Before, seeds 1 to 8
      - After, seeds 1 to 8
    * - ``partition_match_permille``

@@ -11,7 +11,7 @@ Counter evidence
 ----------------
 
 A counter in a scratch build of the top testbench (``BENCH_PROBES``, capacity
-window of 10,000 cycles, sign-off seed) counted the cycles in which the
+window of 10,000 cycles, run without +seed) counted the cycles in which the
 ingress held a header or grant for partition 0 with no credit left, and timed
 each request from its send to the edge at which its credit can be used again.
 
@@ -72,9 +72,9 @@ thousand cycles.
    :header-rows: 1
 
    * - ``REQ_CREDITS``
-     - sign-off seed
+     - run without +seed
      - mean, seeds 1 to 8
-     - random order, sign-off seed and mean
+     - random order, run without +seed and mean
      - tag and data SRAM, mean
      - ``rdv_match`` cells, um2
    * - 4
@@ -96,7 +96,7 @@ thousand cycles.
      - 788, 525
      - 33,441, 6,656
 
-Port counters of partition 0 with 8 credits (sign-off seed): header queue
+Port counters of partition 0 with 8 credits (run without +seed): header queue
 full in 88 cycles and grant queue full in 433, 5,268 headers and 5,271
 grants taken, all four walk contexts busy in 2,079, notification credits at 0
 in 2,054 cycles with a notification waiting in 1,143, operation queue never
@@ -132,9 +132,9 @@ again on top of the 8 credits, in scratch copies of the RTL.
    :header-rows: 1
 
    * - Bank, 8 credits
-     - sign-off seed
+     - run without +seed
      - mean, seeds 1 to 8
-     - random order, sign-off seed and mean
+     - random order, run without +seed and mean
      - tag and data SRAM, mean
      - ``rdv_match`` cells, um2
      - clock by estimate

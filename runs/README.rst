@@ -348,7 +348,7 @@ levels <placement.rst>`_.
      -
      -
      -
-     - 631 as built (196 in release 1.4); random order 135; goal 990
+     - 621 as built in the sign-off command (196 in release 1.4), 631 without the simulator's seed options; random order 112; goal 990
    * - `outline for release 2.0 <2026-12-26-outline-2.0.rst>`_
      - all three, working tree
      - RTL of c1470c8
