@@ -469,7 +469,9 @@ comes to head its list with its record stored is eligible at once. With
 fewer entries free the record is not stored, and when that slot comes to
 head its list the release fetches the record, in one message with the retire
 of the slot before it where it can. Records of one peer may arrive in any
-order.
+order. The retire of a released head is built a cycle after the release,
+from the state after the edge, so a notification that meets the release of
+the slot ahead of it still gets its fetch.
 
 A parked slot is armed by the partition's notification that it is listed,
 which carries the post's length in bits [63:32] and its slot in bits [8:0].
