@@ -532,8 +532,10 @@ a full bank.
        was being extended to a redesigned bank.
      - low
      - Withdrawn with that model, which belonged to attempt 1 of the bank
-       (Match partition capacity, run record) and was not taken. The walk
-       model of the bank as built now has the full-bank rules. Dropping G4,
+       (Match partition capacity, run record) and was not taken then. The
+       walk model of the bank as built had the full-bank rules. Release 2.0
+       takes attempt 1 after all, and its model and review are under H1 to
+       H11. Dropping G4,
        G6, the order rule of F11 or the pass rule of G9 gives a
        counterexample. The age order of G7 is modelled but not checked,
        since starvation is a fairness property (Protocol models, Walk
