@@ -6,6 +6,7 @@ module rdv_match_tb;
   localparam int PEERS        = 64;
   localparam int BANK_ENTRIES = 256;
   localparam int REQ_CREDITS  = 4;
+  localparam int REQ_DEPTH    = 8;
   localparam int NOTE_CREDITS = 2;
   localparam int OP_CREDITS   = 6;
   localparam int WALK_CONTEXTS = 4;
@@ -186,12 +187,15 @@ module rdv_match_tb;
   grant_plan_t  grant_plan[$];
   op_plan_t     op_plan[$];
   int           hdr_credits;
+  int           hdr_credit_limit;  // REQ_CREDITS, or REQ_DEPTH to fill the header queue
   int           grant_credits;
   int           hdr_credit_seen;   // credit pulses since the start, and the cycle of the last
   int           grant_credit_seen;
   longint       hdr_credit_cycle;
   longint       grant_credit_cycle;
   int           op_credits;
+  longint       op_credit_cycle;
+  longint       post_done_cycle;
   int           merge_fill;        // notifications held by the merge buffer
   int           note_count;        // the partition's note credits, two edges back
   bit           credit_driven_1;
@@ -533,7 +537,7 @@ module rdv_match_tb;
     listed_headers = 0;
     posts_due = 0;
     drops_due = 0;
-    hdr_credits = REQ_CREDITS;
+    hdr_credits = hdr_credit_limit;
     grant_credits = REQ_CREDITS;
     op_credits = OP_CREDITS;
     merge_fill = 0;
@@ -554,7 +558,7 @@ module rdv_match_tb;
     if (fetch_notes.size() != 0 || posts_due != 0 || drops_due != 0 || op_flight.size() != 0) begin
       return 1'b1;
     end
-    if (hdr_credits != REQ_CREDITS || grant_credits != REQ_CREDITS || op_credits != OP_CREDITS) begin
+    if (hdr_credits != hdr_credit_limit || grant_credits != REQ_CREDITS || op_credits != OP_CREDITS) begin
       return 1'b1;
     end
     return notes_open != 0;
@@ -685,7 +689,7 @@ module rdv_match_tb;
 
     // request credits
     if (hdr_credit) begin
-      if (hdr_credits >= REQ_CREDITS) begin
+      if (hdr_credits >= hdr_credit_limit) begin
         fail("hdr_credit with no header outstanding");
       end else begin
         hdr_credits++;
@@ -703,6 +707,7 @@ module rdv_match_tb;
       grant_credit_cycle = cycle;
     end
     if (op_credit) begin
+      op_credit_cycle = cycle;
       if (op_credits >= OP_CREDITS || op_flight.size() == 0) begin
         fail("op_credit with no op outstanding");
       end else begin
@@ -733,6 +738,7 @@ module rdv_match_tb;
     // retires and drops
     if (post_done) begin
       seen_posts++;
+      post_done_cycle = cycle;
       if (posts_due == 0) begin
         fail("post_done with no retire of a listed header");
       end else begin
@@ -2053,6 +2059,89 @@ module rdv_match_tb;
     apply_reset(2, 1'b0);
   endtask
 
+  // A header waits alone for an entry in a full bank, in each walk context
+  // above the first in turn. The first context has walked the list of a peer
+  // in the same bank and taken the last entry, and the contexts between hold
+  // walks in the other bank. All of them are idle again when a retire of
+  // another peer frees one entry, which the waiting header must take.
+  task automatic scenario_wait_alone(int bank);
+    int        waiter;
+    int        donor;
+    int        lister;
+    int        filler;
+    int        peer;
+    int        errors_before;
+    int        walkers[$];
+    bit [23:0] walk_tags[$];
+    bit [23:0] wait_tag;
+    bit [23:0] donor_tag;
+
+    for (int place = 1; place < WALK_CONTEXTS; place++) begin
+      begin_scenario($sformatf("lone waiting header in bank %0d, context %0d", bank, place));
+      apply_reset(3, 1'b0);
+      orphan_limit = BANK_ENTRIES;
+      waiter = bank_peer(bank);
+      do begin
+        donor = bank_peer(bank);
+      end while (donor == waiter);
+      do begin
+        lister = bank_peer(bank);
+      end while (lister inside {waiter, donor});
+      do begin
+        filler = bank_peer(bank);
+      end while (filler inside {waiter, donor, lister});
+      wait_tag = random_tag();
+      donor_tag = random_tag();
+      walkers.delete();
+      walk_tags.delete();
+
+      // an entry to retire and lists to walk, then all but one entry taken
+      plan_header(donor, donor_tag, 9'($urandom));
+      plan_grant(donor, donor_tag, random_record());
+      build_list(lister, 12);
+      while (walkers.size() < place - 1) begin
+        peer = bank_peer(1 - bank);
+        if (!(peer inside {walkers})) begin
+          walkers.push_back(peer);
+          build_list(peer, 40);
+        end
+      end
+      fill_bank(bank, filler, 1);
+      foreach (walkers[i]) begin
+        walk_tags.push_back(random_tag());
+        plan_header(walkers[i], walk_tags[i], 9'($urandom));
+      end
+      settle(20);
+
+      // the first walk takes the last entry before the header can
+      plan_grant(lister, random_tag(), random_record());
+      occupy_contexts(walkers, walk_tags);
+      plan_header(waiter, wait_tag, 9'($urandom), .forced(1'b1), .delay(place + 2));
+      wait_cycles(10);
+      while (walks_open(walkers)) begin
+        @(negedge clk);
+      end
+      wait_cycles(20);
+      if (hdr_credits != REQ_CREDITS) begin
+        fail("header into a full bank was not taken from its queue");
+      end
+
+      // A partition that never hands the entry over would leave the bench
+      // waiting on an unmatched head, so the case ends at the first error.
+      errors_before = errors;
+      plan_op(donor, 1'b1, 1'b0);
+      await_retires();
+      plan_grant(waiter, wait_tag, random_record());
+      await_notes('{waiter}, "entry freed in a full bank did not go to its one waiting header");
+      if (errors == errors_before) begin
+        plan_op(waiter, 1'b1, 1'b0);
+        settle(40);
+      end
+      orphan_limit = 24;
+    end
+    apply_reset(2, 1'b0);
+  endtask
+
   // A header waits for an entry in a full bank. A grant of its peer walks
   // the long header list, a second grant parks behind that walk and a header
   // with the second grant's tag queues right behind it. Retires of two other
@@ -2141,6 +2230,8 @@ module rdv_match_tb;
     bit        passed;
     bit        walk_due;
     bit [63:0] walk_record;
+    bit [23:0] stall_tag;
+    bit [23:0] queued_tag;
     longint    start;
 
     begin_scenario($sformatf("tag order in bank %0d", bank));
@@ -2221,6 +2312,34 @@ module rdv_match_tb;
                      grant_credit_seen - grants_before));
     end
     await_notes('{peer}, "grant with the tag of a parked header got no notification");
+    settle(40);
+
+    // A grant with the tag of a queued header of its peer waits for that
+    // header, at every place of the header queue behind headers held by a
+    // parked header of a peer in the other bank. The header queue is filled
+    // beyond the bench's usual credits for this. Both orders give the same
+    // match, so only the credit pulses show which one was taken first.
+    hdr_credit_limit = REQ_DEPTH;
+    hdr_credits = REQ_DEPTH;
+    for (int place = 1; place < REQ_DEPTH; place++) begin
+      stall_tag = random_tag();
+      queued_tag = random_tag();
+      plan_header(stall, stall_tag, 9'($urandom));
+      settle(20);
+      plan_grant(stall, stall_tag, random_record());
+      for (int i = 0; i <= place; i++) begin
+        plan_header(stall, random_tag(), 9'($urandom), .delay(2 + i));
+      end
+      plan_header(peer, queued_tag, 9'($urandom), .delay(place + 3));
+      plan_grant(peer, queued_tag, random_record(), .delay(place + 5));
+      await_notes('{peer, stall}, "grant with the tag of a queued header of its peer got no notification");
+      if (grant_credit_cycle <= hdr_credit_cycle) begin
+        fail($sformatf("a grant was taken ahead of a queued header of its peer with its tag, place %0d", place));
+      end
+      settle(40);
+    end
+    hdr_credit_limit = REQ_CREDITS;
+    hdr_credits = REQ_CREDITS;
     settle(40);
     drain_all();
   endtask
@@ -3120,6 +3239,41 @@ module rdv_match_tb;
     settle(40);
   endtask
 
+  // Eight grants that hit at the first unmatched entry, not at the tail, fill
+  // the eight lines of the next cache in turn after a reset. Every retire of
+  // those heads then finds the next pointer cached and completes in the cycle
+  // it is taken, so post_done comes with its op_credit.
+  task automatic scenario_next_cache(int bank);
+    int        peer;
+    bit [23:0] tags[9];
+
+    begin_scenario($sformatf("retires from the next cache in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    peer = peer_of(bank, 6);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+      plan_header(peer, tags[i], 9'($urandom));
+    end
+    settle(20);
+    for (int i = 0; i < 8; i++) begin
+      plan_grant(peer, tags[i], random_record());
+      settle(20);
+    end
+
+    for (int line = 0; line < 8; line++) begin
+      plan_op(peer, 1'b1, 1'b0);
+      settle(20);
+      if (post_done_cycle != op_credit_cycle) begin
+        fail($sformatf("retire of the head in line %0d of the next cache took %0d cycles, 1 expected", line,
+                       post_done_cycle - op_credit_cycle + 1));
+      end
+    end
+    plan_grant(peer, tags[8], random_record());
+    settle(20);
+    plan_op(peer, 1'b1, 1'b0);
+    settle(20);
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -3168,6 +3322,7 @@ module rdv_match_tb;
     eager_tag_grants = 0;
     credit_driven_1 = 1'b0;
     credit_driven_2 = 1'b0;
+    hdr_credit_limit = REQ_CREDITS;
     flush();
     traffic_defaults();
 
@@ -3247,6 +3402,7 @@ module rdv_match_tb;
           scenario_retire_first(bank);
           scenario_take_chain(bank);
           scenario_second_entry(bank);
+          scenario_next_cache(bank);
         end
       end
       "bank_steal": begin
@@ -3262,6 +3418,8 @@ module rdv_match_tb;
         scenario_drain_four(1);
         scenario_wait_age(0);
         scenario_wait_age(1);
+        scenario_wait_alone(0);
+        scenario_wait_alone(1);
         scenario_resume_pair(0);
         scenario_resume_pair(1);
       end
