@@ -4,7 +4,18 @@ Outline for release 2.0
 The match partition of release 2.0 needs about 1,700 um2 more synthesized
 area than the outline of release 1.4 held, so the outline was derived again
 from the content, at 54% over the whole core, in a 5:1 strip, with the
-sensor centred across the width at 40% of the length. Each try was laid out
+sensor centred across the width at 40% of the length. Recovering area was weighed first. The release partition is 2.8 times its
+estimate, but its area is mostly per-peer and per-slot update logic with six
+to eight writers each, not storage wider than its function needs. A
+synthesis that kept its modules apart put 4,281 um2 in the peer lists, 1,906
+in the allocator and 804 in the record buffer. Its largest candidate, the
+descriptor write queues (2,048 data flip-flops), cut from 8 to 4 entries a
+bank, would save an estimated 400 to 450 um2, at an unmeasured risk to
+``hq_desc``. The per-peer tail slots would need a second read port to move
+into a register file. Against the 6,700 um2 that the four match partitions
+grow, neither pays, so the outline grows.
+
+Each try was laid out
 at all three levels with ``make layout-<level>`` in a working tree of the
 RTL as it stood, and read at the floorplan check and in the flow's final
 reports. The flow takes about three minutes a partition and three for the
