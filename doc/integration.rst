@@ -16,10 +16,9 @@ The outline is the one fixed at the RTL freeze of release 2.0. Its width is
 larger than the outline of release 1.4 (607.14 x 121.23 um), because the
 match partitions grew for the capacity goal.
 
-Figures marked *current* are from release run 1.4, the layouts that ``make
-signoff`` built from a clean checkout of commit c230f22, and from ``make
-handoff`` and ``make abstract-timing`` run on them. Those layouts are the
-ones of release run 1.3, byte for byte.
+Figures marked *current* are from release run 2.0, the layouts that ``make
+signoff`` built from a clean checkout of commit c878aff, and from ``make
+handoff`` and ``make abstract-timing`` run on them.
 
 
 Hand-off views
@@ -28,7 +27,7 @@ Hand-off views
 ``make handoff`` brings every level's layout up to date and copies the views
 to ``build/handoff/`` (``HANDOFF=DIR`` writes them elsewhere). A view that is
 missing or empty fails the target before anything is copied. For release run
-1.4 it rebuilt no layout, wrote the resolved constraints and copied 32
+2.0 it rebuilt no layout, wrote the resolved constraints and copied 32
 files.
 
 .. list-table::
@@ -42,23 +41,23 @@ files.
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make gds-huesca_rdv``
-     - release run 1.4
+     - release run 2.0
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 1.4
+     - release run 2.0
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 1.4
+     - release run 2.0
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 1.4
+     - release run 2.0
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 1.4
+     - release run 2.0
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -66,7 +65,7 @@ files.
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's final netlist and parasitics at SS
-     - release run 1.4
+     - release run 2.0
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -230,13 +229,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 316 to 383
-     - 241 to 291
-     - 196 to 243
+     - 290 to 390
+     - 215 to 293
+     - 175 to 239
    * - ``ring_clk``
-     - 136 to 165
-     - 107 to 125
-     - 91 to 104
+     - 144 to 172
+     - 113 to 131
+     - 95 to 108
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -271,22 +270,22 @@ what was shifted in.
    * - 0 to 3
      - ``u_match0`` to ``u_match3``
      - ``clk``
-     - 4,264 each
-     - no
+     - 6,479 each
+     - yes
    * - 4
      - ``u_release``, its chain 0
      - ``clk``
-     - 6,888
+     - 6,898
      - no
    * - 5
      - ``u_release``, its chain 1
      - ``clk``
-     - 6,888
+     - 6,898
      - no
    * - 6
      - top registers on ``clk``
      - ``clk``
-     - 2,799
+     - 2,807
      - yes
    * - 7
      - top registers on ``ring_clk``
@@ -352,10 +351,10 @@ timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
 On the current layouts the target passes. No slack in its table is negative,
-and no view is more than 10 ps kinder than flat timing. Three groups read
-more than 10 ps harsher with the views, all setup at SS: ``hq_desc`` into the
-release (59.0 against 70.6 ps) and, in mode ``shift``, ``scan_in`` into
-``u_match2`` and into the release.
+and no view is more than 10 ps kinder than flat timing. Two groups read more
+than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
+``u_match3`` into the ingress (150.1 against 163.2 ps) and, in mode
+``shift``, ``scan_in`` into the release (10.1 ps).
 
 .. list-table:: Mode ``func``, current (views less flat, ps)
    :header-rows: 1
@@ -366,25 +365,25 @@ release (59.0 against 70.6 ps) and, in mode ``shift``, ``scan_in`` into
      - Setup FF
      - Hold FF
    * - into the match placements
-     - -9.7 to -5.6
-     - -1.8 to -0.8
-     - -4.1 to -2.6
-     - -1.0 to -0.4
+     - -5.9 to -5.0
+     - -3.2 to -1.7
+     - -2.4 to -1.7
+     - -2.8 to -0.7
    * - out of the match placements
-     - -4.7 to -2.9
-     - +3.1 to +5.8
-     - -1.8 to -0.9
-     - +1.5 to +2.6
+     - -13.1 to -4.2
+     - +4.8 to +5.4
+     - -5.0 to -1.5
+     - +1.9 to +3.1
    * - into the release
-     - -11.6
-     - +3.4
-     - -8.6
-     - +5.4
+     - -8.0
+     - +6.8
+     - -1.0
+     - -0.6
    * - out of the release
+     - -4.4
+     - -0.1
+     - -4.3
      - -2.1
-     - +1.0
-     - +1.9
-     - -0.3
 
 .. list-table:: Worst boundary slack, mode ``func``, current (ps)
    :header-rows: 1
@@ -393,11 +392,11 @@ release (59.0 against 70.6 ps) and, in mode ``shift``, ``scan_in`` into
      - Views
      - Flat
    * - setup at SS
-     - +59.0, into the release
-     - +70.6, into the release
+     - +46.1, into the release
+     - +54.1, into the release
    * - hold at FF
-     - +29.0, into the release
-     - +23.6, into the release
+     - +21.5, into the release
+     - +22.1, into the release
 
 The differences have three causes:
 
@@ -409,8 +408,8 @@ The differences have three causes:
   reference register of the port budgets is picked among the top's own
   registers. The top's tree is balanced against each partition's mean
   register insertion, so that the two readings pick nearly the same arrival:
-  374.9 ps with the views and 370.3 ps flat for ``clk`` at SS, and 234.4 and
-  229.5 ps at FF. The 4.6 ps left at SS come from the two extractions. In
+  380.1 ps with the views and 375.6 ps flat for ``clk`` at SS, and 228.3 and
+  230.6 ps at FF. The 4.5 ps left at SS come from the two extractions. In
   release 1.2, balanced against the views' latest register instead, the
   references stood 9.4 ps apart (378.0 and 368.6 ps), and input paths read
   10 to 15 ps kinder for hold with the views.
@@ -419,7 +418,7 @@ The differences have three causes:
   with the views. They were not read apart on the current layouts.
 
 In mode ``shift`` the scan inputs into ``u_match0`` and ``u_match1`` read
-5.5 to 6.5 ps kinder for hold with the views. The other boundaries agree
+8.0 to 9.4 ps kinder for hold at SS with the views. The other boundaries agree
 with mode ``func`` within the same figures.
 
 
@@ -443,28 +442,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,250.8
-     - +4,475.5
-     - +9,250.8
-     - +9,475.5
+     - +4,249.0
+     - +4,475.9
+     - +9,249.0
+     - +9,475.9
    * - ``cfg``
      - hold
      - +189.1
-     - +27.4
+     - +27.7
      - +189.1
-     - +27.4
+     - +27.7
    * - ``code``, ``code_valid``
      - setup
-     - +3,785.7
-     - +3,862.2
-     - +8,785.7
-     - +8,862.2
+     - +3,793.7
+     - +3,868.4
+     - +8,793.7
+     - +8,868.4
    * - ``code``, ``code_valid``
      - hold
-     - +831.1
-     - +819.5
-     - +831.1
-     - +819.5
+     - +833.7
+     - +822.1
+     - +833.7
+     - +822.1
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -485,19 +484,19 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +66.3 ps
+     - +54.1 ps
      - SRAM views
    * - hold at FF, flat, both modes
-     - +5.1 ps
+     - +6.9 ps
      - SRAM views
    * - every slack in Timing with the views
      - as given
      - SRAM views, where a path ends at an SRAM
    * - power at TT, workload activity
-     - 134.5 mW
+     - 148.4 mW
      - assumed macro power
    * - static IR drop on VDD
-     - 2.46% in all (0.19% match, 0.67% release, 1.79% top)
+     - 2.00% in all (0.24% match, 0.48% release, 1.52% top)
      - assumed macro power
    * - static IR drop on VDDS
      - 1.11%

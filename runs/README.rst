@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 1.4 <2026-12-26-release-1.4.rst>`_. The placed designs are in `Placement of the three
+`release run 2.0 <2026-12-26-release-2.0.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -359,6 +359,16 @@ levels <placement.rst>`_.
      - 0
      - 679.05 x 135.81
      - try 2 missed utilization (57.0%), try 3 54.5%
+   * - `release run 2.0 <2026-12-26-release-2.0.rst>`_
+     - all three, clean checkout
+     - c878aff
+     - whole runs, own checks, flat timing, views against flat timing
+     - 0 / 0 (match +82.0, release +61.9, top +46.6; flat +54.1)
+     - +7.4, +6.9, +10.8 (worst of both modes); flat +6.9 in both modes
+     -
+     - 0
+     - 679.05 x 135.81
+     - OPEN at match (capacity goal) and top (capacity and die area goals, level check); release PASS; every own check PASS; views against flat timing PASS
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
