@@ -844,9 +844,8 @@ outline is fixed at:
    * - utilization after routing
      - 54.5% (floorplan check on the routed top of the RTL at its freeze)
 
-The die is 18,618 um2 larger than the outline of release 1.4, whose area
-stands in the limits as ``die_area_um2`` (73,604 um2). That goal stays listed
-as open until the limits take the new outline.
+The die is 18,618 um2 larger than the outline of release 1.4. The limits
+take this outline as the goal ``die_area_um2`` of at most 92,225 um2.
 
 The strip also leaves room east of the sensor keep-out at 0.4 W for M2, M3
 and the release with their channels.
