@@ -11,6 +11,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/abstract.mk
 include model/model.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := ci
 

@@ -1,0 +1,1 @@
+/^      discarded_q <= 16'd0;$/d

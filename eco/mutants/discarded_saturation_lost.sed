@@ -1,0 +1,1 @@
+s/discard_event_q & (discarded_q != 16'hFFFF)/discard_event_q/

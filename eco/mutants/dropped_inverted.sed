@@ -1,0 +1,1 @@
+s/dropped_q <= dropped_total\[16\] ?/dropped_q <= !dropped_total[16] ?/

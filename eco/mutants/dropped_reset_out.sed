@@ -1,0 +1,1 @@
+/^      dropped_q <= 16'd0;$/d

@@ -1,0 +1,1 @@
+/^      eager_over_q <= 16'd0;$/d
