@@ -565,17 +565,17 @@ received. All other messages, responses included, pass unchanged.
    * - 0x08
      - ``GRANT_DROPPED``
      - RO
-     - [15:0] grants dropped on a full bank
+     - [15:0] grants dropped on a full bank, held at 0xFFFF
      - 0
    * - 0x09
      - ``GRANT_DISCARDED``
      - RO
-     - [15:0] grants discarded while ``run`` is 0
+     - [15:0] grants discarded while ``run`` is 0, held at 0xFFFF
      - 0
    * - 0x0A
      - ``EAGER_OVER_THRESHOLD``
      - RO
-     - [15:0] eager headers longer than the threshold
+     - [15:0] eager headers longer than the threshold, held at 0xFFFF
      - 0
 
 - Other addresses read 0 and ignore writes. Writes to read-only registers
@@ -591,9 +591,16 @@ received. All other messages, responses included, pass unchanged.
   dropped, unless ``STATUS[1]`` turns 1 at that ``ring_clk`` edge or the next
   one. A core reset that starts before the write reaches the core drops it
   too.
-- The three counters wrap, live in the core and are cleared by the core
-  reset. ``run`` and the counters reach the ring through the status crossing
-  and ``STATUS[1]`` through its own synchronizer, so a read shows them a few
+- The three counters live in the core and are cleared by the core reset.
+  From release 2.2 they hold at 0xFFFF. At each ``clk`` edge a count becomes
+  the smaller of 0xFFFF and its value plus the events of the cycle, and it
+  stays at 0xFFFF until the next core reset. ``GRANT_DROPPED`` adds up to
+  four in one cycle, one for each match partition, so a cycle whose drops
+  would take it past 0xFFFF leaves it at exactly 0xFFFF. The other two add
+  at most one a cycle. In release 2.1, built from the frozen RTL, the
+  counters wrap from 0xFFFF to 0.
+- ``run`` and the counters reach the ring through the status crossing and
+  ``STATUS[1]`` through its own synchronizer, so a read shows them a few
   ``ring_clk`` cycles late.
 - The core holds a copy of ``EAGER_THRESHOLD``. After either reset ends,
   the ring node sends all configuration registers to the core again, except
