@@ -69,6 +69,31 @@ set fill_cells [concat {*}[lmap flavour $flavours {
   list FILLER_ASAP7_75t_[dict get $flavour_tag $flavour] FILLERxp5_ASAP7_75t_[dict get $flavour_tag $flavour]
 }]]
 
+# SPARE CELLS
+# A group holds what a late fix most often needs: inverters, two-input NAND
+# and NOR, four-input NAND and NOR (all-ones and all-zeros tests on the scan
+# flops, which have only QN), an AOI and an OAI, an AO22 in place of the 2:1
+# mux that the library lacks, and a flop. NOR4 comes twice, because a 16-bit
+# compare takes four. Groups are seeded 20 um around the flops, which leaves
+# 5 um of the 25 um allowed for legalization.
+set spare_prefix spare_
+set spare_mix {
+  inv INVx1_ASAP7_75t_R inv INVx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  nand4 NAND4xp75_ASAP7_75t_R
+  nor4 NOR4xp75_ASAP7_75t_R nor4 NOR4xp75_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  flop DFFHQNx1_ASAP7_75t_R
+}
+set spare_high_kinds {nand2 nand4 aoi22 ao22}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_radius 20
+set spare_share 0.011
+
 # TAPS
 # Taps every 25 um keep each cell well inside the kit's 30 um rule.
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -349,4 +374,55 @@ proc report_outline {planned} {
   set height [expr {[$die dy] / $dbu}]
   puts [format "outline %.2f x %.2f um: content %.0f um2, %.1f%% of the outline; %.0f%% needs a width of %.1f um" \
     $width $height $content [expr {100 * $content / $width / $height}] [expr {100 * $planned}] [expr {$content / $planned / $height}]]
+}
+
+# Spare cells on a line of their own, and the placed cells without them that
+# compare with the planned sizes.
+proc report_spare_cells {} {
+  global spare_prefix
+  set spares 0
+  set groups {}
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set name [$inst getName]
+    if {[regexp "^${spare_prefix}(g\\d+)_" $name -> group]} {
+      if {![string match *_tie* $name]} {
+        incr spares
+      }
+      dict set groups $group 1
+    } else {
+      incr cells
+    }
+  }
+  puts "placed cells without spares and taps: $cells"
+  puts "spare cells: $spares in [dict size $groups] groups, [format %.2f [expr {100.0 * $spares / max(1, $cells)}]]% of the placed cells"
+}
+
+# The findings of check_setup, less the spare flops, whose clock pins are tied
+# by design. A section whose every item is a spare drops out; one with no
+# items at all stays.
+proc setup_findings {text} {
+  global spare_prefix
+  set findings {}
+  set header ""
+  set items 0
+  foreach line [concat [split $text \n] [list "end"]] {
+    set item [string trim $line]
+    if {$item eq ""} continue
+    if {[string match "  *" $line]} {
+      incr items
+      if {![string match "${spare_prefix}*" $item]} {
+        lappend findings "$header $item"
+      }
+      continue
+    }
+    if {$header ne "" && $items == 0} {
+      lappend findings $header
+    }
+    set header $item
+    set items 0
+  }
+  return $findings
 }

@@ -68,7 +68,7 @@ $(BUILD)/$(1)/2_2_pdn.odb $(BUILD)/$(1)/2_2_pdn.def &: $(BUILD)/$(1)/2_2_pdn.sum
 
 # PLACEMENT AND SCAN CHAINS
 $(BUILD)/$(1)/3_place.sum: FORCE | $(BUILD)/$(1)/2_2_pdn.odb
-	$$(call write_sum,$(BUILD)/$(1)/2_2_pdn.odb constraints/$(1).func.sdc $(FLOW_COMMON) flow/$(1)/setup.tcl flow/stages/place.tcl flow/stages/scan_stitch.tcl $(PNR_FILES),$(PNR_COMMAND))
+	$$(call write_sum,$(BUILD)/$(1)/2_2_pdn.odb constraints/$(1).func.sdc $(FLOW_COMMON) flow/$(1)/setup.tcl flow/stages/place.tcl flow/stages/scan_stitch.tcl flow/stages/spares.tcl $(PNR_FILES),$(PNR_COMMAND))
 
 $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v &: $(BUILD)/$(1)/3_place.sum
 	$$(call run_stage,$(1),placement,flow/stages/place.tcl,3_place)

@@ -70,6 +70,8 @@ checks-seen-to-fail:
 	  $(PYTHON) scripts/ir_shares.py --reports tests/cases/ir)
 	$(call seen_to_fail,floorplan,^MISS pin sides: 1 ports off their planned edge,\
 	  $(PYTHON) scripts/floorplan_check.py rdv_match tests/cases/floorplan/rdv_match_bad.def)
+	$(call seen_to_fail,spares,^MISS spare reach: 1 of 2 flops farther than 25 um,\
+	  $(PYTHON) scripts/floorplan_check.py rdv_match tests/cases/floorplan/rdv_match_spares_far.def)
 	@echo "every own check failed on its bad input"
 
 .PHONY: check-scan check-scan-rdv_match check-scan-rdv_release check-scan-huesca_rdv

@@ -27,6 +27,12 @@ TOP_LAYER = {"huesca_rdv": 7, "rdv_match": 6, "rdv_release": 6}
 CHAINS = {"huesca_rdv": 8, "rdv_match": 1, "rdv_release": 2}
 SRAM_PREFIXES = ("fakeram", "fakeregfile")
 
+# Spare groups, named GROUP_KIND_N by the flow, with the mix of each
+SPARE_GROUP = re.compile(r"(spare_g\d+)_(\w+?)_\d+$")
+SPARE_MIX = {"inv": 2, "nand2": 2, "nor2": 2, "nand4": 1, "nor4": 2, "aoi22": 1, "oai22": 1, "ao22": 1, "flop": 1}
+SPARE_REACH = 25.0
+SPARE_SHARE = 0.01
+
 # Port patterns with their edge and, at the top, the stretch of that edge
 PIN_SIDES = {
     "huesca_rdv": [
@@ -365,6 +371,52 @@ def widen(segment, half=0.01):
     return (segment[0] - half, segment[1] - half, segment[2] + half, segment[3] + half)
 
 
+def check_spares(design, macros):
+    """Every flop of the level's own logic has a complete spare group within reach, and the groups hold about 1% of the placed cells."""
+    groups, flops, cells = {}, [], 0
+    for name, component in design["components"].items():
+        master = macros[component["master"]]
+        if component["at"] is None or master["class"].startswith("BLOCK") or "SPACER" in master["class"] \
+                or "WELLTAP" in master["class"] or component["master"].startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        x0, y0, x1, y1 = footprint(component, macros)
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        match = SPARE_GROUP.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append((match.group(2), centre))
+            continue
+        cells += 1
+        if component["master"].startswith(("DFF", "SDF")):
+            flops.append((name, centre))
+    incomplete = []
+    places = {}
+    for group, members in sorted(groups.items()):
+        kinds = {}
+        for kind, _ in members:
+            kinds[kind] = kinds.get(kind, 0) + 1
+        if any(kinds.get(kind, 0) < count for kind, count in SPARE_MIX.items()):
+            incomplete.append(group)
+        points = [centre for _, centre in members]
+        places[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    report(bool(groups) and not incomplete, "spare groups",
+           f"{len(groups)} groups, {len(incomplete)} without the full mix {incomplete[:3]}")
+    spares = sum(sum(SPARE_MIX.values()) for group in groups if group not in incomplete)
+    share = spares / cells if cells else 0.0
+    report(share >= SPARE_SHARE * 0.9, "spare share", f"{spares} spare cells, {100 * share:.2f}% of {cells} placed cells")
+    if not flops or not places:
+        report(False, "spare reach", f"{len(flops)} flops, {len(places)} groups")
+        return
+    worst, worst_flop = 0.0, None
+    far = 0
+    for name, (x, y) in flops:
+        distance = min(((x - gx) ** 2 + (y - gy) ** 2) ** 0.5 for gx, gy in places.values())
+        far += distance > SPARE_REACH
+        if distance > worst:
+            worst, worst_flop = distance, name
+    report(far == 0, "spare reach",
+           f"{far} of {len(flops)} flops farther than {SPARE_REACH:.0f} um from a group, largest {worst:.1f} um ({worst_flop})")
+
+
 def check_chains(design_name, design, macros):
     """Each chain is traced from its scan_in port to a scan_out port, through buffers and partitions."""
     net_of, sinks = {}, {}
@@ -465,6 +517,7 @@ def main():
             report(False, "pin sides", "four rdv_match and one rdv_release are needed to find the spans")
     check_srams(design, macros, boxes)
     check_layers(args.design, design, macros, boxes, settings)
+    check_spares(design, macros)
     check_chains(args.design, design, macros)
 
     print(f"floorplan check: {misses} miss(es)")

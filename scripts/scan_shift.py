@@ -99,8 +99,9 @@ def clock_root(module, driven, net):
     return None
 
 
+# Spare flops stand outside the chains, with their clock pins tied.
 def own_flops(module):
-    return [name for name, (cell, _) in module.instances.items() if netlist.is_flop(cell)]
+    return [name for name, (cell, _) in module.instances.items() if netlist.is_flop(cell) and not name.startswith("spare_")]
 
 
 def all_flops(modules, module_name):

@@ -43,6 +43,8 @@ proc check_constrained {} {
     }
     set item [string trim $line]
     if {$item eq ""} continue
+    # Spare flops have their clock pins tied by design.
+    if {[string match "${::spare_prefix}*" $item]} continue
     if {![string match "  *" $line]} {
       lappend findings $line
       continue

@@ -25,6 +25,9 @@ source [file join $flow_dir huesca_rdv scan_stitch.tcl]
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
+# SPARE CELLS
+source [file join $flow_dir stages spares.tcl]
+
 # REPAIR
 # The scan enable and the synchronized resets reach every flop and get their
 # buffer trees here.
@@ -64,6 +67,7 @@ report_port_tree ring_rst_n
 stage_banner "area"
 report_design_area
 report_flavour_share
+report_spare_cells
 
 write_db [file join $build_dir 3_place.odb]
 write_def [file join $build_dir 3_place.def]

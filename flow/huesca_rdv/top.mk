@@ -53,7 +53,7 @@ $(TOP_BUILD)/2_2_pdn.odb $(TOP_BUILD)/2_2_pdn.def &: $(TOP_BUILD)/2_2_pdn.sum
 
 # PLACEMENT AND SCAN CHAINS
 $(TOP_BUILD)/3_place.sum: FORCE | $(TOP_BUILD)/2_2_pdn.odb
-	$(call write_sum,$(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/scan_stitch.tcl $(PNR_FILES) $(TOP_VIEWS),$(PNR_COMMAND))
+	$(call write_sum,$(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/scan_stitch.tcl flow/stages/spares.tcl $(PNR_FILES) $(TOP_VIEWS),$(PNR_COMMAND))
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v &: $(TOP_BUILD)/3_place.sum
 	$(call run_stage,huesca_rdv,placement,$(TOP_FLOW)/place.tcl,3_place)

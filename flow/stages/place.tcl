@@ -20,6 +20,9 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -routability_target_rc_metric $place_routing_target
 estimate_parasitics -placement
 
+# SPARE CELLS
+source [file join $flow_dir stages spares.tcl]
+
 # REPAIR
 # The scan enable and the synchronous reset reach every flop and get their
 # buffer trees here.
@@ -38,8 +41,8 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 with_output_to_variable setup_gaps { check_setup -verbose }
-if {[string trim $setup_gaps] ne ""} {
-  puts $setup_gaps
+puts $setup_gaps
+if {[llength [setup_findings $setup_gaps]]} {
   error "check_setup found unconstrained or unclocked logic"
 }
 
@@ -63,6 +66,7 @@ report_port_tree rst_n
 stage_banner "area"
 report_design_area
 report_flavour_share
+report_spare_cells
 
 write_db [file join $build_dir 3_place.odb]
 write_def [file join $build_dir 3_place.def]
