@@ -15,7 +15,14 @@ puts "liberty_files: [quoted [concat [cell_libs ss] [macro_libs $macro_masters]]
 puts "mode: replace"
 puts "golden_x: free"
 puts "coarse_cells: true"
-puts "clock: \['clk'\]"
+set clocks clk
+if {[info exists ::env(CLOCKS)]} {
+  set clocks $::env(CLOCKS)
+}
+puts "clock: [quoted $clocks]"
+if {[llength $clocks] > 1} {
+  puts "control_rule: off"
+}
 puts "constants: {scan_en: 0}"
 puts "hints: \['in/stages'\]"
 puts "threads: $::env(THREADS)"

@@ -29,6 +29,19 @@ define synth_recipe
 	@grep -E '^(cells|registers|area) ' $(BUILD)/$(1)/logs/1_synth.log
 endef
 
+# $(1) is the block, $(2) a build folder of its own and $(3) the folder of
+# its sources, for a patched copy of the RTL.
+define synth_copy_recipe
+	@mkdir -p $(2)/logs
+	@echo "synthesis of $(1) in $(2)"
+	@rm -rf $(2)/rtl
+	@mkdir -p $(2)/rtl
+	@cp $(call block_rtl,$(1),$(3)) $(2)/rtl/
+	@$(SYNTH) tools/synth.tcl $(1) $(2) > $(2)/logs/1_synth.log 2>&1 \
+	  || { tail -40 $(2)/logs/1_synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(2)/logs/1_synth.log
+endef
+
 # EQUIVALENCE
 # The placed netlist, scan stitched, is proved against the RTL with scan_en
 # held at 0 and the scan outputs taken off both sides. The checker refuses
@@ -57,3 +70,28 @@ equiv-$(1): $(BUILD)/$(1)/eqcheck/pass
 endef
 
 $(foreach block,$(EQUIV_BLOCKS),$(eval $(call equiv_rules,$(block))))
+
+# The routed top of the counter ECO is proved against the patched RTL, with
+# the hints of that RTL's synthesis. Both clocks are listed, so the checker's
+# rule on mixed clocks is off, and the crossings are left to the sign-off
+# command.
+ECO1_EQUIV := $(BUILD)/huesca_rdv_eco1/eqcheck
+
+$(ECO1_EQUIV)/pass: $(BUILD)/huesca_rdv_eco1/6_final.odb $(BUILD)/huesca_rdv_eco1/1_synth.v tools/equiv_netlist.tcl tools/equiv_job.tcl
+	@echo "equivalence of huesca_rdv_eco1"
+	@rm -rf $(ECO1_EQUIV)
+	@mkdir -p $(ECO1_EQUIV)/in
+	@BLOCK=huesca_rdv LEVEL_BUILD=$(BUILD)/huesca_rdv_eco1 NETLIST_STAGE=6_final EQUIV_DIR=$(ECO1_EQUIV) \
+	  $(PNR) tools/equiv_netlist.tcl > $(ECO1_EQUIV)/netlist.log 2>&1 \
+	  || { tail -20 $(ECO1_EQUIV)/netlist.log; exit 1; }
+	@$(SYNTH) ref --top huesca_rdv $(foreach lib,$(call block_macro_libs,huesca_rdv),--lib $(lib)) --remove-port scan_out \
+	  --findings $(ECO1_EQUIV)/in/ref.findings -o $(ECO1_EQUIV)/in/ref.v $(call block_rtl,huesca_rdv,$(BUILD)/huesca_rdv_eco1/rtl) \
+	  > $(ECO1_EQUIV)/ref.log 2>&1 || { tail -20 $(ECO1_EQUIV)/ref.log; exit 1; }
+	@cp -r $(BUILD)/huesca_rdv_eco1/stages $(ECO1_EQUIV)/in/stages
+	@BLOCK=huesca_rdv THREADS=$(EQUIV_THREADS) WALL=$(EQUIV_WALL_S) CLOCKS="clk ring_clk" tclsh tools/equiv_job.tcl > $(ECO1_EQUIV)/job.yaml
+	@cd "$$(realpath $(ECO1_EQUIV))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E 'Verdict' run.log; test $$status -eq 0
+	@touch $@
+
+equiv-huesca_rdv_eco1: $(ECO1_EQUIV)/pass
+.PHONY: equiv-huesca_rdv_eco1
