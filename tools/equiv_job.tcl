@@ -11,7 +11,13 @@ puts "  - [quoted {in/ref.v in/ref.v.boxes}]"
 puts "  - [quoted {in/net.v in/ref.v.boxes}]"
 puts "verilog_design1_top: '$design'"
 puts "verilog_design2_top: '$design'"
-puts "liberty_files: [quoted [concat [cell_libs ss] [macro_libs $macro_masters]]]"
+# Macro views that lie in the project are copied below the checker's folder,
+# which it reads relative to itself.
+set macro_files [macro_libs $macro_masters]
+if {[info exists ::env(MACRO_LIB_DIR)]} {
+  set macro_files [lmap file $macro_files { file join $::env(MACRO_LIB_DIR) [file tail $file] }]
+}
+puts "liberty_files: [quoted [concat [cell_libs ss] $macro_files]]"
 puts "mode: replace"
 puts "golden_x: free"
 puts "coarse_cells: true"

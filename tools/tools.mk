@@ -88,7 +88,10 @@ $(ECO1_EQUIV)/pass: $(BUILD)/huesca_rdv_eco1/6_final.odb $(BUILD)/huesca_rdv_eco
 	  --findings $(ECO1_EQUIV)/in/ref.findings -o $(ECO1_EQUIV)/in/ref.v $(call block_rtl,huesca_rdv,$(BUILD)/huesca_rdv_eco1/rtl) \
 	  > $(ECO1_EQUIV)/ref.log 2>&1 || { tail -20 $(ECO1_EQUIV)/ref.log; exit 1; }
 	@cp -r $(BUILD)/huesca_rdv_eco1/stages $(ECO1_EQUIV)/in/stages
-	@BLOCK=huesca_rdv THREADS=$(EQUIV_THREADS) WALL=$(EQUIV_WALL_S) CLOCKS="clk ring_clk" tclsh tools/equiv_job.tcl > $(ECO1_EQUIV)/job.yaml
+	@mkdir -p $(ECO1_EQUIV)/in/libs
+	@cp $(call block_macro_libs,huesca_rdv) $(ECO1_EQUIV)/in/libs/
+	@BLOCK=huesca_rdv THREADS=$(EQUIV_THREADS) WALL=$(EQUIV_WALL_S) CLOCKS="clk ring_clk" MACRO_LIB_DIR=in/libs \
+	  tclsh tools/equiv_job.tcl > $(ECO1_EQUIV)/job.yaml
 	@cd "$$(realpath $(ECO1_EQUIV))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E 'Verdict' run.log; test $$status -eq 0
 	@touch $@
