@@ -12,6 +12,7 @@ include scripts/flat.mk
 include scripts/abstract.mk
 include model/model.mk
 include eco/eco.mk
+include flow/huesca_rdv/eco1.mk
 
 .DEFAULT_GOAL := ci
 
@@ -43,9 +44,15 @@ early: $(addprefix early-,$(LEVELS))
 # The match partition through placement, its placed netlist proved equal to
 # the RTL, the floorplan targets, the own checks on their bad inputs, then
 # every level's function and constraints.
-ci: place-rdv_match equiv-rdv_match check-floorplan-rdv_match checks-seen-to-fail function early
+ci: place-rdv_match equiv-rdv_match check-floorplan-rdv_match checks-seen-to-fail function early eco-ci
 
-.PHONY: function early ci
+# The counter ECO's directed bench on the patched RTL, on the frozen RTL where
+# it must fail, and against mutants of the changed lines; then the ECO
+# configuration's own bench runs on the patched RTL.
+eco-ci: eco-bench eco-bench-seen-to-fail eco-mutants
+	signoff run signoff/huesca_rdv_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/huesca_rdv_eco1-bench
+
+.PHONY: function early ci eco-ci
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level one
@@ -53,14 +60,18 @@ ci: place-rdv_match equiv-rdv_match check-floorplan-rdv_match checks-seen-to-fai
 # own checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_RECORD ?= --record
 
+# ECO 1 is then applied to the routed top and signed off in its own
+# configuration, with its own checks and flat timing.
 signoff: FORCE
 	$(MAKE) layout-rdv_match layout-rdv_release
 	$(MAKE) layout-huesca_rdv record-pictures
 	@status=0; \
-	for level in $(LEVELS); do \
+	$(MAKE) layout-huesca_rdv_eco1 record-pictures-eco1 || status=1; \
+	for level in $(LEVELS) huesca_rdv_eco1; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	done; \
-	$(MAKE) -k check-floorplan check-routing-huesca_rdv own-checks flat-timing check-port-skew || status=1; \
+	$(MAKE) -k check-floorplan check-routing-huesca_rdv own-checks flat-timing check-port-skew \
+	  equiv-huesca_rdv_eco1 eco-bench eco-bench-seen-to-fail eco-mutants flat-timing-eco1 || status=1; \
 	exit $$status
 
 .PHONY: signoff

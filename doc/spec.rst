@@ -1096,6 +1096,138 @@ In RTL the top wires the partition chains to its ports and ties
 stitched netlists.
 
 
+ECO readiness
+=============
+
+Every level carries spare cells, so that a late functional fix can be made
+in the metal layers alone. They are placed in groups, and each group holds
+what such a fix most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - inversion, or a buffer made of two
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``NAND4xp75``, ``NOR4xp75``
+     - 1 and 2
+     - wide AND and OR, such as an all-ones test on a register. The scan
+       flops have only QN, so a 16-bit all-ones test takes four NOR4 and a
+       NAND4.
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-level functions and enables
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer with an inverter on the select, since the library
+       has no multiplexer cell, or a two-input OR
+   * - ``DFFHQNx1``
+     - 1
+     - a register
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - tie every spare input, the AND-like gates' high and the rest low
+
+A group has 13 spare cells and two tie cells in about 1.85 um2, all RVT. The
+flow seeds the groups after global placement (``flow/stages/spares.tcl``).
+Taking the flops of the level's own logic in order of place, it puts a
+group at the centre of the flops within the seeding radius of the first one
+not yet covered, and marks every flop within that radius of the group as
+covered. The radius starts at 20 um, which leaves 5 um of the 25 um allowed
+for legalization, and shrinks by 1 um until the groups hold 1.1% of the
+cells placed at that point (repair and the clock tree then bring it to about
+1% of the routed cells). The count of each level therefore comes from both
+rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups at 20 um
+     - Groups for 1.1%
+     - Seeding radius
+     - Groups
+     - Spare cells
+     - Largest distance from a flop
+   * - ``rdv_match``
+     - 15
+     - 33 (of 37,907 cells)
+     - 12 um
+     - 36
+     - 468
+     - 11.7 um
+   * - ``rdv_release``
+     - 28
+     - 48 (of 55,554 cells)
+     - 14 um
+     - 48
+     - 624
+     - 14.2 um
+   * - ``huesca_rdv``
+     - 20
+     - 11 (of 12,873 cells)
+     - 10 um
+     - 41
+     - 533
+     - 13.8 um
+
+The top seeds at 10 um. Its registers hold the event counters, the credit
+unit, the band stages and the ring node, where late functional fixes land,
+and their paths keep about 200 ps where they meet ripple adders. A fix there
+needs its gates within about 10 um of the registers that it joins, which 20
+um groups do not give. The top's groups then follow its own logic and none
+stands over a partition.
+
+Spare gates and tie cells are ``dont_touch``, so that repair leaves them as
+they are. The spare flops stay free of it, because the clock tree builder
+stops at a flop that may not be touched. Their clock and data pins are tied
+low, so they are unclocked, and the flow's constraint checks pass over them
+by name (``spare_g*``). They join no scan chain, because the chains are
+stitched before the spares exist, and the scan shift check leaves them out.
+They are counted in utilization and reported on a line of their own beside
+the cell counts that compare with the planned sizes. The floorplan check
+counts the groups of each level, checks their mix and share, and fails where
+a flop of the level's own logic is more than 25 um from the centre of its
+nearest group.
+
+Metal-only ECOs
+---------------
+
+An ECO on a released layout leaves the frozen RTL and scripts as they are,
+so that make rebuilds the start database. The RTL change and every test
+change are a patch in ``eco/`` that make applies to a copy
+(``make eco-source``). The ECO is a stage of its own on the routed top
+(``flow/huesca_rdv/eco1_counters.tcl``), which rewires spare and tie cells
+and routes the nets whose pins change, in a build folder of its own. It has
+its own sign-off configuration with the same limits, a ``[frozen]`` table
+that names the start database and what stays, and its own targets: no cell
+added, removed, moved or resized. The patched RTL is synthesized apart as the
+reference of the equivalence checks.
+
+ECO 1 (release 2.2) makes the three event counters of the register ring hold
+at 0xFFFF instead of wrapping (Huesca-RDV interface, Register ring). In
+release 2.1, built from the frozen RTL, they wrap. Each cycle the count
+becomes min(count + events, 0xFFFF), where ``GRANT_DROPPED`` can take up to
+four events in a cycle, and the core reset clears all three. The patch
+realises this on the spare gates of the top near the ingress:
+
+- ``GRANT_DISCARDED`` and ``EAGER_OVER_THRESHOLD`` hold back their event
+  while the count is 0xFFFF. Their paths through the ripple adders keep about
+  370 ps, enough for the all-ones test and one gate in front of the adder.
+- ``GRANT_DROPPED`` keeps only about 250 ps at its top bits, too little for
+  gates in front of its adder. It is mended behind the adder instead. While
+  the count is 0xFFFC or more and the core is out of reset, bits 15 to 2 are
+  forced to 1 and bits 1 and 0 take min(count[1:0] + events, 3). The core's
+  reset level is the D input of the live register of the configuration
+  crossing, which is the synchronized core reset.
+
+
 Verification plan
 =================
 
@@ -1223,7 +1355,8 @@ Decisions where the requirements are silent
   unwritten words from being read.
 - After either reset ends the ring node sends all configuration registers to
   the core again, except ``run``.
-- Reserved header and grant bits are ignored. Register counters are 16 bits
-  and wrap.
+- Reserved header and grant bits are ignored. Register counters are 16 bits.
+  From release 2.2 they hold at 0xFFFF (ECO readiness), and in release 2.1
+  they wrap.
 - The sensor's configuration input is 0 while the sensor is disabled, and the
   alarm compares with "greater than or equal".

@@ -9,19 +9,23 @@ HANDOFF_MODES := func shift
 
 # The layouts are brought up to date first. With HANDOFF_LAYOUTS empty the
 # views are copied as they stand, and nothing is rebuilt.
-HANDOFF_LAYOUTS ?= layout-rdv_match layout-rdv_release layout-huesca_rdv
+HANDOFF_LAYOUTS ?= layout-rdv_match layout-rdv_release layout-huesca_rdv layout-huesca_rdv_eco1
 
 # Constraints of the top with every query resolved, written by the timer
 SDC_RESOLVED ?= $(BUILD)/sdc_resolved
 SDC_RESOLVED_CORNER := ss
 
 # Each view as its source and its place in the folder
-HANDOFF_VIEWS := $(BUILD)/huesca_rdv/6_final.gds:gds/huesca_rdv.gds \
+# The top is that of ECO 1, built on the routed top of release 2.1.
+HANDOFF_BUILD_rdv_match := $(BUILD)/rdv_match
+HANDOFF_BUILD_rdv_release := $(BUILD)/rdv_release
+HANDOFF_BUILD_huesca_rdv := $(BUILD)/huesca_rdv_eco1
+HANDOFF_VIEWS := $(HANDOFF_BUILD_huesca_rdv)/6_final.gds:gds/huesca_rdv.gds \
   $(foreach level,$(HANDOFF_LEVELS), \
-    $(BUILD)/$(level)/views/$(level).lef:lef/$(level).lef \
-    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib:lib/$(level)_$(corner).lib) \
-    $(BUILD)/$(level)/6_final.v:netlist/$(level).v \
-    $(BUILD)/$(level)/6_final.spef:spef/$(level).spef) \
+    $(HANDOFF_BUILD_$(level))/views/$(level).lef:lef/$(level).lef \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_BUILD_$(level))/views/$(level)_$(corner).lib:lib/$(level)_$(corner).lib) \
+    $(HANDOFF_BUILD_$(level))/6_final.v:netlist/$(level).v \
+    $(HANDOFF_BUILD_$(level))/6_final.spef:spef/$(level).spef) \
   $(foreach mode,$(HANDOFF_MODES),constraints/huesca_rdv.$(mode).sdc:sdc/huesca_rdv.$(mode).sdc) \
   $(foreach level,rdv_match rdv_release,$(foreach mode,$(HANDOFF_MODES),constraints/$(level).$(mode).sdc:budgets/$(level).$(mode).sdc)) \
   views/thermal_sensor/thermal_sensor.lef:lef/thermal_sensor.lef \
@@ -39,12 +43,12 @@ $(SDC_RESOLVED)/huesca_rdv.%.sdc: FORCE | $(HANDOFF_LAYOUTS)
 	@rm -f $@
 	@echo "resolved constraints of $*"
 	@RESOLVED_MODE=$* RESOLVED_CORNER=$(SDC_RESOLVED_CORNER) RESOLVED_OUT=$@ \
-	  FLAT_NETLIST_huesca_rdv=$(BUILD)/huesca_rdv/6_final.v FLAT_SPEF_huesca_rdv=$(BUILD)/huesca_rdv/6_final.spef \
+	  FLAT_NETLIST_huesca_rdv=$(HANDOFF_BUILD_huesca_rdv)/6_final.v FLAT_SPEF_huesca_rdv=$(HANDOFF_BUILD_huesca_rdv)/6_final.spef \
 	  sta -no_splash -exit scripts/resolved_sdc.tcl > $(SDC_RESOLVED)/huesca_rdv.$*.log 2>&1 \
 	  || { tail -20 $(SDC_RESOLVED)/huesca_rdv.$*.log; echo "resolved constraints of $* failed, see $(SDC_RESOLVED)/huesca_rdv.$*.log"; exit 1; }
 
 # The folder is emptied, so it may never be a level's build folder.
-HANDOFF_GUARDED := $(abspath $(BUILD) $(addprefix $(BUILD)/,$(HANDOFF_LEVELS) flat signoff) $(SDC_RESOLVED) .)
+HANDOFF_GUARDED := $(abspath $(BUILD) $(addprefix $(BUILD)/,$(HANDOFF_LEVELS) huesca_rdv_eco1 flat signoff) $(SDC_RESOLVED) .)
 
 # A view that is missing or empty fails the hand-off before anything is
 # copied.

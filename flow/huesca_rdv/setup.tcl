@@ -158,6 +158,13 @@ set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
 # PLACEMENT
 set place_density 0.60
 
+# The top's registers hold the event counters, the credit unit, the band
+# stages and the ring node, where late functional fixes land. Their paths
+# into ripple adders keep about 200 ps, so a fix needs its gates within about
+# 10 um of the registers that it joins, and the top seeds its spare groups at
+# 10 um rather than 20.
+set spare_radius 10
+
 # Top chains by clock: chain 6 on clk, chain 7 on ring_clk
 set scan_domains {6 clk 7 ring_clk}
 

@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] .. common.tcl]
 set block_name [lindex $argv 0]
 source [file join $flow_dir $block_name setup.tcl]
+# LEVEL_BUILD names another build folder of the level, such as an ECO's.
 set build_dir [file join build $block_name]
+if {[info exists ::env(LEVEL_BUILD)]} {
+  set build_dir $::env(LEVEL_BUILD)
+}
 
 # The SRAMs are abstracts with no layout of their own, and so is the sensor
 # where a block holds one.
