@@ -32,6 +32,14 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   always @(posedge CLK) QN <= ~(SE ? SI : D);
 endmodule
 
+// The spare flop, outside every chain with its clock tied
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
 // CLOCK GATES
 // Latch open while the clock is low
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
