@@ -81,6 +81,28 @@ if {[worst_slack_ps ff min] < $eco_hold_margin} {
   route_changed_nets [file join $report_dir 5_3_eco_drc_round2.rpt]
 }
 
+# SCAN INPUTS IN MODE SHIFT
+# Mode func holds scan_en at 0 and makes the scan inputs false paths, so the
+# repairs above never see them. In mode shift the first flop of a top chain
+# can be clocked later than the registers' mean, on which the input budget
+# counts, and then misses hold on its scan input (by 5.9 ps on scan_in[6] at
+# FF in the first layout with spare cells). The scan inputs are timed here as
+# mode shift has them, with scan_en and scan_mode at 1, and repaired for hold;
+# the func constraints then stand again.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+reset_path -from [get_ports {scan_in[*]}]
+stage_banner "hold of the scan inputs, as in mode shift"
+report_checks -path_delay min -scenes ff -from [get_ports {scan_in[*]}] -group_path_count 2 -digits 1
+if {[worst_slack_ps ff min] < $eco_hold_margin} {
+  global_route -start_incremental
+  repair_hold $eco_hold_margin
+  route_changed_nets [file join $report_dir 5_3_eco_drc_scan.rpt]
+  extract_for_corners [file join $build_dir 5_3_eco_scan.spef]
+  report_checks -path_delay min -scenes ff -from [get_ports {scan_in[*]}] -group_path_count 2 -digits 1
+}
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports {scan_in[*]}]
+
 # CHECKS
 stage_banner "checks"
 check_placement -verbose

@@ -45,7 +45,9 @@ report_corner_slacks
 # core's reset level is the D input of the live register of the
 # configuration crossing. The two other counters keep 370 ps and hold back
 # their event at 0xFFFF, in front of their adders. The gates on the tightest
-# paths come first in the list, and so take the nearest spares.
+# paths come first in the list, and so take the nearest spares. Three
+# inverters share the 16 loads of the hold signal, which one alone drove at
+# 414 ps of slew against the limit of 320.
 set critical_gates {
   dropped_high_a       nor4   {A u_ingress.dropped_q[15]/QN B u_ingress.dropped_q[14]/QN C u_ingress.dropped_q[13]/QN D u_ingress.dropped_q[12]/QN}
   dropped_high_b       nor4   {A u_ingress.dropped_q[11]/QN B u_ingress.dropped_q[10]/QN C u_ingress.dropped_q[9]/QN D u_ingress.dropped_q[8]/QN}
@@ -54,28 +56,30 @@ set critical_gates {
   dropped_high_n       nand4  {A dropped_high_a B dropped_high_b C dropped_high_c D dropped_high_d}
   dropped_high         inv    {A dropped_high_n}
   dropped_hold_n       nand2  {A dropped_high B u_cfg_cdc.core_live_q/D}
-  dropped_hold         inv    {A dropped_hold_n}
-  dropped_next15       or2    {A1 u_ingress.dropped_q[15]/D B1 dropped_hold}
-  dropped_next14       or2    {A1 u_ingress.dropped_q[14]/D B1 dropped_hold}
-  dropped_next13       or2    {A1 u_ingress.dropped_q[13]/D B1 dropped_hold}
-  dropped_next12       or2    {A1 u_ingress.dropped_q[12]/D B1 dropped_hold}
-  dropped_next11       or2    {A1 u_ingress.dropped_q[11]/D B1 dropped_hold}
-  dropped_next10       or2    {A1 u_ingress.dropped_q[10]/D B1 dropped_hold}
-  dropped_keep9_n      nor2   {A u_ingress.dropped_q[9]/D B dropped_hold}
+  dropped_hold_a       inv    {A dropped_hold_n}
+  dropped_hold_b       inv    {A dropped_hold_n}
+  dropped_hold_c       inv    {A dropped_hold_n}
+  dropped_next15       or2    {A1 u_ingress.dropped_q[15]/D B1 dropped_hold_a}
+  dropped_next14       or2    {A1 u_ingress.dropped_q[14]/D B1 dropped_hold_a}
+  dropped_next13       or2    {A1 u_ingress.dropped_q[13]/D B1 dropped_hold_a}
+  dropped_next12       or2    {A1 u_ingress.dropped_q[12]/D B1 dropped_hold_a}
+  dropped_next11       or2    {A1 u_ingress.dropped_q[11]/D B1 dropped_hold_a}
+  dropped_next10       or2    {A1 u_ingress.dropped_q[10]/D B1 dropped_hold_a}
+  dropped_keep9_n      nor2   {A u_ingress.dropped_q[9]/D B dropped_hold_b}
   dropped_next9        inv    {A dropped_keep9_n}
-  dropped_keep8_n      nor2   {A u_ingress.dropped_q[8]/D B dropped_hold}
+  dropped_keep8_n      nor2   {A u_ingress.dropped_q[8]/D B dropped_hold_b}
   dropped_next8        inv    {A dropped_keep8_n}
-  dropped_keep7_n      nor2   {A u_ingress.dropped_q[7]/D B dropped_hold}
+  dropped_keep7_n      nor2   {A u_ingress.dropped_q[7]/D B dropped_hold_b}
   dropped_next7        inv    {A dropped_keep7_n}
-  dropped_keep6_n      nor2   {A u_ingress.dropped_q[6]/D B dropped_hold}
+  dropped_keep6_n      nor2   {A u_ingress.dropped_q[6]/D B dropped_hold_b}
   dropped_next6        inv    {A dropped_keep6_n}
-  dropped_keep5_n      nor2   {A u_ingress.dropped_q[5]/D B dropped_hold}
+  dropped_keep5_n      nor2   {A u_ingress.dropped_q[5]/D B dropped_hold_c}
   dropped_next5        inv    {A dropped_keep5_n}
-  dropped_keep4_n      nor2   {A u_ingress.dropped_q[4]/D B dropped_hold}
+  dropped_keep4_n      nor2   {A u_ingress.dropped_q[4]/D B dropped_hold_c}
   dropped_next4        inv    {A dropped_keep4_n}
-  dropped_keep3_n      nor2   {A u_ingress.dropped_q[3]/D B dropped_hold}
+  dropped_keep3_n      nor2   {A u_ingress.dropped_q[3]/D B dropped_hold_c}
   dropped_next3        inv    {A dropped_keep3_n}
-  dropped_keep2_n      nor2   {A u_ingress.dropped_q[2]/D B dropped_hold}
+  dropped_keep2_n      nor2   {A u_ingress.dropped_q[2]/D B dropped_hold_c}
   dropped_next2        inv    {A dropped_keep2_n}
 }
 set late_gates {
@@ -100,8 +104,8 @@ set late_gates {
   dropped_sum0         ao22   {A1 dropped_bit1 A2 dropped_bit0_any B1 u_ingress.dropped_q[1]/QN B2 dropped_low_even}
   dropped_sum1_n       aoi22  {A1 dropped_bit0 A2 dropped_any B1 dropped_two}
   dropped_sum1         nand2  {A dropped_sum1_n B u_ingress.dropped_q[1]/QN}
-  dropped_next0        ao22   {A1 dropped_hold A2 dropped_sum0 B1 dropped_hold_n B2 u_ingress.dropped_q[0]/D}
-  dropped_next1        ao22   {A1 dropped_hold A2 dropped_sum1 B1 dropped_hold_n B2 u_ingress.dropped_q[1]/D}
+  dropped_next0        ao22   {A1 dropped_hold_b A2 dropped_sum0 B1 dropped_hold_n B2 u_ingress.dropped_q[0]/D}
+  dropped_next1        ao22   {A1 dropped_hold_b A2 dropped_sum1 B1 dropped_hold_n B2 u_ingress.dropped_q[1]/D}
 }
 set counter_gates {}
 foreach counter {discarded eager_over} event {discard_event_q eager_over_event_q} {
