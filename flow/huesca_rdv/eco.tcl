@@ -90,7 +90,7 @@ if {[worst_slack_ps ff min] < $eco_hold_margin} {
 # mode shift has them, with scan_en and scan_mode at 1, and repaired for hold;
 # the func constraints then stand again.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
-reset_path -from [get_ports {scan_in[*]}]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 stage_banner "hold of the scan inputs, as in mode shift"
 report_checks -path_delay min -scenes ff -from [get_ports {scan_in[*]}] -group_path_count 2 -digits 1
 if {[worst_slack_ps ff min] < $eco_hold_margin} {
