@@ -64,6 +64,12 @@ proc check_register_clocks {label top partitions} {
   set faults {}
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+
+    # Spare flops have their clock pins tied low by design.
+    if {[regexp {(^|/)spare_g[0-9]+_flop_[0-9]+/CLK$} $name]} {
+      dict incr counts spares
+      continue
+    }
     set owner top
     foreach {instance level} $partitions {
       if {[string match $instance/* $name]} {
@@ -105,6 +111,9 @@ proc check_register_clocks {label top partitions} {
     }
     puts "register clocks $label: FAIL, [llength $faults] of $total clock pins without a rising clock edge"
     exit 1
+  }
+  if {[dict exists $counts spares]} {
+    puts "spare flops left out, their clock pins tied: [dict get $counts spares]"
   }
   puts "register clocks $label: PASS, all $total clock pins see a rising clock edge"
 }
