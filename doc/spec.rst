@@ -1154,7 +1154,7 @@ rules:
      - Seeding radius
      - Groups
      - Spare cells
-     - Largest distance from a flop
+     - Largest distance from a flop, routed
    * - ``rdv_match``
      - 15
      - 33 (of 37,907 cells)

@@ -48,7 +48,8 @@ $(FLAT_ECO1_DIR)/timing_%.status: FORCE
 flat-timing-eco1: $(addprefix $(FLAT_ECO1_DIR)/timing_,$(addsuffix .status,$(FLAT_RUNS)))
 	@python3 scripts/flat_summary.py timing $(FLAT_ECO1_DIR) $(FLAT_RUNS)
 
-# Each session takes about 5 GB and FLAT_THREADS threads.
+# Each session takes about 14 GB and FLAT_THREADS threads. Three at once ran
+# a 48 GB machine out of memory, so they run one after another.
 .NOTPARALLEL: flat-timing check-port-skew flat-timing-eco1
 .PHONY: flat-timing check-port-skew flat-timing-eco1
 
