@@ -16,18 +16,23 @@ The outline is the one fixed at the RTL freeze of release 2.0. Its width is
 larger than the outline of release 1.4 (607.14 x 121.23 um), because the
 match partitions grew for the capacity goal.
 
-Figures marked *current* are from release run 2.0, the layouts that ``make
-signoff`` built from a clean checkout of commit c878aff, and from ``make
-handoff`` and ``make abstract-timing`` run on them.
+The block handed over is release 2.2: the routed top of release 2.1 with
+ECO 1 applied (saturating event counters, Huesca-RDV interface, Register
+ring). Figures marked *current* are from release run 2.2, the layouts that
+``make signoff`` built from a clean checkout of commit 9263310, and from
+``make handoff`` and ``make abstract-timing`` run on them, unless a table
+names release run 2.0.
 
 
 Hand-off views
 ==============
 
-``make handoff`` brings every level's layout up to date and copies the views
-to ``build/handoff/`` (``HANDOFF=DIR`` writes them elsewhere). A view that is
-missing or empty fails the target before anything is copied. For release run
-2.0 it rebuilt no layout, wrote the resolved constraints and copied 32
+``make handoff`` brings every level's layout up to date, ECO 1 included,
+and copies the views to ``build/handoff/`` (``HANDOFF=DIR`` writes them
+elsewhere). The top's GDS, abstract, timing views, netlist, SPEF and
+resolved constraints are those of ECO 1 (``build/huesca_rdv_eco1``). A view
+that is missing or empty fails the target before anything is copied. For release
+run 2.2 it rebuilt no layout, wrote the resolved constraints and copied 32
 files.
 
 .. list-table::
@@ -40,32 +45,32 @@ files.
      - Current run
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
-     - ``make gds-huesca_rdv``
-     - release run 2.0
+     - ``make layout-huesca_rdv_eco1``
+     - release run 2.2
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
-     - ``make views-<level>``
-     - release run 2.0
+     - ``make views-<level>``, for the top ``make views-huesca_rdv_eco1``
+     - release run 2.2
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 2.0
+     - release run 2.2
    * - Verilog netlist
      - ``netlist/<level>.v``
-     - ``make final-<level>``
-     - release run 2.0
+     - ``make final-<level>``, for the top the ECO stage
+     - release run 2.2
    * - SPEF
      - ``spef/<level>.spef``
-     - ``make final-<level>``
-     - release run 2.0
+     - ``make final-<level>``, for the top the ECO stage
+     - release run 2.2
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
      -
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
-     - ``make handoff``, from the top's final netlist and parasitics at SS
-     - release run 2.0
+     - ``make handoff``, from the ECO top's netlist and parasitics at SS
+     - release run 2.2
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -96,6 +101,38 @@ Notes on the views:
   arrival. A chip flow without them can read the resolved constraints, which
   name the reference pin of each clock as picked at SS.
 
+
+Spare cells
+===========
+
+Every level carries groups of spare cells for metal-only fixes (Huesca-RDV
+specification, ECO readiness). Their instances are named
+``spare_gNNN_KIND_N``, with a low and a high tie cell in each group
+(``spare_gNNN_tielo``, ``spare_gNNN_tiehi``). The gates and tie cells are
+``dont_touch``, the flops have their clock and data pins tied low and stand
+in no scan chain, and every spare output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+   * - ``rdv_match`` (each placement)
+     - 36
+     - 468
+   * - ``rdv_release``
+     - 48
+     - 624
+   * - ``huesca_rdv``
+     - 41
+     - 533, of which ECO 1 uses 69
+
+The netlists of release 2.2 hold them, and the views leave them out because
+they have no timed path. A later fix in the top can take the free spares
+near its registers, as ECO 1 does (``flow/huesca_rdv/eco1_counters.tcl``).
+A fix inside a partition changes that partition's layout and views, so all
+four match placements change together.
 
 Pins and layers
 ===============
@@ -229,13 +266,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 290 to 390
-     - 215 to 293
-     - 175 to 239
+     - 314 to 421
+     - 242 to 324
+     - 202 to 270
    * - ``ring_clk``
-     - 144 to 172
-     - 113 to 131
-     - 95 to 108
+     - 168 to 184
+     - 127 to 143
+     - 105 to 119
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -350,13 +387,14 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the current layouts the target passes. No slack in its table is negative,
+The tables below are from release run 2.0. On its layouts the target
+passed. No slack in its table is negative,
 and no view is more than 10 ps kinder than flat timing. Two groups read more
 than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
 ``u_match3`` into the ingress (150.1 against 163.2 ps) and, in mode
 ``shift``, ``scan_in`` into the release (10.1 ps).
 
-.. list-table:: Mode ``func``, current (views less flat, ps)
+.. list-table:: Mode ``func``, release run 2.0 (views less flat, ps)
    :header-rows: 1
 
    * - Boundary
@@ -385,7 +423,7 @@ than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
      - -4.3
      - -2.1
 
-.. list-table:: Worst boundary slack, mode ``func``, current (ps)
+.. list-table:: Worst boundary slack, mode ``func``, release run 2.0 (ps)
    :header-rows: 1
 
    * - Check
@@ -442,28 +480,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,249.0
-     - +4,475.9
-     - +9,249.0
-     - +9,475.9
+     - +4,229.1
+     - +4,465.2
+     - +9,229.1
+     - +9,465.2
    * - ``cfg``
      - hold
-     - +189.1
-     - +27.7
-     - +189.1
-     - +27.7
+     - +184.3
+     - +25.5
+     - +184.3
+     - +25.5
    * - ``code``, ``code_valid``
      - setup
-     - +3,793.7
-     - +3,868.4
-     - +8,793.7
-     - +8,868.4
+     - +3,804.6
+     - +3,875.2
+     - +8,804.6
+     - +8,875.2
    * - ``code``, ``code_valid``
      - hold
-     - +833.7
-     - +822.1
-     - +833.7
-     - +822.1
+     - +827.7
+     - +818.3
+     - +827.7
+     - +818.3
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.

@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 2.0 <2026-12-26-release-2.0.rst>`_. The placed designs are in `Placement of the three
+`release run 2.2 <2026-12-27-release-2.2.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -369,6 +369,36 @@ levels <placement.rst>`_.
      - 0
      - 679.05 x 135.81
      - OPEN at match (capacity goal) and top (capacity and die area goals, level check); release PASS; every own check PASS; views against flat timing PASS
+   * - `spare cells 2.1 <2026-12-26-spares-2.1.rst>`_
+     - all three
+     - 1d13a10, 5495719
+     - GDS; sign-off of both partitions
+     - 0 / 0 (match +72.6, release +61.5; top flow +7.2)
+     - +0.8, +4.7 (sign-off); top flow +14.7
+     -
+     - 0
+     - 679.05 x 135.81
+     - match FAIL on its record check only (wire length moved 2.6%), release PASS; scan check model and constraint check fixed for the spare flops
+   * - `ECO 1 <2026-12-26-eco1.rst>`_, attempts 1 to 5
+     - top
+     - 5495719, 01e6d25
+     - ECO on the routed top
+     - attempt 1 -1,002.1, attempt 2 -9.4 and -12.9 (flow); attempt 5 +66.9 at sign-off
+     - +11.1 (attempt 5, sign-off)
+     -
+     - 0 (attempt 3: 14,601 markers)
+     - 679.05 x 135.81
+     - attempt 4 failed slew at sign-off (414 ps against 320), attempt 5 taken
+   * - `release run 2.2 <2026-12-27-release-2.2.rst>`_
+     - all three and ECO 1, clean checkout
+     - 9263310
+     - whole runs, own checks, flat timing before and after ECO 1
+     - 0 / 0 (match +72.6, release +61.5, top +66.7, ECO top +66.9; flat +69.7, ECO top +70.0)
+     - +0.8, +4.7, +11.1, +11.1; flat +5.6 in both modes, ECO top the same
+     -
+     - 0
+     - 679.05 x 135.81
+     - OPEN at match (capacity goal), top and ECO top (capacity goal, level check); release PASS; frozen check PASS; every own check PASS, flat timing before and after ECO 1 PASS
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
