@@ -387,8 +387,10 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-The tables below are from release run 2.0. On its layouts the target
-passed. No slack in its table is negative,
+On the layouts of release run 2.2 the target passes, with eight groups
+more than 10 ps harsher with the views, all setup at SS (the most 16.2 ps,
+the reset into ``u_match3``). The tables below are from release run 2.0. On
+its layouts the target passed too. No slack in its table is negative,
 and no view is more than 10 ps kinder than flat timing. Two groups read more
 than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
 ``u_match3`` into the ingress (150.1 against 163.2 ps) and, in mode

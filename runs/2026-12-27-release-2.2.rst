@@ -143,6 +143,21 @@ counters) gives the spares, nets and layers.
      - +5.6, +5.6
      - +5.6, +5.6
 
+Views against flat timing
+-------------------------
+
+``make abstract-timing`` (83 minutes, one session at a time) passes. No
+slack is negative and no view is more than 10 ps kinder than flat timing.
+Eight groups read more than 10 ps harsher with the views, all setup at SS,
+the most ``u_core_reset_delay`` into ``u_match3`` (249.1 against 265.3 ps).
+The sensor's pins read the same in both readings.
+
+.. code-block:: text
+
+   func   ss     u_match3   into    clk         setup        249.1      265.3      -16.2  *
+   func   ss     u_release  into    clk         setup         67.6       78.0      -10.4  *
+   partition views against flat timing: PASS
+
 Not checked, and noticed
 ------------------------
 
