@@ -1621,6 +1621,8 @@ module huesca_rdv_tb;
     all_peers(peers);
     give_bases(peers, 32'h4000_0000);
     standard_traffic(peers);
+    gen_eager_permille = 0;
+    grant_delay_max = 400;
     out_ready_permille = 1000;
     gen_on = 1;
     wait_cycles(2000);
@@ -1633,8 +1635,8 @@ module huesca_rdv_tb;
     grant_offered_start = grant_offered;
     wait_cycles(window);
     release_permille = int'((out_fires - out_start) * 1000 / window);
-    hdr_permille = int'((hdr_fires - hdr_start) * 1000 / max_long(hdr_offered - hdr_offered_start, 1));
-    grant_permille = int'((grant_fires - grant_start) * 1000 / max_long(grant_offered - grant_offered_start, 1));
+    hdr_permille = int'((hdr_fires - hdr_start) * 1000 / window);
+    grant_permille = int'((grant_fires - grant_start) * 1000 / window);
     accept_permille = (hdr_permille < grant_permille) ? hdr_permille : grant_permille;
     $display("workload window %0d cycles: %0d headers in %0d offered cycles, %0d grants in %0d offered cycles, %0d released",
              window, hdr_fires - hdr_start, hdr_offered - hdr_offered_start,
