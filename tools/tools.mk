@@ -71,30 +71,29 @@ endef
 
 $(foreach block,$(EQUIV_BLOCKS),$(eval $(call equiv_rules,$(block))))
 
-# The routed top of the counter ECO is proved against the patched RTL, with
-# the hints of that RTL's synthesis. Both clocks are listed, so the checker's
-# rule on mixed clocks is off, and the crossings are left to the sign-off
-# command.
-ECO1_EQUIV := $(BUILD)/huesca_rdv_eco1/eqcheck
+# The routed top is proved against its RTL, with the hints of its synthesis.
+# Both clocks are listed, so the checker's rule on mixed clocks is off, and
+# the crossings are left to the sign-off command.
+TOP_EQUIV := $(BUILD)/huesca_rdv/eqcheck
 
-$(ECO1_EQUIV)/pass: $(BUILD)/huesca_rdv_eco1/6_final.odb $(BUILD)/huesca_rdv_eco1/1_synth.v tools/equiv_netlist.tcl tools/equiv_job.tcl
-	@echo "equivalence of huesca_rdv_eco1"
-	@rm -rf $(ECO1_EQUIV)
-	@mkdir -p $(ECO1_EQUIV)/in
-	@BLOCK=huesca_rdv LEVEL_BUILD=$(BUILD)/huesca_rdv_eco1 NETLIST_STAGE=6_final EQUIV_DIR=$(ECO1_EQUIV) \
-	  $(PNR) tools/equiv_netlist.tcl > $(ECO1_EQUIV)/netlist.log 2>&1 \
-	  || { tail -20 $(ECO1_EQUIV)/netlist.log; exit 1; }
+$(TOP_EQUIV)/pass: $(BUILD)/huesca_rdv/6_final.odb $(BUILD)/huesca_rdv/1_synth.v tools/equiv_netlist.tcl tools/equiv_job.tcl
+	@echo "equivalence of huesca_rdv"
+	@rm -rf $(TOP_EQUIV)
+	@mkdir -p $(TOP_EQUIV)/in
+	@BLOCK=huesca_rdv NETLIST_STAGE=6_final EQUIV_DIR=$(TOP_EQUIV) \
+	  $(PNR) tools/equiv_netlist.tcl > $(TOP_EQUIV)/netlist.log 2>&1 \
+	  || { tail -20 $(TOP_EQUIV)/netlist.log; exit 1; }
 	@$(SYNTH) ref --top huesca_rdv $(foreach lib,$(call block_macro_libs,huesca_rdv),--lib $(lib)) --remove-port scan_out \
-	  --findings $(ECO1_EQUIV)/in/ref.findings -o $(ECO1_EQUIV)/in/ref.v $(call block_rtl,huesca_rdv,$(BUILD)/huesca_rdv_eco1/rtl) \
-	  > $(ECO1_EQUIV)/ref.log 2>&1 || { tail -20 $(ECO1_EQUIV)/ref.log; exit 1; }
-	@cp -r $(BUILD)/huesca_rdv_eco1/stages $(ECO1_EQUIV)/in/stages
-	@mkdir -p $(ECO1_EQUIV)/in/libs
-	@cp $(call block_macro_libs,huesca_rdv) $(ECO1_EQUIV)/in/libs/
+	  --findings $(TOP_EQUIV)/in/ref.findings -o $(TOP_EQUIV)/in/ref.v $(call block_rtl,huesca_rdv,$(BUILD)/huesca_rdv/rtl) \
+	  > $(TOP_EQUIV)/ref.log 2>&1 || { tail -20 $(TOP_EQUIV)/ref.log; exit 1; }
+	@cp -r $(BUILD)/huesca_rdv/stages $(TOP_EQUIV)/in/stages
+	@mkdir -p $(TOP_EQUIV)/in/libs
+	@cp $(call block_macro_libs,huesca_rdv) $(TOP_EQUIV)/in/libs/
 	@BLOCK=huesca_rdv THREADS=$(EQUIV_THREADS) WALL=$(EQUIV_WALL_S) CLOCKS="clk ring_clk" MACRO_LIB_DIR=in/libs \
-	  tclsh tools/equiv_job.tcl > $(ECO1_EQUIV)/job.yaml
-	@cd "$$(realpath $(ECO1_EQUIV))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  tclsh tools/equiv_job.tcl > $(TOP_EQUIV)/job.yaml
+	@cd "$$(realpath $(TOP_EQUIV))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E 'Verdict' run.log; test $$status -eq 0
 	@touch $@
 
-equiv-huesca_rdv_eco1: $(ECO1_EQUIV)/pass
-.PHONY: equiv-huesca_rdv_eco1
+equiv-huesca_rdv: $(TOP_EQUIV)/pass
+.PHONY: equiv-huesca_rdv
