@@ -8,11 +8,10 @@ include flow/huesca_rdv/top.mk
 include flow/handoff.mk
 include flow/records.mk
 include scripts/checks.mk
+include scripts/benches.mk
 include scripts/flat.mk
 include scripts/abstract.mk
 include model/model.mk
-include eco/eco.mk
-include flow/huesca_rdv/eco1.mk
 
 .DEFAULT_GOAL := ci
 
@@ -44,15 +43,9 @@ early: $(addprefix early-,$(LEVELS))
 # The match partition through placement, its placed netlist proved equal to
 # the RTL, the floorplan targets, the own checks on their bad inputs, then
 # every level's function and constraints.
-ci: place-rdv_match equiv-rdv_match check-floorplan-rdv_match checks-seen-to-fail function early eco-ci
+ci: place-rdv_match equiv-rdv_match check-floorplan-rdv_match checks-seen-to-fail directed-benches function early
 
-# The counter ECO's directed bench on the patched RTL, on the frozen RTL where
-# it must fail, and against mutants of the changed lines; then the ECO
-# configuration's own bench runs on the patched RTL.
-eco-ci: eco-bench eco-bench-seen-to-fail eco-mutants
-	signoff run signoff/huesca_rdv_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/huesca_rdv_eco1-bench
-
-.PHONY: function early ci eco-ci
+.PHONY: function early ci
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level one
@@ -60,18 +53,14 @@ eco-ci: eco-bench eco-bench-seen-to-fail eco-mutants
 # own checks. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_RECORD ?= --record
 
-# ECO 1 is then applied to the routed top and signed off in its own
-# configuration, with its own checks and flat timing.
 signoff: FORCE
 	$(MAKE) layout-rdv_match layout-rdv_release
 	$(MAKE) layout-huesca_rdv record-pictures
 	@status=0; \
-	$(MAKE) layout-huesca_rdv_eco1 record-pictures-eco1 || status=1; \
-	for level in $(LEVELS) huesca_rdv_eco1; do \
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || status=1; \
 	done; \
-	$(MAKE) -k check-floorplan check-routing-huesca_rdv own-checks flat-timing check-port-skew \
-	  equiv-huesca_rdv_eco1 eco-bench eco-bench-seen-to-fail eco-mutants flat-timing-eco1 || status=1; \
+	$(MAKE) -k check-floorplan check-routing-huesca_rdv own-checks flat-timing check-port-skew equiv-huesca_rdv || status=1; \
 	exit $$status
 
 .PHONY: signoff

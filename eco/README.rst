@@ -7,10 +7,16 @@ The three event counters of the register ring (``GRANT_DROPPED``,
 2.2, where the frozen RTL of release 2.1 lets them wrap. The rule is given in
 Huesca-RDV interface, Register ring.
 
-The RTL at its freeze stays as it is, because the change is made as a
-metal-only ECO on the routed layout. The RTL change and its bench therefore
-live only in ``saturating_counters.patch``, which make applies to a copy under
-``build/eco``.
+Since release 2.3 the change and its bench are part of ``rtl/`` and
+``tests/``, and the new layout no longer needs the ECO. The patch, the ECO
+stage (``flow/huesca_rdv/eco1_counters.tcl``), its make rules
+(``eco/eco.mk``, ``flow/huesca_rdv/eco1.mk``) and its sign-off
+configuration (``signoff/huesca_rdv_eco1.toml``) stay here outside the build
+and CI. They run at commit ba5893c, on the frozen RTL of release 2.1.
+
+In release 2.2 the change was made as a metal-only ECO on the routed layout,
+so the RTL change and its bench lived only in ``saturating_counters.patch``,
+which make applied to a copy under ``build/eco``.
 
 RTL change
 ==========

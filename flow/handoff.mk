@@ -9,17 +9,16 @@ HANDOFF_MODES := func shift
 
 # The layouts are brought up to date first. With HANDOFF_LAYOUTS empty the
 # views are copied as they stand, and nothing is rebuilt.
-HANDOFF_LAYOUTS ?= layout-rdv_match layout-rdv_release layout-huesca_rdv layout-huesca_rdv_eco1
+HANDOFF_LAYOUTS ?= layout-rdv_match layout-rdv_release layout-huesca_rdv
 
 # Constraints of the top with every query resolved, written by the timer
 SDC_RESOLVED ?= $(BUILD)/sdc_resolved
 SDC_RESOLVED_CORNER := ss
 
 # Each view as its source and its place in the folder
-# The top is that of ECO 1, built on the routed top of release 2.1.
 HANDOFF_BUILD_rdv_match := $(BUILD)/rdv_match
 HANDOFF_BUILD_rdv_release := $(BUILD)/rdv_release
-HANDOFF_BUILD_huesca_rdv := $(BUILD)/huesca_rdv_eco1
+HANDOFF_BUILD_huesca_rdv := $(BUILD)/huesca_rdv
 HANDOFF_VIEWS := $(HANDOFF_BUILD_huesca_rdv)/6_final.gds:gds/huesca_rdv.gds \
   $(foreach level,$(HANDOFF_LEVELS), \
     $(HANDOFF_BUILD_$(level))/views/$(level).lef:lef/$(level).lef \
@@ -48,7 +47,7 @@ $(SDC_RESOLVED)/huesca_rdv.%.sdc: FORCE | $(HANDOFF_LAYOUTS)
 	  || { tail -20 $(SDC_RESOLVED)/huesca_rdv.$*.log; echo "resolved constraints of $* failed, see $(SDC_RESOLVED)/huesca_rdv.$*.log"; exit 1; }
 
 # The folder is emptied, so it may never be a level's build folder.
-HANDOFF_GUARDED := $(abspath $(BUILD) $(addprefix $(BUILD)/,$(HANDOFF_LEVELS) huesca_rdv_eco1 flat signoff) $(SDC_RESOLVED) .)
+HANDOFF_GUARDED := $(abspath $(BUILD) $(addprefix $(BUILD)/,$(HANDOFF_LEVELS) flat signoff) $(SDC_RESOLVED) .)
 
 # A view that is missing or empty fails the hand-off before anything is
 # copied.

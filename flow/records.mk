@@ -9,10 +9,6 @@ record-pictures: final-rdv_match final-rdv_release final-huesca_rdv
 	BLOCK=rdv_release STAGE=6_final RESOLUTION=0.2 PICTURE=$(RECORD_PICTURES)/rdv_release.png $(VIEWER) flow/stages/image.tcl > $(BUILD)/rdv_release/logs/record_image.log 2>&1
 	BLOCK=huesca_rdv STAGE=6_final RESOLUTION=0.5 PICTURE=$(RECORD_PICTURES)/huesca_rdv.png $(VIEWER) flow/stages/image.tcl > $(BUILD)/huesca_rdv/logs/record_image.log 2>&1
 
-record-pictures-eco1: layout-huesca_rdv_eco1
-	@mkdir -p $(RECORD_PICTURES)
-	LEVEL_BUILD=$(BUILD)/huesca_rdv_eco1 BLOCK=huesca_rdv STAGE=6_final RESOLUTION=0.5 PICTURE=$(RECORD_PICTURES)/huesca_rdv_eco1.png $(VIEWER) flow/stages/image.tcl > $(BUILD)/huesca_rdv_eco1/logs/record_image.log 2>&1
-
 # The placed designs, for the placement records
 placement-pictures: place-rdv_match place-rdv_release place-huesca_rdv
 	@mkdir -p $(RECORD_PICTURES)
@@ -20,4 +16,4 @@ placement-pictures: place-rdv_match place-rdv_release place-huesca_rdv
 	BLOCK=rdv_release STAGE=3_place RESOLUTION=0.2 PICTURE=$(RECORD_PICTURES)/rdv_release_place.png $(VIEWER) flow/stages/image.tcl > $(BUILD)/rdv_release/logs/record_place_image.log 2>&1
 	BLOCK=huesca_rdv STAGE=3_place RESOLUTION=0.5 PICTURE=$(RECORD_PICTURES)/huesca_rdv_place.png $(VIEWER) flow/stages/image.tcl > $(BUILD)/huesca_rdv/logs/record_place_image.log 2>&1
 
-.PHONY: record-pictures record-pictures-eco1 placement-pictures
+.PHONY: record-pictures placement-pictures

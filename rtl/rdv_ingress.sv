@@ -465,11 +465,13 @@ module rdv_ingress
   logic        discard_event_q;
   logic        eager_over_event_q;
   logic [2:0]  dropped_sum;
+  logic [16:0] dropped_total;
 
   assign dropped_sum = {2'd0, dropped_event_q[0]}
                      + {2'd0, dropped_event_q[1]}
                      + {2'd0, dropped_event_q[2]}
                      + {2'd0, dropped_event_q[3]};
+  assign dropped_total = {1'b0, dropped_q} + {14'd0, dropped_sum};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -483,9 +485,9 @@ module rdv_ingress
       dropped_event_q <= grant_dropped;
       discard_event_q <= grant_discard;
       eager_over_event_q <= dec_advance & dec_eager_q & (dec_length_q > {16'd0, eager_threshold});
-      dropped_q <= dropped_q + {13'd0, dropped_sum};
-      discarded_q <= discarded_q + {15'd0, discard_event_q};
-      eager_over_q <= eager_over_q + {15'd0, eager_over_event_q};
+      dropped_q <= dropped_total[16] ? 16'hFFFF : dropped_total[15:0];
+      discarded_q <= discarded_q + {15'd0, discard_event_q & (discarded_q != 16'hFFFF)};
+      eager_over_q <= eager_over_q + {15'd0, eager_over_event_q & (eager_over_q != 16'hFFFF)};
     end
   end
 

@@ -31,27 +31,10 @@ flat-timing: $(addprefix $(FLAT_DIR)/timing_,$(addsuffix .status,$(FLAT_RUNS)))
 check-port-skew: $(addprefix $(FLAT_DIR)/skew_,$(addsuffix .status,$(FLAT_SKEW_CORNERS)))
 	@python3 scripts/flat_summary.py skew $(FLAT_DIR) $(FLAT_SKEW_CORNERS)
 
-# FLAT TIMING OF ECO 1
-# The same sessions with the ECO's top, from its sign-off run's netlist and
-# parasitics, into a folder of their own.
-FLAT_ECO1_DIR := $(BUILD)/flat_eco1
-FLAT_ECO1_LAYOUT := $(BUILD)/signoff/huesca_rdv_eco1
-
-$(FLAT_ECO1_DIR)/timing_%.status: FORCE
-	@mkdir -p $(FLAT_ECO1_DIR)
-	@rm -f $(FLAT_ECO1_DIR)/$*.result
-	@echo "flat timing of ECO 1, $(subst _, at ,$*)"
-	@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_OUT=$(FLAT_ECO1_DIR) \
-	  FLAT_NETLIST_huesca_rdv=$(FLAT_ECO1_LAYOUT)/layout/final.v FLAT_SPEF_huesca_rdv=$(FLAT_ECO1_LAYOUT)/parasitics/%C.spef \
-	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_ECO1_DIR)/$*.log 2>&1; echo $$? > $@
-
-flat-timing-eco1: $(addprefix $(FLAT_ECO1_DIR)/timing_,$(addsuffix .status,$(FLAT_RUNS)))
-	@python3 scripts/flat_summary.py timing $(FLAT_ECO1_DIR) $(FLAT_RUNS)
-
 # Each session takes about 14 GB and FLAT_THREADS threads. Three at once ran
 # a 48 GB machine out of memory, so they run one after another.
-.NOTPARALLEL: flat-timing check-port-skew flat-timing-eco1
-.PHONY: flat-timing check-port-skew flat-timing-eco1
+.NOTPARALLEL: flat-timing check-port-skew
+.PHONY: flat-timing check-port-skew
 
 # BAD INPUT
 # Flat timing must fail with 400 ps of setup and 100 ps of hold uncertainty.
