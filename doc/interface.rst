@@ -283,9 +283,11 @@ tables as they are.
   ``consumed`` becomes ``consumed + length``. A post is charged only when it
   is covered, and the posts of one peer are charged in posting order.
 - An eager header is decided at admission. When its peer is based and has no
-  parked post, and the header is covered by the limit of the decision cycle
-  (which includes a credit return for that peer in the same cycle), it is
-  charged and leaves as soon as it heads its peer's list.
+  parked post, and the header is covered by the limit of the decision cycle,
+  it is charged and leaves as soon as it heads its peer's list. The limit of
+  the decision takes every credit return of the peer taken at or before the
+  edge at which the regfiles are read for it, which for a new header is its
+  own transfer edge, and no return taken later.
 - Every other eager header is parked: its peer is not based, or the header is
   not covered, or an earlier eager post of its peer is still parked. A parked
   post is not charged at admission. It keeps its place in its peer's order,
@@ -511,7 +513,8 @@ The node registers each flit through to ``ring_out_valid`` and
 ``ring_out_data`` with one ``ring_clk`` of delay. A read or write whose node
 field is 6'h05 is performed, and the message leaves with op 3. The data flit
 of a read is replaced by the register value, and that of a write passes as
-received. All other messages, responses included, pass unchanged.
+received. A read shows the register as it was before the edge that takes its
+data flit. All other messages, responses included, pass unchanged.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -550,7 +553,9 @@ received. All other messages, responses included, pass unchanged.
      - ``STATUS``
      - RO
      - [0] core run, [1] core out of reset, [2] alarm, [3] configuration
-       resend pending, [4] re-base pending
+       transfer pending: 1 from the end of either reset, and from an
+       ``EAGER_THRESHOLD`` write, until the configuration transfer that
+       carries the values starts, [4] re-base pending
      -
    * - 0x06
      - ``SENSOR_CODE``
@@ -575,7 +580,10 @@ received. All other messages, responses included, pass unchanged.
    * - 0x0A
      - ``EAGER_OVER_THRESHOLD``
      - RO
-     - [15:0] eager headers longer than the threshold, held at 0xFFFF
+     - [15:0] eager headers longer than the threshold, held at 0xFFFF. A
+       header is counted when it is decided, against the threshold that the
+       core holds then. One held at the decision stage is not counted while
+       it waits.
      - 0
 
 - Other addresses read 0 and ignore writes. Writes to read-only registers
@@ -600,11 +608,12 @@ received. All other messages, responses included, pass unchanged.
   at most one a cycle. In release 2.1, built from the frozen RTL, the
   counters wrap from 0xFFFF to 0.
 - ``run`` and the counters reach the ring through the status crossing and
-  ``STATUS[1]`` through its own synchronizer, so a read shows them a few
-  ``ring_clk`` cycles late.
+  ``STATUS[1]`` through its own synchronizer, so a read shows them at most
+  13 ``ring_clk`` cycles late at the rated clocks.
 - The core holds a copy of ``EAGER_THRESHOLD``. After either reset ends,
   the ring node sends all configuration registers to the core again, except
-  ``run``, and ``STATUS[3]`` is 1 until that resend is done. Until then the
+  ``run``, and ``STATUS[3]`` is 1 until the transfer that carries them
+  starts. Until then the
   core works on its current values, which are the reset defaults after a
   core reset.
 - A ``REBASE`` write sends a re-base of peer [7:0] to the core through the
@@ -978,7 +987,9 @@ Figures from the testbench
 
 The sustained uniform workload offers a header, a descriptor and, once
 headers are waiting, a grant in each cycle. Peers are uniform over all 256,
-all posts are rendezvous (an eager share would lower the grant count), grants
-return in random order and ``wr_desc_ready`` stays 1. The steady window is the
-second half of the run.
+all posts are rendezvous (an eager share would lower the grant count), each
+grant returns after a uniform random delay of 0 to 400 cycles from its
+header's transfer, due grants are sent in random order and
+``wr_desc_ready`` stays 1. The steady window is the 20,000 cycles that follow
+a warm-up of 2,000.
 

@@ -278,8 +278,9 @@ Clocks, resets and modes
   the ring domain as a level through one more ``rdv_sync`` and shows as
   ``STATUS[1]``. No other signal crosses.
 
-The reset lengths and what each reset does alone are given in
-Huesca-RDV interface, Resets.
+Each clock may run at any frequency up to its rated one, at any ratio and
+phase to the other. The reset lengths and what each reset does alone are
+given in Huesca-RDV interface, Resets.
 
 
 Data flow
@@ -342,6 +343,97 @@ Top
 Match partition
 ---------------
 
+The partition is hardened once and placed four times. Its ports are listed
+below. The ingress sends headers and grants against 8 credits a channel,
+returned by one-cycle ``hdr_credit`` and ``grant_credit`` pulses. The
+partition sends notifications against 2 credits, returned by
+``note_credit``, and the release sends operations against 6 credits,
+returned by ``op_credit``. Peer fields carry the local index ``peer[7:2]``,
+whose bit 0 is the bank. ``rst_n`` is used synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and the synchronized core reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 1, 1
+     - scan chain of the partition
+   * - ``hdr_valid``
+     - in
+     - 1
+     - one-cycle header request
+   * - ``hdr_peer``, ``hdr_tag``, ``hdr_slot``
+     - in
+     - 6, 24, 9
+     - local peer, tag and slot of the header
+   * - ``hdr_eager``, ``hdr_length_high``
+     - in
+     - 1, 8
+     - parked eager post, whose length is ``hdr_length_high`` over
+       ``hdr_tag``
+   * - ``hdr_credit``
+     - out
+     - 1
+     - one-cycle pulse, returns a header credit
+   * - ``grant_valid``
+     - in
+     - 1
+     - one-cycle grant request
+   * - ``grant_peer``, ``grant_tag``, ``grant_record``
+     - in
+     - 6, 24, 64
+     - local peer, tag and record of the grant
+   * - ``grant_credit``
+     - out
+     - 1
+     - one-cycle pulse, returns a grant credit
+   * - ``post_done``
+     - out
+     - 1
+     - one-cycle pulse for each retired header entry
+   * - ``grant_dropped``
+     - out
+     - 1
+     - one-cycle pulse for each grant dropped on a full bank
+   * - ``note_valid``
+     - out
+     - 1
+     - one-cycle notification
+   * - ``note_fetch``
+     - out
+     - 1
+     - the notification is a fetch reply, whose ``note_slot`` has no
+       defined value
+   * - ``note_peer``, ``note_slot``, ``note_record``
+     - out
+     - 6, 9, 64
+     - local peer, slot and data word of the entry
+   * - ``note_credit``
+     - in
+     - 1
+     - one-cycle pulse, returns a notification credit
+   * - ``op_valid``
+     - in
+     - 1
+     - one-cycle operation
+   * - ``op_retire``, ``op_fetch``, ``op_peer``
+     - in
+     - 1, 1, 6
+     - retire the head of the peer's header list, fetch the record of the
+       (new) head, local peer
+   * - ``op_credit``
+     - out
+     - 1
+     - one-cycle pulse, returns an operation credit
+
 Each of the 64 peer contexts holds a header list and a grant list (head,
 tail, non-empty), a first-unmatched pointer and a reserved entry for its
 header list, and a busy bit, in flops. Bank b holds both lists of the 32
@@ -349,8 +441,8 @@ peers whose local index has bit 0 equal to b. A bank is a tag SRAM (tag, next
 pointer, matched flag) and a data SRAM. A header entry holds its slot until it
 is matched and the grant record after. A parked eager post's entry is
 appended already matched, without a walk, and holds the post's length in bits
-[63:32] and its slot in bits [8:0]. The append sends a notification with that
-word. Its request carries length bits [23:0] in
+[63:32], 0 in bits [31:9] and its slot in bits [8:0]. The append sends a
+notification with that word. Its request carries length bits [23:0] in
 the tag field and bits [31:24] in ``hdr_length_high``. A grant entry holds its
 record. Free
 entries are found by a find-first search over a 256-bit map per bank, which
