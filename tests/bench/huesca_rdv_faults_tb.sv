@@ -1,0 +1,859 @@
+`timescale 1ns/1ps
+
+module huesca_rdv_faults_tb;
+
+  // RING MAP
+  localparam bit [5:0]  NODE_ID       = 6'h05;
+  localparam bit [7:0]  REG_CONTROL   = 8'h01;
+  localparam bit [7:0]  REG_STATUS    = 8'h05;
+  localparam bit [7:0]  REG_DISCARDED = 8'h09;
+  localparam bit [7:0]  REG_OVER      = 8'h0A;
+  localparam bit [1:0]  OP_READ       = 2'd1;
+  localparam bit [1:0]  OP_WRITE      = 2'd2;
+  localparam bit [1:0]  OP_RESPONSE   = 2'd3;
+
+  // STATUS BITS
+  localparam bit [15:0] STATUS_RUN     = 16'h0001;
+  localparam bit [15:0] STATUS_CORE_UP = 16'h0002;
+  localparam bit [15:0] STATUS_RESEND  = 16'h0008;
+
+  // BOUNDS IN CLK EDGES
+  // An eager post covered at admission leaves within the latency goal of 11
+  // edges plus one for the transfer, and up to eight such posts queue one a
+  // cycle at wr_desc, which gives 19. A parked post that is covered needs
+  // the base write, the head's charge request round trip of about 20 cycles
+  // and the release, about 50 in all, so four times that is allowed.
+  localparam int EAGER_BOUND    = 24;
+  localparam int COVER_BOUND    = 200;
+  localparam int HELD_WATCH     = 150;   // cycles an uncovered post is watched
+  localparam int DEADLOCK_WATCH = 3000;
+  localparam int MAX_ERRORS     = 30;
+  localparam int MAX_POSTS      = 4096;
+
+  // STATUS SWEEP
+  localparam int CORE_RESET_FIRST = 16;
+  localparam int CORE_RESET_LAST  = 40;
+  localparam int WINDOW_FIRST     = -6;  // ring edges around the fall of rst_n
+  localparam int WINDOW_LAST      = 26;
+  localparam int RING_WINDOW_LAST = 30;  // ring edges after the rise of ring_rst_n
+  localparam int RING_FIRST_SEND  = 4;
+
+  typedef struct {
+    bit [7:0]  peer;
+    bit [31:0] limit;
+  } credit_t;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  real  period_ns;
+  real  ring_period_ns;
+
+  // DUT PORTS
+  logic         hq_hdr_valid;
+  logic         hq_hdr_ready;
+  logic [127:0] hq_hdr_data;
+  logic         hq_desc_valid;
+  logic         hq_desc_ready;
+  logic [127:0] hq_desc_data;
+  logic         wr_grant_valid;
+  logic         wr_grant_ready;
+  logic [127:0] wr_grant_data;
+  logic         wr_desc_valid;
+  logic         wr_desc_ready;
+  logic [127:0] wr_desc_data;
+  logic         cr_valid;
+  logic [7:0]   cr_peer;
+  logic [31:0]  cr_limit;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         ts_alarm;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  huesca_rdv dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hq_hdr_valid   (hq_hdr_valid),
+    .hq_hdr_ready   (hq_hdr_ready),
+    .hq_hdr_data    (hq_hdr_data),
+    .hq_desc_valid  (hq_desc_valid),
+    .hq_desc_ready  (hq_desc_ready),
+    .hq_desc_data   (hq_desc_data),
+    .wr_grant_valid (wr_grant_valid),
+    .wr_grant_ready (wr_grant_ready),
+    .wr_grant_data  (wr_grant_data),
+    .wr_desc_valid  (wr_desc_valid),
+    .wr_desc_ready  (wr_desc_ready),
+    .wr_desc_data   (wr_desc_data),
+    .cr_valid       (cr_valid),
+    .cr_peer        (cr_peer),
+    .cr_limit       (cr_limit),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ts_alarm       (ts_alarm),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+  string   test_name;
+  int      errors;
+  longint  cycle;
+  longint  watchdog_cycles;
+
+  // POSTS
+  int        posts;
+  bit [7:0]  post_peer[MAX_POSTS];
+  bit [63:0] post_low[MAX_POSTS];
+  longint    post_in[MAX_POSTS];    // edge of the hq_hdr transfer
+  longint    post_out[MAX_POSTS];   // edge of the wr_desc transfer
+
+  // HOST AND NETWORK CHANNELS
+  bit [127:0] hdr_queue[$];
+  bit [127:0] desc_queue[$];
+  bit [127:0] grant_queue[$];
+  credit_t    credit_queue[$];
+  longint     grants_taken;
+  longint     headers_taken;
+  int         chain_post;           // post whose transfer launches chain_credits
+  credit_t    chain_credits[$];
+
+  // RING
+  longint     ring_edge;
+  longint     ring_next;            // first edge free for a flit
+  bit [15:0]  ring_plan[longint];   // flit to be taken at an edge
+  bit [15:0]  ring_seen[longint];   // response to the flit taken at an edge
+
+  // SMALL FUNCTIONS
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR cycle %0d [%s] %s", cycle, test_name, message);
+    end
+    if (errors == MAX_ERRORS) begin
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic int add_post(bit [7:0] peer, bit [31:0] length);
+    bit [127:0] header;
+    bit [127:0] desc;
+    int         n;
+
+    n = posts;
+    posts++;
+    header = {$urandom, $urandom, $urandom, $urandom};
+    header[7:0] = peer;
+    header[31:8] = 24'(n);
+    header[63:32] = length;
+    header[64] = 1'b1;
+    desc = {64'(n), $urandom, $urandom};
+    post_peer[n] = peer;
+    post_low[n] = desc[63:0];
+    post_in[n] = -1;
+    post_out[n] = -1;
+    hdr_queue.push_back(header);
+    desc_queue.push_back(desc);
+    return n;
+  endfunction
+
+  // A header outside the bookkeeping, with tag FFFFFF and no descriptor.
+  function automatic void add_bare_header(bit [7:0] peer, bit [31:0] length);
+    bit [127:0] header;
+
+    header = {$urandom, $urandom, $urandom, $urandom};
+    header[7:0] = peer;
+    header[31:8] = 24'hFF_FFFF;
+    header[63:32] = length;
+    header[64] = 1'b1;
+    hdr_queue.push_back(header);
+  endfunction
+
+  function automatic void credit(bit [7:0] peer, bit [31:0] limit);
+    credit_queue.push_back('{peer, limit});
+  endfunction
+
+  // CLOCKS
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock is offset so that no edge of it meets a clk edge.
+  initial begin
+    ring_period_ns = 5.0;
+    ring_clk = 1'b0;
+    #0.3;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // CORE SIDE
+  always @(posedge clk) begin : core_side
+    int n;
+
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d [%s] watchdog expired", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // transfers at this edge
+    if (hq_hdr_valid === 1'b1 && hq_hdr_ready === 1'b1) begin
+      headers_taken++;
+      if (hq_hdr_data[31:8] != 24'hFF_FFFF) begin
+        n = int'(hq_hdr_data[31:8]);
+        post_in[n] = cycle;
+        if (n == chain_post) begin
+          foreach (chain_credits[i]) begin
+            credit_queue.push_back(chain_credits[i]);
+          end
+          chain_credits.delete();
+        end
+      end
+      void'(hdr_queue.pop_front());
+    end
+    if (hq_desc_valid === 1'b1 && hq_desc_ready === 1'b1) begin
+      void'(desc_queue.pop_front());
+    end
+    if (wr_grant_valid === 1'b1 && wr_grant_ready === 1'b1) begin
+      grants_taken++;
+      void'(grant_queue.pop_front());
+    end
+    if (rst_n === 1'b1 && wr_desc_valid === 1'b1 && wr_desc_ready === 1'b1) begin
+      n = int'(wr_desc_data[127:64]);
+      if (n < 0 || n >= posts) begin
+        fail($sformatf("descriptor %032h belongs to no post", wr_desc_data));
+      end else if (post_out[n] >= 0) begin
+        fail($sformatf("post %0d of peer %0d left twice", n, post_peer[n]));
+      end else begin
+        post_out[n] = cycle;
+        if (wr_desc_data[63:0] !== post_low[n]) begin
+          fail($sformatf("eager post %0d of peer %0d left with %016h, taken as %016h", n, post_peer[n],
+                         wr_desc_data[63:0], post_low[n]));
+        end
+      end
+    end
+
+    // offers for the next edge
+    hq_hdr_valid <= hdr_queue.size() > 0;
+    hq_hdr_data <= (hdr_queue.size() > 0) ? hdr_queue[0] : '0;
+    hq_desc_valid <= desc_queue.size() > 0;
+    hq_desc_data <= (desc_queue.size() > 0) ? desc_queue[0] : '0;
+    wr_grant_valid <= grant_queue.size() > 0;
+    wr_grant_data <= (grant_queue.size() > 0) ? grant_queue[0] : '0;
+    if (credit_queue.size() > 0) begin
+      cr_valid <= 1'b1;
+      cr_peer <= credit_queue[0].peer;
+      cr_limit <= credit_queue[0].limit;
+      void'(credit_queue.pop_front());
+    end else begin
+      cr_valid <= 1'b0;
+      cr_peer <= 8'($urandom);
+      cr_limit <= $urandom;
+    end
+  end
+
+  // RING SIDE
+  // A flit driven after edge e is taken at edge e + 1, and its response is
+  // seen at the edge after the one that takes it.
+  always @(posedge ring_clk) begin : ring_side
+    ring_edge++;
+    if (ring_out_valid === 1'b1) begin
+      ring_seen[ring_edge - 1] = ring_out_data;
+    end
+    if (ring_plan.exists(ring_edge + 1)) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= ring_plan[ring_edge + 1];
+      ring_plan.delete(ring_edge + 1);
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 16'($urandom);
+    end
+  end
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_credits_sent();
+    while (credit_queue.size() > 0 || chain_credits.size() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_headers_taken(string what);
+    longint start;
+
+    start = cycle;
+    while (hdr_queue.size() > 0 || desc_queue.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: %0d headers and %0d descriptors still offered after 2000 cycles", what,
+                       hdr_queue.size(), desc_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Waits for post n until limit cycles after start, and fails past it.
+  task automatic wait_left(int n, longint start, int limit, string what);
+    while (post_out[n] < 0 && cycle - start <= limit) begin
+      @(negedge clk);
+    end
+    if (post_out[n] < 0) begin
+      fail($sformatf("%s: post %0d of peer %0d did not leave within %0d cycles", what, n, post_peer[n], limit));
+    end else if (post_out[n] - start > limit) begin
+      fail($sformatf("%s: post %0d of peer %0d left after %0d cycles, bound %0d", what, n, post_peer[n],
+                     post_out[n] - start, limit));
+    end
+  endtask
+
+  task automatic expect_held(int n, string what);
+    if (post_out[n] >= 0) begin
+      fail($sformatf("%s: post %0d of peer %0d left without credit", what, n, post_peer[n]));
+    end
+  endtask
+
+  // RING ACCESS
+  task automatic ring_wait_edge(longint target);
+    while (ring_edge < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic ring_message(bit [1:0] op, bit [7:0] addr, bit [15:0] data, output bit [15:0] value);
+    longint first;
+
+    first = (ring_next > ring_edge + 2) ? ring_next : ring_edge + 2;
+    ring_plan[first] = {op, NODE_ID, addr};
+    ring_plan[first + 1] = data;
+    ring_next = first + 2;
+    ring_wait_edge(first + 3);
+    value = 16'hDEAD;
+    if (!ring_seen.exists(first) || !ring_seen.exists(first + 1)) begin
+      fail($sformatf("ring message to %02h got no answer", addr));
+    end else begin
+      if (ring_seen[first] !== {OP_RESPONSE, NODE_ID, addr}) begin
+        fail($sformatf("ring message to %02h answered with command %04h", addr, ring_seen[first]));
+      end
+      value = ring_seen[first + 1];
+    end
+    ring_seen.delete(first);
+    ring_seen.delete(first + 1);
+  endtask
+
+  task automatic ring_read(bit [7:0] addr, output bit [15:0] value);
+    ring_message(OP_READ, addr, 16'($urandom), value);
+  endtask
+
+  task automatic ring_write(bit [7:0] addr, bit [15:0] value);
+    bit [15:0] echo;
+
+    ring_message(OP_WRITE, addr, value, echo);
+  endtask
+
+  task automatic ring_wait_for(bit [7:0] addr, bit [15:0] mask, bit [15:0] expected, string what);
+    bit [15:0] value;
+
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      ring_read(addr, value);
+      if ((value & mask) === (expected & mask)) begin
+        return;
+      end
+      wait_cycles(8);
+    end
+    fail($sformatf("%s: register %02h reads %04h, expected %04h under mask %04h", what, addr, value, expected, mask));
+  endtask
+
+  // Reads addr back to back, one data flit at each edge base + r for the
+  // offsets r of the window that have the given parity.
+  task automatic ring_plan_reads(bit [7:0] addr, longint base, int first, int last, int parity);
+    for (int r = first; r <= last; r++) begin
+      if (((r - parity) % 2) == 0) begin
+        ring_plan[base + r - 1] = {OP_READ, NODE_ID, addr};
+        ring_plan[base + r] = 16'($urandom);
+      end
+    end
+    if (ring_next < base + last + 1) begin
+      ring_next = base + last + 1;
+    end
+  endtask
+
+  task automatic ring_collect(bit [7:0] addr, longint base, int first, int last, int parity,
+                              ref bit [15:0] reads[int]);
+    ring_wait_edge(base + last + 2);
+    for (int r = first; r <= last; r++) begin
+      if (((r - parity) % 2) == 0) begin
+        if (!ring_seen.exists(base + r) || ring_seen[base + r - 1] !== {OP_RESPONSE, NODE_ID, addr}) begin
+          fail($sformatf("read of %02h with its data flit at ring edge %0d got no proper answer", addr, r));
+        end else begin
+          reads[r] = ring_seen[base + r];
+        end
+      end
+    end
+    ring_seen.delete();
+  endtask
+
+  // Core run is set and the status crossing shows it.
+  task automatic set_run();
+    bit [15:0] status;
+
+    ring_wait_for(REG_STATUS, STATUS_CORE_UP | STATUS_RESEND, STATUS_CORE_UP, "core up and configuration resent");
+    ring_read(REG_STATUS, status);
+    if (status & STATUS_RUN) begin
+      fail($sformatf("STATUS reads %04h after a core reset, before run was written", status));
+    end
+    ring_write(REG_CONTROL, 16'h0001);
+    ring_wait_for(REG_STATUS, STATUS_RUN, STATUS_RUN, "run reaches the core");
+    wait_cycles(4);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(24);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_cycles(4 * RING_FIRST_SEND + 4);
+  endtask
+
+  // BASE QUEUE RUN
+  // A to D are parked on 10 bytes of credit with their heads in the waiting
+  // table, E to H keep eager headers coming, and then the covering returns
+  // of A to D and the bases of I to P arrive one an edge. Each round takes
+  // fresh peers and starts the returns after another number of E to H's
+  // headers.
+  task automatic base_queue_round(int round, int lead);
+    bit [7:0]  waiting[4];
+    bit [7:0]  streaming[4];
+    bit [7:0]  fresh[8];
+    bit [31:0] base[8];
+    bit [31:0] window[8];
+    int        parked[4];
+    int        stream[$];
+    int        exact[8];
+    int        over[8];
+    longint    start;
+
+    foreach (waiting[i]) begin
+      waiting[i] = 8'(16 + 4 * round + i);
+      streaming[i] = 8'(240 + i);
+    end
+    foreach (fresh[i]) begin
+      fresh[i] = 8'(96 + 8 * round + i);
+      base[i] = 32'h0100_0000 * (i + 1) + 32'(37 * round);
+      window[i] = 32'(64 + 8 * i + round);
+    end
+
+    // A to D based on 10 bytes, each head parked and asking
+    foreach (waiting[i]) begin
+      credit(waiting[i], 32'd1000);
+      credit(waiting[i], 32'd1010);
+    end
+    wait_credits_sent();
+    foreach (waiting[i]) begin
+      parked[i] = add_post(waiting[i], 32'd100);
+    end
+    wait_headers_taken("parked posts of A to D");
+    wait_cycles(80);
+    foreach (parked[i]) begin
+      expect_held(parked[i], "100-byte post on 10 bytes of credit");
+    end
+
+    // E to H stream 40 headers, and the returns start after lead of them
+    headers_taken = 0;
+    for (int k = 0; k < 40; k++) begin
+      stream.push_back(add_post(streaming[k % 4], 32'd10));
+    end
+    start = cycle;
+    while (headers_taken < lead && cycle - start < 2000) begin
+      @(negedge clk);
+    end
+    foreach (waiting[i]) begin
+      credit(waiting[i], 32'd1110);
+    end
+    foreach (fresh[i]) begin
+      credit(fresh[i], base[i]);
+    end
+    start = cycle;
+    wait_credits_sent();
+    foreach (parked[i]) begin
+      wait_left(parked[i], start, COVER_BOUND, "parked post of A to D after its covering return");
+    end
+    wait_headers_taken("eager headers of E to H");
+    foreach (stream[i]) begin
+      wait_left(stream[i], post_in[stream[i]], COVER_BOUND, "eager post of E to H within its window");
+    end
+
+    // each of I to P gets its own window above its own base
+    foreach (fresh[i]) begin
+      credit(fresh[i], base[i] + window[i]);
+    end
+    wait_credits_sent();
+    foreach (fresh[i]) begin
+      exact[i] = add_post(fresh[i], window[i]);
+    end
+    wait_headers_taken("posts of I to P that spend the window");
+    foreach (exact[i]) begin
+      wait_left(exact[i], post_in[exact[i]], EAGER_BOUND,
+                $sformatf("eager post of the whole window (%0d bytes) above the peer's own base", window[i]));
+    end
+    foreach (fresh[i]) begin
+      over[i] = add_post(fresh[i], 32'd1);
+    end
+    wait_headers_taken("posts of I to P one byte beyond the window");
+    wait_cycles(HELD_WATCH);
+    foreach (over[i]) begin
+      expect_held(over[i], "eager post one byte beyond the window");
+    end
+    foreach (fresh[i]) begin
+      credit(fresh[i], base[i] + window[i] + 32'd1);
+    end
+    start = cycle;
+    wait_credits_sent();
+    foreach (over[i]) begin
+      wait_left(over[i], start, COVER_BOUND, "parked post after the return of its last byte");
+    end
+    $display("round %0d: returns after %0d headers of E to H, done at cycle %0d", round, lead, cycle);
+  endtask
+
+  task automatic test_base_queue();
+    set_run();
+    for (int i = 0; i < 4; i++) begin
+      credit(8'(240 + i), 32'h7000_0000);
+      credit(8'(240 + i), 32'h7010_0000);
+    end
+    wait_credits_sent();
+    for (int round = 0; round < 12 && errors == 0; round++) begin
+      base_queue_round(round, 2 * round);
+    end
+  endtask
+
+  // CREDIT CHAIN RUN
+  // A to D each park a 100-byte head on 50 bytes of credit. E posts after
+  // them and is covered, and the returns of A to D come only once E's
+  // descriptor has left.
+  task automatic test_credit_chain();
+    bit [7:0] waiting[4];
+    bit [7:0] chained;
+    int       parked[4];
+    int       post;
+    longint   start;
+
+    set_run();
+    waiting = '{8'h21, 8'h46, 8'h8B, 8'hD4};
+    chained = 8'h5E;
+    foreach (waiting[i]) begin
+      credit(waiting[i], 32'd0);
+      credit(waiting[i], 32'd50);
+    end
+    wait_credits_sent();
+    foreach (waiting[i]) begin
+      parked[i] = add_post(waiting[i], 32'd100);
+    end
+    wait_headers_taken("parked posts of A to D");
+    wait_cycles(100);
+    foreach (parked[i]) begin
+      expect_held(parked[i], "100-byte post on 50 bytes of credit");
+    end
+
+    // base and limit of E on the two edges after its header
+    chain_credits.push_back('{chained, 32'd0});
+    chain_credits.push_back('{chained, 32'd1000});
+    post = add_post(chained, 32'd100);
+    chain_post = post;
+    wait_headers_taken("post of E");
+    start = post_in[post];
+    while (post_out[post] < 0 && cycle - start <= DEADLOCK_WATCH) begin
+      @(negedge clk);
+    end
+    if (post_out[post] < 0) begin
+      fail($sformatf("deadlock: E's descriptor (peer %0d, covered by base 0 and limit 1000) did not leave within %0d cycles of its header, behind the parked heads of A to D",
+                     chained, DEADLOCK_WATCH));
+      return;
+    end else if (post_out[post] - start > COVER_BOUND) begin
+      fail($sformatf("E's descriptor (peer %0d) left %0d cycles after its header, bound %0d", chained,
+                     post_out[post] - start, COVER_BOUND));
+    end else begin
+      $display("E's descriptor left %0d cycles after its header", post_out[post] - start);
+    end
+    foreach (parked[i]) begin
+      expect_held(parked[i], "100-byte post on 50 bytes of credit, after E left");
+    end
+
+    // A to D are freed by E
+    foreach (waiting[i]) begin
+      credit(waiting[i], 32'd150);
+    end
+    start = cycle;
+    wait_credits_sent();
+    foreach (parked[i]) begin
+      wait_left(parked[i], start, COVER_BOUND, "parked post of A to D after its return of 150");
+    end
+  endtask
+
+  // STATUS RESET RUN
+  // The run, the counters and CONTROL[0] read 0 whenever STATUS[1] reads 0.
+  // One read cannot show STATUS and another register in the same ring
+  // cycle, so each reset is repeated at the same phase: two passes read
+  // STATUS at both parities to find the ring edges at which STATUS[1] reads
+  // 0, and each further pass reads one other register at those edges.
+
+  // Run set, three grants discarded and one eager header over the threshold.
+  task automatic raise_counters();
+    longint target;
+
+    ring_wait_for(REG_STATUS, STATUS_CORE_UP | STATUS_RESEND, STATUS_CORE_UP, "core up and configuration resent");
+    target = grants_taken + 3;
+    repeat (3) begin
+      grant_queue.push_back({$urandom, $urandom, $urandom, $urandom});
+    end
+    while (grants_taken < target) begin
+      @(negedge clk);
+    end
+    set_run();
+    add_bare_header(8'h3C, 32'h0000_0900);
+    wait_headers_taken("header over the threshold");
+    ring_wait_for(REG_DISCARDED, 16'hFFFF, 16'd3, "grants discarded before run");
+    ring_wait_for(REG_OVER, 16'hFFFF, 16'd1, "eager header over the threshold");
+  endtask
+
+  // One reset of one kind at one phase, with reads of addr at one parity.
+  task automatic reset_pass(bit core, int length, real offset, bit [7:0] addr, int parity, ref bit [15:0] reads[int]);
+    longint base;
+    int     first;
+    int     last;
+
+    ring_wait_edge(ring_next + 2);
+    base = ring_edge + 12;
+    if (core) begin
+      first = WINDOW_FIRST;
+      last = WINDOW_LAST;
+      ring_plan_reads(addr, base, first, last, parity);
+    end else begin
+      first = length + RING_FIRST_SEND + 1;
+      last = length + RING_WINDOW_LAST;
+      ring_plan_reads(addr, base, first, last, parity);
+    end
+
+    // the pin falls offset after edge base
+    while (ring_edge < base) begin
+      @(posedge ring_clk);
+      #0.001;
+    end
+    #(offset - 0.001);
+    if (core) begin
+      rst_n = 1'b0;
+      #(length * period_ns);
+      rst_n = 1'b1;
+    end else begin
+      ring_rst_n = 1'b0;
+      #(length * ring_period_ns);
+      ring_rst_n = 1'b1;
+    end
+    hdr_queue.delete();
+    desc_queue.delete();
+    grant_queue.delete();
+    credit_queue.delete();
+    ring_collect(addr, base, first, last, parity, reads);
+  endtask
+
+  // STATUS of both passes by ring edge, checked on its own.
+  task automatic status_timeline(bit core, int length, real offset, string what, ref bit [15:0] status[int]);
+    bit [15:0] reads[int];
+    bit [15:0] mask;
+    int        falls;
+
+    // STATUS[3] may be 1 after a ring reset until the resend, and is then
+    // left out.
+    mask = core ? 16'hFFFD : 16'hFFF5;
+    for (int parity = 0; parity < 2; parity++) begin
+      reads.delete();
+      reset_pass(core, length, offset, REG_STATUS, parity, reads);
+      foreach (reads[r]) begin
+        status[r] = reads[r];
+        if (!reads[r][1] && (reads[r] & mask) != 0) begin
+          fail($sformatf("%s: STATUS reads %04h at ring edge %0d, with STATUS[1] at 0", what, reads[r], r));
+        end
+      end
+      if (core) begin
+        raise_counters();
+      end else begin
+        ring_wait_for(REG_STATUS, 16'hFFFF, STATUS_CORE_UP | STATUS_RUN, "STATUS after the ring reset");
+      end
+    end
+
+    // one stretch of STATUS[1] at 0, and no run after it
+    falls = 0;
+    for (int r = WINDOW_FIRST; r <= RING_WINDOW_LAST + 16; r++) begin
+      if (!status.exists(r)) begin
+        continue;
+      end
+      if (status.exists(r - 1) && status[r - 1][1] && !status[r][1]) begin
+        falls++;
+      end
+      if (core && falls > 0 && status[r][1] && (status[r] & 16'h0011) != 0) begin
+        fail($sformatf("%s: STATUS reads %04h at ring edge %0d, after the core reset and before run was set",
+                       what, status[r], r));
+      end
+    end
+    if (core && falls != 1) begin
+      fail($sformatf("%s: STATUS[1] fell %0d times across the reset, expected once", what, falls));
+    end
+  endtask
+
+  task automatic register_passes(bit core, int length, real offset, string what, bit [15:0] status[int]);
+    bit [7:0]  addrs[3];
+    bit [15:0] masks[3];
+    bit [15:0] reads[int];
+    int        first_low;
+
+    addrs = '{REG_CONTROL, REG_DISCARDED, REG_OVER};
+    masks = '{16'h0001, 16'hFFFF, 16'hFFFF};
+    first_low = 1000;
+    foreach (status[r]) begin
+      if (!status[r][1] && r < first_low) begin
+        first_low = r;
+      end
+    end
+    foreach (addrs[a]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        // a core reset is read once, at the parity of the first edge with STATUS[1] at 0
+        if (core && (first_low == 1000 || ((first_low - parity) % 2) != 0)) begin
+          continue;
+        end
+        reads.delete();
+        reset_pass(core, length, offset, addrs[a], parity, reads);
+        foreach (reads[r]) begin
+          if ((core && r >= first_low || !core && status.exists(r) && !status[r][1]) &&
+              (reads[r] & masks[a]) != 0) begin
+            fail($sformatf("%s: register %02h reads %04h at ring edge %0d, where STATUS[1] reads 0 from edge %0d",
+                           what, addrs[a], reads[r], r, first_low));
+          end
+        end
+        if (core) begin
+          raise_counters();
+        end else begin
+          ring_wait_for(REG_STATUS, 16'hFFFF, STATUS_CORE_UP | STATUS_RUN, "STATUS after the ring reset");
+        end
+      end
+    end
+  endtask
+
+  task automatic test_status_reset();
+    real       offsets[8];
+    bit [15:0] status[int];
+    string     what;
+    bit [15:0] value;
+
+    // Pin edges between each pair of clk edges, twice a ring period.
+    offsets = '{0.2, 0.9, 1.45, 2.1, 2.7, 3.35, 3.9, 4.6};
+    raise_counters();
+
+    // core resets
+    for (int length = CORE_RESET_FIRST; length <= CORE_RESET_LAST; length++) begin
+      what = $sformatf("core reset of %0d cycles at %0.2f ns", length, offsets[length % 8]);
+      status.delete();
+      status_timeline(1, length, offsets[length % 8], what, status);
+      register_passes(1, length, offsets[length % 8], what, status);
+    end
+
+    // ring resets, with run and the counters kept by the core
+    for (int phase = 0; phase < 8; phase++) begin
+      what = $sformatf("ring reset of %0d ring cycles at %0.2f ns", 4 + phase % 3, offsets[phase]);
+      status.delete();
+      status_timeline(0, 4 + phase % 3, offsets[phase], what, status);
+      register_passes(0, 4 + phase % 3, offsets[phase], what, status);
+      ring_read(REG_CONTROL, value);
+      if (value !== 16'h0001) begin
+        fail($sformatf("%s: CONTROL reads %04h afterwards, expected run alone", what, value));
+      end
+      ring_wait_for(REG_DISCARDED, 16'hFFFF, 16'd3, {what, ": grants discarded, kept by the core"});
+      ring_wait_for(REG_OVER, 16'hFFFF, 16'd1, {what, ": header over the threshold, kept by the core"});
+    end
+  endtask
+
+  // MAIN
+  initial begin : main
+    errors = 0;
+    cycle = 0;
+    posts = 0;
+    headers_taken = 0;
+    grants_taken = 0;
+    chain_post = -1;
+    ring_edge = 0;
+    ring_next = 0;
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    hq_hdr_valid = 1'b0;
+    hq_hdr_data = '0;
+    hq_desc_valid = 1'b0;
+    hq_desc_data = '0;
+    wr_grant_valid = 1'b0;
+    wr_grant_data = '0;
+    wr_desc_ready = 1'b1;
+    cr_valid = 1'b0;
+    cr_peer = '0;
+    cr_limit = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    thermal_sensor_env::code_value = 12'h100;
+    thermal_sensor_env::period_cycles = 16;
+
+    test_name = "base_queue";
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "status_reset": watchdog_cycles = 200000;
+      default: watchdog_cycles = 30000;
+    endcase
+    $display("test %s clk period %0.3f ns", test_name, period_ns);
+
+    power_on();
+    case (test_name)
+      "base_queue": test_base_queue();
+      "credit_chain": test_credit_chain();
+      "status_reset": test_status_reset();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    wait_cycles(20);
+    for (int n = 0; n < posts; n++) begin
+      if (post_out[n] < 0) begin
+        fail($sformatf("post %0d of peer %0d never left", n, post_peer[n]));
+      end
+    end
+    $display("%0d posts, %0d cycles", posts, cycle);
+    if (errors > 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
