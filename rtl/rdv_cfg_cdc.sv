@@ -224,7 +224,9 @@ module rdv_cfg_cdc
     end
   end
 
-  assign ring_rebase_busy = rebase_pending_q | rebase_wait_q;
+  // The flops above are cleared one edge after the core is seen in reset, so
+  // the flag is gated by the live level itself.
+  assign ring_rebase_busy = ring_live_sync & (rebase_pending_q | rebase_wait_q);
 
   // Held data, stable from the request until the acknowledge is seen low
   always_ff @(posedge ring_clk) begin
@@ -387,9 +389,12 @@ module rdv_cfg_cdc
     end
   end
 
-  assign ring_core_run = ring_run_q;
-  assign ring_grant_dropped = ring_dropped_q;
-  assign ring_grant_discarded = ring_discarded_q;
-  assign ring_eager_over = ring_eager_over_q;
+  // The copies are cleared one edge after the core is seen in reset, so a
+  // read in that cycle would show them with STATUS[1] already at 0. The live
+  // level gates them.
+  assign ring_core_run = ring_live_sync & ring_run_q;
+  assign ring_grant_dropped = {16{ring_live_sync}} & ring_dropped_q;
+  assign ring_grant_discarded = {16{ring_live_sync}} & ring_discarded_q;
+  assign ring_eager_over = {16{ring_live_sync}} & ring_eager_over_q;
 
 endmodule

@@ -33,9 +33,16 @@ define bench_runs
 	exit $$status
 endef
 
+BENCH_FAULTS_FILES := $(BENCH_TOP_FILES) $(sort $(wildcard views/models/*.sv)) tb/thermal_sensor_env.sv \
+  views/thermal_sensor/thermal_sensor.sv tests/bench/huesca_rdv_faults_tb.sv
+BENCH_FAULTS_RUNS := base_queue credit_chain status_reset
+
 bench-counters:
 	$(call bench_runs,rdv_ingress_counters_tb,$(BENCH_COUNTERS_FILES),$(BENCH_COUNTERS_RUNS))
 
-directed-benches: bench-counters
+bench-faults:
+	$(call bench_runs,huesca_rdv_faults_tb,$(BENCH_FAULTS_FILES),$(BENCH_FAULTS_RUNS))
 
-.PHONY: bench-counters directed-benches
+directed-benches: bench-counters bench-faults
+
+.PHONY: bench-counters bench-faults directed-benches
