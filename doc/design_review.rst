@@ -516,6 +516,19 @@ a full bank.
        Huesca-RDV interface (Eager posts and credit) with what the host must
        do. Found by the message model with a silent peer.
      - message model ``cex_silent_cap``, ``cex_silent_wait``
+   * - G14
+     - While the base queue was not empty, ``hq_hdr_ready`` was 0 and a
+       charge request was read in every cycle, and a full queue held eager
+       headers but not charge requests. Covered requests took the consumed
+       write port in cycle after cycle while first returns arrived one an
+       edge, and a base was pushed into the full queue over the oldest one.
+       That peer then took its next return as its base and lost its window.
+     - high
+     - Fixed. While the queue is full neither an eager header nor a charge
+       request is charged, and the request is read again, so the base write
+       takes the port at every full edge.
+     - credit unit assertions ``base_queue_overflow`` and
+       ``base_queue_drains``
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.

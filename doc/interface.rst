@@ -779,12 +779,14 @@ Requests that meet
        request of one peer in one cycle
      - The decision uses the returned limit. A charge request that stays is
        decided again after the return all the same.
-   * - A first credit return and an eager charge need the consumed write port
-       in one cycle
+   * - A first credit return and a charge need the consumed write port in
+       one cycle
      - The charge is written. The base write goes into the 4-entry base queue
        and is written in the next free write cycle, and the peer becomes based
        only then. ``hq_hdr_ready`` is 0 while the queue is not empty. While it
-       is full the base write wins the port and eager headers are held.
+       is full the base write wins the port in every cycle. An eager header is
+       then held at the decision stage, and a charge request is not charged
+       and is read again, so every base is written and no base is lost.
    * - A first return and the decision of an eager header of that peer in one
        cycle
      - The peer is not yet based, so the header is parked. It is charged at

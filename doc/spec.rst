@@ -307,7 +307,10 @@ Top
   the release sends for parked posts at the head of their lists. A request is
   read and decided again after each credit return of its peer, after its
   peer's base write and after a re-base, and it takes the regfile read port
-  in a cycle in which ``hq_hdr_ready`` is 0. Credit returns reach it
+  in a cycle in which ``hq_hdr_ready`` is 0. While the base queue is full,
+  neither an eager header nor a charge request is charged and a request is
+  read again, so the base write takes the consumed write port in every such
+  cycle. Credit returns reach it
   only while ``run`` is 1. Returns that arrive while ``run`` is 0 are
   discarded at the port, so that a return from before a core reset is never
   taken as a base. Both regfiles are read from ``hq_hdr_data[7:1]`` at the
@@ -1283,8 +1286,9 @@ stand. Its runs are chosen by plusarg:
        cleared by a core reset, the sensor and alarm, and the threshold
        counter
 
-No run yet fills the base queue, so the branch in which a queued base write
-wins the port and eager headers are held is not tested.
+No run of the top testbench fills the base queue while charge requests are
+decided, so the branch in which a full queue holds a charge request is not
+tested there.
 
 Two Murphi models in ``model/`` run with ``make model``, outside CI:
 

@@ -138,6 +138,7 @@ module rdv_credit
   logic [31:0] check_headroom;
   logic        check_charge;
   logic        check_done;
+  logic        check_held;
 
   assign limit_read = dec_peer[0] ? limit_rdata[63:32] : limit_rdata[31:0];
   assign consumed_read = dec_peer[0] ? consumed_rdata[63:32] : consumed_rdata[31:0];
@@ -248,8 +249,10 @@ module rdv_credit
   end
 
   // CONSUMED WRITE PORT
-  // A charge wins the port. A base write waits in the queue, and an eager
-  // header is held while the queue is full so that the queue drains. A header
+  // A charge wins the port. A base write waits in the queue. While the queue
+  // is full both charging lanes are held, the eager header at its decision and
+  // the charge request for another read, so that the base write takes the port
+  // at every full edge and a return in that cycle finds its place. A header
   // and a charge request never charge in one cycle, because each needs the
   // read of the cycle before.
   always_comb begin
@@ -393,7 +396,8 @@ module rdv_credit
   // Charge requests of parked posts at the head of their lists. The release
   // keeps at most WAIT_ENTRIES of them outstanding, so the table never
   // overflows, and holds one for each peer at most. A request is read and
-  // decided again after every event that can cover it.
+  // decided again after every event that can cover it, and after a decision
+  // held for the base queue.
   logic        check_in_valid_q;
   logic [8:0]  check_in_slot_q;
   logic [7:0]  check_in_peer_q;
@@ -467,7 +471,7 @@ module rdv_credit
       end else if (check_done && check_entry_q[entry]) begin
         wait_used_q[entry] <= 1'b0;
         wait_retry_q[entry] <= 1'b0;
-      end else if (wait_used_q[entry] && wait_event[entry]) begin
+      end else if (wait_used_q[entry] && (wait_event[entry] || (check_held && check_entry_q[entry]))) begin
         wait_retry_q[entry] <= 1'b1;
       end else if (check_read_grant && wait_pick[entry]) begin
         wait_retry_q[entry] <= 1'b0;
@@ -541,8 +545,9 @@ module rdv_credit
   assign check_headroom = check_limit_now - check_consumed_new;
   assign check_covered = !check_headroom[31];
   assign check_based = based_q[check_dec_peer];
-  assign check_charge = check_dec_valid_q & !check_pass & check_based & check_covered;
-  assign check_done = check_dec_valid_q & (check_pass | (check_based & check_covered));
+  assign check_held = check_dec_valid_q & !check_pass & base_full;
+  assign check_charge = check_dec_valid_q & !check_pass & !base_full & check_based & check_covered;
+  assign check_done = check_dec_valid_q & (check_pass | (!base_full & check_based & check_covered));
 
   // COVER MESSAGES
   logic       cover_valid_q;
@@ -593,5 +598,9 @@ module rdv_credit
     !(check_dec_valid_q & !(|park_check_match)));
   rebase_overrun: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(rebase_valid & (rebase_wait_q | rebase_sweep_q)));
+  base_queue_drains: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    base_full |-> base_pop);
+  held_request_read_again: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    check_held |=> |(wait_used_q & wait_retry_q & check_entry_q));
 
 endmodule
