@@ -131,9 +131,9 @@ module rdv_credit
   // CHARGE REQUEST LANE
   logic        check_dec_valid_q;
   logic [WAIT_ENTRIES-1:0] check_entry_q;
-  logic [7:0]  check_dec_peer;
-  logic [8:0]  check_dec_slot;
-  logic [31:0] check_dec_length;
+  logic [7:0]  check_dec_peer_q;
+  logic [8:0]  check_dec_slot_q;
+  logic [31:0] check_dec_length_q;
   logic [31:0] check_consumed_new;
   logic [31:0] check_headroom;
   logic        check_charge;
@@ -262,7 +262,7 @@ module rdv_credit
       consumed_wr_value = consumed_new;
     end else if (check_charge) begin
       consumed_wr_en = 1'b1;
-      consumed_wr_peer = check_dec_peer;
+      consumed_wr_peer = check_dec_peer_q;
       consumed_wr_value = check_consumed_new;
     end else if (base_busy) begin
       consumed_wr_en = 1'b1;
@@ -345,7 +345,7 @@ module rdv_credit
     park_free_first = '0;
     for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
       park_match[entry] = park_used_q[entry] & (park_peer_q[entry] == dec_peer);
-      park_check_match[entry] = park_used_q[entry] & (park_peer_q[entry] == check_dec_peer);
+      park_check_match[entry] = park_used_q[entry] & (park_peer_q[entry] == check_dec_peer_q);
       if (!park_used_q[entry]) begin
         park_free_first = '0;
         park_free_first[entry] = 1'b1;
@@ -393,11 +393,13 @@ module rdv_credit
   end
 
   // WAITING TABLE
-  // Charge requests of parked posts at the head of their lists. The release
-  // keeps at most WAIT_ENTRIES of them outstanding, so the table never
-  // overflows, and holds one for each peer at most. A request is read and
-  // decided again after every event that can cover it, and after a decision
-  // held for the base queue.
+  // Charge requests of parked posts at the head of their lists, one for each
+  // peer at most. A request's peer keeps its park entry until the request is
+  // covered or passed, and the table has one entry for each park entry, so a
+  // request that is not covered never holds an entry that another peer's head
+  // needs. The release keeps at most WAIT_ENTRIES requests outstanding. A
+  // request is read and decided again after every event that can cover it, and
+  // after a decision held for the base queue.
   logic        check_in_valid_q;
   logic [8:0]  check_in_slot_q;
   logic [7:0]  check_in_peer_q;
@@ -412,6 +414,8 @@ module rdv_credit
   logic [WAIT_ENTRIES-1:0] wait_event;
   logic [WAIT_ENTRIES-1:0] wait_ask;
   logic [WAIT_ENTRIES-1:0] wait_pick;
+  logic [8:0]  wait_pick_slot;
+  logic [31:0] wait_pick_length;
   logic [7:0]  base_pop_peer;
 
   always_ff @(posedge clk) begin
@@ -453,9 +457,13 @@ module rdv_credit
 
   always_comb begin
     check_read_peer = 8'd0;
+    wait_pick_slot = 9'd0;
+    wait_pick_length = 32'd0;
     for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
       if (wait_pick[entry]) begin
         check_read_peer = wait_peer_q[entry];
+        wait_pick_slot = wait_slot_q[entry];
+        wait_pick_length = wait_length_q[entry];
       end
     end
   end
@@ -493,6 +501,8 @@ module rdv_credit
   // A request read at the last edge is decided against the same bypassed
   // limit and consumed count as a header. It is charged when its peer is
   // based and it is covered, or passed without a charge after a re-base.
+  // Its entry's fields are taken at the read, so that no entry mux stands in
+  // front of the adder.
   logic [31:0] check_limit_read;
   logic [31:0] check_consumed_read;
   logic [31:0] check_limit_now;
@@ -511,24 +521,14 @@ module rdv_credit
   always_ff @(posedge clk) begin
     if (check_read_grant) begin
       check_entry_q <= wait_pick;
+      check_dec_peer_q <= check_read_peer;
+      check_dec_slot_q <= wait_pick_slot;
+      check_dec_length_q <= wait_pick_length;
     end
   end
 
-  always_comb begin
-    check_dec_peer = 8'd0;
-    check_dec_slot = 9'd0;
-    check_dec_length = 32'd0;
-    for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
-      if (check_entry_q[entry]) begin
-        check_dec_peer = wait_peer_q[entry];
-        check_dec_slot = wait_slot_q[entry];
-        check_dec_length = wait_length_q[entry];
-      end
-    end
-  end
-
-  assign check_limit_read = check_dec_peer[0] ? limit_rdata[63:32] : limit_rdata[31:0];
-  assign check_consumed_read = check_dec_peer[0] ? consumed_rdata[63:32] : consumed_rdata[31:0];
+  assign check_limit_read = check_dec_peer_q[0] ? limit_rdata[63:32] : limit_rdata[31:0];
+  assign check_consumed_read = check_dec_peer_q[0] ? consumed_rdata[63:32] : consumed_rdata[31:0];
 
   always_comb begin
     if (limit_hit_now_q) begin
@@ -541,10 +541,10 @@ module rdv_credit
   end
 
   assign check_consumed_now = consumed_hit_q ? consumed_last_q : check_consumed_read;
-  assign check_consumed_new = check_consumed_now + check_dec_length;
+  assign check_consumed_new = check_consumed_now + check_dec_length_q;
   assign check_headroom = check_limit_now - check_consumed_new;
   assign check_covered = !check_headroom[31];
-  assign check_based = based_q[check_dec_peer];
+  assign check_based = based_q[check_dec_peer_q];
   assign check_held = check_dec_valid_q & !check_pass & base_full;
   assign check_charge = check_dec_valid_q & !check_pass & !base_full & check_based & check_covered;
   assign check_done = check_dec_valid_q & (check_pass | (!base_full & check_based & check_covered));
@@ -564,8 +564,8 @@ module rdv_credit
 
   always_ff @(posedge clk) begin
     if (check_done) begin
-      cover_slot_q <= check_dec_slot;
-      cover_peer_q <= check_dec_peer;
+      cover_slot_q <= check_dec_slot_q;
+      cover_peer_q <= check_dec_peer_q;
     end
   end
 
@@ -577,6 +577,26 @@ module rdv_credit
   // A random start state breaks the invariants before the synchronized reset
   // arrives, so they are checked only after the first reset.
   logic checks_armed = 1'b0;
+  logic [WAIT_ENTRIES-1:0] wait_parked;
+  logic wait_shared;
+
+  // waiting peers and park entries
+  always_comb begin
+    wait_shared = 1'b0;
+    for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
+      wait_parked[entry] = !wait_used_q[entry];
+      for (int park = 0; park < PARK_ENTRIES; park++) begin
+        if (park_used_q[park] && park_peer_q[park] == wait_peer_q[entry]) begin
+          wait_parked[entry] = 1'b1;
+        end
+      end
+      for (int other = entry + 1; other < WAIT_ENTRIES; other++) begin
+        if (wait_used_q[entry] && wait_used_q[other] && wait_peer_q[entry] == wait_peer_q[other]) begin
+          wait_shared = 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -602,5 +622,9 @@ module rdv_credit
     base_full |-> base_pop);
   held_request_read_again: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     check_held |=> |(wait_used_q & wait_retry_q & check_entry_q));
+  wait_needs_park_entry: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    &wait_parked);
+  wait_one_per_peer: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !wait_shared);
 
 endmodule

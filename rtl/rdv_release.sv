@@ -72,7 +72,7 @@ module rdv_release (
   localparam logic [1:0] KIND_EAGER = 2'd0;
   localparam int OUTPUT_ENTRIES = 3;
   localparam int OP_QUEUE_DEPTH = 8;
-  localparam int CHECK_CREDITS = 4;
+  localparam int CHECK_CREDITS = 8;     // one for each entry of the credit unit's park table
 
   function automatic logic [1:0] partition_of(input logic [7:0] peer);
     return peer[1:0] ^ peer[3:2] ^ peer[5:4] ^ peer[7:6];
@@ -367,29 +367,33 @@ module rdv_release (
   // A parked head's notification or fetch becomes a charge request only with
   // a free request, which its cover returns, so the credit unit's waiting
   // table never overflows. The fetch, granted a cycle earlier, goes first.
-  logic [2:0] check_credits_q;
-  logic [2:0] check_credits_next;
-  logic [2:0] check_left0;
-  logic [2:0] check_left1;
+  // A parked head's peer holds a park entry in the credit unit until its
+  // cover, and there is a request for each entry. A head that is not covered
+  // thus keeps no other peer's head waiting, which waits at most for a cover
+  // already on its way.
+  logic [3:0] check_credits_q;
+  logic [3:0] check_credits_next;
+  logic [3:0] check_left0;
+  logic [3:0] check_left1;
   logic       check_room_q;
   logic       fetch_parked;
   logic       check_take;
 
   assign fetch_parked = head_parked[fetch_grant_peer];
   assign check_take = fetch_grant_valid & fetch_parked;
-  assign check_left0 = check_credits_q - 3'(check_take);
-  assign check_ok0 = check_left0 != 3'd0;
-  assign check_left1 = check_left0 - 3'(note0_check);
-  assign check_ok1 = check_left1 != 3'd0;
-  assign check_credits_next = check_left1 - 3'(note1_check) + 3'(cover_valid_q);
+  assign check_left0 = check_credits_q - 4'(check_take);
+  assign check_ok0 = check_left0 != 4'd0;
+  assign check_left1 = check_left0 - 4'(note0_check);
+  assign check_ok1 = check_left1 != 4'd0;
+  assign check_credits_next = check_left1 - 4'(note1_check) + 4'(cover_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_credits_q <= 3'(CHECK_CREDITS);
+      check_credits_q <= 4'(CHECK_CREDITS);
       check_room_q <= 1'b1;
     end else begin
       check_credits_q <= check_credits_next;
-      check_room_q <= check_credits_next != 3'd0;
+      check_room_q <= check_credits_next != 4'd0;
     end
   end
 
@@ -426,7 +430,7 @@ module rdv_release (
   // A held pick that finds no record room, no queue room or the promote stage writing its
   // partition is dropped and picked again later.
   assign fetch_grant_valid = fetch_held_q & fetch_room & op_room_q[fetch_part] & ~(promote_pending_q & (promote_part == fetch_part))
-                           & ~(head_parked[fetch_grant_peer] & (check_credits_q == 3'd0));
+                           & ~(head_parked[fetch_grant_peer] & (check_credits_q == 4'd0));
 
   // READ SELECT
   logic          append_eager;
@@ -697,27 +701,27 @@ module rdv_release (
   assign check_push0 = reply0_parked | note0_check;
   assign check_push1 = reply1_parked | note1_check;
   logic [CHECK_CREDITS-1:0][48:0] check_mem;
-  logic [1:0]  check_wr_ptr_q;
-  logic [1:0]  check_rd_ptr_q;
-  logic [2:0]  check_count_q;
+  logic [2:0]  check_wr_ptr_q;
+  logic [2:0]  check_rd_ptr_q;
+  logic [3:0]  check_count_q;
   logic        check_pop;
-  logic [1:0]  check_wr_second;
+  logic [2:0]  check_wr_second;
   logic        check_out_valid_q;
   logic [48:0] check_out_q;
 
-  assign check_pop = check_count_q != 3'd0;
-  assign check_wr_second = check_wr_ptr_q + 2'(check_push0);
+  assign check_pop = check_count_q != 4'd0;
+  assign check_wr_second = check_wr_ptr_q + 3'(check_push0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_wr_ptr_q <= 2'd0;
-      check_rd_ptr_q <= 2'd0;
-      check_count_q <= 3'd0;
+      check_wr_ptr_q <= 3'd0;
+      check_rd_ptr_q <= 3'd0;
+      check_count_q <= 4'd0;
       check_out_valid_q <= 1'b0;
     end else begin
-      check_wr_ptr_q <= check_wr_ptr_q + 2'(check_push0) + 2'(check_push1);
-      check_rd_ptr_q <= check_rd_ptr_q + 2'(check_pop);
-      check_count_q <= check_count_q + 3'(check_push0) + 3'(check_push1) - 3'(check_pop);
+      check_wr_ptr_q <= check_wr_ptr_q + 3'(check_push0) + 3'(check_push1);
+      check_rd_ptr_q <= check_rd_ptr_q + 3'(check_pop);
+      check_count_q <= check_count_q + 4'(check_push0) + 4'(check_push1) - 4'(check_pop);
       check_out_valid_q <= check_pop;
     end
   end
@@ -833,10 +837,10 @@ module rdv_release (
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(promote_op & fetch_grant_valid & (promote_part == fetch_part)));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) read_valid |-> space_ok_q);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) output_level_next <= 3'(OUTPUT_ENTRIES));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) check_credits_q <= 3'(CHECK_CREDITS));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(check_take & (check_credits_q == 3'd0)));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) check_credits_q <= 4'(CHECK_CREDITS));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(check_take & (check_credits_q == 4'd0)));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(check_push0 & check_push1 & (bus0_peer_q == bus1_peer_q)));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) check_count_q <= 3'(CHECK_CREDITS));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) check_count_q <= 4'(CHECK_CREDITS));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid_q |-> !(lookup_hit & release_parked));
 
 endmodule

@@ -11,7 +11,7 @@ module rdv_release_tb;
   localparam int OUTPUT_ENTRIES = 3;    // wr_desc register and the queue behind it
   localparam int RECORD_ENTRIES = 16;
   localparam int KEEP_FREE      = 6;    // entries left free by records kept behind heads
-  localparam int CHECK_CREDITS  = 4;    // charge requests outstanding at most
+  localparam int CHECK_CREDITS  = 8;    // charge requests outstanding at most, one for each park entry
   localparam int MAX_ERRORS     = 30;
 
   // LATENCY IN EDGES, FROM THE RELEASE INPUT REGISTER TO THE WR_DESC REGISTER
@@ -194,6 +194,7 @@ module rdv_release_tb;
   int       cover_long_rate = 0;          // covers that wait long, per thousand
   int       cover_long_max = 600;
   bit       cover_hold = 1'b0;
+  bit [7:0] cover_held_peers[$];          // peers whose covers wait
   int       credit_delay_max = 2;
   int       note_bank = -1;               // notify only slots of this bank, -1 for all
   bit       enable = 1'b1;
@@ -788,7 +789,7 @@ module rdv_release_tb;
     pick = -1;
     seen = 0;
     foreach (covers_due[i]) begin
-      if (covers_due[i].due <= cycle) begin
+      if (covers_due[i].due <= cycle && !(posts[covers_due[i].post].peer inside {cover_held_peers})) begin
         seen++;
         if ($urandom_range(seen - 1, 0) == 0) begin
           pick = i;
@@ -1077,6 +1078,7 @@ module rdv_release_tb;
     cover_delay_max = 8;
     cover_long_rate = 0;
     cover_hold = 1'b0;
+    cover_held_peers.delete();
     enable = 1'b1;
   endfunction
 
@@ -2380,6 +2382,16 @@ module rdv_release_tb;
   endtask
 
   // PARKED POSTS
+  function automatic int sent_since(int first);
+    int count;
+
+    count = 0;
+    for (int n = first; n < posts.size(); n++) begin
+      count += int'(posts[n].sent >= 0);
+    end
+    return count;
+  endfunction
+
   function automatic int sent_of(bit [7:0] peers[$]);
     int count;
 
@@ -2392,10 +2404,11 @@ module rdv_release_tb;
     return count;
   endfunction
 
-  // Six peers each have a parked post at the head and three posts behind
-  // it, and every cover is held. Four charge requests go out and no more,
-  // the posts of the six peers wait, and the eager and rendezvous posts of
-  // other peers keep leaving. The covers then come a few at a time.
+  // Two more peers than there are charge requests each have a parked post at
+  // the head and three posts behind it, and every cover is held. A request
+  // goes out for each credit and no more, the posts of the held peers wait,
+  // and the eager and rendezvous posts of other peers keep leaving. The
+  // covers then come a few at a time.
   task automatic parked_hold();
     bit [7:0] held[$];
     bit [7:0] peer;
@@ -2405,7 +2418,7 @@ module rdv_release_tb;
 
     phase = "parked_hold";
     flow_settings();
-    while (held.size() < 6) begin
+    while (held.size() < CHECK_CREDITS + 2) begin
       peer = peer_in(held.size() % 4);
       if (!(peer inside {held})) begin
         held.push_back(peer);
@@ -2442,8 +2455,8 @@ module rdv_release_tb;
     wait_cycles(600);
 
     if (charge_open != CHECK_CREDITS || covers_due.size() != CHECK_CREDITS) begin
-      fail($sformatf("%0d charge requests outstanding and %0d seen with six parked heads, expected %0d",
-                     charge_open, covers_due.size(), CHECK_CREDITS));
+      fail($sformatf("%0d charge requests outstanding and %0d seen with %0d parked heads, expected %0d",
+                     charge_open, covers_due.size(), held.size(), CHECK_CREDITS));
     end
     requested = 0;
     waiting = 0;
@@ -2458,14 +2471,15 @@ module rdv_release_tb;
         waiting++;
       end
     end
-    if (requested != CHECK_CREDITS || waiting != 6 - CHECK_CREDITS) begin
+    if (requested != CHECK_CREDITS || waiting != held.size() - CHECK_CREDITS) begin
       fail($sformatf("%0d parked heads with a charge request and %0d without, expected %0d and %0d", requested,
-                     waiting, CHECK_CREDITS, 6 - CHECK_CREDITS));
+                     waiting, CHECK_CREDITS, held.size() - CHECK_CREDITS));
     end
-    $display("parked_hold: %0d posts of other peers left while four charge requests waited", sent_total - others_from);
+    $display("parked_hold: %0d posts of other peers left while %0d charge requests waited", sent_total - others_from,
+             CHECK_CREDITS);
     if (sent_total - others_from < 200) begin
-      fail($sformatf("only %0d posts of other peers left in 600 cycles with four charge requests waiting",
-                     sent_total - others_from));
+      fail($sformatf("only %0d posts of other peers left in 600 cycles with %0d charge requests waiting",
+                     sent_total - others_from, CHECK_CREDITS));
     end
 
     post_rate = 0;
@@ -2473,14 +2487,14 @@ module rdv_release_tb;
     cover_delay_max = 60;
     cover_hold = 1'b0;
     wait_cycles(400);
-    if (sent_of(held) != 24) begin
-      fail($sformatf("%0d of 24 posts of the held peers sent after the covers", sent_of(held)));
+    if (sent_of(held) != 4 * held.size()) begin
+      fail($sformatf("%0d of %0d posts of the held peers sent after the covers", sent_of(held), 4 * held.size()));
     end
     drain("parked_hold");
   endtask
 
-  // A core reset with every charge request outstanding returns all four, so
-  // that four go out again after it.
+  // A core reset with every charge request outstanding returns them all, so
+  // that as many go out again after it.
   task automatic parked_reset();
     phase = "parked_reset";
     for (int round = 0; round < 2; round++) begin
@@ -2533,7 +2547,7 @@ module rdv_release_tb;
     drain(phase, 40000);
   endtask
 
-  // Four parked heads hold every charge request, and in each fetch group the
+  // Eight parked heads hold every charge request, and in each fetch group the
   // other peers but the last have a parked head that waits for one, with its
   // length still to fetch. The last peer of the group has a rendezvous post
   // notified before its descriptor came, so it wants its record fetched, and
@@ -2556,7 +2570,7 @@ module rdv_release_tb;
     keeper = 8'h45;
     hold_kept(keeper, RECORD_ENTRIES - KEEP_FREE + 1, keeper_head);
     cover_hold = 1'b1;
-    holders = '{8'h01, 8'h12, 8'h23, 8'h34};
+    holders = '{8'h01, 8'h12, 8'h23, 8'h34, 8'h56, 8'h67, 8'h78, 8'h89};
     first = posts.size();
     foreach (holders[i]) begin
       forced_peer.push_back(holders[i]);
@@ -2627,6 +2641,61 @@ module rdv_release_tb;
     cover_hold = 1'b0;
     forced_notes.push_back(keeper_head);
     drain("parked_fetch");
+  endtask
+
+  // Parked heads of one peer fewer than there are charge requests wait for
+  // covers that come only once a parked post of another peer has left, as
+  // when a remote returns credit to one peer only after another peer's eager
+  // payload has arrived. The other peer's head must still get its request.
+  task automatic parked_chain();
+    bit [7:0] waiting[$];
+    bit [7:0] last;
+    int       first;
+    int       n;
+
+    phase = "parked_chain";
+    flow_settings();
+    post_rate = 0;
+    waiting = '{8'h03, 8'h14, 8'h25, 8'h36, 8'h47, 8'h58, 8'h69};
+    last = 8'h7a;
+    cover_held_peers = waiting;
+    first = posts.size();
+    foreach (waiting[i]) begin
+      forced_peer.push_back(waiting[i]);
+      forced_kind.push_back(KIND_PARKED);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < 200 && covers_due.size() < waiting.size(); i++) begin
+      @(posedge clk);
+    end
+    if (covers_due.size() != waiting.size()) begin
+      fail($sformatf("parked_chain: %0d charge requests seen from %0d parked heads", covers_due.size(),
+                     waiting.size()));
+    end
+
+    n = posts.size();
+    forced_peer.push_back(last);
+    forced_kind.push_back(KIND_PARKED);
+    while (posts.size() <= n) begin
+      @(posedge clk);
+    end
+    wait_post(n, FIELD_CHECKED, $sformatf("parked_chain: charge request of peer %0d beside %0d heads without cover",
+                                          last, waiting.size()), 200);
+    wait_post(n, FIELD_SENT, $sformatf("parked_chain: parked post of peer %0d", last), 200);
+    if (sent_since(first) > int'(posts[n].sent >= 0)) begin
+      fail($sformatf("parked_chain: %0d posts of peers without cover sent",
+                     sent_since(first) - int'(posts[n].sent >= 0)));
+    end
+
+    cover_held_peers.delete();
+    wait_cycles(100);
+    if (sent_since(first) != waiting.size() + 1) begin
+      fail($sformatf("parked_chain: %0d of %0d waiting posts sent after their covers", sent_since(first) - 1,
+                     waiting.size()));
+    end
+    drain("parked_chain");
   endtask
 
   // RANDOM TRAFFIC
@@ -2746,6 +2815,7 @@ module rdv_release_tb;
       end
       "parked": begin
         parked_hold();
+        parked_chain();
         parked_reset();
         parked_random(16);
         parked_fetch_isolation();
