@@ -286,12 +286,12 @@ release partition and are handled in its second pass.
        once covered, so the posts of a peer are charged in
        posting order and a post that waits holds only its own peer. Later
        eager posts of a parked peer are parked behind it (8-entry park table).
-       The 4-entry waiting table now holds charge requests, at most one a
-       peer, under request credits of the release. ``hq_hdr`` stops for credit
-       only on the full park table (8 peers with parked posts), the full base
-       queue and one cycle a charge request. A peer with parked posts has its
-       later eager posts charged one a round trip (about 20 cycles) until
-       none is left. A re-base passes the parked posts taken before it.
+       The waiting table now holds charge requests, at most one a peer,
+       under request credits of the release (their number is G13). ``hq_hdr``
+       stops for credit only on the full park table (8 peers with parked
+       posts), the full base queue and one cycle a charge request. A peer
+       with parked posts has its later eager posts charged one a round trip
+       (about 20 cycles) until none is left. A re-base passes the parked posts taken before it.
      - ``credit`` (its isolation and dependency parts), match unit
        run ``eager_park``, release unit run ``parked``, message model
    * - C
@@ -507,15 +507,22 @@ a full bank.
        the dependency part of ``credit``).
      - ``order``, ``credit``
    * - G13
-     - Peers without credit still share the unit's resources. A host that
-       keeps posting to a peer that never returns credit fills that
-       partition's post count and stops ``hq_hdr``. Four such peers hold
-       every charge request, and any other peer's parked head then waits.
-     - medium
-     - Open. These are the bounds of shared tables and counts, stated in
-       Huesca-RDV interface (Eager posts and credit) with what the host must
-       do. Found by the message model with a silent peer.
-     - message model ``cex_silent_cap``, ``cex_silent_wait``
+     - The release had 4 charge requests for the 8 entries of the park table.
+       Four peers whose parked heads were not covered held every request, so
+       a covered parked head of a fifth peer never asked. When the remote
+       returned credit to the four only after the fifth peer's post had
+       left, nothing moved again.
+     - high
+     - Fixed. The release has a charge request for each park entry and the
+       waiting table as many entries (``WAIT_ENTRIES`` equals
+       ``PARK_ENTRIES``, 8). A parked head's peer holds its park entry until
+       the head is charged or passed, so a head that is not covered holds no
+       request that another peer's head needs. The post count and the park
+       table stay shared bounds, stated in Huesca-RDV interface (Eager posts
+       and credit) with what the host must do.
+     - release unit run ``parked`` (``parked_chain``), message model
+       ``messages_dependent``, ``cex_dependent_wait``, ``cex_silent_wait``,
+       ``cex_silent_cap``
    * - G14
      - While the base queue was not empty, ``hq_hdr_ready`` was 0 and a
        charge request was read in every cycle, and a full queue held eager

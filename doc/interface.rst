@@ -338,15 +338,18 @@ return that arrives while it waits is seen. Each new decision takes at least
      - when a peer with no entry parks a header
      - when the last parked post of the peer has been charged or passed
    * - waiting table
-     - 4
+     - 8
      - slot, peer and length of a parked post at the head of its list
      - when the release asks for a charge
      - when the post is charged, or passed after a re-base
 
-The release keeps at most 4 charge requests outstanding, so the waiting table
-never overflows. While four peers wait for credit, parked heads of other
-peers wait in the release for a free request, and covered posts of every peer
-still leave.
+The release keeps at most 8 charge requests outstanding, one for each entry
+of the park table, so the waiting table never overflows. A parked head's peer
+holds its park entry until the head is charged or passed, and a peer asks for
+one head at a time. A parked head that is not covered therefore holds no
+request that the head of another peer needs, however many peers wait for
+credit. A head that finds every request taken waits in the release at most
+until a cover already on its way arrives.
 
 For example, a first return of 1000 sets limit and consumed to 1000. An eager
 header of 200 bytes is parked, because its peer has no limit above the base.
@@ -364,9 +367,6 @@ The resources that every peer shares bound this:
   count (256) and hold slots (512). A host that keeps posting to such a peer
   fills them, and ``hq_hdr`` then stops for every peer. The host must keep
   the open posts of a peer whose credit does not come back to a few.
-- Four peers whose parked heads wait for credit hold every charge request. A
-  parked head of any other peer, such as any eager post after a core reset
-  until its peer's base arrives, then waits until one of the four is charged.
 - Eight peers with parked posts fill the park table, and an eager header of a
   ninth peer then stays at the decision stage.
 

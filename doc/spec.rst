@@ -219,9 +219,12 @@ given under Release partition.
      - 8
      - free slots queued in the ingress
    * - ``WAIT_ENTRIES``
-     - 4
+     - 8
      - credit waiting table, one charge request of a parked post each, and
-       the release's charge request credits
+       the release's charge request credits. It equals ``PARK_ENTRIES``,
+       because each request's peer holds a park entry until the request is
+       charged or passed, so a request that is not covered holds none that
+       another peer's head needs
    * - ``PARK_ENTRIES``
      - 8
      - park table, one peer with parked posts each
@@ -307,10 +310,11 @@ Top
   the release sends for parked posts at the head of their lists. A request is
   read and decided again after each credit return of its peer, after its
   peer's base write and after a re-base, and it takes the regfile read port
-  in a cycle in which ``hq_hdr_ready`` is 0. While the base queue is full,
-  neither an eager header nor a charge request is charged and a request is
-  read again, so the base write takes the consumed write port in every such
-  cycle. Credit returns reach it
+  in a cycle in which ``hq_hdr_ready`` is 0. Its slot, peer and length are
+  registered at that read, so no entry select stands in front of its adder.
+  While the base queue is full, neither an eager header nor a charge request
+  is charged and a request is read again, so the base write takes the
+  consumed write port in every such cycle. Credit returns reach it
   only while ``run`` is 1. Returns that arrive while ``run`` is 0 are
   discarded at the port, so that a return from before a core reset is never
   taken as a base. Both regfiles are read from ``hq_hdr_data[7:1]`` at the
@@ -478,12 +482,12 @@ the slot ahead of it still gets its fetch.
 
 A parked slot is armed by the partition's notification that it is listed,
 which carries the post's length in bits [63:32] and its slot in bits [8:0].
-One that arrives at the head goes into a 4-entry charge request queue
+One that arrives at the head goes into an 8-entry charge request queue
 instead of the record buffer. The kind of a slot behind the head is not
 known to the release, so a parked slot's notification there is stored like
 a record and dropped when the slot comes to the head. A parked slot that comes to head its list
 already armed is fetched, and the fetch reply goes into that queue. Either
-needs one of ``WAIT_ENTRIES`` (4) charge request credits, and a notification
+needs one of ``WAIT_ENTRIES`` (8) charge request credits, and a notification
 at the head without a free credit leaves a fetch wanted. The
 queue sends one request a cycle to the credit unit, and each cover returns a
 request credit. A covered parked slot leaves with its descriptor as taken,
