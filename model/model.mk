@@ -18,15 +18,25 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16
 # the time limit with two threads. In messages the parked post
 # that holds the park entry and the held header take the whole cap, so no
 # header is admitted behind the held one.
+#
+# In messages_dependent one remote holds its limits back until a post of the
+# other peer has left, and the host keeps one post open to it. Two slots and
+# no core reset keep its liveness pass within the time limit. The model has a
+# charge request for each park entry, and REQUEST_SHORT takes one away, as
+# release 2.2 had 4 requests for 8 park entries.
 
 MODEL_SPLIT_EDITS = -e '/^  part_t: /d' -e 's/part_t/peer_t/g' -e 's/^  return 0;/  return p;/'
 MODEL_RENDEZVOUS_EDITS = -e 's/^  EAGER_POSTS: true;/  EAGER_POSTS: false;/' \
   -e '/^  cover "covered header parked behind/,/;/d' \
   -e '/^ *cover "parked head takes its length/d'
 HELD_BEHIND = -e '/^cover "header admitted behind a held header"/,/;/d'
-MODEL_SILENT_EDITS = $(MODEL_SPLIT_EDITS) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEERS: 1;/' \
-  -e 's/^  PARK_ENTRIES: 1;/  PARK_ENTRIES: 2;/' -e 's/^  WAIT_ENTRIES: 1;/  WAIT_ENTRIES: 2;/' \
+MODEL_TWO_PEERS_PARK = $(MODEL_SPLIT_EDITS) -e 's/^  PARK_ENTRIES: 1;/  PARK_ENTRIES: 2;/' \
   -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/'
+MODEL_SILENT_EDITS = $(MODEL_TWO_PEERS_PARK) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEERS: 1;/'
+MODEL_DEPENDENT_EDITS = $(MODEL_TWO_PEERS_PARK) -e 's/^  DEPENDENT_PEERS: 0;/  DEPENDENT_PEERS: 1;/' \
+  -e 's/^  SLOT_COUNT: 3;/  SLOT_COUNT: 2;/' -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/' \
+  -e '/cover "grant from before the reset discarded"/d'
+REQUEST_SHORT = -e 's/^  WAIT_ENTRIES: PARK_ENTRIES; /  WAIT_ENTRIES: PARK_ENTRIES - 1; /'
 
 # Grants in error fill the walk model's bank. A legal grant then comes only
 # after its header is listed, since an earlier one can meet the full bank and
@@ -78,6 +88,8 @@ messages_silent_SOURCE = model/rdv_messages.m
 messages_silent_EDITS = $(MODEL_SILENT_EDITS)
 messages_silent_park_SOURCE = model/rdv_messages.m
 messages_silent_park_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  PARK_ENTRIES: 2;/  PARK_ENTRIES: 1;/'
+messages_dependent_SOURCE = model/rdv_messages.m
+messages_dependent_EDITS = $(MODEL_DEPENDENT_EDITS)
 walk_SOURCE = model/rdv_walk.m
 walk_EDITS = $(WALK_EDITS)
 walk_live_SOURCE = model/rdv_walk.m
@@ -136,8 +148,12 @@ cex_silent_hold_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  HOLD_UNBASED: false;/  HO
 cex_silent_hold_EXPECT = deadlock
 
 cex_silent_wait_SOURCE = model/rdv_messages.m
-cex_silent_wait_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  WAIT_ENTRIES: 2;/  WAIT_ENTRIES: 1;/'
+cex_silent_wait_EDITS = $(MODEL_SILENT_EDITS) $(REQUEST_SHORT)
 cex_silent_wait_EXPECT = deadlock
+
+cex_dependent_wait_SOURCE = model/rdv_messages.m
+cex_dependent_wait_EDITS = $(MODEL_DEPENDENT_EDITS) $(REQUEST_SHORT)
+cex_dependent_wait_EXPECT = deadlock
 
 cex_silent_cap_SOURCE = model/rdv_messages.m
 cex_silent_cap_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  SILENT_POSTS: 1;/  SILENT_POSTS: 2;/'
@@ -225,10 +241,10 @@ cex_free_line_EDITS = $(WALK_EDITS) -e 's/^  FREE_DROPS_LINE: true;/  FREE_DROPS
   -e 's/^  WRITE_UPDATES_LINE: true;/  WRITE_UPDATES_LINE: false;/'
 cex_free_line_EXPECT = lists of idle peers are well formed
 
-MODEL_PASS = messages messages_split messages_silent messages_silent_park \
+MODEL_PASS = messages messages_split messages_silent messages_silent_park messages_dependent \
   walk walk_live walk_full walk_full_live walk_full_wide walk_full_cross
 MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
-  cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_silent_cap \
+  cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_dependent_wait cex_silent_cap \
   cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass \
   cex_keep_level cex_fetch_room cex_op_order \
   cex_equal_tags cex_retire_walk cex_link_wait \

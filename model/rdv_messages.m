@@ -4,7 +4,7 @@ const
   BANK_ENTRIES: 2;
   POST_CAP: 2;
   PARK_ENTRIES: 1;                -- park table, in peers
-  WAIT_ENTRIES: 1;                -- charge requests open at the release
+  WAIT_ENTRIES: PARK_ENTRIES;     -- charge requests open at the release, one for each park entry
   WINDOW: 2;                      -- remote eager buffer, in bytes
   EAGER_LENGTH: 2;                -- longest eager post, in bytes
   TAG_COUNT: 2;
@@ -20,6 +20,8 @@ const
   EAGER_POSTS: true;
   SILENT_PEERS: 0;                -- remotes that never send a base
   SILENT_POSTS: 1;                -- posts the host keeps open to a silent peer
+  DEPENDENT_PEERS: 0;             -- remotes whose limit waits until a post of another peer has left
+  DEPENDENT_POSTS: 1;             -- posts the host keeps open to a dependent peer
 
   CREDIT_GATED_BY_RUN: true;
   BASE_AFTER_RUN: true;           -- the remote sends its base only once run is set
@@ -131,6 +133,9 @@ var
   error_left: 0 .. ERROR_GRANTS;
   silent: array [peer_t] of boolean;
   silent_left: 0 .. SILENT_PEERS;
+  dependent: array [peer_t] of boolean;
+  dependent_left: 0 .. DEPENDENT_PEERS;
+  other_left: array [peer_t] of boolean;   -- dependent only: a post of another peer has left since the reset
 
   -- INGRESS AND CREDIT UNIT
   run: boolean;
@@ -540,11 +545,14 @@ begin
 end;
 
 -- The remote sends its limit after every byte it frees. A limit still
--- queued is replaced by the newer one.
+-- queued is replaced by the newer one. A dependent remote holds its limits
+-- back until a post of another peer has left.
 procedure queue_limit(p: peer_t);
 begin
   limit_due[p] := false;
-  if credit_net[p].len > 0 & !credit_net[p].q[credit_net[p].len - 1].base then
+  if dependent[p] & !other_left[p] then
+    limit_due[p] := true;
+  elsif credit_net[p].len > 0 & !credit_net[p].q[credit_net[p].len - 1].base then
     credit_net[p].q[credit_net[p].len - 1].value := WINDOW;
   elsif credit_net[p].len < CREDIT_DEPTH then
     credit_net[p].q[credit_net[p].len].base := false;
@@ -598,6 +606,17 @@ begin
     | exists i: 0 .. WAIT_ENTRIES - 1 do i < waiting.len & waiting.q[i].peer != p end;
   cover "descriptor leaves while a silent peer holds a parked post"
     SILENT_PEERS = 0 | exists q: peer_t do q != p & silent[q] & park_count[q] > 0 end;
+  cover "descriptor leaves while a dependent peer waits for its limit"
+    DEPENDENT_PEERS = 0
+    | exists q: peer_t do
+        q != p & dependent[q] & !other_left[q]
+        & exists i: 0 .. WAIT_ENTRIES - 1 do i < waiting.len & waiting.q[i].peer = q end
+      end;
+  for q: peer_t do
+    if q != p & dependent[q] then
+      other_left[q] := true;
+    end;
+  end;
   pop_posted(s);
 
   -- unlink
@@ -674,6 +693,7 @@ begin
     held_length[p] := 0;
     base_due[p] := true;
     limit_due[p] := false;
+    other_left[p] := false;
   end;
   undefine alloc;
   alloc.len := 0;
@@ -697,9 +717,11 @@ begin
     credit_net[p].len := 0;
     wire_data[p] := 0;
     silent[p] := false;
+    dependent[p] := false;
   end;
   error_left := ERROR_GRANTS;
   silent_left := SILENT_PEERS;
+  dependent_left := DEPENDENT_PEERS;
   epoch := 1;
   resets_left := CORE_RESETS;
   reset_core();
@@ -717,6 +739,7 @@ ruleset p: peer_t; eager: boolean; tag: tag_t; length: length_t do
     & (eager | length = 1)
     & (EAGER_POSTS | !eager)
     & (!silent[p] | open_posts(p) < SILENT_POSTS)
+    & (!dependent[p] | open_posts(p) < DEPENDENT_POSTS)
   ==>
   var
     s: slot_t;
@@ -822,6 +845,7 @@ ruleset p: peer_t do
   rule "remote sends its limit"
     limit_due[p]
     & credit_net[p].len < CREDIT_DEPTH
+    & (!dependent[p] | other_left[p])
   ==>
   begin
     queue_limit(p);
@@ -836,11 +860,21 @@ ruleset p: peer_t do
     silent_left := silent_left - 1;
     silent[p] := true;
   end;
+
+  -- Chosen before the first run, like silence.
+  rule "remote depends on another peer"
+    dependent_left > 0 & !dependent[p] & !silent[p]
+  ==>
+  begin
+    dependent_left := dependent_left - 1;
+    dependent[p] := true;
+  end;
 end;
 
 rule "software sets run"
   !run
   & silent_left = 0
+  & dependent_left = 0
   & forall p: peer_t do
       wire_grant[p].len = 0
       & (DRAIN_LEVEL < 1 | credit_net[p].len = 0)
