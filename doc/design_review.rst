@@ -520,9 +520,9 @@ a full bank.
        request that another peer's head needs. The post count and the park
        table stay shared bounds, stated in Huesca-RDV interface (Eager posts
        and credit) with what the host must do.
-     - release unit run ``parked`` (``parked_chain``), message model
-       ``messages_dependent``, ``cex_dependent_wait``, ``cex_silent_wait``,
-       ``cex_silent_cap``
+     - top fault bench run ``credit_chain``, release unit run ``parked``
+       (``parked_chain``), message model ``messages_dependent``,
+       ``cex_dependent_wait``, ``cex_silent_wait``, ``cex_silent_cap``
    * - G14
      - While the base queue was not empty, ``hq_hdr_ready`` was 0 and a
        charge request was read in every cycle, and a full queue held eager
@@ -534,8 +534,8 @@ a full bank.
      - Fixed. While the queue is full neither an eager header nor a charge
        request is charged, and the request is read again, so the base write
        takes the port at every full edge.
-     - credit unit assertions ``base_queue_overflow`` and
-       ``base_queue_drains``
+     - top fault bench run ``base_queue``, credit unit assertions
+       ``base_queue_overflow`` and ``base_queue_drains``
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.
