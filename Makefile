@@ -41,7 +41,8 @@ early: $(addprefix early-,$(LEVELS))
 
 # CONTINUOUS INTEGRATION
 # The match partition through placement, its placed netlist proved equal to
-# the RTL, the floorplan targets, the own checks on their bad inputs, then
+# the RTL, the floorplan targets, the own checks on their bad inputs, the
+# directed benches, then
 # every level's function and constraints.
 ci: place-rdv_match equiv-rdv_match check-floorplan-rdv_match checks-seen-to-fail directed-benches function early
 
