@@ -875,7 +875,12 @@ It is frozen again at commit c1470c8 for release 2.0, whose faster match bank
 is needed for the capacity goal (Match partition capacity for release 2.0,
 run record) and does not fit the first outline. From there on a change of
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
-its commit. The outline below is fixed with it.
+its commit. The outline below is fixed with it. Release 2.3 freezes the
+RTL a third time, with the same outline. It takes in the saturating event
+counters of ECO 1, and the repairs of a base lost in a full base queue, of
+charge requests held by peers without credit, and of a stale ``STATUS``
+read at a core reset, each with the failing test named in its commit
+(Release run 2.3, run record).
 
 
 Floorplan
