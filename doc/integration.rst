@@ -16,24 +16,18 @@ The outline is the one fixed at the RTL freeze of release 2.0. Its width is
 larger than the outline of release 1.4 (607.14 x 121.23 um), because the
 match partitions grew for the capacity goal.
 
-The block handed over is release 2.2: the routed top of release 2.1 with
-ECO 1 applied (saturating event counters, Huesca-RDV interface, Register
-ring). Figures marked *current* are from release run 2.2, the layouts that
-``make signoff`` built from a clean checkout of commit 9263310, and from
-``make handoff`` and ``make abstract-timing`` run on them, unless a table
-names release run 2.0.
+The block handed over is release 2.3, built from the RTL of its freeze at
+every level. Figures marked *current* are from release run 2.3, the layouts
+built from a clean checkout of commit f5c34ea, and from ``make handoff`` run
+on them, unless a table names an earlier run.
 
 
 Hand-off views
 ==============
 
-``make handoff`` brings every level's layout up to date, ECO 1 included,
-and copies the views to ``build/handoff/`` (``HANDOFF=DIR`` writes them
-elsewhere). The top's GDS, abstract, timing views, netlist, SPEF and
-resolved constraints are those of ECO 1 (``build/huesca_rdv_eco1``). A view
-that is missing or empty fails the target before anything is copied. For release
-run 2.2 it rebuilt no layout, wrote the resolved constraints and copied 32
-files.
+``make handoff`` brings every level's layout up to date and copies the
+views to ``build/handoff/`` (``HANDOFF=DIR`` writes them elsewhere). A view
+that is missing or empty fails the target before anything is copied.
 
 .. list-table::
    :header-rows: 1
@@ -45,32 +39,32 @@ files.
      - Current run
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
-     - ``make layout-huesca_rdv_eco1``
-     - release run 2.2
+     - ``make layout-huesca_rdv``
+     - release run 2.3
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
-     - ``make views-<level>``, for the top ``make views-huesca_rdv_eco1``
-     - release run 2.2
+     - ``make views-<level>``
+     - release run 2.3
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 2.2
+     - release run 2.3
    * - Verilog netlist
      - ``netlist/<level>.v``
-     - ``make final-<level>``, for the top the ECO stage
-     - release run 2.2
+     - ``make final-<level>``
+     - release run 2.3
    * - SPEF
      - ``spef/<level>.spef``
-     - ``make final-<level>``, for the top the ECO stage
-     - release run 2.2
+     - ``make final-<level>``
+     - release run 2.3
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
      -
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
-     - ``make handoff``, from the ECO top's netlist and parasitics at SS
-     - release run 2.2
+     - ``make handoff``, from the top's netlist and parasitics at SS
+     - release run 2.3
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -126,11 +120,12 @@ in no scan chain, and every spare output is open.
      - 624
    * - ``huesca_rdv``
      - 41
-     - 533, of which ECO 1 uses 69
+     - 533
 
-The netlists of release 2.2 hold them, and the views leave them out because
-they have no timed path. A later fix in the top can take the free spares
-near its registers, as ECO 1 does (``flow/huesca_rdv/eco1_counters.tcl``).
+The netlists hold them, and the views leave them out because they have no
+timed path. A later fix in the top can take the free spares near its
+registers, as ECO 1 did on release 2.1 (``flow/huesca_rdv/eco1_counters.tcl``,
+run at commit ba5893c).
 A fix inside a partition changes that partition's layout and views, so all
 four match placements change together.
 

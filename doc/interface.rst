@@ -600,13 +600,12 @@ data flit. All other messages, responses included, pass unchanged.
   one. A core reset that starts before the write reaches the core drops it
   too.
 - The three counters live in the core and are cleared by the core reset.
-  From release 2.2 they hold at 0xFFFF. At each ``clk`` edge a count becomes
+  They hold at 0xFFFF. At each ``clk`` edge a count becomes
   the smaller of 0xFFFF and its value plus the events of the cycle, and it
   stays at 0xFFFF until the next core reset. ``GRANT_DROPPED`` adds up to
   four in one cycle, one for each match partition, so a cycle whose drops
   would take it past 0xFFFF leaves it at exactly 0xFFFF. The other two add
-  at most one a cycle. In release 2.1, built from the frozen RTL, the
-  counters wrap from 0xFFFF to 0.
+  at most one a cycle.
 - ``run`` and the counters reach the ring through the status crossing and
   ``STATUS[1]`` through its own synchronizer, so a read shows them at most
   13 ``ring_clk`` cycles late at the rated clocks.

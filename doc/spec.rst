@@ -573,7 +573,8 @@ from the state after the edge, so a notification that meets the release of
 the slot ahead of it still gets its fetch.
 
 A parked slot is armed by the partition's notification that it is listed,
-which carries the post's length in bits [63:32] and its slot in bits [8:0].
+which carries the post's length in bits [63:32], 0 in bits [31:9] and its
+slot in bits [8:0].
 One that arrives at the head goes into an 8-entry charge request queue
 instead of the record buffer. The kind of a slot behind the head is not
 known to the release, so a parked slot's notification there is stored like
@@ -1314,12 +1315,15 @@ that names the start database and what stays, and its own targets: no cell
 added, removed, moved or resized. The patched RTL is synthesized apart as the
 reference of the equivalence checks.
 
-ECO 1 (release 2.2) makes the three event counters of the register ring hold
-at 0xFFFF instead of wrapping (Huesca-RDV interface, Register ring). In
-release 2.1, built from the frozen RTL, they wrap. Each cycle the count
-becomes min(count + events, 0xFFFF), where ``GRANT_DROPPED`` can take up to
-four events in a cycle, and the core reset clears all three. The patch
-realises this on the spare gates of the top near the ingress:
+ECO 1 made the three event counters of the register ring hold at 0xFFFF
+instead of wrapping (Huesca-RDV interface, Register ring) on the routed top
+of release 2.1, and was released as 2.2. Since release 2.3 the change is
+part of the RTL (``rdv_ingress``), and the ECO's patch, stage, make rules
+and configuration stay in the tree outside the build. They run at commit
+ba5893c. Each cycle the count becomes min(count + events, 0xFFFF), where
+``GRANT_DROPPED`` can take up to four events in a cycle, and the core reset
+clears all three. The patch realised this on the spare gates of the top
+near the ingress:
 
 - ``GRANT_DISCARDED`` and ``EAGER_OVER_THRESHOLD`` hold back their event
   while the count is 0xFFFF. Their paths through the ripple adders keep about
@@ -1460,8 +1464,7 @@ Decisions where the requirements are silent
   unwritten words from being read.
 - After either reset ends the ring node sends all configuration registers to
   the core again, except ``run``.
-- Reserved header and grant bits are ignored. Register counters are 16 bits.
-  From release 2.2 they hold at 0xFFFF (ECO readiness), and in release 2.1
-  they wrap.
+- Reserved header and grant bits are ignored. Register counters are 16 bits
+  and hold at 0xFFFF.
 - The sensor's configuration input is 0 while the sensor is disabled, and the
   alarm compares with "greater than or equal".
