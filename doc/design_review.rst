@@ -536,6 +536,24 @@ a full bank.
        takes the port at every full edge.
      - top fault bench run ``base_queue``, credit unit assertions
        ``base_queue_overflow`` and ``base_queue_drains``
+   * - G15
+     - The ring copies of ``run``, the three counters and the re-base flag
+       were cleared one ``ring_clk`` edge after the synchronized live level
+       fell, and the ring node read them unqualified. A read in the first
+       cycle in which ``STATUS[1]`` read 0 showed ``STATUS`` 0x0001 and the
+       counters from before the core reset.
+     - medium
+     - Fixed. The copies are gated by the live level.
+     - top fault bench run ``status_reset``
+   * - G16
+     - With every post rendezvous and grants back 0 to 400 cycles after
+       their headers, ``release_permille`` and ``accept_permille`` are 957.
+       The release appends slots in allocation order, and a descriptor that
+       waits behind reads of its bank holds up the appends of both banks.
+     - high
+     - Open. Two attempts and two trials did not raise the figure
+       (Sustained throughput for release 2.3, run record).
+     - ``workload``
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.

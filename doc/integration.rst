@@ -116,11 +116,11 @@ in no scan chain, and every spare output is open.
      - 36
      - 468
    * - ``rdv_release``
-     - 48
-     - 624
+     - 50
+     - 650
    * - ``huesca_rdv``
-     - 41
-     - 533
+     - 38
+     - 494
 
 The netlists hold them, and the views leave them out because they have no
 timed path. A later fix in the top can take the free spares near its
@@ -261,13 +261,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 314 to 421
-     - 242 to 324
-     - 202 to 270
+     - 324 to 393
+     - 245 to 300
+     - 198 to 250
    * - ``ring_clk``
-     - 168 to 184
-     - 127 to 143
-     - 105 to 119
+     - 160 to 187
+     - 125 to 141
+     - 105 to 115
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -307,18 +307,18 @@ what was shifted in.
    * - 4
      - ``u_release``, its chain 0
      - ``clk``
-     - 6,898
+     - 6,998
      - no
    * - 5
      - ``u_release``, its chain 1
      - ``clk``
-     - 6,898
+     - 6,998
      - no
    * - 6
      - top registers on ``clk``
      - ``clk``
-     - 2,807
-     - yes
+     - 3,064
+     - no
    * - 7
      - top registers on ``ring_clk``
      - ``ring_clk``
