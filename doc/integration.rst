@@ -382,9 +382,9 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the layouts of release run 2.2 the target passes, with eight groups
-more than 10 ps harsher with the views, all setup at SS (the most 16.2 ps,
-the reset into ``u_match3``). The tables below are from release run 2.0. On
+On the layouts of release run 2.3 the target passes, with fifteen groups
+more than 10 ps harsher with the views, all setup checks (the most 17.8 ps,
+into ``u_match1`` at SS). The tables below are from release run 2.0. On
 its layouts the target passed too. No slack in its table is negative,
 and no view is more than 10 ps kinder than flat timing. Two groups read more
 than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
@@ -442,9 +442,10 @@ The differences have three causes:
 - With the views in place the partitions' registers are hidden, so the
   reference register of the port budgets is picked among the top's own
   registers. The top's tree is balanced against each partition's mean
-  register insertion, so that the two readings pick nearly the same arrival:
-  380.1 ps with the views and 375.6 ps flat for ``clk`` at SS, and 228.3 and
-  230.6 ps at FF. The 4.5 ps left at SS come from the two extractions. In
+  register insertion, so that the two readings pick nearly the same arrival.
+  In release run 2.3 that is 367.0 ps with the views and 370.5 ps flat for
+  ``clk`` at SS, and 222.3 and 228.3 ps at FF, the rest coming from the two
+  extractions. In
   release 1.2, balanced against the views' latest register instead, the
   references stood 9.4 ps apart (378.0 and 368.6 ps), and input paths read
   10 to 15 ps kinder for hold with the views.
@@ -477,28 +478,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,229.1
-     - +4,465.2
-     - +9,229.1
-     - +9,465.2
+     - +4,266.7
+     - +4,480.0
+     - +9,266.7
+     - +9,480.0
    * - ``cfg``
      - hold
-     - +184.3
-     - +25.5
-     - +184.3
-     - +25.5
+     - +175.0
+     - +21.9
+     - +175.0
+     - +21.9
    * - ``code``, ``code_valid``
      - setup
-     - +3,804.6
-     - +3,875.2
-     - +8,804.6
-     - +8,875.2
+     - +3,802.3
+     - +3,873.3
+     - +8,802.3
+     - +8,873.3
    * - ``code``, ``code_valid``
      - hold
-     - +827.7
-     - +818.3
-     - +827.7
-     - +818.3
+     - +826.6
+     - +817.9
+     - +826.6
+     - +817.9
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -519,22 +520,23 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +54.1 ps
+     - +27.4 ps (release run 2.3)
      - SRAM views
    * - hold at FF, flat, both modes
-     - +6.9 ps
+     - +6.6 ps (release run 2.3)
      - SRAM views
    * - every slack in Timing with the views
      - as given
      - SRAM views, where a path ends at an SRAM
    * - power at TT, workload activity
-     - 148.4 mW
+     - not measured in release run 2.3, whose ``workload`` run fails (148.4
+       mW in release run 2.2)
      - assumed macro power
    * - static IR drop on VDD
-     - 2.00% in all (0.24% match, 0.48% release, 1.52% top)
+     - not measured in release run 2.3 (2.01% in all in release run 2.2)
      - assumed macro power
    * - static IR drop on VDDS
-     - 1.11%
+     - not measured in release run 2.3 (1.11% in release run 2.2)
      - assumed sensor power
 
 

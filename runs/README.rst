@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 2.2 <2026-12-27-release-2.2.rst>`_. The placed designs are in `Placement of the three
+`release run 2.3 <2026-12-27-release-2.3.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -399,6 +399,27 @@ levels <placement.rst>`_.
      - 0
      - 679.05 x 135.81
      - OPEN at match (capacity goal), top and ECO top (capacity goal, level check); release PASS; frozen check PASS; every own check PASS, flat timing before and after ECO 1 PASS
+
+   * - `sustained throughput for release 2.3 <2026-12-27-throughput-2.3.rst>`_, attempts 1 to 4
+     - top, ``workload`` run only
+     - 1f46109 with scratch changes
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 957 at the base RTL; attempts 948 to 953, 944 to 957, 825 to 927 and 917 to 949 over four seeds; none kept
+   * - `release run 2.3 <2026-12-27-release-2.3.rst>`_
+     - all three, clean checkout
+     - f5c34ea
+     - whole runs, own checks, flat timing
+     - 0 / 0 (match +72.6, release +54.0, top +19.1; flat +27.4 ps)
+     - +0.8, +6.6, +14.3; flat +6.6 ps in both modes
+     - 1, 4, 2 tracks
+     - 0
+     - 679.05 x 135.81
+     - OPEN at every level (workload and credit runs of the locked testbench, coverage, mutants, gate-level runs, power, IR; capacity goal; at the top throughput goals and level check); own checks PASS but the IR shares
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
