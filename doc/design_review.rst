@@ -551,7 +551,7 @@ a full bank.
        The release appends slots in allocation order, and a descriptor that
        waits behind reads of its bank holds up the appends of both banks.
      - high
-     - Open. Two attempts and two trials did not raise the figure
+     - Open. Two attempts and three trials did not raise the figure
        (Sustained throughput for release 2.3, run record).
      - ``workload``
    * - G9

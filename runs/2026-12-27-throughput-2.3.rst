@@ -44,7 +44,9 @@ Attempts
 
 Each attempt was a change of a scratch copy of the RTL, measured with the
 ``workload`` run alone over seeds 1 to 4 (``+seed=N``, with which the base
-RTL gives 952 to 961 over seeds 1 to 8). None was kept.
+RTL gives 952 to 961 over seeds 1 to 8). Attempts 1 to 4 were made on the
+RTL of release 2.2, trial 5 on that of release 2.3, whose release partition
+differs only in its charge requests. None was kept.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +81,14 @@ RTL gives 952 to 961 over seeds 1 to 8). None was kept.
      - 917 to 949
      - 926 to 955
 
+   * - 5. the RTL of release 2.3 with an entry appended as soon as its
+       descriptor is taken, without waiting for its SRAM write
+     - trial, as a bound: it drops the blocking of in-order appends that
+       attempt 2 showed, and a slot could then be read before its write,
+       so the change cannot stand as it is
+     - 953 to 960
+     - 953 to 960
+
 Attempts 1 and 2 each removed the stall that they addressed and did not
 raise the figure. Attempt 2 shows the next limit: appends go in allocation
 order, so a descriptor that waits behind reads in one bank holds up the
@@ -88,11 +98,16 @@ then waited for their partitions' request credits (``wr_grant_ready`` 0 in
 1,086 and 628 cycles). So they do not count as well-founded attempts, and
 the rule that ends the search after three such attempts has not been met.
 
-Not tried, and the next steps: let a slot join its list before its
-descriptor is written and keep it from being read until the write is done,
-which removes the blocking of in-order appends; let the two link banks take
-a write each in one cycle; count waiting link writes in the arbiter's bank
-preference; then measure the partitions' request credits.
+Trial 5 bounds the first idea that attempt 2 suggested: even with appends
+that never wait for a descriptor write, the figure stays at 953 to 960
+(seeds 1 to 4, no other error reported by the bench). So the in-order
+append alone does not limit the rate, and a correct version of it, which
+keeps a slot from being read until its write is done, would not reach 990
+either. Not tried, and the next steps: let the two link banks take a write
+each in one cycle; count waiting link writes in the arbiter's bank
+preference; measure the partitions' request credits and the arbiter's
+registered group stage, which had no candidate in 643 cycles with an
+eligible peer waiting.
 
 The goals ``bench_release_permille`` and ``bench_accept_permille`` stay in
 ``signoff/pending`` at 957 with this cause, with the checks of every level

@@ -400,16 +400,16 @@ levels <placement.rst>`_.
      - 679.05 x 135.81
      - OPEN at match (capacity goal), top and ECO top (capacity goal, level check); release PASS; frozen check PASS; every own check PASS, flat timing before and after ECO 1 PASS
 
-   * - `sustained throughput for release 2.3 <2026-12-27-throughput-2.3.rst>`_, attempts 1 to 4
+   * - `sustained throughput for release 2.3 <2026-12-27-throughput-2.3.rst>`_, attempts 1 to 5
      - top, ``workload`` run only
-     - 1f46109 with scratch changes
+     - 1f46109 and 5c2b4a8 with scratch changes
      - bench
      - 
      - 
      - 
      - 
      - 
-     - 957 at the base RTL; attempts 948 to 953, 944 to 957, 825 to 927 and 917 to 949 over four seeds; none kept
+     - 957 at the base RTL; attempts 948 to 953, 944 to 957, 825 to 927, 917 to 949 and 953 to 960 over four seeds; none kept
    * - `release run 2.3 <2026-12-27-release-2.3.rst>`_
      - all three, clean checkout
      - f5c34ea
