@@ -178,7 +178,7 @@ module rdv_release (
   logic [1:0]          write_valid;
   logic [1:0][7:0]     write_addr;
   logic [1:0][127:0]   write_data;
-  logic [1:0][3:0]     write_level;
+  logic [1:0][4:0]     write_level;
   logic [1:0]          write_grant;
   logic                append_valid;
   logic [8:0]          append_slot;
@@ -450,7 +450,7 @@ module rdv_release (
   // alone, so that address, enable and write grant stay early. The read is used only when the
   // candidate is found ready, otherwise it is dropped a cycle later. It is skipped while its
   // bank has two or more descriptor writes waiting, since the arbiter then steers the banks.
-  assign express_allowed = space_ok_q & ~grant_valid & (write_level[pick_slot[8]] < 4'd2);
+  assign express_allowed = space_ok_q & ~grant_valid & (write_level[pick_slot[8]] < 5'd2);
   assign append_eager = append_valid & (append_kind == KIND_EAGER);
   assign express_pick[0] = promote_valid_q;
 

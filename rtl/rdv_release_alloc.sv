@@ -22,7 +22,7 @@ module rdv_release_alloc (
   output logic [1:0]          write_valid,
   output logic [1:0][7:0]     write_addr,
   output logic [1:0][127:0]   write_data,
-  output logic [1:0][3:0]     write_level,
+  output logic [1:0][4:0]     write_level,
   input  logic [1:0]          write_grant,
 
   output logic          append_valid,
@@ -33,8 +33,11 @@ module rdv_release_alloc (
 );
 
   localparam int ALLOC_DEPTH = 64;
-  localparam int WRITE_DEPTH = 8;
-  localparam int WRITE_BITS = 3;
+  // A read takes one bank in nearly every cycle, and the other bank takes the
+  // descriptor write, so each queue drains only as fast as it fills. The depth
+  // rides out runs of reads in one bank.
+  localparam int WRITE_DEPTH = 16;
+  localparam int WRITE_BITS = 4;
   localparam logic [3:0] SLOT_CREDITS = 4'd8;
 
   // FREE MAP
@@ -210,7 +213,7 @@ module rdv_release_alloc (
   logic [1:0][WRITE_DEPTH-1:0][127:0]  wq_data;
   logic [1:0][WRITE_BITS-1:0]          wq_head;
   logic [1:0][WRITE_BITS-1:0]          wq_tail;
-  logic [1:0][3:0]                     wq_count;
+  logic [1:0][4:0]                     wq_count;
   logic [1:0]                          wq_push;
   logic                                desc_accept;
   logic [8:0]                          desc_slot;
@@ -226,7 +229,7 @@ module rdv_release_alloc (
   assign wq_push[1] = desc_accept & desc_slot[8];
 
   for (genvar b = 0; b < 2; b++) begin : gen_write
-    assign write_valid[b] = wq_count[b] != 4'd0;
+    assign write_valid[b] = wq_count[b] != 5'd0;
     assign write_addr[b] = wq_addr[b][wq_head[b]];
     assign write_data[b] = wq_data[b][wq_head[b]];
     assign write_level[b] = wq_count[b];
@@ -235,11 +238,11 @@ module rdv_release_alloc (
       if (!rst_n) begin
         wq_head[b] <= '0;
         wq_tail[b] <= '0;
-        wq_count[b] <= 4'd0;
+        wq_count[b] <= 5'd0;
       end else begin
         wq_head[b] <= wq_head[b] + WRITE_BITS'(write_grant[b]);
         wq_tail[b] <= wq_tail[b] + WRITE_BITS'(wq_push[b]);
-        wq_count[b] <= wq_count[b] + 4'(wq_push[b]) - 4'(write_grant[b]);
+        wq_count[b] <= wq_count[b] + 5'(wq_push[b]) - 5'(write_grant[b]);
       end
     end
 
@@ -264,7 +267,7 @@ module rdv_release_alloc (
   assign alloc_next = alloc_ptr + 7'(alloc_push);
   assign desc_next = desc_ptr + 7'(desc_accept);
   assign next_bank = (desc_next == alloc_ptr) ? take_bank : queue_slot[desc_next[5:0]][8];
-  assign ready_next = desc_in_enable & (alloc_next != desc_next) & ((wq_count[next_bank] + 4'(wq_push[next_bank])) < 4'(WRITE_DEPTH));
+  assign ready_next = desc_in_enable & (alloc_next != desc_next) & ((wq_count[next_bank] + 5'(wq_push[next_bank])) < 5'(WRITE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -121,22 +121,32 @@ module rdv_release_lists (
   assign append_head = append_to_empty;
 
   // LINK WRITES
-  logic [1:0]       pending_valid;
-  logic [1:0][8:0]  pending_slot;
-  logic [1:0][10:0] pending_next;     // kind and number of the slot appended behind
-  logic [1:0]       pending_write;
-  logic [1:0]       pending_fill;
-  logic [1:0]       pending_hit;
+  // Link words wait in LINK_ENTRIES entries for a cycle in which the read
+  // leaves their bank free, the lowest entry first. Appends behind a tail come
+  // at up to one a cycle, while a read takes one bank in nearly every cycle, so
+  // the entries must ride out runs of reads in one bank. A new word takes the
+  // lowest entry that was free at the start of the cycle, which keeps the room
+  // off the read decision. A release reads a pending link from its entry and
+  // drops it, since the slot is then freed.
+  localparam int LINK_ENTRIES = 8;
 
-  // Link writes wait in two entries for a cycle in which the read leaves their bank free. A
-  // release reads a pending link from its entry and drops it, since the slot is then freed.
-  assign link_room = ~(&pending_valid) | (|pending_write);
-  assign pending_write[0] = pending_valid[0] & ~(read_reserve & (read_bank == pending_slot[0][8]));
-  assign pending_write[1] = pending_valid[1] & ~pending_write[0] & ~(read_reserve & (read_bank == pending_slot[1][8]));
-  assign pending_fill[0] = append_behind & (~pending_valid[0] | pending_write[0]);
-  assign pending_fill[1] = append_behind & ~pending_fill[0];
+  logic [LINK_ENTRIES-1:0]       pending_valid;
+  logic [LINK_ENTRIES-1:0][8:0]  pending_slot;
+  logic [LINK_ENTRIES-1:0][10:0] pending_next;     // kind and number of the slot appended behind
+  logic [LINK_ENTRIES-1:0]       pending_can;
+  logic [LINK_ENTRIES-1:0]       pending_write;
+  logic [LINK_ENTRIES-1:0]       pending_fill;
+  logic [LINK_ENTRIES-1:0]       pending_hit;
 
-  for (genvar k = 0; k < 2; k++) begin : gen_pending
+  for (genvar k = 0; k < LINK_ENTRIES; k++) begin : gen_can
+    assign pending_can[k] = pending_valid[k] & ~(read_reserve & (read_bank == pending_slot[k][8]));
+  end
+
+  assign pending_write = pending_can & (~pending_can + 1'b1);
+  assign link_room = ~(&pending_valid);
+  assign pending_fill = append_behind ? (~pending_valid & (pending_valid + 1'b1)) : '0;
+
+  for (genvar k = 0; k < LINK_ENTRIES; k++) begin : gen_pending
     assign pending_hit[k] = pending_valid[k] & (pending_slot[k] == release_slot);
 
     always_ff @(posedge clk) begin
@@ -157,9 +167,18 @@ module rdv_release_lists (
     end
   end
 
+  always_comb begin
+    link_slot = 9'd0;
+    link_next = 11'd0;
+    for (int k = 0; k < LINK_ENTRIES; k++) begin
+      if (pending_write[k]) begin
+        link_slot = link_slot | pending_slot[k];
+        link_next = link_next | pending_next[k];
+      end
+    end
+  end
+
   assign link_write = |pending_write;
-  assign link_slot = pending_write[0] ? pending_slot[0] : pending_slot[1];
-  assign link_next = pending_write[0] ? pending_next[0] : pending_next[1];
 
   // NEW HEAD BY APPEND
   // A parked eager post is armed once its partition has listed it. At the
@@ -246,7 +265,7 @@ module rdv_release_lists (
 
   always_comb begin
     {release_next_kind, release_next} = release_link;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < LINK_ENTRIES; k++) begin
       if (pending_hit[k]) begin
         {release_next_kind, release_next} = pending_next[k];
       end
@@ -418,7 +437,7 @@ module rdv_release_lists (
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> (release_last == (tail_q[release_peer] == release_slot)));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (release_promote & append_to_empty) |-> (append_peer != release_peer));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (promote_valid & append_to_empty) |-> (append_peer != promote_peer));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(pending_hit[0] & pending_hit[1]));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(pending_fill[1] & pending_valid[1] & ~pending_write[1]));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (pending_hit & (pending_hit - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (pending_fill & pending_valid) == '0);
 
 endmodule

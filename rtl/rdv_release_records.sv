@@ -41,7 +41,12 @@ module rdv_release_records (
   output logic         keep_room
 );
 
-  localparam int ENTRIES = 16;
+  // Every eligible rendezvous head holds its record here until its read. At
+  // one release a cycle the pool of eligible heads and the records kept behind
+  // them outgrow 16 entries, and each record that finds no entry costs a fetch
+  // through its partition's operation credits.
+  localparam int ENTRIES = 32;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int KEEP_FREE = 6;
 
   localparam logic [1:0] STATE_FREE = 2'd0;
@@ -57,35 +62,67 @@ module rdv_release_records (
   // FREE ENTRY RANKS
   logic [ENTRIES-1:0]       entry_free;
   logic [3:0][ENTRIES-1:0]  rank;
-  logic [4:0]               free_count;
+  logic [COUNT_BITS-1:0]    free_count;
   logic [1:0][ENTRIES-1:0]  shifted_rank;
 
   // Writers take ranks among the free entries in a fixed order (store0, fetch, store1,
   // promote), shifted only by the early fetch grant, to keep the choice off the late requests.
+  // The ranks are found in groups of 8 entries, each offset by the free entries of the
+  // groups below it (counted up to 4), so that no chain runs through all entries.
+  localparam int GROUP = 8;
+  localparam int GROUPS = ENTRIES / GROUP;
+
+  logic [GROUPS-1:0][3:0]       group_count;    // free entries of the group
+  logic [GROUPS-1:0][2:0]       group_below;    // free entries below the group, at most 4
+  logic [GROUPS-1:0][3:0][GROUP-1:0] group_rank;
+
   always_comb begin
-    free_count = 5'd0;
-    rank = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_free[i] = entry_state[i] == STATE_FREE;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_count[g] = 4'd0;
+      group_rank[g] = '0;
+      for (int i = 0; i < GROUP; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (entry_free[g * GROUP + i] && group_count[g] == 4'(k)) begin
+            group_rank[g][k][i] = 1'b1;
+          end
+        end
+        group_count[g] = group_count[g] + 4'(entry_free[g * GROUP + i]);
+      end
+    end
+    group_below[0] = 3'd0;
+    for (int g = 1; g < GROUPS; g++) begin
+      group_below[g] = ((4'(group_below[g - 1]) + group_count[g - 1]) >= 4'd4) ? 3'd4
+                     : 3'(4'(group_below[g - 1]) + group_count[g - 1]);
+    end
+    rank = '0;
+    for (int g = 0; g < GROUPS; g++) begin
       for (int k = 0; k < 4; k++) begin
-        if (entry_free[i] && free_count == 5'(k)) begin
-          rank[k][i] = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          if (4'(group_below[g]) + 4'(j) == 4'(k)) begin
+            rank[k][g * GROUP +: GROUP] = rank[k][g * GROUP +: GROUP] | group_rank[g][j];
+          end
         end
       end
-      free_count = free_count + 5'(entry_free[i]);
+    end
+    free_count = COUNT_BITS'(0);
+    for (int g = 0; g < GROUPS; g++) begin
+      free_count = free_count + COUNT_BITS'(group_count[g]);
     end
   end
 
   assign shifted_rank[0] = reserve_fetch ? rank[2] : rank[1];
   assign shifted_rank[1] = reserve_fetch ? rank[3] : rank[2];
-  assign fetch_room = free_count > 5'd1;
-  assign store0_room = free_count != 5'd0;
-  assign store1_room = free_count > 5'(reserve_fetch) + 5'd1;
-  assign promote_room = free_count > 5'(reserve_fetch) + 5'd2;
+  assign fetch_room = free_count > COUNT_BITS'(1);
+  assign store0_room = free_count != COUNT_BITS'(0);
+  assign store1_room = free_count > COUNT_BITS'(reserve_fetch) + COUNT_BITS'(1);
+  assign promote_room = free_count > COUNT_BITS'(reserve_fetch) + COUNT_BITS'(2);
 
   // Records of slots behind their heads are kept only while enough entries stay free for the
   // heads, which would otherwise wait for fetches behind records that cannot leave yet.
-  assign keep_room = free_count >= 5'(KEEP_FREE);
+  assign keep_room = free_count >= COUNT_BITS'(KEEP_FREE);
 
   // LOOKUP
   logic [ENTRIES-1:0] lookup_match;
@@ -185,18 +222,18 @@ module rdv_release_records (
     end
   end
 
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply0_valid |-> (reply0_match != 16'd0 && (reply0_match & (reply0_match - 16'd1)) == 16'd0));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply1_valid |-> (reply1_match != 16'd0 && (reply1_match & (reply1_match - 16'd1)) == 16'd0));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) lookup_valid |-> (lookup_match & (lookup_match - 16'd1)) == 16'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply0_valid |-> (reply0_match != '0 && (reply0_match & (reply0_match - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reply1_valid |-> (reply1_match != '0 && (reply1_match & (reply1_match - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) lookup_valid |-> (lookup_match & (lookup_match - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) store0 |-> store0_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) store1 |-> store1_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reserve_promote |-> promote_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) reserve_fetch |-> fetch_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (keep0 | keep1) |-> keep_room);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) !(keep0 & store0) && !(keep1 & store1));
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) keep0 |-> kept0_match == 16'd0);
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) keep1 |-> kept1_match == 16'd0);
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (promote_match & (promote_match - 16'd1)) == 16'd0);
-  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (append_match & (append_match - 16'd1)) == 16'd0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) keep0 |-> kept0_match == '0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) keep1 |-> kept1_match == '0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (promote_match & (promote_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) (append_match & (append_match - 1'b1)) == '0);
 
 endmodule

@@ -9,7 +9,7 @@ module rdv_release_tb;
   localparam int OP_QUEUE_DEPTH = 8;    // operations per partition
   localparam int ALLOC_DEPTH    = 64;
   localparam int OUTPUT_ENTRIES = 3;    // wr_desc register and the queue behind it
-  localparam int RECORD_ENTRIES = 16;
+  localparam int RECORD_ENTRIES = 32;
   localparam int KEEP_FREE      = 6;    // entries left free by records kept behind heads
   localparam int CHECK_CREDITS  = 8;    // charge requests outstanding at most, one for each park entry
   localparam int MAX_ERRORS     = 30;
@@ -1502,9 +1502,12 @@ module rdv_release_tb;
     if (sent_total != posts.size()) begin
       fail($sformatf("records: %0d of %0d posts sent", sent_total, posts.size()));
     end
-    if (fetches_seen - fetches_before != heads - RECORD_ENTRIES) begin
-      fail($sformatf("%0d records fetched with the buffer full, expected %0d", fetches_seen - fetches_before,
-                     heads - RECORD_ENTRIES));
+    // Bus 1 stores only with two entries free, so the last entry can go
+    // unused when bus 1 brings the notification that finds it.
+    if (fetches_seen - fetches_before < heads - RECORD_ENTRIES
+        || fetches_seen - fetches_before > heads - RECORD_ENTRIES + 1) begin
+      fail($sformatf("%0d records fetched with the buffer full, expected %0d or %0d", fetches_seen - fetches_before,
+                     heads - RECORD_ENTRIES, heads - RECORD_ENTRIES + 1));
     end
     drain("records");
   endtask
@@ -1581,23 +1584,28 @@ module rdv_release_tb;
     drain(what);
   endtask
 
-  // Records of slots behind their heads are kept while 6 of the 16 entries
-  // stay free, so 11 of them when they come one a cycle, and the others are
-  // fetched. One peer with 11 slots behind its head needs every entry free,
-  // which shows that none was lost after the buffer filled or after a reset
-  // with records kept.
+  // Records of slots behind their heads are kept while KEEP_FREE of the
+  // RECORD_ENTRIES entries stay free, so RECORD_ENTRIES - KEEP_FREE + 1 of
+  // them when they come one a cycle, and the others are fetched. One peer
+  // with that many slots behind its head needs every entry free, which shows
+  // that none was lost after the buffer filled or after a reset with records
+  // kept. Four peers with 8 slots each behind their heads overfill the
+  // buffer.
+  localparam int KEPT_ONE_A_CYCLE = RECORD_ENTRIES - KEEP_FREE + 1;
+
   task automatic directed_kept();
-    kept_round("kept_one_peer", 1, 12, 1'b0, 1'b1, 0);
-    kept_round("kept_full", 4, 5, 1'b1, 1'b1, 4 * 4 - (RECORD_ENTRIES - KEEP_FREE + 1));
-    kept_round("kept_after_full", 1, 12, 1'b1, 1'b1, 0);
+    kept_round("kept_one_peer", 1, KEPT_ONE_A_CYCLE + 1, 1'b0, 1'b1, 0);
+    kept_round("kept_full", 4, 9, 1'b1, 1'b1, 4 * 8 - KEPT_ONE_A_CYCLE);
+    kept_round("kept_after_full", 1, KEPT_ONE_A_CYCLE + 1, 1'b1, 1'b1, 0);
     kept_round("kept_reset", 2, 6, 1'b1, 1'b0, 0);
     apply_reset(2);
-    kept_round("kept_after_reset", 1, 12, 1'b0, 1'b1, 0);
+    kept_round("kept_after_reset", 1, KEPT_ONE_A_CYCLE + 1, 1'b0, 1'b1, 0);
   endtask
 
   // Rendezvous posts of one peer whose head stays unnotified. The records of
   // the slots behind it are kept, one a cycle, so the buffer is left with
-  // 16 - count entries free as long as count is at most 11.
+  // RECORD_ENTRIES - count entries free as long as count is at most
+  // RECORD_ENTRIES - KEEP_FREE + 1.
   task automatic hold_kept(bit [7:0] peer, int count, output int head_post);
     head_post = posts.size() + forced_peer.size();
     for (int i = 0; i <= count; i++) begin
@@ -1746,11 +1754,15 @@ module rdv_release_tb;
   endtask
 
   // Two peers, one on each bus, with unnotified heads and slots behind them
-  // notified on both buses in the same cycles. From 16 free the pairs cross
-  // the threshold at 6 free and leave 12 kept and 4 free, the most possible.
+  // notified on both buses in the same cycles. From RECORD_ENTRIES free the
+  // pairs cross the threshold at KEEP_FREE free and leave KEPT_MOST kept and
+  // 4 free, the most possible. Each peer has enough slots behind its head to
+  // get there.
   // Heads of six other peers are then notified with the output held, and
   // exactly four of them find an entry. The rest are fetched once entries are
   // freed, and every post leaves with its own record.
+  localparam int BOUND_BEHIND = KEPT_MOST / 2 + 2;   // slots behind each of the two heads
+
   task automatic kept_bound(string what, int offset);
     bit [7:0] chosen[$];
     bit [7:0] others[$];
@@ -1777,7 +1789,7 @@ module rdv_release_tb;
       forced_kind.push_back(KIND_EAGER);
     end
     first = posts.size() + forced_peer.size();
-    for (int d = 0; d < 9; d++) begin
+    for (int d = 0; d <= BOUND_BEHIND; d++) begin
       foreach (chosen[i]) begin
         forced_peer.push_back(chosen[i]);
         forced_kind.push_back(KIND_RENDEZVOUS);
@@ -1797,13 +1809,13 @@ module rdv_release_tb;
     double_keeps = 0;
     double_keep_free = RECORD_ENTRIES + 1;
     for (int i = 0; i < offset; i++) begin
-      forced_notes.push_back(first + 2 * (8 - i));
+      forced_notes.push_back(first + 2 * (BOUND_BEHIND - i));
     end
     while (forced_notes.size() > 0) begin
       @(posedge clk);
     end
-    for (int d = 8; d >= 1; d--) begin
-      if (d <= 8 - offset) begin
+    for (int d = BOUND_BEHIND; d >= 1; d--) begin
+      if (d <= BOUND_BEHIND - offset) begin
         forced_notes.push_back(first + 2 * d);
       end
       forced_notes.push_back(first + 2 * d + 1);
@@ -2081,7 +2093,10 @@ module rdv_release_tb;
 
   // Every slot is listed behind rendezvous heads, and only slots of bank 0 are
   // freed again. Eager posts then go behind tails in bank 0 with slots of bank 0,
-  // after which an eager post of an idle peer must still leave.
+  // after which an eager post of an idle peer must still leave. Those eager
+  // posts wait behind heads that are never notified, so they keep their slots:
+  // they stop while 16 slots are still free, since with none free no slot can
+  // be fed at all.
   task automatic directed_one_bank();
     bit [7:0] idle_peer;
     int       probe;
@@ -2104,10 +2119,16 @@ module rdv_release_tb;
     post_rate = 1000;
     desc_lead_max = 4;
     post_lead_max = 4;
-    wait_cycles(200);
+    probe = posts.size();
+    for (int c = 0; c < 200 && listed_posts() < SLOTS - 16; c++) begin
+      @(posedge clk);
+    end
     post_rate = 0;
     wait_cycles(20);
-    $display("one_bank: %0d posts listed", listed_posts());
+    $display("one_bank: %0d posts listed, %0d of them eager posts behind tails", listed_posts(), posts.size() - probe);
+    if (listed_posts() >= SLOTS) begin
+      fail("one_bank: every slot is listed, so the case has no slot for the idle peer");
+    end
     idle_peer = 8'(peer_pool[0] + 1);
     for (int p = 0; p < 256; p++) begin
       if (peer_order[p].size() == 0) begin
