@@ -149,8 +149,10 @@ allows 1.5 times that after synthesis.
        queues for the 8 request credits
    * - ``rdv_release``
      - 18,000
-     - 51,000
-     - per-peer and per-slot tables in flops (about 13,800 flip-flops)
+     - 61,000
+     - per-peer and per-slot tables in flops, and since release 2.4 the
+       record buffer, write queues and link write buffer that one release a
+       cycle needs (about 17,500 flip-flops)
    * - ``huesca_rdv``, own logic
      - 12,000
      - 10,500
@@ -545,8 +547,8 @@ its slot's bank and is written in a cycle that no read of that bank takes.
 The oldest entry leaves when its post record has arrived and its descriptor
 has been written, and its slot then joins the tail of its peer's list. So a
 listed slot always has its descriptor. An append behind a tail writes the
-tail's link word through a 2-entry buffer, which waits for a cycle in which
-its bank is free of reads.
+tail's link word through an 8-entry buffer, whose lowest waiting entry is
+written in a cycle in which its bank is free of reads.
 
 A peer is eligible when the head of its list is an eager post, a parked post
 whose cover has arrived, or a rendezvous post with its record at hand. The
@@ -562,7 +564,7 @@ with its record. If the head slot cannot leave in that cycle, the record goes
 into the record buffer, and with the buffer full the record is fetched from
 the partition later. A notification for a slot behind the head marks it
 matched and also stores its record in the record buffer, keyed by the slot,
-while at least 6 of the 16 entries are free. The free count is taken at the
+while at least 6 of the 32 entries are free. The free count is taken at the
 start of the cycle, so heads always keep at least 4 entries. A slot that
 comes to head its list with its record stored is eligible at once. With
 fewer entries free the record is not stored, and when that slot comes to
@@ -608,13 +610,13 @@ descriptor has left:
      - 64
      - allocation queue, which sets the allowed channel skew
    * - ``WRITE_DEPTH``
-     - 8 per bank
+     - 16 per bank
      - descriptor writes waiting behind reads
    * - link write buffer
-     - 2
+     - 8
      - link words waiting for a cycle without a read of their bank
    * - record buffer
-     - 16
+     - 32
      - grant records of rendezvous head slots, stored or fetched, and of
        notified slots behind their heads while 6 entries are free
    * - ``OP_QUEUE_DEPTH``
@@ -864,8 +866,14 @@ requirement is not met and stays listed as open.
 
 The descriptor banks are the tight point. At one post a cycle both banks are
 always busy, so the release needs the allocator's bank alternation and
-the arbiter's bank preference to reach the goal of 990 per thousand. The
-8-entry write queue of each bank absorbs runs of reads in that bank.
+the arbiter's bank preference to reach the goal of 990 per thousand. A read
+takes one bank in nearly every cycle and the other bank takes the write, so
+each write queue drains only as fast as it fills: its 16 entries a bank
+absorb runs of reads in one bank, as the 8 entries of the link write buffer
+do for link words. The 32-entry record buffer holds the records of the
+eligible heads, so that few records are fetched again through the
+partitions' operation credits (Sustained throughput for release 2.4, run
+record).
 
 
 RTL freeze
@@ -881,7 +889,11 @@ RTL a third time, with the same outline. It takes in the saturating event
 counters of ECO 1, and the repairs of a base lost in a full base queue, of
 charge requests held by peers without credit, and of a stale ``STATUS``
 read at a core reset, each with the failing test named in its commit
-(Release run 2.3, run record).
+(Release run 2.3, run record). Release 2.4 freezes it a fourth time, with
+the same outline. It takes in the release partition's larger link write
+buffer, record buffer and descriptor write queues, which the ``workload``
+run of the locked top testbench needs for its throughput goal (Sustained
+throughput for release 2.4, run record).
 
 
 Floorplan
