@@ -38,14 +38,15 @@ set scan_chains 2
 
 # MARGINS
 # Setup slack above the margin is given back for area and leakage, so the
-# margins shrink stage by stage as the wires become known. Hold keeps a few ps
-# for the flat timing of the top.
+# margins shrink stage by stage as the wires become known. Hold keeps 12 ps,
+# because the sign-off timing read the inputs into the descriptor write
+# queues, 32 flops a bit, about 6 ps below the flow's final timing.
 set cts_setup_margin 50
-set cts_hold_margin 5
+set cts_hold_margin 12
 set grt_setup_margin 30
-set grt_hold_margin 5
+set grt_hold_margin 12
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 12
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed
