@@ -336,9 +336,9 @@ release partition and are handled in its second pass.
      - Bank conflicts on the link SRAMs are not counted, and deferred link
        writes must keep their order.
      - medium
-     - Handled. Link writes wait in order in a 2-entry buffer for a cycle
-       without a read of their bank, and a release of a slot whose link still
-       waits takes the link from the buffer.
+     - Handled. Link writes wait in an 8-entry buffer for a cycle without a
+       read of their bank, and a release of a slot whose link still waits
+       takes the link from the buffer.
      - ``order``, ``backpressure``
    * - F5
      - Two events of one peer in one cycle have no stated outcome: an append
@@ -354,7 +354,7 @@ release partition and are handled in its second pass.
        replies are back-pressured.
      - high
      - Handled. A slot leaves at once only when it is read in the cycle its
-       record arrives. The record buffer has 16 entries, and a fetch is sent
+       record arrives. The record buffer has 32 entries, and a fetch is sent
        only with an entry kept for its reply, so replies are never held back.
      - ``order``, ``backpressure``, ``cap``
    * - F7
@@ -551,8 +551,10 @@ a full bank.
        The release appends slots in allocation order, and a descriptor that
        waits behind reads of its bank holds up the appends of both banks.
      - high
-     - Open. Two attempts and three trials did not raise the figure
-       (Sustained throughput for release 2.3, run record).
+     - Fixed in release 2.4. The link write buffer has 8 entries, the
+       record buffer 32 and each descriptor write queue 16, which gives 998
+       and 999, at 60,596 synthesized cells in the release partition
+       (Sustained throughput for release 2.4, run record).
      - ``workload``
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the

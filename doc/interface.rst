@@ -149,7 +149,7 @@ closely its last three headers followed each other.
 ``hq_desc_ready`` is 0 in reset and the first cycle after it, while ``run`` is
 0, while the descriptor channel is ahead of the header channel by the whole
 allocation queue (64 posts), and while the write queue of the bank that the
-next descriptor goes to is full (8 descriptors).
+next descriptor goes to is full (16 descriptors).
 
 ``wr_grant_ready`` is 0 in reset and the first cycle after it. While ``run``
 is 0 it is 1 and each grant is discarded and counted in ``GRANT_DISCARDED``.
@@ -837,7 +837,7 @@ Requests that meet
        descriptors still leave in posting order.
    * - A notification and a release of one peer in one cycle
      - The notified slot is not yet the head. Its record is stored, keyed by
-       the slot, while 6 of the 16 record buffer entries are free, and the slot
+       the slot, while 6 of the 32 record buffer entries are free, and the slot
        is eligible as soon as it becomes the head. Otherwise it is only marked
        matched, and when it becomes the head the release sends retire and
        fetch in one message and the slot leaves once the record returns.
@@ -849,7 +849,7 @@ Requests that meet
      - When the append starts a new list, the notification counts as arriving
        at the head. Otherwise it is handled as one for a slot behind the head.
    * - A notification for a head slot that cannot leave in that cycle
-     - The record goes into the 16-entry record buffer and the peer becomes
+     - The record goes into the 32-entry record buffer and the peer becomes
        eligible. With the buffer full the record is fetched from the partition
        instead.
    * - A notification for a slot behind the head
@@ -864,7 +864,7 @@ Requests that meet
        partition, waits in the release until the ``wr_desc`` transfer. The post
        stays in the post count until then.
    * - A descriptor write and a release read in one bank
-     - The read wins. The write waits in the 8-entry write queue of its bank,
+     - The read wins. The write waits in the 16-entry write queue of its bank,
        and ``hq_desc_ready`` falls while the queue of the next descriptor's
        bank is full.
    * - A header and a grant of one peer with equal tags
