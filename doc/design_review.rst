@@ -632,9 +632,14 @@ prevents (Protocol models, Counterexamples).
        its entry, and a later retire takes a stale next pointer.
      - high
      - Fixed in the plan. Every tag write refreshes the line of its entry
-       and a free drops it. No directed unit case of its own.
-     - walk model ``cex_free_line``; match unit run ``full`` at seeds 1 to 40
-       with the cache built
+       and a free drops it. The unit run ``next_cache_stale`` fails with the
+       drop removed, because the reused entry then retires in one cycle. A
+       listed entry's link is written only while it is the tail, which holds
+       no line, so the refresh matters only behind a missed drop and no port
+       shows its loss alone.
+     - match unit bench ``next_cache_stale`` (``scenario_line_link``,
+       ``scenario_line_free``); walk model ``cex_free_line``; match unit run
+       ``full`` at seeds 1 to 40 with the cache built
    * - H5
      - With every free entry held as a reservation, a legal grant that
        misses finds the free map empty and is dropped, and its header never

@@ -24,7 +24,7 @@ BENCH_MATCH_FILES := $(wildcard rtl/rdv_match*.sv) rtl/rdv_sram_256x34.sv rtl/rd
   views/models/fakeram7_256x34.sv views/models/fakeram_256x64.sv tests/bench/rdv_match_tb.sv
 BENCH_MATCH_RUNS := test=directed test=mixed,seed=1 test=contention,seed=2 test=full,seed=3 test=resets,seed=4 \
   test=yield_order,seed=5 test=full_drain,seed=6 test=cross_peer,seed=7 test=eager_park,seed=8 \
-  test=tag_order,seed=9 test=bank_lists,seed=10 test=bank_steal,seed=11
+  test=tag_order,seed=9 test=bank_lists,seed=10 test=bank_steal,seed=11 test=next_cache_stale,seed=12
 
 # RELEASE PARTITION
 BENCH_RELEASE_FILES := $(wildcard rtl/rdv_release*.sv) rtl/rdv_sram_256x34.sv rtl/rdv_sram_256x128.sv \

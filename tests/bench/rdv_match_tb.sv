@@ -2850,6 +2850,24 @@ module rdv_match_tb;
 `endif
   endfunction
 
+  function automatic bit [8:0] cache_line(int bank, bit [7:0] entry);
+`ifndef FUNCTIONAL
+    bit [7:0]      valid;
+    bit [7:0][7:0] line_entry;
+    bit [7:0][7:0] line_next;
+
+    valid = (bank == 0) ? dut.u_bank0.line_valid_q : dut.u_bank1.line_valid_q;
+    line_entry = (bank == 0) ? dut.u_bank0.line_entry_q : dut.u_bank1.line_entry_q;
+    line_next = (bank == 0) ? dut.u_bank0.line_next_q : dut.u_bank1.line_next_q;
+    for (int i = 0; i < 8; i++) begin
+      if (valid[i] && line_entry[i] == entry) begin
+        return {1'b1, line_next[i]};
+      end
+    end
+`endif
+    return '0;
+  endfunction
+
   function automatic void reached(bit condition, string what);
     if (PROBES && !condition) begin
       fail({"case not reached: ", what});
@@ -3274,6 +3292,134 @@ module rdv_match_tb;
     settle(20);
   endtask
 
+  // Retires the head of a peer and checks the cycles from op_credit to
+  // post_done, 1 with the next pointer cached and 2 with a tag read.
+  task automatic timed_retire(int peer, bit fetch, int expected, string what);
+    longint sent;
+
+    sent = cycle;
+    plan_op(peer, 1'b1, fetch);
+    settle(20);
+    if (post_done_cycle <= sent || op_credit_cycle <= sent) begin
+      fail($sformatf("retire of %s gave no post_done", what));
+    end else if (post_done_cycle - op_credit_cycle + 1 != expected) begin
+      fail($sformatf("retire of %s took %0d cycles, %0d expected", what, post_done_cycle - op_credit_cycle + 1,
+                     expected));
+    end
+  endtask
+
+  // The partition rewrites a listed entry's link only while the entry is the
+  // tail, and a tail gets no line, so here the link is written before the
+  // line is filled. A header that takes over a listed grant joins the list by
+  // the slow link, which moves the tail's link from the reservation to the
+  // taken entry. The old tail is then matched past the first unmatched entry
+  // and its line is filled from the new link. The retires with fetches must
+  // follow that link and not the reservation, which the next header takes.
+  task automatic scenario_line_link(int bank);
+    int        peer;
+    bit [23:0] tags[4];
+    bit [7:0]  head;
+    bit [7:0]  old_tail;
+    bit [7:0]  taken;
+    bit [8:0]  reserve;
+
+    begin_scenario($sformatf("next-cache line after a tail link in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    peer = peer_of(bank, 3);
+    foreach (tags[i]) begin
+      tags[i] = random_tag();
+    end
+    plan_header(peer, tags[0], 9'($urandom));
+    plan_header(peer, tags[1], 9'($urandom));
+    settle(20);
+    head = header_head(peer);
+    old_tail = header_tail(peer);
+    reserve = reservation(peer);
+    reached(reserve[8] && tag_word(bank, old_tail)[31:24] == reserve[7:0], "tail linked to the reservation");
+
+    plan_grant(peer, tags[2], random_record());
+    settle(20);
+    plan_header(peer, tags[2], 9'($urandom));
+    settle(20);
+    taken = header_tail(peer);
+    reached(taken != reserve[7:0] && tag_word(bank, old_tail)[31:24] == taken, "tail relinked to the taken entry");
+    plan_header(peer, tags[3], 9'($urandom));
+    settle(20);
+    reached(header_tail(peer) == reserve[7:0], "next header in the old reservation");
+
+    // old tail past the first unmatched entry, then the head
+    plan_grant(peer, tags[1], random_record());
+    settle(20);
+    plan_grant(peer, tags[0], random_record());
+    settle(20);
+    plan_grant(peer, tags[3], random_record());
+    settle(20);
+    reached(cache_line(bank, head) == {1'b1, old_tail} && cache_line(bank, old_tail) == {1'b1, taken}
+            && !cache_line(bank, taken)[8], "lines of the head and the old tail");
+
+    timed_retire(peer, 1'b1, 1, "the head");
+    timed_retire(peer, 1'b1, 1, "the relinked old tail");
+    timed_retire(peer, 1'b1, 2, "the taken entry");
+    timed_retire(peer, 1'b0, 1, "the last header");
+  endtask
+
+  // A quick retire frees a head that holds a line, and the entry comes back
+  // as the head of another peer's list, matched at the tail so that no line
+  // is filled for it. Its retire must read the tag word and its fetch must
+  // reply with the record of the new next entry. A line kept past the free
+  // retires it in one cycle, and without the refresh its old pointer would
+  // move the head into the first peer's list.
+  task automatic scenario_line_free(int bank);
+    int        owner;
+    int        filler;
+    int        peer;
+    bit [23:0] owner_tags[2];
+    bit [23:0] filler_tag;
+    bit [23:0] tags[2];
+    bit [7:0]  freed;
+
+    begin_scenario($sformatf("next-cache line of a freed entry in bank %0d", bank));
+    apply_reset(3, 1'b0);
+    owner = peer_of(bank, 1);
+    filler = peer_of(bank, 5);
+    peer = peer_of(bank, 7);
+    foreach (owner_tags[i]) begin
+      owner_tags[i] = random_tag();
+      tags[i] = random_tag();
+    end
+    filler_tag = random_tag();
+    plan_header(owner, owner_tags[0], 9'($urandom));
+    plan_header(owner, owner_tags[1], 9'($urandom));
+    settle(20);
+    plan_grant(owner, owner_tags[0], random_record());
+    settle(20);
+    freed = header_head(owner);
+    reached(cache_line(bank, freed) == {1'b1, header_tail(owner)}, "line of the head filled");
+    timed_retire(owner, 1'b0, 1, "the cached head");
+
+    // the filler takes both spares, so the freed entry is the next one out
+    plan_header(filler, filler_tag, 9'($urandom));
+    settle(20);
+    plan_header(peer, tags[0], 9'($urandom));
+    settle(20);
+    reached(header_head(peer) == freed, "freed entry heads another peer's list");
+    plan_grant(peer, tags[0], random_record());
+    settle(20);
+    plan_header(peer, tags[1], 9'($urandom));
+    settle(20);
+    plan_grant(peer, tags[1], random_record());
+    settle(20);
+
+    timed_retire(peer, 1'b1, 2, "the reused entry");
+    timed_retire(peer, 1'b0, 1, "the last header");
+    plan_grant(owner, owner_tags[1], random_record());
+    plan_grant(filler, filler_tag, random_record());
+    settle(20);
+    plan_op(owner, 1'b1, 1'b0);
+    plan_op(filler, 1'b1, 1'b0);
+    settle(40);
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -3403,6 +3549,12 @@ module rdv_match_tb;
           scenario_take_chain(bank);
           scenario_second_entry(bank);
           scenario_next_cache(bank);
+        end
+      end
+      "next_cache_stale": begin
+        for (int bank = 0; bank < 2; bank++) begin
+          scenario_line_link(bank);
+          scenario_line_free(bank);
         end
       end
       "bank_steal": begin
