@@ -16,9 +16,9 @@ The outline is the one fixed at the RTL freeze of release 2.0. Its width is
 larger than the outline of release 1.4 (607.14 x 121.23 um), because the
 match partitions grew for the capacity goal.
 
-The block handed over is release 2.3, built from the RTL of its freeze at
-every level. Figures marked *current* are from release run 2.3, the layouts
-built from a clean checkout of commit f5c34ea, and from ``make handoff`` run
+The block handed over is release 2.4, built from the RTL of its freeze at
+every level. Figures marked *current* are from release run 2.4, the layouts
+built from a clean checkout of commit 4ebe1cb, and from ``make handoff`` run
 on them, unless a table names an earlier run.
 
 
@@ -40,23 +40,23 @@ that is missing or empty fails the target before anything is copied.
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make layout-huesca_rdv``
-     - release run 2.3
+     - release run 2.4
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 2.3
+     - release run 2.4
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 2.3
+     - release run 2.4
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 2.3
+     - release run 2.4
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 2.3
+     - release run 2.4
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -64,7 +64,7 @@ that is missing or empty fails the target before anything is copied.
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's netlist and parasitics at SS
-     - release run 2.3
+     - release run 2.4
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -116,11 +116,11 @@ in no scan chain, and every spare output is open.
      - 36
      - 468
    * - ``rdv_release``
-     - 50
-     - 650
+     - 57
+     - 741
    * - ``huesca_rdv``
-     - 38
-     - 494
+     - 44
+     - 572
 
 The netlists hold them, and the views leave them out because they have no
 timed path. A later fix in the top can take the free spares near its
@@ -261,13 +261,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 324 to 393
-     - 245 to 300
-     - 198 to 250
+     - 312 to 442
+     - 235 to 327
+     - 193 to 263
    * - ``ring_clk``
-     - 160 to 187
-     - 125 to 141
-     - 105 to 115
+     - 174 to 197
+     - 135 to 154
+     - 111 to 129
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -307,12 +307,12 @@ what was shifted in.
    * - 4
      - ``u_release``, its chain 0
      - ``clk``
-     - 6,998
+     - 8,752
      - no
    * - 5
      - ``u_release``, its chain 1
      - ``clk``
-     - 6,998
+     - 8,752
      - no
    * - 6
      - top registers on ``clk``
@@ -382,9 +382,9 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the layouts of release run 2.3 the target passes, with fifteen groups
-more than 10 ps harsher with the views, all setup checks (the most 17.8 ps,
-into ``u_match1`` at SS). The tables below are from release run 2.0. On
+On the layouts of release run 2.4 the target passes, with eleven groups
+more than 10 ps harsher with the views, all setup checks (the most 18.1 ps,
+into ``u_match1`` in mode ``shift`` at SS). The tables below are from release run 2.0. On
 its layouts the target passed too. No slack in its table is negative,
 and no view is more than 10 ps kinder than flat timing. Two groups read more
 than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
@@ -443,8 +443,8 @@ The differences have three causes:
   reference register of the port budgets is picked among the top's own
   registers. The top's tree is balanced against each partition's mean
   register insertion, so that the two readings pick nearly the same arrival.
-  In release run 2.3 that is 367.0 ps with the views and 370.5 ps flat for
-  ``clk`` at SS, and 222.3 and 228.3 ps at FF, the rest coming from the two
+  In release run 2.4 that is 388.7 ps with the views and 385.7 ps flat for
+  ``clk`` at SS, and 237.9 and 238.5 ps at FF, the rest coming from the two
   extractions. In
   release 1.2, balanced against the views' latest register instead, the
   references stood 9.4 ps apart (378.0 and 368.6 ps), and input paths read
@@ -478,28 +478,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,266.7
-     - +4,480.0
-     - +9,266.7
-     - +9,480.0
+     - +4,275.8
+     - +4,482.6
+     - +9,275.8
+     - +9,482.6
    * - ``cfg``
      - hold
-     - +175.0
-     - +21.9
-     - +175.0
-     - +21.9
+     - +160.3
+     - +15.1
+     - +160.3
+     - +15.1
    * - ``code``, ``code_valid``
      - setup
-     - +3,802.3
-     - +3,873.3
-     - +8,802.3
-     - +8,873.3
+     - +3,809.8
+     - +3,880.0
+     - +8,809.8
+     - +8,880.0
    * - ``code``, ``code_valid``
      - hold
-     - +826.6
-     - +817.9
-     - +826.6
-     - +817.9
+     - +811.1
+     - +807.7
+     - +811.1
+     - +807.7
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -520,23 +520,22 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +27.4 ps (release run 2.3)
+     - +43.7 ps (release run 2.4)
      - SRAM views
    * - hold at FF, flat, both modes
-     - +6.6 ps (release run 2.3)
+     - +7.8 ps (release run 2.4)
      - SRAM views
    * - every slack in Timing with the views
      - as given
      - SRAM views, where a path ends at an SRAM
    * - power at TT, workload activity
-     - not measured in release run 2.3, whose ``workload`` run fails (148.4
-       mW in release run 2.2)
+     - 156.7 mW (release run 2.4)
      - assumed macro power
    * - static IR drop on VDD
-     - not measured in release run 2.3 (2.01% in all in release run 2.2)
+     - 1.978% in all (release run 2.4)
      - assumed macro power
    * - static IR drop on VDDS
-     - not measured in release run 2.3 (1.11% in release run 2.2)
+     - 1.105% (release run 2.4)
      - assumed sensor power
 
 

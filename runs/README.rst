@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 2.3 <2026-12-27-release-2.3.rst>`_. The placed designs are in `Placement of the three
+`release run 2.4 <2026-12-27-release-2.4.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -420,6 +420,46 @@ levels <placement.rst>`_.
      - 0
      - 679.05 x 135.81
      - OPEN at every level (workload and credit runs of the locked testbench, coverage, mutants, gate-level runs, power, IR; capacity goal; at the top throughput goals and level check); own checks PASS but the IR shares
+   * - `sustained throughput for release 2.4 <2026-12-27-throughput-2.4.rst>`_
+     - top, ``workload`` run only
+     - 6fac5a8 with scratch changes, then 2cea8c3
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - 957 at release 2.3; 976 to 984, 884 to 945 and 956 to 961 with two of the three buffers, 997 to 999 with all three over twelve seeds; taken
+   * - `release run 2.4 <2026-12-27-release-2.4.rst>`_, pass 1
+     - all three, clean checkout
+     - 6b8cb11
+     - whole runs of the partitions
+     - 0 / 0 (match +72.6, release +69.6)
+     - +0.8, -3.1 (45 endpoints)
+     -
+     - 0
+     - 679.05 x 135.81
+     - match OPEN; release FAIL on hold at FF (desc_in_data into the write queues)
+   * - `release run 2.4 <2026-12-27-release-2.4.rst>`_, pass 2
+     - release
+     - a5e107b
+     - whole run
+     - 0 / 0 (+43.7)
+     - +3.5
+     -
+     - 0
+     - 679.05 x 135.81
+     - FAIL on port skew at SS (9 registers behind one clock gate, 66.2 ps against 62.5)
+   * - `release run 2.4 <2026-12-27-release-2.4.rst>`_, pass 3
+     - release and top, then own checks
+     - 4ebe1cb
+     - whole runs, own checks, flat timing
+     - 0 / 0 (release +43.7, top +72.7; flat +43.7)
+     - +3.3, +13.4; flat +7.8 in both modes
+     - 1, 9, 5 tracks
+     - 0
+     - 679.05 x 135.81
+     - OPEN at every level (credit run of the locked testbench, coverage, mutants, its gate-level runs; capacity goal; release cell count; top level check); every own check PASS, views against flat timing PASS (11 groups more than 10 ps harsher)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.
