@@ -2322,12 +2322,12 @@ module huesca_rdv_tb;
 
   // NOTIFIED HEAD THAT CANNOT LEAVE
   // Peer P posts rendezvous R and then eager E. Eight peers without a base
-  // first fill the park table, so the eager header of a ninth stays at the
-  // decision stage and R's header waits in the skid register. R's grant
-  // then reaches the partition first and R matches as header last. The
-  // output is stopped, so R heads its list but cannot leave when it is
-  // notified. In the second round the record buffer is also full of other
-  // notified heads, so R's record must be fetched.
+  // first fill the park table. Where the eager header of a ninth then stays
+  // at the decision stage, R's header waits in the skid register, R's grant
+  // reaches the partition first and R matches as header last. The output is
+  // stopped, so R heads its list but cannot leave when it is notified. In
+  // the second round the record buffer is also full of other notified heads,
+  // so R's record must be fetched.
   task automatic order_notified_head_waits();
     bit [7:0]   holder;
     bit [7:0]   peer;
@@ -2400,10 +2400,12 @@ module huesca_rdv_tb;
       key_holder = add_post(holder, 24'hD0, 32'd64, 1);
       key_rendezvous = add_post(peer, 24'hD1, 32'd4096, 0);
       key_eager = add_post(peer, 24'hD2, 32'd64, 1);
+      // Two are taken where the ninth peer's header is held (that header and
+      // R in the skid register), and all three where it is parked.
       wait_headers_taken(mark + 2);
       wait_cycles(50);
-      if (hdr_fires != mark + 2) begin
-        fail($sformatf("%0d of 3 headers taken with the park table full, expected the held header and one in the skid register",
+      if (hdr_fires < mark + 2 || hdr_fires > mark + 3) begin
+        fail($sformatf("%0d of 3 headers taken with the park table full, expected two or three",
                        hdr_fires - mark));
       end
       grant_queue.push_back(make_grant(peer, 24'hD1, {$urandom, $urandom}));
@@ -3075,9 +3077,11 @@ module huesca_rdv_tb;
   endtask
 
   // WAITING TABLE FULL
-  // Four parked heads take every charge request, so a fifth parked head
-  // waits in the release even once it is covered. Covered posts of other
-  // peers still leave, and a peer's own later posts wait behind its head.
+  // Seven parked heads that no return covers hold charge requests, and the
+  // parked head of an eighth peer is charged as soon as a return covers it,
+  // since every park entry has its own charge request. Covered posts of
+  // other peers still leave, and a peer's own later posts wait behind its
+  // head.
   task automatic credit_waiting_table_full();
     bit [7:0]  peers[$];
     bit [7:0]  funded;
@@ -3088,7 +3092,7 @@ module huesca_rdv_tb;
 
     note("credit_waiting_table_full");
     funded = 8'd99;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 8; i++) begin
       peers.push_back(8'(40 + 2 * i));
     end
     foreach (peers[i]) begin
@@ -3098,40 +3102,45 @@ module huesca_rdv_tb;
     end
     give_base_to(funded, 32'h0001_0000);
     wait_credits_sent();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 7; i++) begin
       keys.push_back(add_post(peers[i], 24'h9, 32'd64, 1));
     end
     wait_cycles(100);
 
     mark = hdr_fires;
-    keys.push_back(add_post(peers[4], 24'h9, 32'd64, 1));
+    keys.push_back(add_post(peers[7], 24'h9, 32'd64, 1));
     key_own = add_post(peers[0], 24'hA, 32'd8, 0);
     key_funded = add_post(funded, 24'h10, 32'd64, 1);
     wait_headers_taken(mark + 3);
-    wait_released(key_funded, 300, "covered post of another peer while four peers wait for credit");
-    credit_queue.push_back('{peers[4], 32'h140});
-    wait_cycles(200);
-    expect_held(keys[4], "covered parked head while four charge requests are outstanding");
+    wait_released(key_funded, 300, "covered post of another peer while seven peers wait for credit");
+    wait_cycles(100);
+    expect_held(keys[7], "parked head before its covering return");
+    credit_queue.push_back('{peers[7], 32'h140});
+    wait_released(keys[7], 300, "covered parked head while seven other heads wait for credit");
 
     credit_queue.push_back('{peers[2], 32'h140});
     wait_released(keys[2], 300, "parked post covered by its return");
-    wait_released(keys[4], 400, "parked head charged once a charge request was free");
     expect_held(keys[0], "parked post without a covering return");
     expect_held(key_own, "rendezvous post behind its peer's parked post");
     credit_queue.push_back('{peers[0], 32'h140});
     wait_released(keys[0], 300, "parked post after its return");
     wait_released(key_own, 300, "rendezvous post behind a charged eager post");
-    credit_queue.push_back('{peers[1], 32'h140});
-    credit_queue.push_back('{peers[3], 32'h140});
-    wait_released(keys[1], 300, "parked post after its return");
-    wait_released(keys[3], 300, "parked post after its return");
+    for (int i = 1; i < 7; i++) begin
+      if (i != 2) begin
+        credit_queue.push_back('{peers[i], 32'h140});
+      end
+    end
+    for (int i = 1; i < 7; i++) begin
+      wait_released(keys[i], 300, "parked post after its return");
+    end
   endtask
 
   // PARK TABLE FULL
-  // Parked posts of eight peers take every entry of the park table. An
-  // eager header that must park for a ninth peer then stays at the decision
-  // stage and holds hq_hdr. Before it a header of a peer with an entry still
-  // parks, and a covered header is charged at its second decision.
+  // Parked posts of eight peers, four short of credit and four without a
+  // base, and then an eager header of a ninth peer without a base. That post
+  // waits for credit and holds only the later posts of its own peer, so a
+  // covered post and a rendezvous post of another peer behind it leave.
+  // Before it a header of a peer with parked posts still parks.
   task automatic credit_park_table_full();
     bit [7:0]  peers[$];
     bit [7:0]  funded;
@@ -3140,7 +3149,7 @@ module huesca_rdv_tb;
     bit [63:0] key_joined;
     bit [63:0] key_funded;
     bit [63:0] key_holder;
-    bit [63:0] key_skid;
+    bit [63:0] key_behind;
     bit [63:0] key_queued;
     longint    mark;
 
@@ -3177,25 +3186,20 @@ module huesca_rdv_tb;
 
     mark = hdr_fires;
     key_holder = add_post(holder, 24'h23, 32'd16, 1);
-    key_skid = add_post(funded, 24'h24, 32'd16, 1);
+    key_behind = add_post(funded, 24'h24, 32'd16, 1);
     key_queued = add_post(funded, 24'h25, 32'd8, 0);
-    wait_headers_taken(mark + 2);
-    wait_cycles(200);
-    if (hdr_fires != mark + 2) begin
-      fail($sformatf("%0d of 3 headers taken with the park table full, expected the held header and one in the skid register",
-                     hdr_fires - mark));
-    end
-    expect_held(key_skid, "covered post behind a header held by a full park table");
+    wait_headers_taken(mark + 3);
+    wait_released(key_behind, 400, "covered post of another peer behind the eager post of a ninth peer without credit");
+    wait_released(key_queued, 400, "rendezvous post of another peer behind the eager post of a ninth peer without credit");
+    expect_held(key_holder, "eager post of a ninth peer without a base");
 
-    // charged peers free their entries, and the held header then parks
+    // the eight peers are charged, and the ninth once its base and limit come
     for (int i = 0; i < 4; i++) begin
       credit_queue.push_back('{peers[i], (i == 0) ? 32'h7020 : 32'h7010});
     end
     for (int i = 4; i < 8; i++) begin
       give_base(peers[i], 32'd16);
     end
-    wait_released(key_skid, 400, "covered post once a park entry was freed");
-    wait_released(key_queued, 400, "rendezvous post taken once a park entry was freed");
     foreach (keys[i]) begin
       wait_released(keys[i], 400, "parked post after its return");
     end
