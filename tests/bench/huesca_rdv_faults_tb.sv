@@ -128,6 +128,7 @@ module huesca_rdv_faults_tb;
   credit_t    credit_queue[$];
   longint     grants_taken;
   longint     headers_taken;
+  longint     hdr_ready_last;       // last edge with hq_hdr_ready at 1
   int         chain_post;           // post whose transfer launches chain_credits
   credit_t    chain_credits[$];
 
@@ -150,7 +151,8 @@ module huesca_rdv_faults_tb;
     end
   endfunction
 
-  function automatic int add_post(bit [7:0] peer, bit [31:0] length);
+  // A rendezvous descriptor leaves with its grant's record in the low half.
+  function automatic int add_post(bit [7:0] peer, bit [31:0] length, bit eager = 1'b1);
     bit [127:0] header;
     bit [127:0] desc;
     int         n;
@@ -161,10 +163,10 @@ module huesca_rdv_faults_tb;
     header[7:0] = peer;
     header[31:8] = 24'(n);
     header[63:32] = length;
-    header[64] = 1'b1;
+    header[64] = eager;
     desc = {64'(n), $urandom, $urandom};
     post_peer[n] = peer;
-    post_low[n] = desc[63:0];
+    post_low[n] = eager ? desc[63:0] : {$urandom, $urandom};
     post_in[n] = -1;
     post_out[n] = -1;
     hdr_queue.push_back(header);
@@ -186,6 +188,10 @@ module huesca_rdv_faults_tb;
 
   function automatic void credit(bit [7:0] peer, bit [31:0] limit);
     credit_queue.push_back('{peer, limit});
+  endfunction
+
+  function automatic void send_grant(int n);
+    grant_queue.push_back({post_low[n], 32'($urandom), 24'(n), post_peer[n]});
   endfunction
 
   // CLOCKS
@@ -216,6 +222,9 @@ module huesca_rdv_faults_tb;
     end
 
     // transfers at this edge
+    if (hq_hdr_ready === 1'b1) begin
+      hdr_ready_last = cycle;
+    end
     if (hq_hdr_valid === 1'b1 && hq_hdr_ready === 1'b1) begin
       headers_taken++;
       if (hq_hdr_data[31:8] != 24'hFF_FFFF) begin
@@ -246,7 +255,7 @@ module huesca_rdv_faults_tb;
       end else begin
         post_out[n] = cycle;
         if (wr_desc_data[63:0] !== post_low[n]) begin
-          fail($sformatf("eager post %0d of peer %0d left with %016h, taken as %016h", n, post_peer[n],
+          fail($sformatf("post %0d of peer %0d left with %016h, expected %016h", n, post_peer[n],
                          wr_desc_data[63:0], post_low[n]));
         end
       end
@@ -612,6 +621,95 @@ module huesca_rdv_faults_tb;
     end
   endtask
 
+  // PARK FULL RUN
+  // While A to H fill the park table, X's uncovered eager header must not
+  // hold Y's rendezvous header, whose release frees X's credit and then A to H's.
+  task automatic test_park_full();
+    bit [7:0] waiting[8];
+    bit [7:0] ninth;
+    bit [7:0] rendezvous;
+    int       parked[8];
+    int       post;
+    int       reply;
+    longint   start;
+
+    set_run();
+    waiting = '{8'h6C, 8'h37, 8'h46, 8'h21, 8'h93, 8'hC8, 8'hF2, 8'hD4};
+    ninth = 8'hB1;
+    rendezvous = 8'h5E;
+    foreach (waiting[i]) begin
+      credit(waiting[i], 32'd0);
+      credit(waiting[i], 32'd50);
+    end
+    credit(ninth, 32'd0);
+    credit(ninth, 32'd50);
+    wait_credits_sent();
+    foreach (waiting[i]) begin
+      parked[i] = add_post(waiting[i], 32'd100);
+    end
+    wait_headers_taken("parked posts of A to H");
+    wait_cycles(300);
+    foreach (parked[i]) begin
+      expect_held(parked[i], "100-byte post on 50 bytes of credit");
+    end
+
+    // X, then Y on the next cycle
+    post = add_post(ninth, 32'd100);
+    reply = add_post(rendezvous, 32'd4096, 1'b0);
+    start = cycle;
+    while (post_in[reply] < 0 && cycle - start <= DEADLOCK_WATCH) begin
+      @(negedge clk);
+    end
+    if (post_in[reply] < 0) begin
+      fail($sformatf("Y's header (peer %0d) was not taken within %0d cycles: hq_hdr held behind the ninth peer's eager header (peer %0d, not covered), which stays at the decision stage while A to H fill the park table (hq_hdr_ready 0 since cycle %0d)",
+                     rendezvous, DEADLOCK_WATCH, ninth, hdr_ready_last + 1));
+      if (post_in[post] < 0) begin
+        fail($sformatf("X's eager header (peer %0d) was not taken either", ninth));
+      end
+      return;
+    end
+
+    // Y granted and released
+    send_grant(reply);
+    start = post_in[reply];
+    while (post_out[reply] < 0 && cycle - start <= DEADLOCK_WATCH) begin
+      @(negedge clk);
+    end
+    if (post_out[reply] < 0) begin
+      fail($sformatf("Y's header (peer %0d) was taken at cycle %0d, %0d after X's, but its post did not leave within %0d cycles: hq_hdr held behind the ninth peer's eager header (peer %0d, not covered), which stays at the decision stage while A to H fill the park table (hq_hdr_ready 0 since cycle %0d)",
+                     rendezvous, post_in[reply], post_in[reply] - post_in[post], DEADLOCK_WATCH, ninth,
+                     hdr_ready_last + 1));
+      return;
+    end
+    $display("Y's descriptor left %0d cycles after its header", post_out[reply] - start);
+    expect_held(post, "X's 100-byte post on 50 bytes of credit, after Y left");
+    foreach (parked[i]) begin
+      expect_held(parked[i], "100-byte post on 50 bytes of credit, after Y left");
+    end
+
+    // X is freed by Y
+    credit(ninth, 32'd150);
+    start = cycle;
+    wait_credits_sent();
+    wait_left(post, start, COVER_BOUND, "X's post after its return of 150");
+    if (post_out[post] < 0) begin
+      return;
+    end
+    foreach (parked[i]) begin
+      expect_held(parked[i], "100-byte post on 50 bytes of credit, after X left");
+    end
+
+    // A to H are freed by X
+    foreach (waiting[i]) begin
+      credit(waiting[i], 32'd150);
+    end
+    start = cycle;
+    wait_credits_sent();
+    foreach (parked[i]) begin
+      wait_left(parked[i], start, COVER_BOUND, "parked post of A to H after its return of 150");
+    end
+  endtask
+
   // STATUS RESET RUN
   // The run, the counters and CONTROL[0] read 0 whenever STATUS[1] reads 0.
   // One read cannot show STATUS and another register in the same ring
@@ -799,6 +897,7 @@ module huesca_rdv_faults_tb;
     cycle = 0;
     posts = 0;
     headers_taken = 0;
+    hdr_ready_last = -1;
     grants_taken = 0;
     chain_post = -1;
     ring_edge = 0;
@@ -836,6 +935,7 @@ module huesca_rdv_faults_tb;
     case (test_name)
       "base_queue": test_base_queue();
       "credit_chain": test_credit_chain();
+      "park_full": test_park_full();
       "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
