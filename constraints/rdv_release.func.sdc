@@ -44,7 +44,7 @@ set_output_delay {*}$core -min 0 $slots
 set checks [get_ports {check_valid check_slot[*] check_peer[*] check_length[*]}]
 set_output_delay {*}$core -max 300 $checks ;# 300 um of band to the credit unit's input register
 set_output_delay {*}$core -min 0 $checks
-set ingress_inputs [get_ports {slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_slot[*] cover_peer[*]}]
+set ingress_inputs [get_ports {slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_refused cover_slot[*] cover_peer[*] retry_valid retry_peer[*]}]
 set_input_delay {*}$core -max 300 $ingress_inputs ;# ingress and credit registers, 300 um of band
 set_input_delay {*}$core -min 0 $ingress_inputs
 set eager_done [get_ports {eager_done_valid eager_done_part[*]}]

@@ -24,7 +24,7 @@ set core [at_mean_arrival clk]
 
 # PORTS
 # The tester drives and samples every port at 4.0 ns of the 10 ns shift clock.
-set inputs [get_ports {rst_n scan_in[*] desc_in_valid desc_in_data[*] desc_in_enable desc_out_ready slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_slot[*] cover_peer[*] n0_* n1_* op*_credit}]
+set inputs [get_ports {rst_n scan_in[*] desc_in_valid desc_in_data[*] desc_in_enable desc_out_ready slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_refused cover_slot[*] cover_peer[*] retry_valid retry_peer[*] n0_* n1_* op*_credit}]
 set outputs [get_ports {scan_out[*] desc_in_ready desc_out_valid desc_out_data[*] slot_valid slot_id[*] check_valid check_slot[*] check_peer[*] check_length[*] eager_done_valid eager_done_part[*] op*_valid op*_retire op*_fetch op*_peer[*]}]
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs

@@ -4,7 +4,7 @@
   "rtl/rdv_release.sv",
   "rtl/rdv_release_alloc.sv",
   "rtl/rdv_release_arbiter.sv",
-  "rtl/rdv_release_fetch.sv",
+  "rtl/rdv_peer_pick.sv",
   "rtl/rdv_release_lists.sv",
   "rtl/rdv_release_opq.sv",
   "rtl/rdv_release_outq.sv",

@@ -117,8 +117,11 @@ module huesca_rdv (
   logic [7:0]  post_peer;
   logic [1:0]  post_kind;
   logic        cover_valid;
+  logic        cover_refused;
   logic [8:0]  cover_slot;
   logic [7:0]  cover_peer;
+  logic        retry_valid;
+  logic [7:0]  retry_peer;
   logic        check_valid;
   logic [8:0]  check_slot;
   logic [7:0]  check_peer;
@@ -204,8 +207,11 @@ module huesca_rdv (
     .check_read_peer  (check_read_peer),
     .check_read_grant (check_read_grant),
     .cover_valid    (cover_valid),
+    .cover_refused  (cover_refused),
     .cover_slot     (cover_slot),
-    .cover_peer     (cover_peer)
+    .cover_peer     (cover_peer),
+    .retry_valid    (retry_valid),
+    .retry_peer     (retry_peer)
   );
 
   // MATCH PARTITIONS
@@ -425,8 +431,11 @@ module huesca_rdv (
   logic [7:0]  release_post_peer;
   logic [1:0]  release_post_kind;
   logic        release_cover_valid;
+  logic        release_cover_refused;
   logic [8:0]  release_cover_slot;
   logic [7:0]  release_cover_peer;
+  logic        release_retry_valid;
+  logic [7:0]  release_retry_peer;
   logic        release_check_valid;
   logic [8:0]  release_check_slot;
   logic [7:0]  release_check_peer;
@@ -465,14 +474,25 @@ module huesca_rdv (
   );
 
   rdv_band_stage #(
-    .WIDTH (17)
+    .WIDTH (18)
   ) u_band_cover (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .in_valid  (cover_valid),
-    .in_data   ({cover_slot, cover_peer}),
+    .in_data   ({cover_refused, cover_slot, cover_peer}),
     .out_valid (release_cover_valid),
-    .out_data  ({release_cover_slot, release_cover_peer})
+    .out_data  ({release_cover_refused, release_cover_slot, release_cover_peer})
+  );
+
+  rdv_band_stage #(
+    .WIDTH (8)
+  ) u_band_retry (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (retry_valid),
+    .in_data   (retry_peer),
+    .out_valid (release_retry_valid),
+    .out_data  (release_retry_peer)
   );
 
   rdv_band_stage #(
@@ -578,8 +598,11 @@ module huesca_rdv (
     .post_peer        (release_post_peer),
     .post_kind        (release_post_kind),
     .cover_valid      (release_cover_valid),
+    .cover_refused    (release_cover_refused),
     .cover_slot       (release_cover_slot),
     .cover_peer       (release_cover_peer),
+    .retry_valid      (release_retry_valid),
+    .retry_peer       (release_retry_peer),
     .check_valid      (release_check_valid),
     .check_slot       (release_check_slot),
     .check_peer       (release_check_peer),

@@ -1,4 +1,4 @@
-// Per-peer eager credit: limits, consumed counts, park and waiting tables and base queue.
+// Per-peer eager credit: limits, consumed counts, park state, charge requests and base queue.
 module rdv_credit
   import rdv_pkg::*;
 (
@@ -32,8 +32,12 @@ module rdv_credit
   input  logic        check_read_grant,
 
   output logic        cover_valid,
+  output logic        cover_refused,        // not covered, asked again after a retry
   output logic [8:0]  cover_slot,
-  output logic [7:0]  cover_peer
+  output logic [7:0]  cover_peer,
+
+  output logic        retry_valid,
+  output logic [7:0]  retry_peer
 );
 
   // CREDIT RETURN REGISTER
@@ -124,7 +128,6 @@ module rdv_credit
   logic        base_full;
   logic        charge;
   logic        park_hit;
-  logic        park_full;
   logic        park_join;
   logic        covered_sum;
 
@@ -139,6 +142,8 @@ module rdv_credit
   logic        check_charge;
   logic        check_done;
   logic        check_held;
+  logic        check_refused;
+  logic        check_event;
 
   assign limit_read = dec_peer[0] ? limit_rdata[63:32] : limit_rdata[31:0];
   assign consumed_read = dec_peer[0] ? consumed_rdata[63:32] : consumed_rdata[31:0];
@@ -168,32 +173,12 @@ module rdv_credit
   assign unused_bits = ^{headroom[30:0], partial_carry[31], check_headroom[30:0]};
 
   // A header of a peer with parked posts parks behind them, so that every
-  // peer is charged in posting order. The hold does not wait for the sum: a
-  // header that finds the park table full stays, and if it was covered it is
-  // charged at its next decision. Limits only rise and nothing else charges a
-  // peer without parked posts, so it is still covered then.
-  // A re-base in between takes the earlier decision back.
-  logic covered_now;
-  logic covered_held_q;
-  logic covered_kept;
-
+  // peer is charged in posting order.
   assign based_now = based_q[dec_peer];
-  assign covered_now = based_now & !park_hit & covered_sum;
-  assign covered_kept = covered_held_q & based_now;
-  assign hold = dec_valid & dec_eager & (base_full | (!park_hit & park_full & !covered_kept));
-  assign covered = covered_now | covered_kept;
+  assign covered = based_now & !park_hit & covered_sum;
+  assign hold = dec_valid & dec_eager & base_full;
   assign charge = dec_valid & dec_eager & !hold & covered;
   assign park_join = dec_valid & dec_eager & !hold & !covered;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      covered_held_q <= 1'b0;
-    end else if (dec_valid && dec_eager && hold && covered_now) begin
-      covered_held_q <= 1'b1;
-    end else if (dec_valid && !hold) begin
-      covered_held_q <= 1'b0;
-    end
-  end
 
   // BASE QUEUE
   logic [BASE_ENTRIES-1:0] base_valid_q;
@@ -278,7 +263,7 @@ module rdv_credit
   // RE-BASE
   // The re-base waits for an empty base queue, so that no base taken before it
   // can set the based bit after it. A return of the peer in the re-base cycle
-  // comes before it and writes the limit only. The peer's park entry is marked
+  // comes before it and writes the limit only. The peer's park state is marked
   // to pass a cycle later, so that a header parked in the re-base cycle goes
   // with the others.
   logic       rebase_wait_q;
@@ -328,78 +313,86 @@ module rdv_credit
     end
   end
 
-  // PARK TABLE
-  // One entry for each peer with parked posts, counting them. A peer leaves
-  // the table when its last parked post is charged or passed.
-  logic [PARK_ENTRIES-1:0] park_used_q;
-  logic [PARK_ENTRIES-1:0] park_pass_q;
-  logic [7:0]  park_peer_q  [PARK_ENTRIES];
-  logic [8:0]  park_count_q [PARK_ENTRIES];
-  logic [PARK_ENTRIES-1:0] park_match;
-  logic [PARK_ENTRIES-1:0] park_check_match;
-  logic [PARK_ENTRIES-1:0] park_free_first;
-  logic [PARK_ENTRIES-1:0] park_alloc;
-  logic        check_pass;
+  // PARK STATE
+  // Every peer counts its parked posts that are not yet charged or passed, as
+  // a parked bit and the count less one. The count is written a cycle after
+  // the park or the charge, from registered events, so a header decided in
+  // between also parks behind a park that is still on its way. A parked bit
+  // that stays set for a cycle more only parks a header that could have been
+  // charged, which is still in order.
+  logic         join_q;
+  logic [7:0]   join_peer_q;
+  logic         done_q;
+  logic [7:0]   done_peer_q;
+  logic [255:0] parked_q;
+  logic [255:0] pass_q;
+  logic [7:0]   park_extra_q [256];
+  logic [7:0]   join_extra;
+  logic [7:0]   done_extra;
+  logic         join_first;
+  logic         done_last;
+  logic         same_peer;
+  logic         check_pass;
 
-  always_comb begin
-    park_free_first = '0;
-    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
-      park_match[entry] = park_used_q[entry] & (park_peer_q[entry] == dec_peer);
-      park_check_match[entry] = park_used_q[entry] & (park_peer_q[entry] == check_dec_peer_q);
-      if (!park_used_q[entry]) begin
-        park_free_first = '0;
-        park_free_first[entry] = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      join_q <= park_join;
+      done_q <= check_done;
     end
   end
 
-  assign park_hit = |park_match;
-  assign park_full = &park_used_q;
-  assign park_alloc = park_free_first & {PARK_ENTRIES{park_join & !park_hit}};
-  assign check_pass = |(park_check_match & park_pass_q);
+  always_ff @(posedge clk) begin
+    join_peer_q <= dec_peer;
+    done_peer_q <= check_dec_peer_q;
+  end
+
+  assign park_hit = parked_q[dec_peer] | (join_q & (join_peer_q == dec_peer));
+  assign check_pass = pass_q[check_dec_peer_q];
+  assign same_peer = join_q & done_q & (join_peer_q == done_peer_q);
+  assign join_first = !parked_q[join_peer_q];
+  assign join_extra = park_extra_q[join_peer_q] + 8'd1;
+  assign done_last = park_extra_q[done_peer_q] == 8'd0;
+  assign done_extra = park_extra_q[done_peer_q] - 8'd1;
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+    for (int peer = 0; peer < 256; peer++) begin
       if (!rst_n) begin
-        park_used_q[entry] <= 1'b0;
-        park_pass_q[entry] <= 1'b0;
-        park_count_q[entry] <= 9'd0;
-      end else if (park_alloc[entry]) begin
-        park_used_q[entry] <= 1'b1;
-        park_pass_q[entry] <= 1'b0;
-        park_count_q[entry] <= 9'd1;
-      end else if (park_used_q[entry]) begin
-        logic [8:0] count_next;
-        count_next = park_count_q[entry]
-                   + {8'd0, park_join & park_match[entry]}
-                   - {8'd0, check_done & park_check_match[entry]};
-        park_count_q[entry] <= count_next;
-        if (count_next == 9'd0) begin
-          park_used_q[entry] <= 1'b0;
-          park_pass_q[entry] <= 1'b0;
-        end else if (rebase_sweep_q && park_peer_q[entry] == rebase_peer_q) begin
-          park_pass_q[entry] <= 1'b1;
+        parked_q[peer] <= 1'b0;
+        pass_q[peer] <= 1'b0;
+      end else if (join_q && !same_peer && join_peer_q == 8'(peer)) begin
+        parked_q[peer] <= 1'b1;
+        if (rebase_sweep_q && rebase_peer_q == 8'(peer)) begin
+          pass_q[peer] <= 1'b1;
         end
+      end else if (done_q && !same_peer && done_peer_q == 8'(peer) && done_last) begin
+        parked_q[peer] <= 1'b0;
+        pass_q[peer] <= 1'b0;
+      end else if (rebase_sweep_q && rebase_peer_q == 8'(peer) && parked_q[peer]) begin
+        pass_q[peer] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
-      if (park_alloc[entry]) begin
-        park_peer_q[entry] <= dec_peer;
+    for (int peer = 0; peer < 256; peer++) begin
+      if (join_q && !same_peer && join_peer_q == 8'(peer)) begin
+        park_extra_q[peer] <= join_first ? 8'd0 : join_extra;
+      end else if (done_q && !same_peer && done_peer_q == 8'(peer) && !done_last) begin
+        park_extra_q[peer] <= done_extra;
       end
     end
   end
 
-  // WAITING TABLE
+  // REQUEST TABLE
   // Charge requests of parked posts at the head of their lists, one for each
-  // peer at most. A request's peer keeps its park entry until the request is
-  // covered or passed, and the table has one entry for each park entry, so a
-  // request that is not covered never holds an entry that another peer's head
-  // needs. The release keeps at most WAIT_ENTRIES requests outstanding. A
-  // request is read and decided again after every event that can cover it, and
-  // after a decision held for the base queue.
+  // peer at most. The release keeps at most WAIT_ENTRIES requests outstanding.
+  // A request is read again after a decision held for the base queue, and
+  // after a credit event of its peer since its last read. Otherwise a request
+  // that is neither covered nor passed is refused and leaves the table, so
+  // that a peer without credit holds no entry that another peer's head needs.
   logic        check_in_valid_q;
   logic [8:0]  check_in_slot_q;
   logic [7:0]  check_in_peer_q;
@@ -476,7 +469,7 @@ module rdv_credit
       end else if (wait_alloc[entry]) begin
         wait_used_q[entry] <= 1'b1;
         wait_retry_q[entry] <= 1'b1;
-      end else if (check_done && check_entry_q[entry]) begin
+      end else if ((check_done || check_refused) && check_entry_q[entry]) begin
         wait_used_q[entry] <= 1'b0;
         wait_retry_q[entry] <= 1'b0;
       end else if (wait_used_q[entry] && (wait_event[entry] || (check_held && check_entry_q[entry]))) begin
@@ -548,9 +541,14 @@ module rdv_credit
   assign check_held = check_dec_valid_q & !check_pass & base_full;
   assign check_charge = check_dec_valid_q & !check_pass & !base_full & check_based & check_covered;
   assign check_done = check_dec_valid_q & (check_pass | (!base_full & check_based & check_covered));
+  assign check_event = |(check_entry_q & (wait_retry_q | wait_event));
+  assign check_refused = check_dec_valid_q & !check_done & !check_held & !check_event;
 
   // COVER MESSAGES
+  // A refusal is a cover message too, since it also returns the release's
+  // request.
   logic       cover_valid_q;
+  logic       cover_refused_q;
   logic [8:0] cover_slot_q;
   logic [7:0] cover_peer_q;
 
@@ -558,20 +556,89 @@ module rdv_credit
     if (!rst_n) begin
       cover_valid_q <= 1'b0;
     end else begin
-      cover_valid_q <= check_done;
+      cover_valid_q <= check_done | check_refused;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (check_done) begin
+    if (check_done || check_refused) begin
+      cover_refused_q <= check_refused;
       cover_slot_q <= check_dec_slot_q;
       cover_peer_q <= check_dec_peer_q;
     end
   end
 
   assign cover_valid = cover_valid_q;
+  assign cover_refused = cover_refused_q;
   assign cover_slot = cover_slot_q;
   assign cover_peer = cover_peer_q;
+
+  // RETRIES
+  // A refused peer is marked, and its next credit event turns the mark into
+  // a retry, which the release answers with a new charge request. The event
+  // must come after the refusal's decision, since one in the decision cycle
+  // keeps the request instead. A retry leaves at least a cycle after the
+  // refusal, so the release sees them in that order.
+  logic [255:0] refused_q;
+  logic [255:0] retry_due_q;
+  logic [255:0] credit_event;
+  logic         retry_pick_valid;
+  logic [7:0]   retry_pick_peer;
+  logic         retry_valid_q;
+  logic [7:0]   retry_peer_q;
+
+  always_comb begin
+    for (int peer = 0; peer < 256; peer++) begin
+      credit_event[peer] = (ret_valid_q & (ret_peer_q == 8'(peer)))
+                         | (base_pop & (base_pop_peer == 8'(peer)))
+                         | (rebase_sweep_q & (rebase_peer_q == 8'(peer)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int peer = 0; peer < 256; peer++) begin
+      if (!rst_n) begin
+        refused_q[peer] <= 1'b0;
+        retry_due_q[peer] <= 1'b0;
+      end else begin
+        if (check_refused && check_dec_peer_q == 8'(peer)) begin
+          refused_q[peer] <= 1'b1;
+        end else if (refused_q[peer] && credit_event[peer]) begin
+          refused_q[peer] <= 1'b0;
+          retry_due_q[peer] <= 1'b1;
+        end
+        if (retry_pick_valid && retry_pick_peer == 8'(peer)) begin
+          retry_due_q[peer] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  rdv_peer_pick u_retry_pick (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (retry_due_q),
+    .group_block (16'd0),
+    .grant_valid (retry_pick_valid),
+    .grant_peer  (retry_pick_peer)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid_q <= 1'b0;
+    end else begin
+      retry_valid_q <= retry_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retry_pick_valid) begin
+      retry_peer_q <= retry_pick_peer;
+    end
+  end
+
+  assign retry_valid = retry_valid_q;
+  assign retry_peer = retry_peer_q;
 
   // ASSERTIONS
   // A random start state breaks the invariants before the synchronized reset
@@ -580,16 +647,11 @@ module rdv_credit
   logic [WAIT_ENTRIES-1:0] wait_parked;
   logic wait_shared;
 
-  // waiting peers and park entries
+  // requests and park state
   always_comb begin
     wait_shared = 1'b0;
     for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
-      wait_parked[entry] = !wait_used_q[entry];
-      for (int park = 0; park < PARK_ENTRIES; park++) begin
-        if (park_used_q[park] && park_peer_q[park] == wait_peer_q[entry]) begin
-          wait_parked[entry] = 1'b1;
-        end
-      end
+      wait_parked[entry] = !wait_used_q[entry] | parked_q[wait_peer_q[entry]];
       for (int other = entry + 1; other < WAIT_ENTRIES; other++) begin
         if (wait_used_q[entry] && wait_used_q[other] && wait_peer_q[entry] == wait_peer_q[other]) begin
           wait_shared = 1'b1;
@@ -608,23 +670,25 @@ module rdv_credit
     !(base_push & base_valid_q[base_wr_ptr_q] & !(base_pop & (base_rd_ptr_q == base_wr_ptr_q))));
   wait_table_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(check_in_valid_q & (&wait_used_q)));
-  park_table_overflow: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
-    !(park_join & !park_hit & park_full));
   charge_needs_base: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(charge & !based_now));
   one_charge: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(charge & check_charge));
-  check_has_park_entry: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
-    !(check_dec_valid_q & !(|park_check_match)));
+  check_has_parked_post: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(check_dec_valid_q & !parked_q[check_dec_peer_q]));
   rebase_overrun: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(rebase_valid & (rebase_wait_q | rebase_sweep_q)));
   base_queue_drains: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     base_full |-> base_pop);
   held_request_read_again: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     check_held |=> |(wait_used_q & wait_retry_q & check_entry_q));
-  wait_needs_park_entry: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+  wait_needs_parked_post: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     &wait_parked);
   wait_one_per_peer: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !wait_shared);
+  retry_needs_parked_post: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    ((refused_q | retry_due_q) & ~parked_q) == '0);
+  refused_has_no_request: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(check_in_valid_q & refused_q[check_in_peer_q]));
 
 endmodule

@@ -5,8 +5,7 @@ package rdv_pkg;
   localparam int PARTITIONS     = 4;
   localparam int POST_CAP       = 256;
   localparam int CAP_MARGIN     = 3;
-  localparam int PARK_ENTRIES   = 8;
-  localparam int WAIT_ENTRIES   = PARK_ENTRIES;   // one charge request for each parked peer
+  localparam int WAIT_ENTRIES   = 8;              // charge requests open at once
   localparam int BASE_ENTRIES   = 4;
 
   // CREDITS

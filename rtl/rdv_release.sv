@@ -23,8 +23,11 @@ module rdv_release (
   input  logic [1:0]    post_kind,
 
   input  logic          cover_valid,
+  input  logic          cover_refused,
   input  logic [8:0]    cover_slot,
   input  logic [7:0]    cover_peer,
+  input  logic          retry_valid,
+  input  logic [7:0]    retry_peer,
 
   output logic          check_valid,
   output logic [8:0]    check_slot,
@@ -72,7 +75,7 @@ module rdv_release (
   localparam logic [1:0] KIND_EAGER = 2'd0;
   localparam int OUTPUT_ENTRIES = 3;
   localparam int OP_QUEUE_DEPTH = 8;
-  localparam int CHECK_CREDITS = 8;     // one for each entry of the credit unit's park table
+  localparam int CHECK_CREDITS = 8;     // one for each entry of the credit unit's request table
 
   function automatic logic [1:0] partition_of(input logic [7:0] peer);
     return peer[1:0] ^ peer[3:2] ^ peer[5:4] ^ peer[7:6];
@@ -85,8 +88,11 @@ module rdv_release (
   logic [7:0]   post_peer_q;
   logic [1:0]   post_kind_q;
   logic         cover_valid_q;
+  logic         cover_refused_q;
   logic [8:0]   cover_slot_q;
   logic [7:0]   cover_peer_q;
+  logic         retry_valid_q;
+  logic [7:0]   retry_peer_q;
   logic         bus0_valid_q;
   logic         bus0_fetch_q;
   logic [7:0]   bus0_peer_q;
@@ -108,12 +114,14 @@ module rdv_release (
     if (!rst_n) begin
       post_valid_q <= 1'b0;
       cover_valid_q <= 1'b0;
+      retry_valid_q <= 1'b0;
       bus0_valid_q <= 1'b0;
       bus1_valid_q <= 1'b0;
       slot_credit_q <= 1'b0;
     end else begin
       post_valid_q <= post_valid;
       cover_valid_q <= cover_valid;
+      retry_valid_q <= retry_valid;
       bus0_valid_q <= n0_valid;
       bus1_valid_q <= n1_valid;
       slot_credit_q <= slot_credit;
@@ -123,8 +131,10 @@ module rdv_release (
   always_ff @(posedge clk) begin
     post_peer_q <= post_peer;
     post_kind_q <= post_kind;
+    cover_refused_q <= cover_refused;
     cover_slot_q <= cover_slot;
     cover_peer_q <= cover_peer;
+    retry_peer_q <= retry_peer;
     bus0_fetch_q <= n0_fetch;
     bus0_peer_q <= n0_peer;
     bus0_slot_q <= n0_slot;
@@ -263,9 +273,11 @@ module rdv_release (
     .reply1_valid      (reply1_valid),
     .bus1_peer         (bus1_peer_q),
     .bus1_slot         (bus1_slot_q),
-    .cover_valid       (cover_valid_q),
+    .cover_valid       (cover_valid_q & ~cover_refused_q),
     .cover_slot        (cover_slot_q),
     .cover_peer        (cover_peer_q),
+    .retry_valid       (retry_valid_q),
+    .retry_peer        (retry_peer_q),
     .check_ok0         (check_ok0),
     .check_ok1         (check_ok1),
     .note0_check       (note0_check),
@@ -365,12 +377,10 @@ module rdv_release (
 
   // CHARGE REQUEST CREDITS
   // A parked head's notification or fetch becomes a charge request only with
-  // a free request, which its cover returns, so the credit unit's waiting
-  // table never overflows. The fetch, granted a cycle earlier, goes first.
-  // A parked head's peer holds a park entry in the credit unit until its
-  // cover, and there is a request for each entry. A head that is not covered
-  // thus keeps no other peer's head waiting, which waits at most for a cover
-  // already on its way.
+  // a free request, which its cover or refusal returns, so the credit unit's
+  // request table never overflows. The fetch, granted a cycle earlier, goes
+  // first. The credit unit decides every request at once, so a head that is
+  // not covered keeps no request, and asks again only after a retry.
   logic [3:0] check_credits_q;
   logic [3:0] check_credits_next;
   logic [3:0] check_left0;
@@ -404,7 +414,7 @@ module rdv_release (
   // The group of the held pick sits out, since the held peer still shows its wanted bit.
   assign fetch_block = fetch_held_q ? (16'd1 << fetch_grant_peer[7:4]) : 16'd0;
 
-  rdv_release_fetch u_fetch (
+  rdv_peer_pick u_fetch (
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (fetch_request),

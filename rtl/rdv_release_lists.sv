@@ -22,6 +22,8 @@ module rdv_release_lists (
   input  logic               cover_valid,
   input  logic [8:0]         cover_slot,
   input  logic [7:0]         cover_peer,
+  input  logic               retry_valid,       // a refused parked head asks again
+  input  logic [7:0]         retry_peer,
 
   input  logic               check_ok0,         // a charge request is free for a bus 0 notification
   input  logic               check_ok1,
@@ -361,6 +363,9 @@ module rdv_release_lists (
     if (cover_head & ~express_cover) begin
       eligible_next[cover_peer] = 1'b1;
     end
+    if (retry_valid) begin
+      wanted_next[retry_peer] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -432,6 +437,8 @@ module rdv_release_lists (
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) note0_valid |-> !armed_q[bus0_slot]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) note1_valid |-> !armed_q[bus1_slot]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) cover_valid |-> (at_head_q[cover_slot] && head_parked_q[cover_peer]));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) retry_valid |-> (listed_q[retry_peer] && head_parked_q[retry_peer] && !wanted_q[retry_peer]));
+  assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) retry_valid |-> !(fetch_grant_valid && fetch_grant_peer == retry_peer));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> (at_head_q[release_slot] && head_q[release_peer] == release_slot));
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> listed_q[release_peer]);
   assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed) release_valid |-> (release_last == (tail_q[release_peer] == release_slot)));

@@ -27,7 +27,7 @@ BENCH_MATCH_RUNS := test=directed test=mixed,seed=1 test=contention,seed=2 test=
   test=tag_order,seed=9 test=bank_lists,seed=10 test=bank_steal,seed=11 test=next_cache_stale,seed=12
 
 # RELEASE PARTITION
-BENCH_RELEASE_FILES := $(wildcard rtl/rdv_release*.sv) rtl/rdv_sram_256x34.sv rtl/rdv_sram_256x128.sv \
+BENCH_RELEASE_FILES := $(wildcard rtl/rdv_release*.sv) rtl/rdv_peer_pick.sv rtl/rdv_sram_256x34.sv rtl/rdv_sram_256x128.sv \
   views/models/fakeram7_256x34.sv views/models/fakeram_256x128.sv tests/bench/rdv_release_tb.sv
 BENCH_RELEASE_RUNS := test=directed test=random,seed=1 test=random,seed=2 test=random,seed=3 test=one_bank \
   test=parked,seed=9 test=kept

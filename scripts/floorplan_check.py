@@ -51,7 +51,7 @@ PIN_SIDES = {
     "rdv_release": [
         (r"desc_in_valid|desc_in_ready|desc_in_data", "N", None),
         (r"desc_out_.*", "S", None),
-        (r"slot_.*|post_.*|cover_.*|eager_done_.*", "W", "north_band"),
+        (r"slot_.*|post_.*|cover_.*|retry_.*|eager_done_.*", "W", "north_band"),
         (r"n[01]_.*|op[0-3]_.*", "W", "south_band"),
     ],
 }

@@ -40,7 +40,7 @@ modes = ["func"]
 output_ns = [0.0, 0.25]
 
 [[timing.port]]
-name = ["desc_in_enable", "slot_credit", "post_*", "cover_*", "n0_*", "n1_*", "op0_credit", "op1_credit", "op2_credit", "op3_credit"]
+name = ["desc_in_enable", "slot_credit", "post_*", "cover_*", "retry_*", "n0_*", "n1_*", "op0_credit", "op1_credit", "op2_credit", "op3_credit"]
 modes = ["func"]
 input_ns = [0.0, 0.30]
 
@@ -117,5 +117,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # steer: one bank full, appends behind tails, one-edge resets.
 [[extra_bench]]
 top = "rdv_release_tb"
-files = ["rtl/rdv_release.sv", "rtl/rdv_release_alloc.sv", "rtl/rdv_release_arbiter.sv", "rtl/rdv_release_fetch.sv", "rtl/rdv_release_lists.sv", "rtl/rdv_release_opq.sv", "rtl/rdv_release_outq.sv", "rtl/rdv_release_records.sv", "rtl/rdv_sram_256x34.sv", "rtl/rdv_sram_256x128.sv", "views/models/fakeram7_256x34.sv", "views/models/fakeram_256x128.sv", "tests/bench/rdv_release_tb.sv"]
+files = ["rtl/rdv_release.sv", "rtl/rdv_release_alloc.sv", "rtl/rdv_release_arbiter.sv", "rtl/rdv_peer_pick.sv", "rtl/rdv_release_lists.sv", "rtl/rdv_release_opq.sv", "rtl/rdv_release_outq.sv", "rtl/rdv_release_records.sv", "rtl/rdv_sram_256x34.sv", "rtl/rdv_sram_256x128.sv", "views/models/fakeram7_256x34.sv", "views/models/fakeram_256x128.sv", "tests/bench/rdv_release_tb.sv"]
 plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=one_bank", "+test=parked +seed=9", "+test=kept"]

@@ -3,7 +3,7 @@ set thread_count 4
 set rtl_files [lmap name {
   rdv_pkg rdv_sync rdv_reset_sync rdv_reset_delay rdv_band_stage rdv_band_pulse
   rdv_regfile_128x64 rdv_cfg_cdc rdv_ring_node rdv_sensor_if
-  rdv_credit rdv_ingress rdv_note_merge huesca_rdv
+  rdv_peer_pick rdv_credit rdv_ingress rdv_note_merge huesca_rdv
 } { file join $rtl_dir $name.sv }]
 
 # SYNTHESIS

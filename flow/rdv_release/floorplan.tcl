@@ -55,7 +55,7 @@ set_io_pin_constraint -region bottom:[expr {$middle_x - 12}]-[expr {$middle_x + 
   -pin_names [port_names {desc_out_valid desc_out_ready desc_out_data[*]}]
 
 set_io_pin_constraint -region left:[expr {$die_top - $band_height}]-[expr {$die_top - 0.5}] \
-  -pin_names [port_names {slot_valid slot_id[*] slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_slot[*] cover_peer[*] check_valid check_slot[*] check_peer[*] check_length[*] eager_done_valid eager_done_part[*]}]
+  -pin_names [port_names {slot_valid slot_id[*] slot_credit post_valid post_peer[*] post_kind[*] cover_valid cover_refused cover_slot[*] cover_peer[*] retry_valid retry_peer[*] check_valid check_slot[*] check_peer[*] check_length[*] eager_done_valid eager_done_part[*]}]
 set_io_pin_constraint -region left:[expr {$die_bottom + 0.5}]-[expr {$die_bottom + $band_height}] \
   -pin_names [port_names {n0_* n1_* op0_* op1_* op2_* op3_*}]
 

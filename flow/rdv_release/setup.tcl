@@ -1,5 +1,5 @@
 set design rdv_release
-set rtl_files [concat $rtl_dir/rdv_pkg.sv [lsort [glob $rtl_dir/rdv_release*.sv]] $rtl_dir/rdv_sram_256x34.sv $rtl_dir/rdv_sram_256x128.sv]
+set rtl_files [concat $rtl_dir/rdv_pkg.sv [lsort [glob $rtl_dir/rdv_release*.sv]] $rtl_dir/rdv_peer_pick.sv $rtl_dir/rdv_sram_256x34.sv $rtl_dir/rdv_sram_256x128.sv]
 set macro_masters {fakeram7_256x34 fakeram_256x128}
 
 # OUTLINE

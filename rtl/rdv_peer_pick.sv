@@ -1,5 +1,5 @@
-// Round-robin pick by group of 16 among the peers that wait to fetch a record.
-module rdv_release_fetch (
+// Round-robin pick by group of 16 among 256 peer requests.
+module rdv_peer_pick (
   input  logic          clk,
   input  logic          rst_n,
   input  logic [255:0]  request,
