@@ -11,7 +11,7 @@ module rdv_release_tb;
   localparam int OUTPUT_ENTRIES = 3;    // wr_desc register and the queue behind it
   localparam int RECORD_ENTRIES = 32;
   localparam int KEEP_FREE      = 6;    // entries left free by records kept behind heads
-  localparam int CHECK_CREDITS  = 8;    // charge requests outstanding at most, one for each park entry
+  localparam int CHECK_CREDITS  = 8;    // charge requests outstanding at most, one for each request table entry
   localparam int MAX_ERRORS     = 30;
 
   // LATENCY IN EDGES, FROM THE RELEASE INPUT REGISTER TO THE WR_DESC REGISTER
@@ -29,9 +29,11 @@ module rdv_release_tb;
     bit [1:0]  kind;
     longint    posted;
     longint    noted;       // -1 until the notification is sent
-    longint    fetched;     // parked: -1 until its length is fetched
-    longint    checked;     // parked: -1 until its charge request is seen
+    longint    fetched;     // parked: last fetch of its length, -1 before
+    longint    checked;     // parked: last charge request, -1 before
     longint    covered;     // parked: -1 until the cover is sent
+    longint    refused;     // parked: last refusal, -1 before
+    longint    retried;     // parked: retry after the last refusal, -1 before
     bit [63:0] record;      // grant record, or a parked post's partition word
     longint    shown;       // first cycle at the output, -1 before
     longint    sent;        // cycle of the wr_desc transfer, -1 before
@@ -40,7 +42,13 @@ module rdv_release_tb;
   typedef struct {
     longint due;
     int     post;
+    bit     refuse;         // answered by a refusal
   } cover_t;
+
+  typedef struct {
+    longint due;
+    int     post;
+  } retry_t;
 
   typedef struct {
     bit        retire;
@@ -85,8 +93,11 @@ module rdv_release_tb;
   logic [7:0]    post_peer;
   logic [1:0]    post_kind;
   logic          cover_valid;
+  logic          cover_refused;
   logic [8:0]    cover_slot;
   logic [7:0]    cover_peer;
+  logic          retry_valid;
+  logic [7:0]    retry_peer;
   logic          check_valid;
   logic [8:0]    check_slot;
   logic [7:0]    check_peer;
@@ -125,11 +136,11 @@ module rdv_release_tb;
     .post_peer        (post_peer),
     .post_kind        (post_kind),
     .cover_valid      (cover_valid),
-    .cover_refused    (1'b0),
+    .cover_refused    (cover_refused),
     .cover_slot       (cover_slot),
     .cover_peer       (cover_peer),
-    .retry_valid      (1'b0),
-    .retry_peer       (8'd0),
+    .retry_valid      (retry_valid),
+    .retry_peer       (retry_peer),
     .check_valid      (check_valid),
     .check_slot       (check_slot),
     .check_peer       (check_peer),
@@ -198,6 +209,14 @@ module rdv_release_tb;
   int       cover_long_max = 600;
   bit       cover_hold = 1'b0;
   bit [7:0] cover_held_peers[$];          // peers whose covers wait
+  int       refuse_rate = 0;              // charge requests refused, per thousand
+  bit [7:0] refuse_peers[$];              // peers whose requests are all refused
+  int       retry_delay_min = 1;          // refusal to retry
+  int       retry_delay_max = 40;
+  int       retry_long_rate = 0;          // retries that wait long, per thousand
+  int       retry_long_max = 600;
+  bit       retry_hold = 1'b0;
+  bit [7:0] retry_held_peers[$];          // peers whose retries wait
   int       credit_delay_max = 2;
   int       note_bank = -1;               // notify only slots of this bank, -1 for all
   bit       enable = 1'b1;
@@ -220,6 +239,8 @@ module rdv_release_tb;
   int         header_list[256][$];     // rendezvous and parked posts not yet retired
   int         unnoted[4][$];
   cover_t     covers_due[$];
+  retry_t     retries_due[$];
+  int         charge_post[256];        // parked post of each peer from its charge request to its cover, -1 for none
   op_t        op_queue[4][$];
   longint     op_credit_due[4][$];
   reply_t     replies[4][$];
@@ -240,6 +261,12 @@ module rdv_release_tb;
   int         sent_rendezvous;
   int         charge_open;             // parked posts fetched or charged and not yet covered
   int         charge_open_max;
+  int         refusals;
+  int         refused_again;           // refusals of posts refused before
+  int         refused_waiting_max;     // refused posts waiting for their retries, at most
+  int         retries_sent;
+  int         retries_next;            // retries in the cycle after the refusal
+  int         retries_long;            // retries 200 cycles or more after the refusal
   int         checks_seen;
   int         checks_fetched;          // charge requests whose length came by a fetch
   int         fetches_behind_parked;   // record fetches in one message with a parked post's retire
@@ -298,6 +325,22 @@ module rdv_release_tb;
     return $urandom_range(999, 0) < permille;
   endfunction
 
+  // The credit unit's refusals and retries draw from a stream of their own,
+  // so that the runs without refusals keep the traffic they had. The
+  // simulator's seeded $random would reseed the shared stream.
+  bit [31:0] credit_state = 32'd1;
+
+  function automatic int credit_range(int high, int low);
+    credit_state ^= credit_state << 13;
+    credit_state ^= credit_state >> 17;
+    credit_state ^= credit_state << 5;
+    return low + int'(credit_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit credit_draw(int permille);
+    return credit_range(999, 0) < permille;
+  endfunction
+
   function automatic bit [1:0] partition_of(bit [7:0] peer);
     return peer[1:0] ^ peer[3:2] ^ peer[5:4] ^ peer[7:6];
   endfunction
@@ -336,11 +379,13 @@ module rdv_release_tb;
     slot_queue.delete();
     fed_log.delete();
     covers_due.delete();
+    retries_due.delete();
     reuse_watch.delete();
     forced_notes.delete();
     for (int p = 0; p < 256; p++) begin
       peer_order[p].delete();
       header_list[p].delete();
+      charge_post[p] = -1;
     end
     for (int j = 0; j < 4; j++) begin
       unnoted[j].delete();
@@ -460,7 +505,10 @@ module rdv_release_tb;
             fetches_behind_parked++;
           end
           if (posts[n].kind == KIND_PARKED) begin
-            if (posts[n].fetched >= 0 || posts[n].checked >= 0) begin
+            if (posts[n].refused >= 0 && posts[n].retried < 0) begin
+              fail($sformatf("fetch for parked post %0d of peer %0d after its refusal at cycle %0d, with no retry since",
+                             n, op.peer, posts[n].refused));
+            end else if (posts[n].fetched > posts[n].refused || posts[n].checked > posts[n].refused) begin
               fail($sformatf("second charge request of parked post %0d of peer %0d, by a fetch", n, op.peer));
             end else begin
               posts[n].fetched = cycle;
@@ -492,9 +540,9 @@ module rdv_release_tb;
   endfunction
 
   // A parked post holds a charge request from its fetch, or from its
-  // request when its notification came at the head, until its cover. The
-  // release takes the request earlier than either is seen here, so this
-  // count never exceeds its own.
+  // request when its notification came at the head, until its cover or
+  // refusal. The release takes the request earlier than either is seen
+  // here, so this count never exceeds its own.
   function automatic void open_charge();
     charge_open++;
     if (charge_open > charge_open_max) begin
@@ -505,12 +553,14 @@ module rdv_release_tb;
     end
   endfunction
 
-  // The credit model answers each request once, after a delay that is
-  // sometimes long.
+  // The credit model answers each request once, by a cover or a refusal,
+  // after a delay that is sometimes long.
   function automatic void check_charge();
     int     n;
     int     ahead;
+    int     other;
     longint delay;
+    bit     refuse;
 
     if (check_valid !== 1'b1) begin
       return;
@@ -528,9 +578,19 @@ module rdv_release_tb;
     if (posts[n].noted < 0) begin
       fail($sformatf("charge request for parked post %0d of peer %0d before its notification", n, posts[n].peer));
     end
-    if (posts[n].checked >= 0) begin
+    if (posts[n].refused >= 0 && posts[n].retried < 0) begin
+      fail($sformatf("charge request for parked post %0d of peer %0d after its refusal at cycle %0d, with no retry since",
+                     n, posts[n].peer, posts[n].refused));
+      return;
+    end
+    if (posts[n].checked > posts[n].refused) begin
       fail($sformatf("second charge request for parked post %0d of peer %0d", n, posts[n].peer));
       return;
+    end
+    other = charge_post[posts[n].peer];
+    if (other >= 0 && other != n) begin
+      fail($sformatf("charge request for parked post %0d of peer %0d while its post %0d is not yet covered", n,
+                     posts[n].peer, other));
     end
     ahead = 0;
     foreach (peer_order[posts[n].peer][i]) begin
@@ -544,14 +604,19 @@ module rdv_release_tb;
                      posts[n].peer, ahead));
     end
     posts[n].checked = cycle;
-    if (posts[n].fetched >= 0) begin
+    charge_post[posts[n].peer] = n;
+    if (posts[n].fetched > posts[n].refused) begin
       checks_fetched++;
     end else begin
       open_charge();
     end
     delay = draw(cover_long_rate) ? $urandom_range(cover_long_max, cover_delay_max)
                                   : $urandom_range(cover_delay_max, cover_delay_min);
-    covers_due.push_back('{due: cycle + delay, post: n});
+    refuse = posts[n].peer inside {refuse_peers};
+    if (refuse_rate > 0 && credit_draw(refuse_rate)) begin
+      refuse = 1'b1;
+    end
+    covers_due.push_back('{due: cycle + delay, post: n, refuse: refuse});
   endfunction
 
   function automatic void check_eager_done();
@@ -607,7 +672,10 @@ module rdv_release_tb;
       end
       KIND_PARKED: begin
         low = descs[n][63:0];
-        if (posts[n].covered < 0 || cycle - posts[n].covered < 1 + NOTE_EDGES) begin
+        if (posts[n].refused >= 0 && posts[n].covered < posts[n].refused) begin
+          fail($sformatf("parked post %0d of peer %0d released after its refusal at cycle %0d, with no cover since", n,
+                         peer, posts[n].refused));
+        end else if (posts[n].covered < 0 || cycle - posts[n].covered < 1 + NOTE_EDGES) begin
           fail($sformatf("parked post %0d of peer %0d released without its cover", n, peer));
         end
       end
@@ -694,8 +762,11 @@ module rdv_release_tb;
     post_peer = 8'($urandom);
     post_kind = 2'($urandom);
     cover_valid = 1'b0;
+    cover_refused = 1'(credit_range(1, 0));
     cover_slot = 9'($urandom);
     cover_peer = 8'($urandom);
+    retry_valid = 1'b0;
+    retry_peer = 8'(credit_range(255, 0));
     for (int b = 0; b < 2; b++) begin
       bus_valid[b] = 1'b0;
       bus_fetch[b] = 1'($urandom);
@@ -733,6 +804,8 @@ module rdv_release_tb;
     post.fetched = -1;
     post.checked = -1;
     post.covered = -1;
+    post.refused = -1;
+    post.retried = -1;
     post.record = {$urandom, $urandom};
     if (post.kind == KIND_PARKED) begin
       post.record = {post.record[63:32], 23'd0, post.slot};
@@ -780,11 +853,12 @@ module rdv_release_tb;
     end
   endfunction
 
-  // One cover a cycle, for a charge request whose delay has run out.
+  // One cover or refusal a cycle, for a charge request whose delay has run out.
   function automatic void drive_cover();
     int pick;
     int seen;
     int n;
+    bit refuse;
 
     if (cover_hold) begin
       return;
@@ -803,12 +877,76 @@ module rdv_release_tb;
       return;
     end
     n = covers_due[pick].post;
+    refuse = covers_due[pick].refuse;
     covers_due.delete(pick);
-    posts[n].covered = cycle;
     charge_open--;
     cover_valid = 1'b1;
+    cover_refused = refuse;
     cover_slot = posts[n].slot;
     cover_peer = posts[n].peer;
+    if (!refuse) begin
+      posts[n].covered = cycle;
+      charge_post[posts[n].peer] = -1;
+      return;
+    end
+
+    refusals++;
+    refused_again += int'(posts[n].refused >= 0);
+    posts[n].refused = cycle;
+    posts[n].retried = -1;
+    retries_due.push_back('{due: cycle + retry_delay(), post: n});
+    if (retries_due.size() > refused_waiting_max) begin
+      refused_waiting_max = retries_due.size();
+    end
+  endfunction
+
+  // A retry comes at least a cycle after its refusal.
+  function automatic longint retry_delay();
+    int delay;
+
+    if (retry_long_rate > 0 && credit_draw(retry_long_rate)) begin
+      delay = credit_range(retry_long_max, retry_delay_max);
+    end else begin
+      delay = credit_range(retry_delay_max, retry_delay_min);
+    end
+    return (delay < 1) ? 1 : delay;
+  endfunction
+
+  // One retry a cycle, for a refused post whose delay has run out. A post
+  // that left without a cover has failed already, and its peer may have no
+  // parked head left for a retry, so none is sent.
+  function automatic void drive_retry();
+    int pick;
+    int seen;
+    int n;
+
+    if (retry_hold) begin
+      return;
+    end
+    pick = -1;
+    seen = 0;
+    foreach (retries_due[i]) begin
+      if (retries_due[i].due <= cycle && !(posts[retries_due[i].post].peer inside {retry_held_peers})) begin
+        seen++;
+        if (credit_range(seen - 1, 0) == 0) begin
+          pick = i;
+        end
+      end
+    end
+    if (pick < 0) begin
+      return;
+    end
+    n = retries_due[pick].post;
+    retries_due.delete(pick);
+    if (posts[n].shown >= 0) begin
+      return;
+    end
+    posts[n].retried = cycle;
+    retries_sent++;
+    retries_next += int'(cycle - posts[n].refused == 1);
+    retries_long += int'(cycle - posts[n].refused >= 200);
+    retry_valid = 1'b1;
+    retry_peer = posts[n].peer;
   endfunction
 
   function automatic int pick_note(int part);
@@ -974,6 +1112,7 @@ module rdv_release_tb;
         slot_credit = 1'($urandom);
         post_valid = 1'($urandom);
         cover_valid = 1'($urandom);
+        retry_valid = 1'(credit_range(1, 0));
         bus_valid = 2'($urandom);
         op_credit = 4'($urandom);
       end
@@ -993,6 +1132,7 @@ module rdv_release_tb;
         slot_credits_sent++;
       end
       drive_cover();
+      drive_retry();
       drive_bus(0);
       drive_bus(1);
       serve_operations();
@@ -1032,7 +1172,8 @@ module rdv_release_tb;
   endtask
 
   function automatic bit drained();
-    if (sent_total != posts.size() || eager_done_due || forced_peer.size() > 0 || covers_due.size() > 0) begin
+    if (sent_total != posts.size() || eager_done_due || forced_peer.size() > 0 || covers_due.size() > 0 ||
+        retries_due.size() > 0) begin
       return 1'b0;
     end
     for (int j = 0; j < 4; j++) begin
@@ -1050,10 +1191,11 @@ module rdv_release_tb;
     shown = 0;
     for (int p = 0; p < 256 && shown < 8; p++) begin
       if (peer_order[p].size() > 0) begin
-        $display("  peer %0d: %0d posts waiting, head post %0d kind %0d slot %0d noted %0d fetched %0d checked %0d covered %0d descriptor %0b",
+        $display("  peer %0d: %0d posts waiting, head post %0d kind %0d slot %0d noted %0d fetched %0d checked %0d covered %0d refused %0d retried %0d descriptor %0b",
                  p, peer_order[p].size(), peer_order[p][0], posts[peer_order[p][0]].kind,
                  posts[peer_order[p][0]].slot, posts[peer_order[p][0]].noted, posts[peer_order[p][0]].fetched,
-                 posts[peer_order[p][0]].checked, posts[peer_order[p][0]].covered, peer_order[p][0] < descs.size());
+                 posts[peer_order[p][0]].checked, posts[peer_order[p][0]].covered, posts[peer_order[p][0]].refused,
+                 posts[peer_order[p][0]].retried, peer_order[p][0] < descs.size());
         shown++;
       end
     end
@@ -1082,6 +1224,13 @@ module rdv_release_tb;
     cover_long_rate = 0;
     cover_hold = 1'b0;
     cover_held_peers.delete();
+    refuse_rate = 0;
+    refuse_peers.delete();
+    retry_delay_min = 1;
+    retry_delay_max = 40;
+    retry_long_rate = 0;
+    retry_hold = 1'b0;
+    retry_held_peers.delete();
     enable = 1'b1;
   endfunction
 
@@ -1096,6 +1245,13 @@ module rdv_release_tb;
       if (cycle - start > limit) begin
         fail($sformatf("%s: not drained after %0d cycles, %0d of %0d posts sent, %0d descriptors taken, %0d slots queued",
                        what, limit, sent_total, posts.size(), descs.size(), slot_queue.size()));
+        foreach (posts[k]) begin
+          if (posts[k].sent < 0 && posts[k].retried >= 0 && posts[k].fetched < posts[k].retried &&
+              posts[k].checked < posts[k].retried) begin
+            fail($sformatf("%s: parked post %0d of peer %0d has had no charge request since its retry at cycle %0d",
+                           what, k, posts[k].peer, posts[k].retried));
+          end
+        end
         report_outstanding();
         return;
       end
@@ -1125,6 +1281,8 @@ module rdv_release_tb;
   localparam int FIELD_SHOWN   = 2;
   localparam int FIELD_SENT    = 3;
   localparam int FIELD_CHECKED = 4;
+  localparam int FIELD_REFUSED = 5;
+  localparam int FIELD_RETRIED = 6;
 
   function automatic longint post_field(int n, int field);
     if (n >= posts.size()) begin
@@ -1134,16 +1292,19 @@ module rdv_release_tb;
       FIELD_NOTED: return posts[n].noted;
       FIELD_COVERED: return posts[n].covered;
       FIELD_CHECKED: return posts[n].checked;
+      FIELD_REFUSED: return posts[n].refused;
+      FIELD_RETRIED: return posts[n].retried;
       FIELD_SHOWN: return posts[n].shown;
       default: return posts[n].sent;
     endcase
   endfunction
 
-  task automatic wait_post(int n, int field, string what, int limit);
+  // With after given, a field set in that cycle or earlier does not count.
+  task automatic wait_post(int n, int field, string what, int limit, longint after = -1);
     longint start;
 
     start = cycle;
-    while (post_field(n, field) < 0) begin
+    while (post_field(n, field) <= after) begin
       if (cycle - start > limit) begin
         fail($sformatf("%s: nothing after %0d cycles", what, limit));
         return;
@@ -2722,6 +2883,194 @@ module rdv_release_tb;
     drain("parked_chain");
   endtask
 
+  // REFUSED CHARGE REQUESTS
+  // One parked post on an idle unit is refused twice and then covered, each
+  // answer coming as soon as the request is seen. The first retry comes in
+  // the cycle after its refusal, the second 300 cycles after it. Each retry
+  // must bring a fetch and a new request for the same slot, peer and length,
+  // and the post must wait for the cover.
+  task automatic refused_round_trip(bit [7:0] peer);
+    int     n;
+    int     refusals_before;
+    int     fetches_before;
+    longint retry_at;
+    longint gap;
+
+    phase = "refused_round_trip";
+    flow_settings();
+    post_rate = 0;
+    cover_delay_min = 0;
+    cover_delay_max = 0;
+    refuse_peers = '{peer};
+    retry_delay_max = 1;
+    refusals_before = refusals;
+    n = posts.size();
+    forced_peer.push_back(peer);
+    forced_kind.push_back(KIND_PARKED);
+    while (posts.size() <= n) begin
+      @(posedge clk);
+    end
+    wait_post(n, FIELD_REFUSED, "refused_round_trip: first refusal", 100);
+    retry_delay_min = 300;
+    retry_delay_max = 300;
+
+    for (int round = 1; round <= 2; round++) begin
+      wait_post(n, FIELD_RETRIED, $sformatf("refused_round_trip: retry %0d", round), 400);
+      retry_at = posts[n].retried;
+      gap = retry_at - posts[n].refused;
+      fetches_before = fetches_seen;
+      if (round == 2) begin
+        refuse_peers.delete();
+      end
+      wait_post(n, FIELD_CHECKED, $sformatf("refused_round_trip: charge request after retry %0d", round), 100,
+                retry_at);
+      if (posts[n].checked > retry_at) begin
+        $display("refused round trip: retry %0d at %0d cycles after the refusal, fetch at %0d and request at %0d cycles after the retry",
+                 round, gap, posts[n].fetched - retry_at, posts[n].checked - retry_at);
+        if (posts[n].fetched <= retry_at || fetches_seen - fetches_before != 1) begin
+          fail($sformatf("refused_round_trip: %0d fetches after retry %0d, expected 1 for the request",
+                         fetches_seen - fetches_before, round));
+        end
+      end
+    end
+
+    wait_post(n, FIELD_SENT, "refused_round_trip: parked post after its cover", 100);
+    if (posts[n].sent >= 0) begin
+      $display("refused round trip: wr_desc_valid at %0d cycles after the cover", posts[n].shown - posts[n].covered);
+    end
+    if (refusals - refusals_before != 2) begin
+      fail($sformatf("refused_round_trip: %0d refusals, expected 2", refusals - refusals_before));
+    end
+    drain("refused_round_trip");
+  endtask
+
+  // Two more peers than there are charge requests have a parked head with an
+  // eager post behind it, and every request of theirs is refused while their
+  // retries wait. The refusals return the requests, so as many parked heads
+  // of other peers as there are requests all get one while their covers
+  // wait, and they leave once covered. The retries then go out together,
+  // some of the new requests are refused again, and every post leaves.
+  task automatic refused_hold();
+    bit [7:0] refused[$];
+    bit [7:0] others[$];
+    bit [7:0] peer;
+    int       others_from;
+
+    phase = "refused_hold";
+    flow_settings();
+    post_rate = 0;
+    while (refused.size() < CHECK_CREDITS + 2) begin
+      peer = peer_in(refused.size() % 4);
+      if (!(peer inside {refused})) begin
+        refused.push_back(peer);
+      end
+    end
+    while (others.size() < CHECK_CREDITS) begin
+      peer = peer_in(others.size() % 4);
+      if (!(peer inside {refused, others})) begin
+        others.push_back(peer);
+      end
+    end
+    refuse_peers = refused;
+    retry_held_peers = refused;
+    cover_held_peers = others;
+    foreach (refused[i]) begin
+      forced_peer.push_back(refused[i]);
+      forced_kind.push_back(KIND_PARKED);
+      forced_peer.push_back(refused[i]);
+      forced_kind.push_back(KIND_EAGER);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < 400 && retries_due.size() < refused.size(); i++) begin
+      @(posedge clk);
+    end
+    if (retries_due.size() != refused.size() || charge_open != 0) begin
+      fail($sformatf("refused_hold: %0d of %0d parked heads refused and %0d charge requests open, expected all and 0",
+                     retries_due.size(), refused.size(), charge_open));
+    end
+
+    // other peers' parked heads
+    others_from = posts.size();
+    foreach (others[i]) begin
+      forced_peer.push_back(others[i]);
+      forced_kind.push_back(KIND_PARKED);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < 200 && covers_due.size() < others.size(); i++) begin
+      @(posedge clk);
+    end
+    if (covers_due.size() != others.size() || charge_open != CHECK_CREDITS) begin
+      fail($sformatf("refused_hold: %0d charge requests from %0d parked heads of other peers beside %0d refused heads, expected %0d",
+                     covers_due.size(), others.size(), refused.size(), CHECK_CREDITS));
+    end
+    cover_held_peers.delete();
+    wait_cycles(100);
+    if (sent_since(others_from) != others.size()) begin
+      fail($sformatf("refused_hold: %0d of %0d parked posts of other peers sent after their covers",
+                     sent_since(others_from), others.size()));
+    end
+    if (sent_of(refused) != 0) begin
+      fail($sformatf("refused_hold: %0d posts of refused peers sent with their retries held", sent_of(refused)));
+    end
+    $display("refused_hold: %0d parked heads of other peers charged and sent beside %0d refused heads", others.size(),
+             refused.size());
+
+    // retries
+    retry_held_peers.delete();
+    refuse_peers.delete();
+    refuse_rate = 300;
+    wait_cycles(300);
+    refuse_rate = 0;
+    wait_cycles(300);
+    if (sent_of(refused) != 2 * refused.size()) begin
+      fail($sformatf("refused_hold: %0d of %0d posts of refused peers sent after their retries", sent_of(refused),
+                     2 * refused.size()));
+    end
+    drain("refused_hold");
+  endtask
+
+  // Parked posts among eager and rendezvous posts, with many requests
+  // refused, and retries that come from the next cycle on, sometimes long
+  // after their refusals or held for a while.
+  task automatic refused_random(int phases);
+    int length;
+
+    for (int i = 0; i < phases; i++) begin
+      phase = $sformatf("refused_random_%0d", i);
+      random_settings();
+      if ($urandom_range(1, 0) != 0) begin
+        use_peers_random($urandom_range(16, 2));
+      end
+      parked_share = $urandom_range(800, 200);
+      eager_share = $urandom_range(1000 - parked_share, 0);
+      refuse_rate = $urandom_range(700, 100);
+      retry_delay_min = ($urandom_range(2, 0) == 0) ? 1 : $urandom_range(20, 1);
+      retry_delay_max = retry_delay_min + $urandom_range(80, 0);
+      retry_long_rate = ($urandom_range(2, 0) == 0) ? 0 : $urandom_range(300, 20);
+      retry_long_max = $urandom_range(1500, 200);
+      length = $urandom_range(1200, 200);
+      if ($urandom_range(5, 0) == 0) begin
+        retry_hold = 1'b1;
+        wait_cycles($urandom_range(length, 1));
+        retry_hold = 1'b0;
+      end
+      if ($urandom_range(7, 0) == 0) begin
+        wait_cycles($urandom_range(length, 1));
+        apply_reset($urandom_range(4, 1));
+      end
+      wait_cycles(length);
+      if ($urandom_range(3, 0) == 0) begin
+        drain(phase, 40000);
+      end
+    end
+    phase = "refused_random_end";
+    drain(phase, 40000);
+  endtask
+
   // RANDOM TRAFFIC
   function automatic void random_settings();
     int choice;
@@ -2795,6 +3144,7 @@ module rdv_release_tb;
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+    credit_state = (32'h2545f491 ^ (32'(seed) * 32'h9e3779b9)) | 32'd1;
     clear_model();
     idle_inputs();
     desc_out_ready = 1'b0;
@@ -2847,6 +3197,17 @@ module rdv_release_tb;
             || fetches_behind_parked == 0) begin
           fail($sformatf("parked cases not reached: %0d requests at most, %0d by fetch of %0d, %0d record fetches with a parked retire",
                          charge_open_max, checks_fetched, checks_seen, fetches_behind_parked));
+        end
+      end
+      "refused": begin
+        refused_round_trip(8'h2c);
+        refused_hold();
+        refused_random(16);
+        $display("refused: %0d refusals, %0d of them of posts refused before, %0d retries, %0d in the cycle after the refusal, %0d 200 cycles or more after it, %0d refused posts waiting at most",
+                 refusals, refused_again, retries_sent, retries_next, retries_long, refused_waiting_max);
+        if (refused_again == 0 || retries_next == 0 || retries_long == 0 || refused_waiting_max < CHECK_CREDITS + 2) begin
+          fail($sformatf("refusal cases not reached: %0d refusals of posts refused before, %0d retries in the next cycle, %0d long, %0d refused posts waiting at most",
+                         refused_again, retries_next, retries_long, refused_waiting_max));
         end
       end
       default: begin
