@@ -145,6 +145,7 @@ module rdv_release (
     bus1_record_q <= n1_record;
   end
 
+  logic         cover_charged;
   logic         note0_valid;
   logic         reply0_valid;
   logic         note1_valid;
@@ -161,6 +162,7 @@ module rdv_release (
   // go to the credit unit as a charge request. Only other replies are records.
   assign reply0_parked = bus0_valid_q & bus0_fetch_q & head_parked[bus0_peer_q];
   assign reply1_parked = bus1_valid_q & bus1_fetch_q & head_parked[bus1_peer_q];
+  assign cover_charged = cover_valid_q & ~cover_refused_q;
   assign note0_valid = bus0_valid_q & ~bus0_fetch_q;
   assign reply0_valid = bus0_valid_q & bus0_fetch_q & ~reply0_parked;
   assign note1_valid = bus1_valid_q & ~bus1_fetch_q;
@@ -273,7 +275,7 @@ module rdv_release (
     .reply1_valid      (reply1_valid),
     .bus1_peer         (bus1_peer_q),
     .bus1_slot         (bus1_slot_q),
-    .cover_valid       (cover_valid_q & ~cover_refused_q),
+    .cover_valid       (cover_charged),
     .cover_slot        (cover_slot_q),
     .cover_peer        (cover_peer_q),
     .retry_valid       (retry_valid_q),
@@ -379,8 +381,9 @@ module rdv_release (
   // A parked head's notification or fetch becomes a charge request only with
   // a free request, which its cover or refusal returns, so the credit unit's
   // request table never overflows. The fetch, granted a cycle earlier, goes
-  // first. The credit unit decides every request at once, so a head that is
-  // not covered keeps no request, and asks again only after a retry.
+  // first. The credit unit answers every request within a few cycles, so a
+  // head that is not covered keeps no request, and asks again only after a
+  // retry.
   logic [3:0] check_credits_q;
   logic [3:0] check_credits_next;
   logic [3:0] check_left0;
@@ -471,7 +474,7 @@ module rdv_release (
   assign express_pick[1] = ~promote_valid_q & append_express;
   assign express_pick[2] = ~promote_valid_q & ~append_express & note0_valid;
   assign express_pick[3] = ~promote_valid_q & ~append_express & ~note0_valid & note1_valid;
-  assign express_pick[4] = ~promote_valid_q & ~append_express & ~note0_valid & ~note1_valid & cover_valid_q;
+  assign express_pick[4] = ~promote_valid_q & ~append_express & ~note0_valid & ~note1_valid & cover_charged;
   assign express_any = express_allowed & (|express_pick);
 
   always_comb begin
