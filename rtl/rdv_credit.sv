@@ -143,7 +143,7 @@ module rdv_credit
   logic        check_done;
   logic        check_held;
   logic        check_refused;
-  logic        check_event;
+  logic        check_unseen;
 
   assign limit_read = dec_peer[0] ? limit_rdata[63:32] : limit_rdata[31:0];
   assign consumed_read = dec_peer[0] ? consumed_rdata[63:32] : consumed_rdata[31:0];
@@ -389,10 +389,13 @@ module rdv_credit
   // REQUEST TABLE
   // Charge requests of parked posts at the head of their lists, one for each
   // peer at most. The release keeps at most WAIT_ENTRIES requests outstanding.
-  // A request is read again after a decision held for the base queue, and
-  // after a credit event of its peer since its last read. Otherwise a request
-  // that is neither covered nor passed is refused and leaves the table, so
-  // that a peer without credit holds no entry that another peer's head needs.
+  // A request that is neither charged nor passed is refused and leaves the
+  // table, so that a peer without credit holds no entry that another peer's
+  // head needs. Returns up to the decision cycle reach the decision through
+  // the write bypass, but a base write or a re-base sweep of the peer in the
+  // decision cycle does not, so such a request is read again instead, as is
+  // one held for the base queue. Reading again on every return let a peer
+  // with a return every cycle or two keep the lowest entry and the read port.
   logic        check_in_valid_q;
   logic [8:0]  check_in_slot_q;
   logic [7:0]  check_in_peer_q;
@@ -404,7 +407,7 @@ module rdv_credit
   logic [31:0] wait_length_q [WAIT_ENTRIES];
   logic [WAIT_ENTRIES-1:0] wait_free_first;
   logic [WAIT_ENTRIES-1:0] wait_alloc;
-  logic [WAIT_ENTRIES-1:0] wait_event;
+  logic [WAIT_ENTRIES-1:0] wait_unseen;
   logic [WAIT_ENTRIES-1:0] wait_ask;
   logic [WAIT_ENTRIES-1:0] wait_pick;
   logic [8:0]  wait_pick_slot;
@@ -430,9 +433,9 @@ module rdv_credit
   always_comb begin
     wait_free_first = '0;
     for (int entry = WAIT_ENTRIES - 1; entry >= 0; entry--) begin
-      wait_event[entry] = (ret_valid_q & (wait_peer_q[entry] == ret_peer_q))
-                        | (base_pop & (wait_peer_q[entry] == base_pop_peer))
-                        | (rebase_sweep_q & (wait_peer_q[entry] == rebase_peer_q));
+      wait_unseen[entry] = (base_pop & (wait_peer_q[entry] == base_pop_peer))
+                         | (base_direct & (wait_peer_q[entry] == ret_peer_q))
+                         | (rebase_sweep_q & (wait_peer_q[entry] == rebase_peer_q));
       if (!wait_used_q[entry]) begin
         wait_free_first = '0;
         wait_free_first[entry] = 1'b1;
@@ -472,7 +475,7 @@ module rdv_credit
       end else if ((check_done || check_refused) && check_entry_q[entry]) begin
         wait_used_q[entry] <= 1'b0;
         wait_retry_q[entry] <= 1'b0;
-      end else if (wait_used_q[entry] && (wait_event[entry] || (check_held && check_entry_q[entry]))) begin
+      end else if (wait_used_q[entry] && (wait_unseen[entry] || (check_held && check_entry_q[entry]))) begin
         wait_retry_q[entry] <= 1'b1;
       end else if (check_read_grant && wait_pick[entry]) begin
         wait_retry_q[entry] <= 1'b0;
@@ -541,8 +544,8 @@ module rdv_credit
   assign check_held = check_dec_valid_q & !check_pass & base_full;
   assign check_charge = check_dec_valid_q & !check_pass & !base_full & check_based & check_covered;
   assign check_done = check_dec_valid_q & (check_pass | (!base_full & check_based & check_covered));
-  assign check_event = |(check_entry_q & (wait_retry_q | wait_event));
-  assign check_refused = check_dec_valid_q & !check_done & !check_held & !check_event;
+  assign check_unseen = |(check_entry_q & wait_unseen);
+  assign check_refused = check_dec_valid_q & !check_done & !check_held & !check_unseen;
 
   // COVER MESSAGES
   // A refusal is a cover message too, since it also returns the release's

@@ -710,6 +710,64 @@ module huesca_rdv_faults_tb;
     end
   endtask
 
+  // CREDIT STARVE RUN
+  // A peer whose parked head is never covered gets a return every other
+  // cycle, and another peer's parked head is covered by one return. The
+  // covered head must leave in the bound, however often the first peer's
+  // returns come.
+  task automatic test_credit_starve();
+    bit [7:0] starved;
+    bit [7:0] covered;
+    int       post_starved;
+    int       post_covered;
+    longint   start;
+    longint   sent;
+
+    set_run();
+    starved = 8'h30;
+    covered = 8'h31;
+    credit(starved, 32'd0);
+    credit(starved, 32'd50);
+    credit(covered, 32'd0);
+    credit(covered, 32'd50);
+    wait_credits_sent();
+    post_starved = add_post(starved, 32'd100000);
+    post_covered = add_post(covered, 32'd100);
+    wait_headers_taken("parked posts");
+    wait_cycles(200);
+    expect_held(post_starved, "100,000-byte post on 50 bytes of credit");
+    expect_held(post_covered, "100-byte post on 50 bytes of credit");
+
+    // returns of the starved peer every other cycle
+    start = cycle;
+    sent = -1;
+    for (int k = 0; cycle - start < 1000; k++) begin
+      if (k % 2 == 0) begin
+        credit(starved, 32'd50 + 32'(k));
+      end
+      if (k == 200) begin
+        credit(covered, 32'd150);
+        sent = cycle;
+      end
+      @(negedge clk);
+    end
+    if (post_out[post_covered] < 0) begin
+      fail($sformatf("covered parked post of peer %0d did not leave within %0d cycles of its return, while peer %0d got a return every other cycle",
+                     covered, cycle - sent, starved));
+    end else if (post_out[post_covered] - sent > COVER_BOUND) begin
+      fail($sformatf("covered parked post of peer %0d left %0d cycles after its return, bound %0d",
+                     covered, post_out[post_covered] - sent, COVER_BOUND));
+    end else begin
+      $display("covered parked post left %0d cycles after its return", post_out[post_covered] - sent);
+    end
+    expect_held(post_starved, "100,000-byte post on returns that never cover it");
+
+    credit(starved, 32'd200000);
+    start = cycle;
+    wait_credits_sent();
+    wait_left(post_starved, start, COVER_BOUND, "parked post after its covering return");
+  endtask
+
   // STATUS RESET RUN
   // The run, the counters and CONTROL[0] read 0 whenever STATUS[1] reads 0.
   // One read cannot show STATUS and another register in the same ring
@@ -936,6 +994,7 @@ module huesca_rdv_faults_tb;
       "base_queue": test_base_queue();
       "credit_chain": test_credit_chain();
       "park_full": test_park_full();
+      "credit_starve": test_credit_starve();
       "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
