@@ -285,11 +285,11 @@ release partition and are handled in its second pass.
        partition's notification or a fetch, and the credit unit charges it
        once covered, so the posts of a peer are charged in
        posting order and a post that waits holds only its own peer. Later
-       eager posts of a parked peer are parked behind it (8-entry park table).
-       The waiting table now holds charge requests, at most one a peer,
-       under request credits of the release (their number is G13). ``hq_hdr``
-       stops for credit only on the full park table (8 peers with parked
-       posts), the full base queue and one cycle a charge request. A peer
+       eager posts of a parked peer are parked behind it (park state for
+       every peer, G17). The credit unit decides each charge request when it
+       reads it and refuses one that is not covered, and the peer's next
+       credit event brings a retry (G13, G17). ``hq_hdr`` stops for credit
+       only on the full base queue and one cycle a charge request. A peer
        with parked posts has its later eager posts charged one a round trip
        (about 20 cycles) until none is left. A re-base passes the parked posts taken before it.
      - ``credit`` (its isolation and dependency parts), match unit
@@ -502,9 +502,9 @@ a full bank.
        covers waits until a parked peer is charged, which can depend on
        posts taken behind it.
      - medium
-     - Fixed. The held header keeps its coverage from its decision and is
-       charged at its next decision. Found by the top bench (``order``, and
-       the dependency part of ``credit``).
+     - Fixed, and since release 2.5 gone with its cause: no header waits
+       for a park entry (G17). Found by the top bench (``order``, and the
+       dependency part of ``credit``).
      - ``order``, ``credit``
    * - G13
      - The release had 4 charge requests for the 8 entries of the park table.
@@ -513,13 +513,11 @@ a full bank.
        returned credit to the four only after the fifth peer's post had
        left, nothing moved again.
      - high
-     - Fixed. The release has a charge request for each park entry and the
-       waiting table as many entries (``WAIT_ENTRIES`` equals
-       ``PARK_ENTRIES``, 8). A parked head's peer holds its park entry until
-       the head is charged or passed, so a head that is not covered holds no
-       request that another peer's head needs. The post count and the park
-       table stay shared bounds, stated in Huesca-RDV interface (Eager posts
-       and credit) with what the host must do.
+     - Fixed. Since release 2.5 the credit unit decides a request when it
+       reads it and refuses one that is not covered, which returns the
+       release's request, and the peer's next credit event sends a retry
+       (G17). The post count stays a shared bound, stated in Huesca-RDV
+       interface (Eager posts and credit) with what the host must do.
      - top fault bench run ``credit_chain``, release unit run ``parked``
        (``parked_chain``), message model ``messages_dependent``,
        ``cex_dependent_wait``, ``cex_silent_wait``, ``cex_silent_cap``
@@ -556,6 +554,21 @@ a full bank.
        and 999, at 60,596 synthesized cells in the release partition
        (Sustained throughput for release 2.4, run record).
      - ``workload``
+   * - G17
+     - Eight peers whose eager posts are parked without credit take the 8
+       entries of the park table. An eager header of a ninth peer X that
+       must park then stays at the decision stage and holds ``hq_hdr`` for
+       every peer. When X's credit comes only after a rendezvous post of
+       another peer, taken behind X, has left, and the eight peers' credit
+       only after X's post, nothing moves again.
+     - high
+     - Fixed in release 2.5. Park state is kept for every peer (parked bit,
+       count and pass flag), and a charge request that is not covered is
+       refused and asked again after the peer's next credit event, so a
+       peer that waits for credit holds no park entry, request or entry of
+       the request table.
+     - top fault bench run ``park_full``, ``credit``
+       (``credit_park_table_full``, ``credit_waiting_table_full``)
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.
@@ -703,3 +716,76 @@ prevents (Protocol models, Counterexamples).
        parked post's kept length is dropped when the slot heads its list and
        is fetched again.
      - ``kept`` (``parked_kept_mix``, buffer empty after 84 drops)
+
+The park state for every peer and the refusal and retry of charge requests
+of release 2.5 (G17) changed the credit unit's rules and its port to the
+release partition, and went through a review of its own by a reviewer who
+had no part in the change and read the requirements, the plan and the RTL.
+It found J1 to J5 below, and checked a covering return at every offset from
+0 to 70 cycles after its header, the order of a refusal and its retry, a
+re-base of a refused peer at 12 alignments, a core reset with requests in
+flight, and a stress of the credit unit alone over 24 seeds, in which every
+refusal got one retry and no charge went past its limit or out of order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 33 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - J1
+     - A request was read again, not refused, after any credit event of its
+       peer since its read. A parked peer with a return every cycle or two
+       kept the lowest entry of the request table and the read port, and the
+       covered parked head of another peer never left.
+     - medium
+     - Fixed. Returns up to the decision cycle reach the decision through
+       the write bypass, so only a base write or a re-base sweep of the peer
+       in the decision cycle keeps a request for another read. The other
+       head now leaves 29 cycles after its return.
+     - top fault bench run ``credit_starve``
+   * - J2
+     - Park state for 256 peers adds about 3,000 flops to the top, whose
+       content then fills 58.2% of the outline of release 2.0, over the
+       54% of the requirements.
+     - high
+     - The die grows to 706.05 x 141.21 um, 5:1, which holds the content at
+       54.1% after routing. The goal ``die_area_um2`` of the limits (the
+       outline of release 2.0) is then missed and stays listed in
+       ``signoff/pending``. A narrower count that holds a header on
+       overflow was not taken, because it holds every peer again.
+     - floorplan check
+   * - J3
+     - Each retry fetches the parked head's length through its partition's
+       operation queue and notification bus. Eight parked peers of one
+       partition that get a return every cycle without cover slow 300
+       rendezvous posts of another peer of that partition from 1,211 cycles
+       (release 2.4) to 1,474 (release 2.5, with J1 fixed).
+     - medium
+     - Open. The posts still leave, and peers of other partitions are not
+       slowed. Keeping a refused head's length in the release, or retrying
+       only on a return that covers it, needs storage that was not added.
+       Listed in the README's known weaknesses.
+     - review run only
+   * - J4
+     - The documents called the retry order round robin over peers, made
+       only a header that must park wait for its partition's request
+       credit, and gave no order between a pass, a full base queue and a
+       charge.
+     - low
+     - Fixed in Huesca-RDV interface (Eager posts and credit): round robin
+       over groups of 16 and lowest first within a group, every header
+       waits for a request credit at the decision stage, and a pass comes
+       before a full base queue, which comes before a charge.
+     - document
+   * - J5
+     - The sign-off command's extra benches of the top did not run
+       ``park_full``, so its coverage and mutants did not see the test of
+       G17.
+     - low
+     - Fixed. The fault bench's runs in the sign-off configuration are
+       those of ``make directed-benches``.
+     - sign-off configuration

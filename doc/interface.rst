@@ -296,11 +296,14 @@ tables as they are.
 - The partition notifies the release once the parked post is listed. When
   the post heads its peer's list, the release takes its length from that
   notification, or fetches it from the partition when the notification came
-  earlier, and asks the credit unit to charge it. The credit unit
-  charges it as soon as the peer is based and the post is covered, and the
-  post then leaves. Until then the request waits in the credit waiting table
-  and is tried again after each credit return of that peer and when the peer
-  becomes based.
+  earlier, and sends the credit unit a charge request. The credit unit
+  decides it when it reads it. It charges the post when the peer is based
+  and the post is covered, and the post then leaves. Otherwise it refuses
+  the request and marks the peer. The peer's next credit return, the base
+  write that makes it based, or its re-base then sends the release a retry,
+  and the release fetches the length again and sends a new request. A
+  request is read again instead of refused only when its peer became based
+  or was re-based in the cycle of its decision.
 - A post that waits for credit holds only the later posts of its own peer.
   Headers of every peer are still taken at ``hq_hdr``, and the descriptors of
   other peers still leave.
@@ -309,14 +312,11 @@ tables as they are.
 - Rendezvous headers are never charged.
 
 An eager header stays at the decision stage, and ``hq_hdr_ready`` falls, only
-on resources that every peer shares:
+on resources that every peer shares and that no peer keeps while it waits for
+credit:
 
-- its peer has no park entry and all 8 entries of the park table are in use,
-  which takes parked posts of 8 different peers. The decision does not wait
-  for the coverage, so a header that would be covered stays too, and is
-  charged at its next decision (2 cycles later). One that is not covered
-  stays until an entry is free.
-- it must be parked and its partition has no request credit
+- its partition has no request credit (every header waits for one at the
+  decision stage, since an eager header may be parked)
 - the base queue is full (``hq_hdr_ready`` is already 0 while it is not
   empty, see `Transfers`_)
 - a charge request takes the regfile read port (one cycle for each try, and
@@ -326,42 +326,52 @@ A held header reads both regfiles again before it is decided again, so a
 return that arrives while it waits is seen. Each new decision takes at least
 2 cycles.
 
-.. list-table:: Credit tables
+.. list-table:: Credit state
    :header-rows: 1
 
-   * - Table
+   * - State
      - Entries
      - Entry
-     - Taken
-     - Freed
-   * - park table
-     - 8
-     - peer, count of its parked posts, pass flag
-     - when a peer with no entry parks a header
+     - Set
+     - Cleared
+   * - park state
+     - one for each of the 256 peers
+     - parked bit, count of the peer's parked posts, pass flag
+     - when a header of the peer is parked
      - when the last parked post of the peer has been charged or passed
-   * - waiting table
+   * - request table
      - 8
      - slot, peer and length of a parked post at the head of its list
-     - when the release asks for a charge
-     - when the post is charged, or passed after a re-base
+     - when the release sends a charge request
+     - when the post is charged or passed, or the request is refused
+   * - refused mark
+     - one for each of the 256 peers
+     - one bit
+     - when a request of the peer is refused
+     - at the peer's next credit event, which sends a retry
 
-The release keeps at most 8 charge requests outstanding, one for each entry
-of the park table, so the waiting table never overflows. A parked head's peer
-holds its park entry until the head is charged or passed, and a peer asks for
-one head at a time. A parked head that is not covered therefore holds no
-request that the head of another peer needs, however many peers wait for
-credit. A head that finds every request taken waits in the release at most
-until a cover already on its way arrives.
+The release keeps at most 8 charge requests outstanding, so the request
+table never overflows. A request is decided when it is read, and stays only
+while the base queue is full, or when its peer became based or was re-based
+in the cycle of the decision, which the decision cannot see. Every credit
+return up to that cycle is seen through the write bypass. A pass comes
+before a full base queue, and a full base queue before a charge.
+A parked head that is not covered therefore holds no request, however many
+peers wait for credit, and a head that finds every request taken waits only
+for answers already on their way. Retries go to the release one a cycle,
+round robin over groups of 16 peers and lowest peer first within a group.
 
 For example, a first return of 1000 sets limit and consumed to 1000. An eager
 header of 200 bytes is parked, because its peer has no limit above the base.
-Once it heads its list it waits in the waiting table. A return of 1500 then
-covers it, because 1500 - (1000 + 200) is 300, and consumed becomes 1200.
+Once it heads its list its charge request is refused. A return of 1500 then
+sends a retry, and the new request is covered, because 1500 - (1000 + 200) is
+300, and consumed becomes 1200.
 
 A peer that never sends its base, or whose credit never covers its parked
-post, holds its own later posts and one entry of each table. Between peers, a
-dependency in which one peer's credit is freed only after another peer's
-posts leave completes, because the other peer's posts are not held behind it.
+post, holds only its own later posts, its park state and its mark. Between
+peers, a dependency in which one peer's credit is freed only after another
+peer's posts leave completes, because the other peer's posts are not held
+behind it.
 
 The resources that every peer shares bound this:
 
@@ -369,13 +379,14 @@ The resources that every peer shares bound this:
   count (256) and hold slots (512). A host that keeps posting to such a peer
   fills them, and ``hq_hdr`` then stops for every peer. The host must keep
   the open posts of a peer whose credit does not come back to a few.
-- Eight peers with parked posts fill the park table, and an eager header of a
-  ninth peer then stays at the decision stage.
 
 A peer with a parked post has each later eager post charged at the head of
 its list, one a round trip between the release, its partition and the credit
-unit (about 20 cycles), until it has no parked post left. A peer whose credit
-keeps pace with its posts is never parked.
+unit (about 20 cycles), until it has no parked post left. A parked head whose
+request was refused leaves about 30 cycles after the credit return that
+covers it, since the retry fetches its length from the partition again (30
+cycles in the fault bench's ``park_full`` run). A peer whose credit keeps pace
+with its posts is never parked.
 
 
 Re-base of one peer
@@ -388,10 +399,11 @@ Software then re-bases that peer alone with a write of its number to
 
 - p's based bit is cleared, so its later eager headers are parked as for any
   peer that is not based.
-- One cycle later, p's entry of the park table, if it has one, is marked to
-  pass. Every parked post of p that heads its list while the mark stands,
-  including those already in the waiting table, leaves without a charge. The
-  mark goes with the entry when p has no parked post left.
+- One cycle later, p's park state, if p has parked posts, is marked to
+  pass. Every parked post of p whose request is decided while the mark
+  stands leaves without a charge. A request of p refused before the re-base
+  is asked again, because the re-base sends a retry. The mark goes when p
+  has no parked post left.
 - Limit and consumed count of p, its covered posts and every other peer are
   unchanged.
 
@@ -404,7 +416,7 @@ later returns are limits. Three events can meet a re-base in the core:
 - A credit return of p in the cycle in which the re-base is applied comes
   before it. It writes the limit and is not taken as a base.
 - An eager header of p decided in that cycle is charged if it is covered. If
-  it is parked, it joins p's park entry and is passed with the others.
+  it is parked, it is passed with the others.
 
 After a reset of the remote adapter alone the peer is re-based in this order:
 
@@ -785,8 +797,8 @@ Requests that meet
        last and takes over the grant's entry.
    * - A credit return and the decision of an eager header or a charge
        request of one peer in one cycle
-     - The decision uses the returned limit. A charge request that stays is
-       decided again after the return all the same.
+     - The decision uses the returned limit. A charge request that it does
+       not cover is refused, and the next return of its peer sends a retry.
    * - A first credit return and a charge need the consumed write port in
        one cycle
      - The charge is written. The base write goes into the 4-entry base queue
@@ -811,10 +823,18 @@ Requests that meet
    * - A credit return and a header of the other peer in the same regfile word
      - The write touches only its half of the word, so the other peer's
        decision is unchanged.
-   * - Charge requests of several peers wait
-     - Each is read and decided again after an event of its own peer, one
-       request a cycle, lowest entry first. Their covers go to the release
-       in the order of the decisions, and no order is promised between peers.
+   * - Charge requests of several peers arrive
+     - They are read one a cycle, lowest entry first, and each is decided
+       when it is read. Covers and refusals go to the release in the order
+       of the decisions, and no order is promised between peers.
+   * - A refusal and the retry of its peer
+     - The retry follows a credit event after the decision cycle. It leaves
+       the credit unit at least a cycle after the refusal, on a path of the
+       same length, so the release always takes the refusal first.
+   * - Credit events of several refused peers in one cycle
+     - Each peer's mark becomes a retry. Retries leave one a cycle, round
+       robin over groups of 16 peers and lowest first within a group, and no
+       order is promised between peers.
    * - A cover and the post record of one slot
      - The cover answers a charge request, which the release sends only once
        the slot heads its list, so the post record came long before.

@@ -51,10 +51,12 @@ header list already matched, with its length as the entry's data, so that no
 grant can match it. The partition notifies the release with the length once
 the entry is listed. When the post heads its peer's order list, the release
 sends a charge request with that length (fetched again if the notification
-came earlier) to the credit unit, which charges the
-post once the peer is based and covered and then sends a cover. The post
-leaves, and its retire frees the partition entry. A post that waits for
-credit thus holds only its own peer's later posts.
+came earlier) to the credit unit. The credit unit charges the post when the
+peer is based and the post covered, and sends a cover. The post leaves, and
+its retire frees the partition entry. Otherwise it refuses the request, and
+the peer's next credit event sends the release a retry, after which the
+release fetches the length and asks again. A post that waits for credit thus
+holds only its own peer's later posts.
 
 Under uniform traffic the unit takes one header and one grant a cycle and
 releases one descriptor a cycle.
@@ -222,14 +224,10 @@ given under Release partition.
      - free slots queued in the ingress
    * - ``WAIT_ENTRIES``
      - 8
-     - credit waiting table, one charge request of a parked post each, and
-       the release's charge request credits. It equals ``PARK_ENTRIES``,
-       because each request's peer holds a park entry until the request is
-       charged or passed, so a request that is not covered holds none that
-       another peer's head needs
-   * - ``PARK_ENTRIES``
-     - 8
-     - park table, one peer with parked posts each
+     - credit request table, one charge request of a parked post each, and
+       the release's charge request credits. A request is decided when it is
+       read and leaves the table covered, passed or refused, so 8 carry the
+       requests in flight
    * - base queue
      - 4
      - first credit returns waiting for the consumed write port
@@ -306,14 +304,24 @@ Top
   four partitions, and only the valids are per partition.
 - ``rdv_credit`` keeps a 32-bit limit and a 32-bit consumed count per peer in
   the two ``fakeregfile_128x64`` (two peers a word), a based bit per peer in
-  flops, the park table, the credit waiting table and the base queue. The
-  park table counts the parked posts of each peer that has any, so that a
-  later eager header of that peer is parked behind them and every peer is
-  charged in posting order. The waiting table holds the charge requests that
-  the release sends for parked posts at the head of their lists. A request is
-  read and decided again after each credit return of its peer, after its
-  peer's base write and after a re-base, and it takes the regfile read port
-  in a cycle in which ``hq_hdr_ready`` is 0. Its slot, peer and length are
+  flops, park state per peer, the credit request table, a refused mark per
+  peer and the base queue. The park state counts the parked posts of every
+  peer (a parked bit and the count less one in 8 bits), so that a later eager
+  header of that peer is parked behind them and every peer is charged in
+  posting order. The count is written a cycle after the park or the charge,
+  and a header decided in between compares with the pending park. The
+  request table holds the charge requests that the release sends for parked
+  posts at the head of their lists. A request takes the regfile read port in
+  a cycle in which ``hq_hdr_ready`` is 0 and is decided when it is read. One
+  that is neither charged nor passed is refused, unless its peer's base write
+  or re-base sweep falls in the decision cycle, which the decision cannot
+  see, and it is then read again. Every return up to that cycle reaches the
+  decision through the write bypass. A refusal is a cover message
+  with ``cover_refused`` set, which returns the release's request credit and
+  marks the peer. The peer's next credit return, base write or re-base turns
+  the mark into a retry, and retries leave one a cycle through a pick that is
+  round robin over groups of 16 marks and lowest first within a group
+  (``rdv_peer_pick``, as in the release's fetch pick). Its slot, peer and length are
   registered at that read, so no entry select stands in front of its adder.
   While the base queue is full, neither an eager header nor a charge request
   is charged and a request is read again, so the base write takes the
@@ -333,7 +341,7 @@ Top
   cut these wires, one stage each:
 
   - the merged notifications of M0 and M1 (``n0``)
-  - post records and cover messages
+  - post records, cover messages and retries
   - charge requests from the release to the credit unit
   - the slot feed and its credit
   - ``eager_done``
@@ -584,9 +592,11 @@ a record and dropped when the slot comes to the head. A parked slot that comes t
 already armed is fetched, and the fetch reply goes into that queue. Either
 needs one of ``WAIT_ENTRIES`` (8) charge request credits, and a notification
 at the head without a free credit leaves a fetch wanted. The
-queue sends one request a cycle to the credit unit, and each cover returns a
-request credit. A covered parked slot leaves with its descriptor as taken,
-and its release queues a retire like a rendezvous release.
+queue sends one request a cycle to the credit unit, and each cover or
+refusal returns a request credit. A refused parked slot stays at the head,
+neither eligible nor wanted, until a retry of its peer sets the fetch wanted
+again. A covered parked slot leaves with its descriptor as taken, and its
+release queues a retire like a rendezvous release.
 
 A released descriptor loads the ``wr_desc`` output register, or the 2-entry
 queue behind it while the register waits, and a read starts only with a place
@@ -893,7 +903,13 @@ read at a core reset, each with the failing test named in its commit
 the same outline. It takes in the release partition's larger link write
 buffer, record buffer and descriptor write queues, which the ``workload``
 run of the locked top testbench needs for its throughput goal (Sustained
-throughput for release 2.4, run record).
+throughput for release 2.4, run record). Release 2.5 freezes it a fifth
+time, with a new outline (see Die size). It takes in the credit unit's park
+state for every peer and the refusal and retry of charge requests, which
+repair the hold of every peer behind a ninth peer's eager header (design
+review G17, J1), and the release partition's inputs for them. The release
+partition takes 485 rows, the height of the new core but for 11 rows at
+each end.
 
 
 Floorplan
@@ -942,11 +958,12 @@ macro areas come from the platform LEFs.
 
 The first estimate of 520 x 104 um rested on 118,000 estimated cells and no
 longer holds. Release 1.4 had a die of 607.14 x 121.23 um for about 38,900
-um2 of routed content. The RTL of release 2.0 adds about 1,700 um2 of
-synthesized cells to each match partition, and its routed content is 49,300
-um2: four match partitions of 8,006 um2, the release's 13,945 um2 and the
-top's own cells, taps and macros, 3,330 um2 (routed layouts of the RTL at its
-freeze, before release run 2.0). 54% of the core then needs 90,450 um2. The
+um2 of routed content, and release 2.0 one of 679.05 x 135.81 um for 49,300
+um2, after its faster match bank. The credit unit of release 2.5 keeps park
+state for every peer, about 2,200 um2 of synthesized cells more in the top,
+and the routed content is 52,957 um2 (routed layouts of the RTL at its
+freeze of release 2.5). In the outline of release 2.0 it filled 58.2% of the
+core after placement. 54% of the core needs about 98,000 um2, and the
 outline is fixed at:
 
 .. list-table::
@@ -955,14 +972,16 @@ outline is fixed at:
    * - Figure
      - Value
    * - die
-     - 679.05 x 135.81 um, 92,222 um2
+     - 706.05 x 141.21 um, 99,701 um2
    * - core
-     - 676.89 x 133.65 um, 495 rows
+     - 703.89 x 139.05 um, 515 rows, 97,876 um2
    * - utilization after routing
-     - 54.5% (floorplan check on the routed top of the RTL at its freeze)
+     - 54.1% (floorplan check on the routed top of the RTL at its freeze)
 
-The die is 18,618 um2 larger than the outline of release 1.4. The limits
-take this outline as the goal ``die_area_um2`` of at most 92,225 um2.
+The limits take the outline of release 2.0 as the goal ``die_area_um2`` of
+at most 92,225 um2, which this outline misses by 7,476 um2. The miss stands
+in ``signoff/pending``, since the requirements' utilization of 54% decides
+the die.
 
 The strip also leaves room east of the sensor keep-out at 0.4 W for M2, M3
 and the release with their channels.
@@ -993,21 +1012,22 @@ partitions, between the ring column and the release.
    * - release
      - ``u_release``
    * - north band
-     - requests, post records, covers, slot feed
+     - requests, post records, covers, retries, slot feed
    * - south band
      - notifications, merge of M2 and M3, operations, scan pins at the west end
 
 A match partition is 108.00 x 98.28 um, with 356 rows of its own, and leaves
-bands of about 18 um above and below it. Each side column stacks two 42 um
+bands of about 20 um above and below it. Each side column stacks two 42 um
 SRAMs, the tag SRAM at the top and the data SRAM at the bottom, 12 um apart.
 Bank 0 takes the west column and bank 1 the east one. The platform SRAMs
 have their signal pins on M4 along one side edge, so the west column is
 mirrored and all pins face the logic in the middle, with a 2 um strip at the
 pins for hold buffers. The width puts the synthesized cells, their scan
 flops and the SRAMs at 68% of the core, and the routed content fills 79% of
-it. The release is 143.21 x 127.71 um, with 465 rows of its own. It spans
+it. The release is 143.21 x 133.11 um, with 485 rows of its own. It spans
 the top's core but for 11 rows at each end, where the top's buffers of the
-descriptor ports stand, and its routed content fills about 79% of its core.
+descriptor ports stand. With 465 rows its routed content filled 92% of its
+core in release 2.4, and the RTL of release 2.5 did not route there.
 Its descriptor SRAMs face each other across a channel in its middle, and its
 link SRAMs stand at mid height of its side edges, all facing the logic.
 
@@ -1126,7 +1146,7 @@ the sum rounds up to 0, so each partition keeps its own hold margin.
      - out
      - credit unit input register
      - 300
-   * - ``slot_credit``, ``post_*``, ``cover_*``, ``n0_*``, ``n1_*``,
+   * - ``slot_credit``, ``post_*``, ``cover_*``, ``retry_*``, ``n0_*``, ``n1_*``,
        ``op*_credit``
      - in
      - ingress, credit unit, merges, band stages, M2, M3
@@ -1389,7 +1409,9 @@ stand. Its runs are chosen by plusarg:
      - one partition filled to the cap with grants racing their headers
    * - ``credit``
      - eager traffic with base and limit returns, parked posts of peers
-       without base or credit, full park and waiting tables, re-bases and
+       without base or credit, seven peers waiting with an eighth covered,
+       a ninth peer's eager post without credit while eight peers have
+       parked posts, re-bases and
        first returns colliding with charges. Then one peer that never returns
        credit posts eager headers under the load of 24 other peers, whose
        release rate is measured, and dependencies in which one peer gets its
@@ -1454,8 +1476,10 @@ Decisions where the requirements are silent
   list, so that it holds only its own peer. Its length is kept there because
   the 22 SRAMs of the requirements have no other room for 512 lengths, and
   every post already owns a partition entry under the cap. The header port
-  stops for credit only on shared resources: a full park table (8 peers with
-  parked posts), a full base queue, and one cycle for each charge request.
+  stops for credit only on shared resources that no peer keeps while it
+  waits: a full base queue, and one cycle for each charge request. Park
+  state is kept for every peer, and a charge request that is not covered is
+  refused and asked again after its peer's next credit event.
 - An eager header longer than ``EAGER_THRESHOLD`` is still sent eager and only
   counted.
 - After a core reset the unit discards and counts grants, and discards

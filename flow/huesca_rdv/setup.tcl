@@ -91,14 +91,14 @@ proc read_corner_libraries {masters {corners ""}} {
 
 # OUTLINE
 # The die is a 5:1 strip whose core holds its content at 54%. The content
-# after routing is 49,300 um2: four matches of 8,006 um2, the release 13,945
-# um2 and the top's own cells, taps and macros 3,330 um2 (routed layouts of
-# the RTL at its freeze), so the core needs 90,450 um2. A die of 679.05 x
-# 135.81 um gives a core of 676.89 x 133.65 um, 495 rows. The release is 11
-# rows shorter at each end, which leaves rows for the buffers of the
-# descriptor ports above and below it.
-set core_rows 495
-set core_sites 12535
+# after routing is 52,960 um2 (routed layouts of the RTL at its freeze of
+# release 2.5, in which the credit unit keeps park state for every peer), so
+# the core needs about 98,000 um2. A die of 706.05 x 141.21 um gives a core of
+# 703.89 x 139.05 um (97,876 um2), 515 rows. The release is 25 rows shorter at each end,
+# which leaves rows for the buffers of the descriptor ports above and below
+# it.
+set core_rows 515
+set core_sites 13035
 set core_margin_rows 4
 set core_margin_sites 20
 

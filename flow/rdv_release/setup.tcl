@@ -3,13 +3,14 @@ set rtl_files [concat $rtl_dir/rdv_pkg.sv [lsort [glob $rtl_dir/rdv_release*.sv]
 set macro_masters {fakeram7_256x34 fakeram_256x128}
 
 # OUTLINE
-# The release spans the top's core (495 rows, 133.65 um) but for 11 rows at
+# The release spans the top's core (515 rows, 139.05 um) but for 11 rows at
 # each end, where the top's port buffers of the host and wire descriptor
-# ports stand. Its die is 127.71 um tall, 465 rows inside its own margins.
-# The outline keeps the placed share of release 1.4, whose synthesized area
-# of 11,651 um2 took a die of 18,223 um2: 11,694 um2 now takes 18,290 um2,
-# which is 143.2 um wide at this height.
-set core_rows 465
+# ports stand. Its die is 133.11 um tall, 485 rows inside its own margins,
+# and 143.2 um wide, the width that kept the placed share of release 1.4.
+# Release 2.4 routed at 92% of a core of 465 rows, and the RTL of release
+# 2.5 overflowed global routing there (2,755 tracks), so the release takes
+# the height of the top's larger core.
+set core_rows 485
 set core_sites 2612
 set core_margin_rows 4
 set core_margin_sites 20
