@@ -22,10 +22,15 @@ module huesca_rdv_faults_tb;
   // edges plus one for the transfer, and up to eight such posts queue one a
   // cycle at wr_desc, which gives 19. A parked post that is covered needs
   // the base write, the head's charge request round trip of about 20 cycles
-  // and the release, about 50 in all, so four times that is allowed.
+  // and the release, about 50 in all, so four times that is allowed. Alone
+  // in the unit, a covered eager post is held to the latency goal, which a
+  // post parked needlessly misses by the charge request round trip.
   localparam int EAGER_BOUND    = 24;
+  localparam int EAGER_IDLE     = 12;
   localparam int COVER_BOUND    = 200;
   localparam int HELD_WATCH     = 150;   // cycles an uncovered post is watched
+  localparam int REFUSAL_WAIT   = 40;    // a parked head's first request is refused
+  localparam int SETTLE_WAIT    = 30;    // a parked post's request is decided
   localparam int DEADLOCK_WATCH = 3000;
   localparam int MAX_ERRORS     = 30;
   localparam int MAX_POSTS      = 4096;
@@ -341,6 +346,21 @@ module huesca_rdv_faults_tb;
     if (post_out[n] >= 0) begin
       fail($sformatf("%s: post %0d of peer %0d left without credit", what, n, post_peer[n]));
     end
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // A covered eager post of a peer with no parked post, alone in the unit.
+  task automatic expect_eager(bit [7:0] peer, bit [31:0] length, string what);
+    int n;
+
+    n = add_post(peer, length);
+    wait_headers_taken(what);
+    wait_left(n, post_in[n], EAGER_IDLE, what);
   endtask
 
   // RING ACCESS
@@ -768,6 +788,156 @@ module huesca_rdv_faults_tb;
     wait_left(post_starved, start, COVER_BOUND, "parked post after its covering return");
   endtask
 
+  // PARK ORDER RUN
+  // Two 100-byte posts park 1 byte short of the first, and a return covers
+  // exactly both. A third post, sent lead cycles after the first has left,
+  // is decided while the second waits for its charge, so it must park
+  // behind the second and wait for the next return. Once nothing is parked,
+  // covered eager posts must leave at once. The second round of a peer
+  // starts from the park state that the first left.
+  task automatic park_order_round(bit [7:0] peer, bit [31:0] consumed, int lead);
+    int     first;
+    int     second;
+    int     third;
+    longint start;
+
+    credit(peer, consumed + 32'd99);
+    wait_credits_sent();
+    first = add_post(peer, 32'd100);
+    second = add_post(peer, 32'd100);
+    wait_headers_taken("two parked posts");
+    wait_cycles(REFUSAL_WAIT);
+    expect_held(first, "first post, 1 byte short of its credit");
+    expect_held(second, "second post, behind the first");
+
+    // return of exactly both, third after the first has left
+    credit(peer, consumed + 32'd200);
+    start = cycle + 2;
+    wait_left(first, start, COVER_BOUND, "first post after the return of both");
+    if (post_out[first] < 0) begin
+      return;
+    end
+    wait_cycles(lead);
+    third = add_post(peer, 32'd100);
+    wait_left(second, start, COVER_BOUND,
+              $sformatf("second post after the return of both, with a third posted %0d cycles after the first left", lead));
+    wait_headers_taken("third post");
+    wait_until(post_out[second] + SETTLE_WAIT);
+    wait_until(post_in[third] + SETTLE_WAIT);
+    expect_held(third, $sformatf("third post, taken %0d cycles after the first left, on a limit spent by the first two",
+                                 post_in[third] - post_out[first]));
+    if (post_out[second] < 0 || post_out[third] >= 0) begin
+      return;
+    end
+
+    credit(peer, consumed + 32'd300);
+    start = cycle + 2;
+    wait_left(third, start, COVER_BOUND, "third post after the return of its 100 bytes");
+
+    // nothing parked
+    credit(peer, consumed + 32'd500);
+    wait_credits_sent();
+    for (int i = 0; i < 2; i++) begin
+      expect_eager(peer, 32'd100, $sformatf("covered eager post %0d after the parked posts of its peer left", i));
+    end
+  endtask
+
+  task automatic test_park_order();
+    bit [7:0]  peer;
+    bit [31:0] base;
+
+    set_run();
+    for (int i = 0; i < 6 && errors == 0; i++) begin
+      peer = 8'(37 * i + 11);
+      base = 32'hFFFF_FF40 + 32'h2B00_0D01 * i;
+      credit(peer, base);
+      for (int round = 0; round < 2 && errors == 0; round++) begin
+        park_order_round(peer, base + 32'(500 * round), 2 * i + round);
+      end
+    end
+  endtask
+
+  // PARK SAME CYCLE RUN
+  // Each step parks one 100-byte post of a fresh peer 1 byte short of its
+  // credit, returns the bytes of that post, or of two posts, at edge t and
+  // takes a second 100-byte header at t + k. Over k from 0 to 40 the second
+  // header is decided on both sides of the first post's charge. Afterwards
+  // a covered eager post of each peer must leave at once.
+  task automatic test_park_same_cycle();
+    localparam int STEPS = 82;
+    bit [7:0]  peer[STEPS];
+    bit [31:0] base[STEPS];
+    int        first[STEPS];
+    int        second[STEPS];
+    bit        covered;
+    int        offset;
+    string     variant;
+    longint    start;
+
+    set_run();
+    for (int s = 0; s < STEPS; s++) begin
+      peer[s] = 8'(s + 16);
+      base[s] = 32'h0300_0000 * s + 32'(7 * s);
+      credit(peer[s], base[s]);
+      credit(peer[s], base[s] + 32'd99);
+    end
+    wait_credits_sent();
+    for (int s = 0; s < STEPS; s++) begin
+      first[s] = add_post(peer[s], 32'd100);
+    end
+    wait_headers_taken("parked posts");
+    wait_cycles(HELD_WATCH);
+    for (int s = 0; s < STEPS; s++) begin
+      expect_held(first[s], "post 1 byte short of its credit");
+    end
+
+    // offsets 0 to 40, second post covered at odd steps
+    for (int s = 0; s < STEPS && errors == 0; s++) begin
+      offset = s / 2;
+      covered = s % 2;
+      credit(peer[s], base[s] + (covered ? 32'd200 : 32'd100));
+      start = cycle + 2;
+      wait_cycles(offset);
+      second[s] = add_post(peer[s], 32'd100);
+      wait_left(first[s], start, COVER_BOUND, $sformatf("parked post after its return, second header %0d cycles later", offset));
+      wait_headers_taken("second post");
+      if (covered && post_in[second[s]] > post_out[first[s]]) begin
+        wait_left(second[s], post_in[second[s]], EAGER_IDLE,
+                  $sformatf("covered eager post taken %0d cycles after the parked post of its peer left",
+                            post_in[second[s]] - post_out[first[s]]));
+      end else if (covered) begin
+        wait_left(second[s], start, COVER_BOUND, $sformatf("covered post %0d cycles after the return, behind a parked post", offset));
+      end else begin
+        wait_until(post_in[second[s]] + SETTLE_WAIT);
+      end
+      if (post_out[second[s]] >= 0 && post_out[second[s]] < post_out[first[s]]) begin
+        fail($sformatf("post %0d of peer %0d left before post %0d, parked ahead of it", second[s], peer[s], first[s]));
+      end
+    end
+    if (errors > 0) begin
+      return;
+    end
+    wait_cycles(HELD_WATCH);
+    for (int s = 0; s < STEPS; s += 2) begin
+      expect_held(second[s], $sformatf("post taken %0d cycles after the return of the parked post ahead of it", s / 2));
+    end
+
+    // room for the uncovered posts and one more each
+    for (int s = 0; s < STEPS; s++) begin
+      credit(peer[s], base[s] + 32'd300);
+    end
+    start = cycle + 2;
+    wait_credits_sent();
+    for (int s = 0; s < STEPS; s += 2) begin
+      wait_left(second[s], start, COVER_BOUND, "post after the return of its 100 bytes");
+    end
+    for (int s = 0; s < STEPS; s++) begin
+      variant = (s % 2) ? "covered" : "not covered";
+      expect_eager(peer[s], 32'd100, $sformatf("covered eager post after the parked posts of its peer left, second header %0d cycles after the return (%s)",
+                                               s / 2, variant));
+    end
+  endtask
+
   // STATUS RESET RUN
   // The run, the counters and CONTROL[0] read 0 whenever STATUS[1] reads 0.
   // One read cannot show STATUS and another register in the same ring
@@ -995,6 +1165,8 @@ module huesca_rdv_faults_tb;
       "credit_chain": test_credit_chain();
       "park_full": test_park_full();
       "credit_starve": test_credit_starve();
+      "park_order": test_park_order();
+      "park_same_cycle": test_park_same_cycle();
       "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
