@@ -814,6 +814,11 @@ Requests that meet
    * - A parked post and a later eager header of its peer
      - The header is parked behind it, even when the peer's credit would
        cover it.
+   * - The charge of a peer's last parked post and an eager header of that
+       peer decided in the next cycle
+     - The park state is written a cycle after the charge, so the header
+       is still parked, and is charged at the head of its list about 14
+       cycles later. A header decided later is charged at admission.
    * - A later return for a peer whose base write still waits in the queue
      - The return writes the limit only. The queued base becomes the peer's
        consumed count when it is written.

@@ -319,7 +319,9 @@ module rdv_credit
   // the park or the charge, from registered events, so a header decided in
   // between also parks behind a park that is still on its way. A parked bit
   // that stays set for a cycle more only parks a header that could have been
-  // charged, which is still in order.
+  // charged, which is still in order. A park and a charge request's decision
+  // never fall in one cycle, because each needs the read of the cycle
+  // before, so the two events never meet.
   logic         join_q;
   logic [7:0]   join_peer_q;
   logic         done_q;
@@ -331,7 +333,6 @@ module rdv_credit
   logic [7:0]   done_extra;
   logic         join_first;
   logic         done_last;
-  logic         same_peer;
   logic         check_pass;
 
   always_ff @(posedge clk) begin
@@ -351,7 +352,6 @@ module rdv_credit
 
   assign park_hit = parked_q[dec_peer] | (join_q & (join_peer_q == dec_peer));
   assign check_pass = pass_q[check_dec_peer_q];
-  assign same_peer = join_q & done_q & (join_peer_q == done_peer_q);
   assign join_first = !parked_q[join_peer_q];
   assign join_extra = park_extra_q[join_peer_q] + 8'd1;
   assign done_last = park_extra_q[done_peer_q] == 8'd0;
@@ -362,12 +362,12 @@ module rdv_credit
       if (!rst_n) begin
         parked_q[peer] <= 1'b0;
         pass_q[peer] <= 1'b0;
-      end else if (join_q && !same_peer && join_peer_q == 8'(peer)) begin
+      end else if (join_q && join_peer_q == 8'(peer)) begin
         parked_q[peer] <= 1'b1;
         if (rebase_sweep_q && rebase_peer_q == 8'(peer)) begin
           pass_q[peer] <= 1'b1;
         end
-      end else if (done_q && !same_peer && done_peer_q == 8'(peer) && done_last) begin
+      end else if (done_q && done_peer_q == 8'(peer) && done_last) begin
         parked_q[peer] <= 1'b0;
         pass_q[peer] <= 1'b0;
       end else if (rebase_sweep_q && rebase_peer_q == 8'(peer) && parked_q[peer]) begin
@@ -378,9 +378,9 @@ module rdv_credit
 
   always_ff @(posedge clk) begin
     for (int peer = 0; peer < 256; peer++) begin
-      if (join_q && !same_peer && join_peer_q == 8'(peer)) begin
+      if (join_q && join_peer_q == 8'(peer)) begin
         park_extra_q[peer] <= join_first ? 8'd0 : join_extra;
-      end else if (done_q && !same_peer && done_peer_q == 8'(peer) && !done_last) begin
+      end else if (done_q && done_peer_q == 8'(peer) && !done_last) begin
         park_extra_q[peer] <= done_extra;
       end
     end
@@ -677,6 +677,8 @@ module rdv_credit
     !(charge & !based_now));
   one_charge: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(charge & check_charge));
+  one_park_event: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(park_join & check_dec_valid_q));
   check_has_parked_post: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(check_dec_valid_q & !parked_q[check_dec_peer_q]));
   rebase_overrun: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
