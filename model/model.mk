@@ -10,33 +10,44 @@ MODEL_CFLAGS = -std=c11 -O2 -mcx16
 # CONFIGURATIONS
 # Each one is a model with some constants edited. The two peers of the
 # message model share one bank unless the split edit moves them into two
-# partitions, which is where the three slots run out.
+# partitions, which is where the three slots run out. The release has one
+# request credit, fewer than the peers.
 #
-# In the silent configurations one remote never sends its base and the host
-# keeps one post open to it. Each table has an entry for the other peer,
-# except the park table of messages_silent_park. One tag keeps them within
-# the time limit with two threads. In messages the parked post
-# that holds the park entry and the held header take the whole cap, so no
-# header is admitted behind the held one.
+# In messages_silent one remote never sends its base and the host keeps one
+# post open to it. In messages_dependent one remote holds its limits back
+# until a post of the other peer has left, and the host keeps one post open
+# to it. One tag keeps them within the time limit, and two slots and no core
+# reset keep the liveness pass of messages_dependent within it.
 #
-# In messages_dependent one remote holds its limits back until a post of the
-# other peer has left, and the host keeps one post open to it. Two slots and
-# no core reset keep its liveness pass within the time limit. The model has a
-# charge request for each park entry, and REQUEST_SHORT takes one away, as
-# release 2.2 had 4 requests for 8 park entries.
+# messages_chain has a third peer, so that a header of a peer without credit
+# can stand in front of the post that another peer's credit waits for. One
+# peer is silent and one dependent, and both take eager posts only, while
+# the third takes rendezvous posts only. The three share one bank of three
+# entries and a cap of three posts. One tag, one-byte posts and no core
+# reset keep its liveness pass within the time limit.
+#
+# In messages_rebase one remote adapter resets once and its peer is
+# re-based. It runs with two slots, one tag, one-byte posts and no core
+# reset.
 
 MODEL_SPLIT_EDITS = -e '/^  part_t: /d' -e 's/part_t/peer_t/g' -e 's/^  return 0;/  return p;/'
 MODEL_RENDEZVOUS_EDITS = -e 's/^  EAGER_POSTS: true;/  EAGER_POSTS: false;/' \
   -e '/^  cover "covered header parked behind/,/;/d' \
-  -e '/^ *cover "parked head takes its length/d'
-HELD_BEHIND = -e '/^cover "header admitted behind a held header"/,/;/d'
-MODEL_TWO_PEERS_PARK = $(MODEL_SPLIT_EDITS) -e 's/^  PARK_ENTRIES: 1;/  PARK_ENTRIES: 2;/' \
-  -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/'
-MODEL_SILENT_EDITS = $(MODEL_TWO_PEERS_PARK) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEERS: 1;/'
-MODEL_DEPENDENT_EDITS = $(MODEL_TWO_PEERS_PARK) -e 's/^  DEPENDENT_PEERS: 0;/  DEPENDENT_PEERS: 1;/' \
-  -e 's/^  SLOT_COUNT: 3;/  SLOT_COUNT: 2;/' -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/' \
-  -e '/cover "grant from before the reset discarded"/d'
-REQUEST_SHORT = -e 's/^  WAIT_ENTRIES: PARK_ENTRIES; /  WAIT_ENTRIES: PARK_ENTRIES - 1; /'
+  -e '/^ *cover "parked head takes its length/d' -e '/^ *cover "request read again/d' \
+  -e '/^ *cover "charge request refused"/d' -e '/^ *cover "retry for a head/d'
+ONE_TAG = -e 's/^  TAG_COUNT: 2;/  TAG_COUNT: 1;/'
+NO_RESET = -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/' -e '/cover "grant from before the reset discarded"/d'
+MODEL_SILENT_EDITS = $(MODEL_SPLIT_EDITS) $(ONE_TAG) -e 's/^  SILENT_PEERS: 0;/  SILENT_PEERS: 1;/'
+MODEL_DEPENDENT_EDITS = $(MODEL_SPLIT_EDITS) $(ONE_TAG) $(NO_RESET) \
+  -e 's/^  DEPENDENT_PEERS: 0;/  DEPENDENT_PEERS: 1;/' -e 's/^  SLOT_COUNT: 3;/  SLOT_COUNT: 2;/'
+ONE_BYTE = -e 's/^  EAGER_LENGTH: 2; /  EAGER_LENGTH: 1; /'
+MODEL_CHAIN_EDITS = $(ONE_TAG) $(NO_RESET) $(ONE_BYTE) -e 's/^  PEER_COUNT: 2;/  PEER_COUNT: 3;/' \
+  -e 's/^  BANK_ENTRIES: 2;/  BANK_ENTRIES: 3;/' -e 's/^  POST_CAP: 2;/  POST_CAP: 3;/' \
+  -e 's/^  SILENT_PEERS: 0;/  SILENT_PEERS: 1;/' -e 's/^  DEPENDENT_PEERS: 0;/  DEPENDENT_PEERS: 1;/' \
+  -e 's/^  SPLIT_KINDS: false;/  SPLIT_KINDS: true;/' \
+  -e '/^  cover "covered header parked behind/,/;/d' -e '/^cover "eager headers of both peers parked"/,/;/d'
+MODEL_REBASE_EDITS = $(ONE_TAG) $(NO_RESET) $(ONE_BYTE) -e 's/^  REBASES: 0;/  REBASES: 1;/' \
+  -e 's/^  SLOT_COUNT: 3;/  SLOT_COUNT: 2;/'
 
 # Grants in error fill the walk model's bank. A legal grant then comes only
 # after its header is listed, since an earlier one can meet the full bank and
@@ -81,15 +92,17 @@ NO_COVERS = -e '/^cover "/,/;/d' -e '/^ *cover "/d'
 RELAXED = -e 's/^  PEER_BUSY: true; /  PEER_BUSY: false; /'
 
 messages_SOURCE = model/rdv_messages.m
-messages_EDITS = $(HELD_BEHIND)
+messages_EDITS =
 messages_split_SOURCE = model/rdv_messages.m
 messages_split_EDITS = $(MODEL_SPLIT_EDITS) $(MODEL_RENDEZVOUS_EDITS)
 messages_silent_SOURCE = model/rdv_messages.m
 messages_silent_EDITS = $(MODEL_SILENT_EDITS)
-messages_silent_park_SOURCE = model/rdv_messages.m
-messages_silent_park_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  PARK_ENTRIES: 2;/  PARK_ENTRIES: 1;/'
 messages_dependent_SOURCE = model/rdv_messages.m
 messages_dependent_EDITS = $(MODEL_DEPENDENT_EDITS)
+messages_chain_SOURCE = model/rdv_messages.m
+messages_chain_EDITS = $(MODEL_CHAIN_EDITS)
+messages_rebase_SOURCE = model/rdv_messages.m
+messages_rebase_EDITS = $(MODEL_REBASE_EDITS)
 walk_SOURCE = model/rdv_walk.m
 walk_EDITS = $(WALK_EDITS)
 walk_live_SOURCE = model/rdv_walk.m
@@ -112,7 +125,7 @@ walk_full_cross_EDITS = $(WALK_CROSS_EDITS)
 ONE_RECORD = -e 's/^  RECORD_ENTRIES: 2;/  RECORD_ENTRIES: 1;/'
 
 cex_fetch_SOURCE = model/rdv_messages.m
-cex_fetch_EDITS = $(HELD_BEHIND) $(ONE_RECORD) -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
+cex_fetch_EDITS = $(ONE_RECORD) -e 's/^  FETCH_ON_NOTE: true;/  FETCH_ON_NOTE: false;/'
 cex_fetch_EXPECT = deadlock
 
 cex_credit_SOURCE = model/rdv_messages.m
@@ -137,7 +150,7 @@ cex_run_EXPECT = released descriptor carries its own grant record
 
 cex_charge_order_SOURCE = model/rdv_messages.m
 cex_charge_order_EDITS = -e 's/^  CHARGE_IN_ORDER: true;/  CHARGE_IN_ORDER: false;/'
-cex_charge_order_EXPECT = deadlock
+cex_charge_order_EXPECT = eager bytes in flight within the remote window
 
 cex_cover_SOURCE = model/rdv_messages.m
 cex_cover_EDITS = -e 's/^  CHARGE_WHEN_COVERED: true;/  CHARGE_WHEN_COVERED: false;/'
@@ -147,13 +160,54 @@ cex_silent_hold_SOURCE = model/rdv_messages.m
 cex_silent_hold_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  HOLD_UNBASED: false;/  HOLD_UNBASED: true;/'
 cex_silent_hold_EXPECT = deadlock
 
+# Release 2.4's rules come back one at a time. PARK_TABLE restores the
+# shared park table of one entry with its hold at the decision stage, and
+# REQUEST_WAITS keeps a request that is not covered in the request table.
+# Each pair drops the invariant that the old rule breaks at once, so that
+# the run goes on to the deadlock it leads to.
+PARK_TABLE = -e 's/^  PARK_ENTRIES: 0;/  PARK_ENTRIES: 1;/'
+NO_HOLD_CHECK = -e '/^invariant "no eager header held at the decision for a park entry"/,/;/d'
+REQUEST_WAITS = -e 's/^  REFUSE_UNCOVERED: true;/  REFUSE_UNCOVERED: false;/'
+NO_WAIT_CHECK = -e '/^invariant "a request never waits in the table for credit"/,/;/d'
+
+cex_park_hold_SOURCE = model/rdv_messages.m
+cex_park_hold_EDITS = $(PARK_TABLE)
+cex_park_hold_EXPECT = no eager header held at the decision for a park entry
+
+cex_park_table_SOURCE = model/rdv_messages.m
+cex_park_table_EDITS = $(MODEL_CHAIN_EDITS) $(PARK_TABLE) $(NO_HOLD_CHECK)
+cex_park_table_EXPECT = deadlock
+
+cex_request_wait_SOURCE = model/rdv_messages.m
+cex_request_wait_EDITS = $(REQUEST_WAITS)
+cex_request_wait_EXPECT = a request never waits in the table for credit
+
 cex_silent_wait_SOURCE = model/rdv_messages.m
-cex_silent_wait_EDITS = $(MODEL_SILENT_EDITS) $(REQUEST_SHORT)
+cex_silent_wait_EDITS = $(MODEL_SILENT_EDITS) $(REQUEST_WAITS) $(NO_WAIT_CHECK)
 cex_silent_wait_EXPECT = deadlock
 
 cex_dependent_wait_SOURCE = model/rdv_messages.m
-cex_dependent_wait_EDITS = $(MODEL_DEPENDENT_EDITS) $(REQUEST_SHORT)
+cex_dependent_wait_EDITS = $(MODEL_DEPENDENT_EDITS) $(REQUEST_WAITS) $(NO_WAIT_CHECK)
 cex_dependent_wait_EXPECT = deadlock
+
+# Each of these drops one part of the refusal and its retry.
+cex_no_retry_SOURCE = model/rdv_messages.m
+cex_no_retry_EDITS = -e 's/^  RETRY_ON_CREDIT: true;/  RETRY_ON_CREDIT: false;/'
+cex_no_retry_EXPECT = deadlock
+
+cex_event_SOURCE = model/rdv_messages.m
+cex_event_EDITS = -e 's/^  EVENT_READS_AGAIN: true;/  EVENT_READS_AGAIN: false;/'
+cex_event_EXPECT = deadlock
+
+cex_retry_order_SOURCE = model/rdv_messages.m
+cex_retry_order_EDITS = -e 's/^  REPLIES_IN_ORDER: true;/  REPLIES_IN_ORDER: false;/'
+cex_retry_order_EXPECT = retry reaches only a peer whose parked head was refused
+
+# The re-base is applied while an eager header of its peer waits to be
+# decided.
+cex_rebase_header_SOURCE = model/rdv_messages.m
+cex_rebase_header_EDITS = $(MODEL_REBASE_EDITS) -e 's/^  REBASE_HEADER_GUARD: true;/  REBASE_HEADER_GUARD: false;/'
+cex_rebase_header_EXPECT = deadlock
 
 cex_silent_cap_SOURCE = model/rdv_messages.m
 cex_silent_cap_EDITS = $(MODEL_SILENT_EDITS) -e 's/^  SILENT_POSTS: 1;/  SILENT_POSTS: 2;/'
@@ -188,7 +242,7 @@ cex_full_pass_EDITS = $(WALK_CROSS_EDITS) \
 cex_full_pass_EXPECT = every admitted post is retired
 
 cex_keep_level_SOURCE = model/rdv_messages.m
-cex_keep_level_EDITS = $(HELD_BEHIND) $(ONE_RECORD) -e 's/^  KEEP_LEVEL: 2; /  KEEP_LEVEL: 1; /'
+cex_keep_level_EDITS = $(ONE_RECORD) -e 's/^  KEEP_LEVEL: 2; /  KEEP_LEVEL: 1; /'
 cex_keep_level_EXPECT = deadlock
 
 cex_fetch_room_SOURCE = model/rdv_messages.m
@@ -241,10 +295,12 @@ cex_free_line_EDITS = $(WALK_EDITS) -e 's/^  FREE_DROPS_LINE: true;/  FREE_DROPS
   -e 's/^  WRITE_UPDATES_LINE: true;/  WRITE_UPDATES_LINE: false;/'
 cex_free_line_EXPECT = lists of idle peers are well formed
 
-MODEL_PASS = messages messages_split messages_silent messages_silent_park messages_dependent \
+MODEL_PASS = messages messages_split messages_silent messages_dependent messages_chain messages_rebase \
   walk walk_live walk_full walk_full_live walk_full_wide walk_full_cross
 MODEL_CEX = cex_fetch cex_credit cex_payload cex_order cex_orphan cex_run \
-  cex_charge_order cex_cover cex_silent_hold cex_silent_wait cex_dependent_wait cex_silent_cap \
+  cex_charge_order cex_cover cex_silent_hold cex_silent_cap \
+  cex_park_hold cex_park_table cex_request_wait cex_silent_wait cex_dependent_wait \
+  cex_no_retry cex_event cex_retry_order cex_rebase_header \
   cex_full_grant cex_full_context cex_full_order cex_full_early cex_full_pass \
   cex_keep_level cex_fetch_room cex_op_order \
   cex_equal_tags cex_retire_walk cex_link_wait \

@@ -3,8 +3,7 @@ const
   SLOT_COUNT: 3;
   BANK_ENTRIES: 2;
   POST_CAP: 2;
-  PARK_ENTRIES: 1;                -- park table, in peers
-  WAIT_ENTRIES: PARK_ENTRIES;     -- charge requests open at the release, one for each park entry
+  WAIT_ENTRIES: 1;                -- request table entries and request credits of the release
   WINDOW: 2;                      -- remote eager buffer, in bytes
   EAGER_LENGTH: 2;                -- longest eager post, in bytes
   TAG_COUNT: 2;
@@ -22,6 +21,7 @@ const
   SILENT_POSTS: 1;                -- posts the host keeps open to a silent peer
   DEPENDENT_PEERS: 0;             -- remotes whose limit waits until a post of another peer has left
   DEPENDENT_POSTS: 1;             -- posts the host keeps open to a dependent peer
+  SPLIT_KINDS: false;             -- eager posts only to silent and dependent peers, rendezvous to the others
 
   CREDIT_GATED_BY_RUN: true;
   BASE_AFTER_RUN: true;           -- the remote sends its base only once run is set
@@ -34,6 +34,13 @@ const
   HOLD_UNBASED: false;            -- eager header of a peer without a base held at the decision
   OPS_IN_ORDER: true;
   FETCH_RESERVES: true;           -- a fetch goes out only with a record entry reserved
+  PARK_ENTRIES: 0;                -- shared park table of release 2.4, in peers, or 0 for none
+  REFUSE_UNCOVERED: true;         -- false: an uncovered request waits in the table, as in release 2.4
+  EVENT_READS_AGAIN: true;        -- a credit event between read and decision reads the request again
+  RETRY_ON_CREDIT: true;
+  REPLIES_IN_ORDER: true;         -- a retry never passes the refusal it answers
+  REBASES: 0;                     -- remote adapter resets, each followed by a re-base of its peer
+  REBASE_HEADER_GUARD: true;      -- no eager header of the peer waits at the decision when the re-base is applied
 
 type
   peer_t: scalarset(PEER_COUNT);
@@ -99,11 +106,17 @@ type
     value: value_t;
   end;
 
-  wait_t: record
+  request_t: record
     slot: slot_t;
     peer: peer_t;
     length: length_t;
+    read: boolean;                -- limit and consumed count read, decision due
+    covered: boolean;             -- as read
+    event: boolean;               -- credit event of the peer since the read
+    waiting: boolean;             -- release 2.4 only: not covered, waits for an event
   end;
+
+  rebase_t: enum { LINKED, REMOTE_RESET, REBASED };
 
   slot_state_t: record
     post: post_t;
@@ -112,9 +125,11 @@ type
     length: length_t;             -- eager only
     desc: boolean;
     matched: boolean;
-    requested: boolean;           -- charge request sent
+    requested: boolean;           -- request credit held
     covered: boolean;
+    passed: boolean;              -- covered without a charge after a re-base
     cover_sent: boolean;          -- cover message on its way to the release
+    refusal_sent: boolean;
   end;
 
 var
@@ -128,6 +143,7 @@ var
     q: array [0 .. CREDIT_DEPTH - 1] of credit_t;
   end;
   wire_data: array [peer_t] of 0 .. 2 * WINDOW + SLOT_COUNT * EAGER_LENGTH;   -- eager bytes on their way to the remote
+  wire_passed: array [peer_t] of 0 .. SLOT_COUNT * EAGER_LENGTH;              -- bytes of passed posts, outside the window
   base_due: array [peer_t] of boolean;
   limit_due: array [peer_t] of boolean;
   error_left: 0 .. ERROR_GRANTS;
@@ -136,6 +152,8 @@ var
   dependent: array [peer_t] of boolean;
   dependent_left: 0 .. DEPENDENT_PEERS;
   other_left: array [peer_t] of boolean;   -- dependent only: a post of another peer has left since the reset
+  rebase: array [peer_t] of rebase_t;
+  rebases_left: 0 .. REBASES;
 
   -- INGRESS AND CREDIT UNIT
   run: boolean;
@@ -150,9 +168,12 @@ var
   limit: array [peer_t] of value_t;
   consumed: array [peer_t] of value_t;
   park_count: array [peer_t] of 0 .. SLOT_COUNT;
-  waiting: record
+  pass: array [peer_t] of boolean;
+  refused: array [peer_t] of boolean;
+  retry_sent: array [peer_t] of boolean;   -- retry on its way to the release
+  requests: record
     len: 0 .. WAIT_ENTRIES;
-    q: array [0 .. WAIT_ENTRIES - 1] of wait_t;
+    q: array [0 .. WAIT_ENTRIES - 1] of request_t;
   end;
 
   -- OPERATION AND NOTIFICATION CHANNELS
@@ -196,6 +217,7 @@ var
     end;
   end;
   held_length: array [peer_t] of 0 .. EAGER_LENGTH;
+  head_refused: array [peer_t] of boolean;   -- refusal taken, retry due
 
   -- POSTING ORDER, OBSERVED ONLY
   posted: record
@@ -373,10 +395,34 @@ begin
   return n;
 end;
 
--- A header that must park while every park entry belongs to another peer.
+-- A credit event of a refused peer clears its mark and sends a retry. A
+-- request of the peer read before the event is read again.
+procedure credit_event(p: peer_t);
+begin
+  for i: 0 .. WAIT_ENTRIES - 1 do
+    if i < requests.len then
+      if requests.q[i].peer = p & requests.q[i].read then
+        if requests.q[i].waiting then
+          requests.q[i].waiting := false;
+          requests.q[i].read := false;
+          undefine requests.q[i].covered;
+        else
+          requests.q[i].event := true;
+        end;
+      end;
+    end;
+  end;
+  if refused[p] & RETRY_ON_CREDIT then
+    refused[p] := false;
+    retry_sent[p] := true;
+  end;
+end;
+
+-- Release 2.4 only: a header that must park while every entry of the
+-- shared park table belongs to another peer.
 function park_blocked(h: header_t): boolean;
 begin
-  return !admits(h) & park_count[h.peer] = 0 & parked_peers() >= PARK_ENTRIES;
+  return PARK_ENTRIES > 0 & !admits(h) & park_count[h.peer] = 0 & parked_peers() >= PARK_ENTRIES;
 end;
 
 function parked_posts(p: peer_t): 0 .. SLOT_COUNT;
@@ -394,6 +440,21 @@ begin
   return n;
 end;
 
+function oldest_parked(p: peer_t): slot_t;
+begin
+  for i: 0 .. SLOT_COUNT - 1 do
+    if i < posted.len then
+      if slots[posted.q[i]].peer = p & slots[posted.q[i]].post != ADMITTED then
+        if slots[posted.q[i]].kind = PARKED & !slots[posted.q[i]].covered then
+          return posted.q[i];
+        end;
+      end;
+    end;
+  end;
+  error "charge request without a parked post";
+end;
+
+-- request credits in use at the release
 function requests_open(): 0 .. SLOT_COUNT;
 var
   n: 0 .. SLOT_COUNT;
@@ -405,6 +466,27 @@ begin
     end;
   end;
   return n;
+end;
+
+-- eager posts of peer p taken and not yet left
+function eager_open(p: peer_t): boolean;
+begin
+  for s: slot_t do
+    if slots[s].post != UNPOSTED & slots[s].peer = p then
+      if slots[s].post = ADMITTED then
+        for i: 0 .. INGRESS_DEPTH - 1 do
+          if i < ingress.len then
+            if ingress.q[i].slot = s & ingress.q[i].eager then
+              return true;
+            end;
+          end;
+        end;
+      elsif slots[s].kind != RENDEZVOUS then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function open_posts(p: peer_t): 0 .. SLOT_COUNT;
@@ -440,7 +522,9 @@ begin
   slots[s].matched := false;
   slots[s].requested := false;
   slots[s].covered := false;
+  slots[s].passed := false;
   slots[s].cover_sent := false;
+  slots[s].refusal_sent := false;
 end;
 
 procedure push_op(part: part_t; p: peer_t; retire: boolean; fetch: boolean);
@@ -601,17 +685,13 @@ begin
   if slots[s].kind = PARKED then
     assert "parked post leaves without a cover" slots[s].covered;
   end;
-  cover "descriptor leaves while another peer waits for credit"
-    !EAGER_POSTS
-    | exists i: 0 .. WAIT_ENTRIES - 1 do i < waiting.len & waiting.q[i].peer != p end;
+  cover "descriptor leaves while another peer's head is refused"
+    !EAGER_POSTS | exists q: peer_t do q != p & refused[q] end;
   cover "descriptor leaves while a silent peer holds a parked post"
     SILENT_PEERS = 0 | exists q: peer_t do q != p & silent[q] & park_count[q] > 0 end;
   cover "descriptor leaves while a dependent peer waits for its limit"
     DEPENDENT_PEERS = 0
-    | exists q: peer_t do
-        q != p & dependent[q] & !other_left[q]
-        & exists i: 0 .. WAIT_ENTRIES - 1 do i < waiting.len & waiting.q[i].peer = q end
-      end;
+    | exists q: peer_t do q != p & dependent[q] & !other_left[q] & park_count[q] > 0 end;
   for q: peer_t do
     if q != p & dependent[q] then
       other_left[q] := true;
@@ -652,7 +732,9 @@ begin
   end;
 
   -- payload
-  if slots[s].kind != RENDEZVOUS then
+  if slots[s].passed then
+    wire_passed[p] := wire_passed[p] + slots[s].length;
+  elsif slots[s].kind != RENDEZVOUS then
     wire_data[p] := wire_data[p] + slots[s].length;
   end;
 
@@ -675,13 +757,17 @@ begin
     undefine notes[part];
     notes[part].len := 0;
   end;
-  undefine waiting;
-  waiting.len := 0;
+  undefine requests;
+  requests.len := 0;
   for p: peer_t do
     based[p] := false;
     undefine limit[p];
     undefine consumed[p];
     park_count[p] := 0;
+    pass[p] := false;
+    refused[p] := false;
+    retry_sent[p] := false;
+    head_refused[p] := false;
     undefine hlist[p];
     hlist[p].len := 0;
     undefine glist[p];
@@ -694,6 +780,7 @@ begin
     base_due[p] := true;
     limit_due[p] := false;
     other_left[p] := false;
+    rebase[p] := LINKED;
   end;
   undefine alloc;
   alloc.len := 0;
@@ -716,12 +803,14 @@ begin
     wire_grant[p].len := 0;
     credit_net[p].len := 0;
     wire_data[p] := 0;
+    wire_passed[p] := 0;
     silent[p] := false;
     dependent[p] := false;
   end;
   error_left := ERROR_GRANTS;
   silent_left := SILENT_PEERS;
   dependent_left := DEPENDENT_PEERS;
+  rebases_left := REBASES;
   epoch := 1;
   resets_left := CORE_RESETS;
   reset_core();
@@ -740,6 +829,8 @@ ruleset p: peer_t; eager: boolean; tag: tag_t; length: length_t do
     & (EAGER_POSTS | !eager)
     & (!silent[p] | open_posts(p) < SILENT_POSTS)
     & (!dependent[p] | open_posts(p) < DEPENDENT_POSTS)
+    & (!eager | rebase[p] != REBASED)
+    & (!SPLIT_KINDS | eager = (silent[p] | dependent[p]))
   ==>
   var
     s: slot_t;
@@ -823,9 +914,19 @@ ruleset p: peer_t do
   begin
     wire_data[p] := wire_data[p] - 1;
     shift_counts(p);
-    if !base_due[p] then
+    if !base_due[p] & rebase[p] = LINKED then
       queue_limit(p);
     end;
+  end;
+
+  -- The remote takes or drops the payload of a passed post. Its adapter
+  -- is still in reset, so no limit follows.
+  rule "passed payload reaches the remote"
+    wire_passed[p] > 0
+  ==>
+  begin
+    wire_passed[p] := wire_passed[p] - 1;
+    shift_counts(p);
   end;
 
   rule "remote sends its base"
@@ -844,6 +945,7 @@ ruleset p: peer_t do
 
   rule "remote sends its limit"
     limit_due[p]
+    & rebase[p] = LINKED
     & credit_net[p].len < CREDIT_DEPTH
     & (!dependent[p] | other_left[p])
   ==>
@@ -868,6 +970,52 @@ ruleset p: peer_t do
   begin
     dependent_left := dependent_left - 1;
     dependent[p] := true;
+  end;
+end;
+
+-- RE-BASE OF ONE PEER
+-- The remote adapter of p resets and sends no return until its new base.
+-- Software waits for the returns sent before the reset to be taken, then
+-- re-bases p. The host posts p's messages without the eager bit from then
+-- on, and the remote sends its base once every eager post of p has left and
+-- its payload has arrived.
+
+ruleset p: peer_t do
+  rule "remote adapter resets"
+    rebases_left > 0
+    & run
+    & rebase[p] = LINKED
+    & !base_due[p]
+    & !silent[p]
+  ==>
+  begin
+    rebases_left := rebases_left - 1;
+    rebase[p] := REMOTE_RESET;
+    limit_due[p] := false;
+  end;
+
+  rule "software re-bases the peer"
+    rebase[p] = REMOTE_RESET
+    & credit_net[p].len = 0
+    & (!REBASE_HEADER_GUARD
+       | !exists i: 0 .. INGRESS_DEPTH - 1 do i < ingress.len & ingress.q[i].peer = p & ingress.q[i].eager end)
+  ==>
+  begin
+    rebase[p] := REBASED;
+    based[p] := false;
+    pass[p] := park_count[p] > 0;
+    credit_event(p);
+  end;
+
+  rule "remote sends its base after the re-base"
+    rebase[p] = REBASED
+    & !eager_open(p)
+    & wire_data[p] = 0
+    & wire_passed[p] = 0
+  ==>
+  begin
+    rebase[p] := LINKED;
+    base_due[p] := true;
   end;
 end;
 
@@ -1039,8 +1187,10 @@ begin
   undefine ingress.q[ingress.len];
 end;
 
--- Only a header that must park while the park table has no entry for its
--- peer stays here, and it holds every later header behind it.
+-- Park state is kept for every peer, so a header stays here only for the
+-- channel to its partition. The shared park table of release 2.4 held a
+-- header that must park while every entry belonged to another peer, and
+-- that header held every later header behind it.
 rule "ingress decides an eager header"
   ingress.len > 0
   & ingress.q[0].eager
@@ -1075,35 +1225,24 @@ end;
 
 -- CREDIT UNIT
 
-procedure charge(s: slot_t; p: peer_t; length: length_t);
+procedure remove_request(i: 0 .. WAIT_ENTRIES - 1);
 begin
-  consumed[p] := consumed[p] + length;
-  park_count[p] := park_count[p] - 1;
-  slots[s].cover_sent := true;
+  for j: 0 .. WAIT_ENTRIES - 1 do
+    if j >= i & j + 1 < requests.len then
+      requests.q[j] := requests.q[j + 1];
+    end;
+  end;
+  requests.len := requests.len - 1;
+  undefine requests.q[requests.len];
 end;
 
--- Every request of peer p is tried again after a credit return of p.
-procedure retry_waiting(p: peer_t);
-var
-  j: 0 .. WAIT_ENTRIES;
+procedure cover_post(s: slot_t; p: peer_t);
 begin
-  j := 0;
-  for i: 0 .. WAIT_ENTRIES - 1 do
-    if i < waiting.len then
-      if waiting.q[i].peer = p & chargeable(p, waiting.q[i].length) then
-        charge(waiting.q[i].slot, p, waiting.q[i].length);
-      else
-        waiting.q[j] := waiting.q[i];
-        j := j + 1;
-      end;
-    end;
+  park_count[p] := park_count[p] - 1;
+  if park_count[p] = 0 then
+    pass[p] := false;
   end;
-  for i: 0 .. WAIT_ENTRIES - 1 do
-    if i >= j then
-      undefine waiting.q[i];
-    end;
-  end;
-  waiting.len := j;
+  slots[s].cover_sent := true;
 end;
 
 ruleset p: peer_t do
@@ -1123,21 +1262,19 @@ ruleset p: peer_t do
     undefine credit_net[p].q[credit_net[p].len];
 
     if !CREDIT_GATED_BY_RUN | run then
+      cover "retry after a limit" !EAGER_POSTS | refused[p] & based[p];
+      cover "retry after the base" !EAGER_POSTS | refused[p] & !based[p];
       limit[p] := v;
       if !based[p] then
         consumed[p] := v;
         based[p] := true;
       end;
-      cover "parked post charged after waiting for credit"
-        !EAGER_POSTS
-        | exists i: 0 .. WAIT_ENTRIES - 1 do
-            i < waiting.len & waiting.q[i].peer = p & chargeable(p, waiting.q[i].length)
-          end;
-      retry_waiting(p);
+      credit_event(p);
     end;
   end;
 
-  -- The release asks only for its parked head, and only with a free request.
+  -- The release asks only for its parked head, and only with a free request
+  -- credit. The entry it takes in the request table is read next.
   rule "charge request reaches the credit unit"
     list[p].len > 0
     & slots[list[p].q[0]].kind = PARKED
@@ -1149,15 +1286,57 @@ ruleset p: peer_t do
     s: slot_t;
   begin
     s := list[p].q[0];
+    assert "charge request for the oldest parked post of its peer" oldest_parked(p) = s;
+    assert "request table overflow" requests.len < WAIT_ENTRIES;
     slots[s].requested := true;
-    if chargeable(p, held_length[p]) then
-      charge(s, p, held_length[p]);
+    requests.q[requests.len].slot := s;
+    requests.q[requests.len].peer := p;
+    requests.q[requests.len].length := held_length[p];
+    requests.q[requests.len].read := false;
+    requests.q[requests.len].event := false;
+    requests.q[requests.len].waiting := false;
+    requests.len := requests.len + 1;
+  end;
+end;
+
+ruleset i: 0 .. WAIT_ENTRIES - 1 do
+  rule "credit unit reads a charge request"
+    i < requests.len & !requests.q[i].read
+  ==>
+  begin
+    requests.q[i].read := true;
+    requests.q[i].covered := chargeable(requests.q[i].peer, requests.q[i].length);
+    requests.q[i].event := false;
+  end;
+
+  -- The pass flag is taken at the decision, the coverage as it was read.
+  rule "credit unit decides a charge request"
+    i < requests.len & requests.q[i].read & !requests.q[i].waiting
+  ==>
+  var
+    r: request_t;
+  begin
+    r := requests.q[i];
+    if r.covered then
+      consumed[r.peer] := consumed[r.peer] + r.length;
+      cover_post(r.slot, r.peer);
+      remove_request(i);
+    elsif pass[r.peer] then
+      slots[r.slot].passed := true;
+      cover_post(r.slot, r.peer);
+      remove_request(i);
+    elsif r.event & EVENT_READS_AGAIN then
+      cover "request read again after a credit event" true;
+      requests.q[i].read := false;
+      undefine requests.q[i].covered;
+      requests.q[i].event := false;
+    elsif REFUSE_UNCOVERED then
+      cover "charge request refused" true;
+      remove_request(i);
+      slots[r.slot].refusal_sent := true;
+      refused[r.peer] := true;
     else
-      assert "waiting table overflow" waiting.len < WAIT_ENTRIES;
-      waiting.q[waiting.len].slot := s;
-      waiting.q[waiting.len].peer := p;
-      waiting.q[waiting.len].length := held_length[p];
-      waiting.len := waiting.len + 1;
+      requests.q[i].waiting := true;
     end;
   end;
 end;
@@ -1263,6 +1442,39 @@ ruleset s: slot_t do
     assert "cover without a charge request" slots[s].requested;
     assert "second cover" !slots[s].covered;
     slots[s].covered := true;
+  end;
+
+  -- The request credit comes back, and the length is fetched again on the
+  -- retry.
+  rule "refusal arrives"
+    slots[s].refusal_sent
+  ==>
+  var
+    p: peer_t;
+  begin
+    slots[s].refusal_sent := false;
+    p := slots[s].peer;
+    assert "refusal without a charge request" slots[s].requested & !slots[s].covered;
+    assert "refusal for a slot that is not its peer's head" list[p].len > 0 & list[p].q[0] = s;
+    slots[s].requested := false;
+    held_length[p] := 0;
+    head_refused[p] := true;
+  end;
+end;
+
+ruleset p: peer_t do
+  rule "retry arrives"
+    retry_sent[p]
+    & (!REPLIES_IN_ORDER
+       | forall s: slot_t do !slots[s].refusal_sent | slots[s].peer != p end)
+  ==>
+  begin
+    retry_sent[p] := false;
+    assert "retry reaches only a peer whose parked head was refused"
+      head_refused[p] & list[p].len > 0 & slots[list[p].q[0]].kind = PARKED;
+    cover "retry for a head that its credit now covers" chargeable(p, slots[list[p].q[0]].length);
+    head_refused[p] := false;
+    request_fetch(p);
   end;
 end;
 
@@ -1398,8 +1610,24 @@ invariant "bank within its entries"
 invariant "park count matches the parked posts"
   forall p: peer_t do park_count[p] = parked_posts(p) end;
 
-invariant "park table within its entries"
-  parked_peers() <= PARK_ENTRIES;
+invariant "no eager header held at the decision for a park entry"
+  ingress.len = 0 | !ingress.q[0].eager | !park_blocked(ingress.q[0]);
+
+invariant "a request never waits in the table for credit"
+  forall i: 0 .. WAIT_ENTRIES - 1 do i >= requests.len | !requests.q[i].waiting end;
+
+invariant "no request table entry held across a refusal"
+  forall i: 0 .. WAIT_ENTRIES - 1 do
+    i >= requests.len
+    | !refused[requests.q[i].peer] & !head_refused[requests.q[i].peer]
+      & !retry_sent[requests.q[i].peer] & !slots[requests.q[i].slot].refusal_sent
+  end;
+
+invariant "request table within the request credits in use"
+  requests.len <= requests_open();
+
+invariant "pass flag only with parked posts"
+  forall p: peer_t do !pass[p] | park_count[p] > 0 end;
 
 liveness "every admitted post of a peer that sends its base is released"
   resets_left = 0 & released_unless_silent();
@@ -1416,8 +1644,14 @@ cover "descriptor ahead of its header"
 cover "header ahead of its descriptor"
   exists s: slot_t do !slots[s].desc & slots[s].post = ARRIVED end;
 
-cover "parked post waits for credit"
-  !EAGER_POSTS | waiting.len > 0;
+cover "refused head waits for its retry"
+  !EAGER_POSTS | exists p: peer_t do head_refused[p] end;
+
+cover "parked head waits for a request credit"
+  !EAGER_POSTS | WAIT_ENTRIES >= PEER_COUNT
+  | exists p: peer_t do
+      list[p].len > 0 & held_length[p] > 0 & !slots[list[p].q[0]].requested & requests_open() = WAIT_ENTRIES
+    end;
 
 cover "parked post charged at the head"
   !EAGER_POSTS
@@ -1441,13 +1675,23 @@ cover "parked head waits for its fetched length"
   !EAGER_POSTS
   | exists p: peer_t do fetch_out[p] & list[p].len > 0 & slots[list[p].q[0]].kind = PARKED end;
 
-cover "eager header held for a park entry"
-  !EAGER_POSTS | PARK_ENTRIES >= PEER_COUNT
-  | ingress.len > 0 & ingress.q[0].eager & park_blocked(ingress.q[0]);
+cover "re-base of a peer with a parked post"
+  REBASES = 0 | exists p: peer_t do pass[p] end;
 
-cover "header admitted behind a held header"
-  !EAGER_POSTS | PARK_ENTRIES >= PEER_COUNT
-  | ingress.len = INGRESS_DEPTH & ingress.q[0].eager & park_blocked(ingress.q[0]);
+cover "retry after a re-base"
+  REBASES = 0 | exists p: peer_t do rebase[p] = REBASED & retry_sent[p] end;
+
+cover "re-base between the read of a request and its decision"
+  REBASES = 0
+  | exists i: 0 .. WAIT_ENTRIES - 1 do
+      i < requests.len & requests.q[i].event & rebase[requests.q[i].peer] = REBASED
+    end;
+
+cover "parked post passed after a re-base"
+  REBASES = 0 | exists s: slot_t do slots[s].passed end;
+
+cover "eager headers of both peers parked"
+  !EAGER_POSTS | forall p: peer_t do park_count[p] > 0 end;
 
 cover "every slot posted"
   (forall p: peer_t do forall q: peer_t do part_of(p) = part_of(q) end end)
