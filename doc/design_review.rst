@@ -567,8 +567,11 @@ a full bank.
        refused and asked again after the peer's next credit event, so a
        peer that waits for credit holds no park entry, request or entry of
        the request table.
-     - top fault bench run ``park_full``, ``credit``
-       (``credit_park_table_full``, ``credit_waiting_table_full``)
+     - top fault bench runs ``park_full``, ``park_order`` and
+       ``park_same_cycle``, ``credit`` (``credit_park_table_full``,
+       ``credit_waiting_table_full``), release unit run ``refused``, message
+       model ``messages_chain``, ``cex_park_table``, ``cex_no_retry``,
+       ``cex_event``, ``cex_retry_order``
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.
@@ -789,3 +792,17 @@ refusal got one retry and no charge went past its limit or out of order.
      - Fixed. The fault bench's runs in the sign-off configuration are
        those of ``make directed-benches``.
      - sign-off configuration
+   * - J6
+     - An eager header of peer p taken before p's re-base but still at the
+       decision stage or in the skid register when the re-base is applied
+       is decided with p not based and parked without the pass flag, since
+       p had no parked post at the re-base. Step 4 of the re-base waits for
+       that post to leave, and the remote sends its base only after step 4,
+       so neither side moves. Release 2.4 behaves the same.
+     - medium
+     - Open. Found by the message model after the review. Holding the
+       re-base while the decision stage or the skid register holds an eager
+       header of p would close it and was not built in release 2.5. The
+       model applies a re-base only while no eager header of its peer waits
+       to be decided, and lists this in what it leaves out.
+     - message model ``cex_rebase_header``

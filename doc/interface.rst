@@ -439,6 +439,14 @@ After a reset of the remote adapter alone the peer is re-based in this order:
 Posts that the re-base passes leave without credit, so the remote side must
 accept or drop their payload.
 
+The steps do not cover an eager header of p that ``hq_hdr`` took before the
+re-base and that still waits at the decision stage or in the skid register
+when the re-base is applied. If p had no parked post at the re-base, that
+header is parked without the pass mark and waits for p's new base, which
+step 5 sends only after step 4 has seen it leave, so the re-base does not
+complete (design review J6). The unit does not yet hold a re-base for such a
+header.
+
 
 Protocol errors
 ===============

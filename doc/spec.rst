@@ -1432,7 +1432,8 @@ tested there.
 Two Murphi models in ``model/`` run with ``make model``, outside CI:
 
 - The message model covers post, grant, eager charge, credit return, cover,
-  release, retire and fetch at 2 peers, 2 entries a bank and 3 slots, with the
+  release, retire, fetch, refusal and retry at 2 peers (3 in one
+  configuration), 2 entries a bank and 3 slots, with the
   cap, full banks and a descriptor channel behind or ahead of the headers. A
   message that a state does not expect is an error. It checks ownership,
   data, order and deadlock.
