@@ -847,12 +847,12 @@ module huesca_rdv_faults_tb;
     bit [31:0] base;
 
     set_run();
-    for (int i = 0; i < 6 && errors == 0; i++) begin
+    for (int i = 0; i < 256 && errors == 0; i++) begin
       peer = 8'(37 * i + 11);
       base = 32'hFFFF_FF40 + 32'h2B00_0D01 * i;
       credit(peer, base);
       for (int round = 0; round < 2 && errors == 0; round++) begin
-        park_order_round(peer, base + 32'(500 * round), 2 * i + round);
+        park_order_round(peer, base + 32'(500 * round), (2 * i + round) % 12);
       end
     end
   endtask
@@ -1155,6 +1155,7 @@ module huesca_rdv_faults_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "status_reset": watchdog_cycles = 200000;
+      "park_order": watchdog_cycles = 150000;
       default: watchdog_cycles = 30000;
     endcase
     $display("test %s clk period %0.3f ns", test_name, period_ns);
