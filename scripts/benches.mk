@@ -31,7 +31,7 @@ BENCH_MATCH_RUNS := test=directed test=mixed,seed=1 test=contention,seed=2 test=
 BENCH_RELEASE_FILES := $(wildcard rtl/rdv_release*.sv) rtl/rdv_peer_pick.sv rtl/rdv_sram_256x34.sv rtl/rdv_sram_256x128.sv \
   views/models/fakeram7_256x34.sv views/models/fakeram_256x128.sv tests/bench/rdv_release_tb.sv
 BENCH_RELEASE_RUNS := test=directed test=random,seed=1 test=random,seed=2 test=random,seed=3 test=one_bank \
-  test=parked,seed=9 test=kept test=refused,seed=13
+  test=parked,seed=9 test=kept test=refused,seed=13 test=buffers
 
 # $(1) bench top, $(2) files, $(3) runs
 define bench_runs

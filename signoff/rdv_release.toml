@@ -118,4 +118,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[extra_bench]]
 top = "rdv_release_tb"
 files = ["rtl/rdv_release.sv", "rtl/rdv_release_alloc.sv", "rtl/rdv_release_arbiter.sv", "rtl/rdv_peer_pick.sv", "rtl/rdv_release_lists.sv", "rtl/rdv_release_opq.sv", "rtl/rdv_release_outq.sv", "rtl/rdv_release_records.sv", "rtl/rdv_sram_256x34.sv", "rtl/rdv_sram_256x128.sv", "views/models/fakeram7_256x34.sv", "views/models/fakeram_256x128.sv", "tests/bench/rdv_release_tb.sv"]
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=one_bank", "+test=parked +seed=9", "+test=kept", "+test=refused +seed=13"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=one_bank", "+test=parked +seed=9", "+test=kept", "+test=refused +seed=13", "+test=buffers"]

@@ -319,6 +319,8 @@ module rdv_release_tb;
   int       watch_free;
   int       watch_fetches;
   int       watch_fetch_retire;
+  int       link_now;           // words in the link write buffer
+  int       rank_four_hits;     // fetch and promote reserve entries with the three lower groups full
 
   // SMALL FUNCTIONS
   function automatic bit draw(int permille);
@@ -1408,6 +1410,19 @@ module rdv_release_tb;
       kept_now = 0;
     end
     record_free = int'(dut.u_records.free_count);
+  end
+
+  always @(posedge clk) begin : buffer_probe
+    bit [RECORD_ENTRIES-1:0] free;
+
+    link_now = $countones(dut.u_lists.pending_valid);
+    for (int i = 0; i < RECORD_ENTRIES; i++) begin
+      free[i] = dut.u_records.entry_state[i] == 2'd0;
+    end
+    if (rst_n === 1'b1 && dut.u_records.reserve_fetch && dut.u_records.reserve_promote && free[23:0] == '0
+        && free[26:24] == 3'b111) begin
+      rank_four_hits++;
+    end
   end
 `endif
 
@@ -3071,6 +3086,339 @@ module rdv_release_tb;
     drain(phase, 40000);
   endtask
 
+  // LINK AND RECORD BUFFERS
+  localparam int LINK_ENTRIES = 8;
+  localparam int LINK_LATENCY_MOST = 1 + EAGER_EDGES + 4;
+
+  // Sixteen peers have unnotified heads in one bank, and a holder has many
+  // slots in both banks behind its own unnotified head. The holder's slots
+  // are notified one a cycle, so that an express read takes a bank in every
+  // cycle: the heads' bank while eight of the peers append behind their
+  // heads, then the other bank while their link words are written, then the
+  // heads' bank again while the other eight append. The buffer then holds
+  // all its entries, and the eager post of an idle peer behind them must
+  // still leave at once, 4 cycles after its post record. Behind an append
+  // that waits for room it would leave only when the reads stop, over 30
+  // cycles later.
+  task automatic link_buffer();
+    bit [7:0] holder;
+    bit [7:0] idle;
+    bit [7:0] peer;
+    bit [7:0] tails[$];
+    int       same[$];
+    int       other[$];
+    int       holder_head;
+    int       eager;
+    int       most_first;
+    int       least;
+    int       most_last;
+    bit       bank;
+
+    phase = "link_buffer";
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    desc_lead_max = ALLOC_DEPTH;
+    holder = peer_in(0);
+    while (tails.size() < 2 * LINK_ENTRIES + 1) begin
+      peer = 8'($urandom);
+      if (peer != holder && !(peer inside {tails})) begin
+        tails.push_back(peer);
+      end
+    end
+    idle = tails.pop_back();
+
+    // slots alternate between the banks
+    holder_head = posts.size();
+    foreach (tails[i]) begin
+      forced_peer.push_back(holder);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+      forced_peer.push_back(tails[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    for (int i = 0; i < 128; i++) begin
+      forced_peer.push_back(holder);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    bank = posts[holder_head + 1].slot[8];
+    for (int n = holder_head + 1; n < posts.size(); n++) begin
+      if (posts[n].peer != holder) begin
+        if (posts[n].slot[8] != bank) begin
+          fail($sformatf("link_buffer: head of peer %0d in bank %0d, the others in bank %0d", posts[n].peer,
+                         posts[n].slot[8], bank));
+        end
+      end else if (posts[n].slot[8] == bank) begin
+        same.push_back(n);
+      end else begin
+        other.push_back(n);
+      end
+    end
+    if (same.size() < 56 || other.size() < 16) begin
+      fail($sformatf("link_buffer: %0d and %0d holder slots in the two banks", same.size(), other.size()));
+      drain("link_buffer");
+      return;
+    end
+
+    // descriptors written, reads from here on
+    desc_rate = 0;
+    wait_cycles(10);
+    for (int i = 0; i < 16; i++) begin
+      forced_notes.push_back(same[i]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      forced_notes.push_back(other[i]);
+    end
+    for (int i = 16; i < 56; i++) begin
+      forced_notes.push_back(same[i]);
+    end
+    wait_cycles(2);
+    for (int i = 0; i < LINK_ENTRIES; i++) begin
+      forced_peer.push_back(tails[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    most_first = 0;
+    while (forced_notes.size() > 56) begin
+      @(posedge clk);
+      most_first = (link_now > most_first) ? link_now : most_first;
+    end
+    least = LINK_ENTRIES;
+    while (forced_notes.size() > 40) begin
+      @(posedge clk);
+      least = (link_now < least) ? link_now : least;
+    end
+    eager = posts.size() + LINK_ENTRIES;
+    for (int i = LINK_ENTRIES; i < 2 * LINK_ENTRIES; i++) begin
+      forced_peer.push_back(tails[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    forced_peer.push_back(idle);
+    forced_kind.push_back(KIND_EAGER);
+    most_last = 0;
+    for (int i = 0; i < 200 && (posts.size() <= eager || posts[eager].sent < 0); i++) begin
+      @(posedge clk);
+      most_last = (link_now > most_last) ? link_now : most_last;
+    end
+
+    if (posts.size() <= eager || posts[eager].shown < 0) begin
+      fail("link_buffer: eager post of the idle peer not released in 200 cycles");
+    end else begin
+      $display("link_buffer: eager post of the idle peer released %0d cycles after its post record, %0d notifications left",
+               posts[eager].shown - posts[eager].posted, forced_notes.size());
+      if (posts[eager].shown - posts[eager].posted > LINK_LATENCY_MOST) begin
+        fail($sformatf("link_buffer: eager post of the idle peer released %0d cycles after its post record, expected at most %0d",
+                       posts[eager].shown - posts[eager].posted, LINK_LATENCY_MOST));
+      end
+    end
+    if (PROBES) begin
+      $display("link_buffer: at most %0d link words, then at least %0d, then at most %0d", most_first, least, most_last);
+      if (most_first != LINK_ENTRIES || least != 0 || most_last != LINK_ENTRIES) begin
+        fail($sformatf("link_buffer: %0d, %0d and %0d link words, expected %0d, 0 and %0d", most_first, least,
+                       most_last, LINK_ENTRIES, LINK_ENTRIES));
+      end
+    end
+    drain("link_buffer");
+  endtask
+
+  // A holder keeps 24 records, which fill the three lower groups of the
+  // record buffer. Pairs of peers then reserve entries together: a head
+  // notified before its descriptor came, which is fetched, and in another
+  // partition a matched slot that is promoted when its head leaves, so that
+  // its record is fetched with the retire. Both were notified while another
+  // peer's kept records left only 5 entries free, so neither record was kept.
+  // The head of each pair is notified at a different offset from the
+  // descriptor, and one offset makes the fetch and the promote reserve in
+  // the same cycle, where the promote takes the fourth free entry.
+  localparam int RANK_HELD = 24;
+  localparam int RANK_FIRST = -3;
+  localparam int RANK_LAST = 5;
+
+  task automatic record_ranks();
+    bit [7:0] holder;
+    bit [7:0] keeper;
+    bit [7:0] peer;
+    bit [7:0] used[$];
+    bit [7:0] promoted[$];
+    bit [7:0] fetched[$];
+    int       holder_head;
+    int       keeper_head;
+    int       heads;
+    int       first;
+    int       offset;
+
+    phase = "record_ranks";
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    holder = peer_in(0);
+    keeper = peer_in(1);
+    used = '{holder, keeper};
+    while (promoted.size() < RANK_LAST - RANK_FIRST + 1) begin
+      peer = peer_in(promoted.size() % 2);
+      if (!(peer inside {used})) begin
+        promoted.push_back(peer);
+        used.push_back(peer);
+      end
+    end
+    while (fetched.size() < promoted.size()) begin
+      peer = peer_in(2 + fetched.size() % 2);
+      if (!(peer inside {used})) begin
+        fetched.push_back(peer);
+        used.push_back(peer);
+      end
+    end
+    hold_kept(holder, RANK_HELD, holder_head);
+
+    // three more kept records, and a head with a slot behind it for each pair
+    keeper_head = posts.size();
+    for (int i = 0; i < 4; i++) begin
+      forced_peer.push_back(keeper);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    heads = keeper_head + 4;
+    foreach (promoted[i]) begin
+      forced_peer.push_back(promoted[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+      forced_peer.push_back(promoted[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    for (int n = keeper_head + 1; n < heads; n++) begin
+      forced_notes.push_back(n);
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+
+    // post records ahead of their descriptors, notified with 5 entries free
+    desc_rate = 0;
+    post_lead_max = fetched.size() + 1;
+    first = posts.size();
+    foreach (fetched[i]) begin
+      forced_peer.push_back(fetched[i]);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    foreach (promoted[i]) begin
+      forced_notes.push_back(heads + 2 * i + 1);
+    end
+    for (int n = first; n < posts.size(); n++) begin
+      forced_notes.push_back(n);
+    end
+    while (forced_notes.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    if (PROBES && record_free != RECORD_ENTRIES - RANK_HELD - 3) begin
+      fail($sformatf("record_ranks: %0d entries free with the early records notified, expected %0d", record_free,
+                     RECORD_ENTRIES - RANK_HELD - 3));
+    end
+    forced_notes.push_back(keeper_head);
+    wait_cycles(40);
+
+    // one descriptor for each pair
+    rank_four_hits = 0;
+    foreach (promoted[i]) begin
+      offset = RANK_FIRST + i;
+      if (offset < 0) begin
+        forced_notes.push_back(heads + 2 * i);
+        wait_cycles(-offset);
+      end
+      desc_rate = 1000;
+      desc_lead_max = i + 1 - fetched.size();
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        forced_notes.push_back(heads + 2 * i);
+      end
+      wait_cycles(40);
+      if (posts[first + i].sent < 0 || posts[heads + 2 * i + 1].sent < 0) begin
+        fail($sformatf("record_ranks: pair at offset %0d not released in 40 cycles", offset));
+      end
+    end
+    if (PROBES) begin
+      $display("record_ranks: %0d cycles with a fetch and a promote beside %0d held records", rank_four_hits,
+               RANK_HELD);
+      if (rank_four_hits == 0) begin
+        fail("record_ranks: no fetch and promote reserved entries in the same cycle with the lower groups full");
+      end
+    end
+    forced_notes.push_back(holder_head);
+    drain("record_ranks");
+  endtask
+
+  // Parked posts notified before their descriptors came keep their lengths
+  // in the record buffer, and each length is dropped when its post starts its
+  // list. A holder keeps one more record after each such post, so the
+  // lengths go through entries 0 to RECORD_ENTRIES - KEEP_FREE in turn.
+  task automatic parked_append_kept();
+    bit [7:0] holder;
+    bit [7:0] peer;
+    int       holder_head;
+    int       n;
+    int       drops_before;
+
+    phase = "parked_append";
+    flow_settings();
+    post_rate = 0;
+    note_rate = 0;
+    holder = peer_in(0);
+    holder_head = posts.size();
+    for (int i = 0; i <= RECORD_ENTRIES - KEEP_FREE; i++) begin
+      forced_peer.push_back(holder);
+      forced_kind.push_back(KIND_RENDEZVOUS);
+    end
+    while (forced_peer.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    drops_before = parked_drops;
+    for (int held = 0; held <= RECORD_ENTRIES - KEEP_FREE; held++) begin
+      do begin
+        peer = peer_in(2 + held % 2);
+      end while (peer_order[peer].size() > 0);
+      desc_rate = 0;
+      post_lead_max = 1;
+      n = posts.size();
+      forced_peer.push_back(peer);
+      forced_kind.push_back(KIND_PARKED);
+      while (posts.size() <= n) begin
+        @(posedge clk);
+      end
+      forced_notes.push_back(n);
+      wait_post(n, FIELD_NOTED, "parked_append: notification", 50);
+      wait_cycles(4);
+      desc_rate = 1000;
+      post_lead_max = 0;
+      wait_post(n, FIELD_SENT, $sformatf("parked_append: parked post with %0d records held", held), 200);
+      if (held < RECORD_ENTRIES - KEEP_FREE) begin
+        forced_notes.push_back(holder_head + 1 + held);
+        wait_post(holder_head + 1 + held, FIELD_NOTED, "parked_append: holder notification", 50);
+        wait_cycles(4);
+      end
+    end
+    if (PROBES && parked_drops - drops_before != RECORD_ENTRIES - KEEP_FREE + 1) begin
+      fail($sformatf("parked_append: %0d kept lengths dropped, expected %0d", parked_drops - drops_before,
+                     RECORD_ENTRIES - KEEP_FREE + 1));
+    end
+    forced_notes.push_back(holder_head);
+    drain("parked_append");
+  endtask
+
+  // After a drain every record entry is free again, so all the records that
+  // one peer keeps one a cycle find an entry and none is fetched.
+  task automatic leak_check(string what);
+    kept_round(what, 1, KEPT_ONE_A_CYCLE + 1, 1'b0, 1'b1, 0);
+  endtask
+
   // RANDOM TRAFFIC
   function automatic void random_settings();
     int choice;
@@ -3184,8 +3532,15 @@ module rdv_release_tb;
         directed_reset_and_enable();
         directed_one_bank();
       end
+      "buffers": begin
+        link_buffer();
+        record_ranks();
+        parked_append_kept();
+        leak_check("buffers_leak");
+      end
       "random": begin
         random_traffic(40);
+        leak_check("random_leak");
       end
       "parked": begin
         parked_hold();
@@ -3193,6 +3548,7 @@ module rdv_release_tb;
         parked_reset();
         parked_random(16);
         parked_fetch_isolation();
+        leak_check("parked_leak");
         if (charge_open_max != CHECK_CREDITS || checks_fetched == 0 || checks_seen == checks_fetched
             || fetches_behind_parked == 0) begin
           fail($sformatf("parked cases not reached: %0d requests at most, %0d by fetch of %0d, %0d record fetches with a parked retire",
@@ -3203,6 +3559,7 @@ module rdv_release_tb;
         refused_round_trip(8'h2c);
         refused_hold();
         refused_random(16);
+        leak_check("refused_leak");
         $display("refused: %0d refusals, %0d of them of posts refused before, %0d retries, %0d in the cycle after the refusal, %0d 200 cycles or more after it, %0d refused posts waiting at most",
                  refusals, refused_again, retries_sent, retries_next, retries_long, refused_waiting_max);
         if (refused_again == 0 || retries_next == 0 || retries_long == 0 || refused_waiting_max < CHECK_CREDITS + 2) begin
