@@ -3,22 +3,23 @@ Huesca-RDV integration notes
 =============================
 
 Huesca-RDV is delivered as one hard block, ``huesca_rdv``, a 5:1 strip of
-679.05 x 135.81 um. It contains four ``rdv_match`` placements, one
+706.05 x 141.21 um. It contains four ``rdv_match`` placements, one
 ``rdv_release``, 22 SRAM macros and the thermal sensor. The host queue engine
 connects on the north long edge, the transmit pipeline and the credit return
 on the south, and the register ring and the alarm on the west short edge. The
 design is described in the Huesca-RDV specification and the ports and rules
 in Huesca-RDV interface.
 
-The outline is the one fixed at the RTL freeze of release 2.0. Its width is
-12,535 sites of 0.054 um with 20 sites of margin at each end, and its height
-495 rows of 0.27 um with 4 rows of margin at each end. It is 18,618 um2
-larger than the outline of release 1.4 (607.14 x 121.23 um), because the
-match partitions grew for the capacity goal.
+The outline is the one fixed at the RTL freeze of release 2.5. Its width is
+13,035 sites of 0.054 um with 20 sites of margin at each end, and its height
+515 rows of 0.27 um with 4 rows of margin at each end. It is 7,479 um2
+larger than the outline of release 2.0 (679.05 x 135.81 um), because the
+credit unit keeps state for every peer, and the limits' die area goal still
+holds the smaller outline (Huesca-RDV specification, Die size).
 
-The block handed over is release 2.4, built from the RTL of its freeze at
-every level. Figures marked *current* are from release run 2.4, the layouts
-built from a clean checkout of commit 4ebe1cb, and from ``make handoff`` run
+The block handed over is release 2.5, built from the RTL of its freeze at
+every level. Figures marked *current* are from release run 2.5, the layouts
+built from a clean checkout of commit c6d868a, and from ``make handoff`` run
 on them, unless a table names an earlier run.
 
 
@@ -40,23 +41,23 @@ that is missing or empty fails the target before anything is copied.
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make layout-huesca_rdv``
-     - release run 2.4
+     - release run 2.5
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 2.4
+     - release run 2.5
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 2.4
+     - release run 2.5
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 2.4
+     - release run 2.5
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 2.4
+     - release run 2.5
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -64,7 +65,7 @@ that is missing or empty fails the target before anything is copied.
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's netlist and parasitics at SS
-     - release run 2.4
+     - release run 2.5
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -145,27 +146,27 @@ are from the west end (north and south) or from the south edge (west).
    * - ``clk``, ``rst_n``
      - north
      - M5
-     - 336.5 to 337.1
+     - 350.1 to 350.2
    * - ``hq_hdr_*``
      - north
      - M5
-     - 227.3 to 314.4
+     - 227.3 to 341.4
    * - ``hq_desc_*``
      - north
      - M5
-     - 605.8 to 618.3
+     - 632.9 to 645.4
    * - ``wr_grant_*``
      - south
      - M5
-     - 227.3 to 314.4
+     - 227.3 to 341.4
    * - ``cr_*``
      - south
      - M5
-     - 239.8 to 253.9
+     - 239.8 to 279.0
    * - ``wr_desc_*``
      - south
      - M5
-     - 594.4 to 606.8
+     - 621.5 to 633.9
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south
      - M5
@@ -174,7 +175,7 @@ are from the west end (north and south) or from the south edge (west).
        ``ts_alarm``
      - west
      - M4
-     - 112.9 to 127.1
+     - 111.6 to 129.4
 
 The LEF blocks M1 to M9 over the whole outline, so the chip must route no
 signal and lay no metal over the block.
@@ -184,7 +185,7 @@ Power
 =====
 
 The block's supply pins are its M9 straps, which run north to south over the
-full height (1.07 to 134.74 um, VDD to 135.48 um). The M8 straps beneath them run east to west
+full height (1.07 to 140.14 um). The M8 straps beneath them run east to west
 inside the block and lie under the LEF's obstruction, so the chip reaches
 them only through the M9 pins. The obstruction on M9 covers the pins too, so
 the chip's grid must connect to the pin shapes themselves.
@@ -196,15 +197,15 @@ the chip's grid must connect to the pin shapes themselves.
      - M9 pins
      - Position (um from the west end)
    * - ``VDD``
-     - 25 straps, 1.6 um wide, 27 um pitch
-     - 12.73 to 662.33
+     - 26 straps, 1.6 um wide, 27 um pitch
+     - 23.53 to 700.13
    * - ``VSS``
-     - 25 straps, 1.6 um wide, 27 um pitch, and a short one between the
-       sensor's straps (33.23 to 102.71 um from the south edge)
-     - 15.93 to 665.53, the short one at 270.84 to 272.44
+     - 26 straps, 1.6 um wide, 27 um pitch, and a short one between the
+       sensor's straps (35.93 to 105.41 um from the south edge)
+     - 26.73 to 703.33, the short one at 281.64 to 283.24
    * - ``VDDS``
      - 2 straps, 1.6 um wide
-     - 263.23 to 264.83 and 278.43 to 280.03
+     - 274.03 to 275.63 and 289.23 to 290.83
 
 - The chip must tie every VDD and VSS strap to its grid. The static drop
   inside the block is measured from these pins, and the chip's grid drop
@@ -213,8 +214,8 @@ the chip's grid must connect to the pin shapes themselves.
   come from a separate quiet source and must never be joined to VDD. Inside
   the block it feeds three M8 straps over the sensor and the sensor's pins.
   VSS is shared.
-- The sensor is a 20 x 20 um black box at 261.63 to 281.63 um from the west
-  end and 57.78 to 77.78 um from the south edge, with a 5 um placement halo
+- The sensor is a 20 x 20 um black box at 272.43 to 292.43 um from the west
+  end and 60.48 to 80.48 um from the south edge, with a 5 um placement halo
   and a routing blockage on M1 to M6 over its outline. The chip adds nothing
   over it, as over the rest of the block, and should keep noisy supply
   straps of its own away from the two VDDS pins.
@@ -382,9 +383,10 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the layouts of release run 2.4 the target passes, with eleven groups
+On the layouts of release run 2.5 the target passes, with twelve groups
 more than 10 ps harsher with the views, all setup checks (the most 18.1 ps,
-into ``u_match1`` in mode ``shift`` at SS). The tables below are from release run 2.0. On
+into ``u_match0`` and ``u_match1`` from ``rst_n`` in mode ``shift`` at SS),
+and none kinder. The tables below are from release run 2.0. On
 its layouts the target passed too. No slack in its table is negative,
 and no view is more than 10 ps kinder than flat timing. Two groups read more
 than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
@@ -443,8 +445,8 @@ The differences have three causes:
   reference register of the port budgets is picked among the top's own
   registers. The top's tree is balanced against each partition's mean
   register insertion, so that the two readings pick nearly the same arrival.
-  In release run 2.4 that is 388.7 ps with the views and 385.7 ps flat for
-  ``clk`` at SS, and 237.9 and 238.5 ps at FF, the rest coming from the two
+  In release run 2.5 that is 354.0 ps with the views and 355.4 ps flat for
+  ``clk`` at SS, and 216.8 and 217.2 ps at FF, the rest coming from the two
   extractions. In
   release 1.2, balanced against the views' latest register instead, the
   references stood 9.4 ps apart (378.0 and 368.6 ps), and input paths read
@@ -478,28 +480,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,275.8
-     - +4,482.6
-     - +9,275.8
-     - +9,482.6
+     - +4,256.0
+     - +4,474.6
+     - +9,256.0
+     - +9,474.6
    * - ``cfg``
      - hold
-     - +160.3
-     - +15.1
-     - +160.3
-     - +15.1
+     - +188.9
+     - +27.7
+     - +188.9
+     - +27.7
    * - ``code``, ``code_valid``
      - setup
-     - +3,809.8
-     - +3,880.0
-     - +8,809.8
-     - +8,880.0
+     - +3,792.5
+     - +3,868.6
+     - +8,792.5
+     - +8,868.6
    * - ``code``, ``code_valid``
      - hold
-     - +811.1
-     - +807.7
-     - +811.1
-     - +807.7
+     - +834.6
+     - +821.4
+     - +834.6
+     - +821.4
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -520,22 +522,22 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +43.7 ps (release run 2.4)
+     - +32.3 ps (release run 2.5)
      - SRAM views
    * - hold at FF, flat, both modes
-     - +7.8 ps (release run 2.4)
+     - +7.8 ps (release run 2.5)
      - SRAM views
    * - every slack in Timing with the views
      - as given
      - SRAM views, where a path ends at an SRAM
    * - power at TT, workload activity
-     - 156.7 mW (release run 2.4)
+     - 161.2 mW (release run 2.5)
      - assumed macro power
    * - static IR drop on VDD
-     - 1.978% in all (release run 2.4)
+     - 2.235% in all (release run 2.5)
      - assumed macro power
    * - static IR drop on VDDS
-     - 1.105% (release run 2.4)
+     - 1.105% (release run 2.5)
      - assumed sensor power
 
 

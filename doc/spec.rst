@@ -157,12 +157,13 @@ allows 1.5 times that after synthesis.
        cycle needs (about 17,500 flip-flops)
    * - ``huesca_rdv``, own logic
      - 12,000
-     - 10,500
-     -
+     - 25,000
+     - since release 2.5 the credit unit's park state, refused mark and
+       retry mark for each of the 256 peers (about 3,000 flip-flops)
    * - placed in all, with repair, clock tree and taps
      - 118,000
-     - 250,000
-     - the release, the faster bank and scan
+     - 265,000
+     - the release, the faster bank, the per-peer credit state and scan
 
 The RTL of release 2.0 was frozen for the capacity goal (Match partition
 capacity for release 2.0, run record). Its first synthesis gave the counts
@@ -904,7 +905,7 @@ the same outline. It takes in the release partition's larger link write
 buffer, record buffer and descriptor write queues, which the ``workload``
 run of the locked top testbench needs for its throughput goal (Sustained
 throughput for release 2.4, run record). Release 2.5 freezes it a fifth
-time, with a new outline (see Die size). It takes in the credit unit's park
+time, at commit c6d868a, with a new outline (see Die size). It takes in the credit unit's park
 state for every peer and the refusal and retry of charge requests, which
 repair the hold of every peer behind a ninth peer's eager header (design
 review G17, J1), and the release partition's inputs for them. The release
@@ -961,8 +962,7 @@ longer holds. Release 1.4 had a die of 607.14 x 121.23 um for about 38,900
 um2 of routed content, and release 2.0 one of 679.05 x 135.81 um for 49,300
 um2, after its faster match bank. The credit unit of release 2.5 keeps park
 state for every peer, about 2,200 um2 of synthesized cells more in the top,
-and the routed content is 52,957 um2 (routed layouts of the RTL at its
-freeze of release 2.5). In the outline of release 2.0 it filled 58.2% of the
+and the routed content is 52,966 um2 (release run 2.5). In the outline of release 2.0 it filled 58.2% of the
 core after placement. 54% of the core needs about 98,000 um2, and the
 outline is fixed at:
 

@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 2.4 <2026-12-27-release-2.4.rst>`_. The placed designs are in `Placement of the three
+`release run 2.5 <2026-12-28-release-2.5.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -460,6 +460,27 @@ levels <placement.rst>`_.
      - 0
      - 679.05 x 135.81
      - OPEN at every level (credit run of the locked testbench, coverage, mutants, its gate-level runs; capacity goal; release cell count; top level check); every own check PASS, views against flat timing PASS (11 groups more than 10 ps harsher)
+
+   * - flow trials for release 2.5 (`release run 2.5 <2026-12-28-release-2.5.rst>`_, The outline)
+     - top, then release
+     - 87a73f7, then 721218e
+     - GDS, then global route
+     - top +30.1 in the flow
+     - top +17.7 in the flow
+     - release 2,755 tracks at 465 rows
+     -
+     - 679.05 x 135.81, 143.21 x 127.71
+     - flow only; top 58.2% placed in the outline of release 2.0 (floorplan check miss); release global route failed, so die 706.05 x 141.21 and release 485 rows
+   * - `release run 2.5 <2026-12-28-release-2.5.rst>`_
+     - all three, clean checkout, then own checks
+     - c6d868a (partitions laid out at 2070a1f, same inputs)
+     - whole runs, own checks, flat timing
+     - 0 / 0 (match +72.6, release +53.0, top +32.3; flat +32.3)
+     - +0.8, +10.9, +12.6; flat +7.8 in both modes
+     - 0, 3, 3 tracks
+     - 0
+     - 706.05 x 141.21 (release 143.21 x 133.11)
+     - OPEN at every level (capacity goal; release cell count; top die area goal and level check); every own check PASS, views against flat timing PASS (12 groups more than 10 ps harsher)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.

@@ -1,25 +1,26 @@
 name,figure,value
 huesca_rdv,bench_accept_permille,999
 huesca_rdv,bench_cycles,23235
+huesca_rdv,bench_isolation_release_permille,794
 huesca_rdv,bench_latency_cycles,10
 huesca_rdv,bench_partition_list_tenths,38
 huesca_rdv,bench_partition_match_permille,621
 huesca_rdv,bench_partition_random_list_tenths,38
 huesca_rdv,bench_partition_random_match_permille,173
 huesca_rdv,bench_release_permille,998
-huesca_rdv,cell_area_um2,2522.78
-huesca_rdv,core_area_um2,90466.3
-huesca_rdv,die_area_um2,92221.8
-huesca_rdv,excepted_endpoints,1876
+huesca_rdv,cell_area_um2,5066.46
+huesca_rdv,core_area_um2,97875.9
+huesca_rdv,die_area_um2,99701.3
+huesca_rdv,excepted_endpoints,3762
 huesca_rdv,exceptions,22
-huesca_rdv,hold_slack_ns,0.013409
+huesca_rdv,hold_slack_ns,0.012623
 huesca_rdv,max_delays_ns,22.25
 huesca_rdv,period_ns,1.25
-huesca_rdv,power_mw,156.679
-huesca_rdv,setup_slack_ns,0.072732
-huesca_rdv,synth_cells,10768
-huesca_rdv,timed_endpoints,16383
-huesca_rdv,wire_length_um,246978
+huesca_rdv,power_mw,161.211
+huesca_rdv,setup_slack_ns,0.032253
+huesca_rdv,synth_cells,24850
+huesca_rdv,timed_endpoints,28247
+huesca_rdv,wire_length_um,384094
 huesca_rdv_eco1,bench_accept_permille,1000
 huesca_rdv_eco1,bench_cycles,23235
 huesca_rdv_eco1,bench_isolation_release_permille,799
@@ -44,6 +45,7 @@ huesca_rdv_eco1,timed_endpoints,15293
 huesca_rdv_eco1,wire_length_um,253126
 rdv_match,bench_accept_permille,999
 rdv_match,bench_cycles,23235
+rdv_match,bench_isolation_release_permille,794
 rdv_match,bench_latency_cycles,10
 rdv_match,bench_partition_list_tenths,38
 rdv_match,bench_partition_match_permille,621
@@ -64,21 +66,22 @@ rdv_match,timed_endpoints,33758
 rdv_match,wire_length_um,235890
 rdv_release,bench_accept_permille,999
 rdv_release,bench_cycles,23235
+rdv_release,bench_isolation_release_permille,794
 rdv_release,bench_latency_cycles,10
 rdv_release,bench_partition_list_tenths,38
 rdv_release,bench_partition_match_permille,621
 rdv_release,bench_partition_random_list_tenths,38
 rdv_release,bench_partition_random_match_permille,173
 rdv_release,bench_release_permille,998
-rdv_release,cell_area_um2,12718.1
-rdv_release,core_area_um2,17708.6
-rdv_release,die_area_um2,18289.1
+rdv_release,cell_area_um2,12886.6
+rdv_release,core_area_um2,18470.2
+rdv_release,die_area_um2,19062.4
 rdv_release,excepted_endpoints,0
 rdv_release,exceptions,1
-rdv_release,hold_slack_ns,0.003342
+rdv_release,hold_slack_ns,0.010893
 rdv_release,period_ns,1.25
-rdv_release,power_mw,34.7607
-rdv_release,setup_slack_ns,0.043702
-rdv_release,synth_cells,60596
-rdv_release,timed_endpoints,93820
-rdv_release,wire_length_um,619948
+rdv_release,power_mw,34.7543
+rdv_release,setup_slack_ns,0.053007
+rdv_release,synth_cells,61786
+rdv_release,timed_endpoints,93783
+rdv_release,wire_length_um,572249
