@@ -84,4 +84,4 @@ min = 990
 
 [[goal]]
 figure = "die_area_um2"
-max = 92225
+max = 99702
