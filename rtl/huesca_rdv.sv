@@ -126,6 +126,9 @@ module huesca_rdv (
   logic [8:0]  check_slot;
   logic [7:0]  check_peer;
   logic [31:0] check_length;
+  logic        rebase_wait;
+  logic [7:0]  rebase_wait_peer;
+  logic        rebase_hold;
 
   rdv_ingress u_ingress (
     .clk                   (clk),
@@ -152,6 +155,9 @@ module huesca_rdv (
     .check_read_req        (check_read_req),
     .check_read_peer       (check_read_peer),
     .check_read_grant      (check_read_grant),
+    .rebase_wait           (rebase_wait),
+    .rebase_peer           (rebase_wait_peer),
+    .rebase_hold           (rebase_hold),
     .slot_valid            (slot_valid),
     .slot_id               (slot_id),
     .slot_credit           (slot_credit),
@@ -199,6 +205,9 @@ module huesca_rdv (
     .rebase_valid   (core_rebase_valid),
     .rebase_peer    (core_rebase_peer),
     .rebase_applied (core_rebase_applied),
+    .rebase_wait    (rebase_wait),
+    .rebase_wait_peer (rebase_wait_peer),
+    .rebase_hold    (rebase_hold),
     .check_valid      (check_valid),
     .check_slot       (check_slot),
     .check_peer       (check_peer),

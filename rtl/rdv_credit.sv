@@ -22,6 +22,9 @@ module rdv_credit
   input  logic        rebase_valid,
   input  logic [7:0]  rebase_peer,
   output logic        rebase_applied,
+  output logic        rebase_wait,
+  output logic [7:0]  rebase_wait_peer,
+  input  logic        rebase_hold,          // an eager header of the peer is still ahead of its decision
 
   input  logic        check_valid,
   input  logic [8:0]  check_slot,
@@ -262,16 +265,17 @@ module rdv_credit
 
   // RE-BASE
   // The re-base waits for an empty base queue, so that no base taken before it
-  // can set the based bit after it. A return of the peer in the re-base cycle
-  // comes before it and writes the limit only. The peer's park state is marked
-  // to pass a cycle later, so that a header parked in the re-base cycle goes
-  // with the others.
+  // can set the based bit after it, and for the ingress, so that every eager
+  // header of the peer taken before it is decided first. A return of the peer
+  // in the re-base cycle comes before it and writes the limit only. The
+  // peer's park state is marked to pass a cycle later, once a header parked
+  // in the cycle before has reached it.
   logic       rebase_wait_q;
   logic [7:0] rebase_peer_q;
   logic       rebase_sweep_q;
   logic       rebase_apply;
 
-  assign rebase_apply = rebase_wait_q & !base_busy;
+  assign rebase_apply = rebase_wait_q & !base_busy & !rebase_hold;
   assign rebase_return = rebase_apply & (ret_peer_q == rebase_peer_q);
 
   always_ff @(posedge clk) begin
@@ -295,6 +299,8 @@ module rdv_credit
   end
 
   assign rebase_applied = rebase_sweep_q;
+  assign rebase_wait = rebase_wait_q;
+  assign rebase_wait_peer = rebase_peer_q;
 
   // BASED BITS
   // A re-base wins over a set at the same edge.
@@ -364,9 +370,6 @@ module rdv_credit
         pass_q[peer] <= 1'b0;
       end else if (join_q && join_peer_q == 8'(peer)) begin
         parked_q[peer] <= 1'b1;
-        if (rebase_sweep_q && rebase_peer_q == 8'(peer)) begin
-          pass_q[peer] <= 1'b1;
-        end
       end else if (done_q && done_peer_q == 8'(peer) && done_last) begin
         parked_q[peer] <= 1'b0;
         pass_q[peer] <= 1'b0;
@@ -681,12 +684,16 @@ module rdv_credit
     !(park_join & check_dec_valid_q));
   check_has_parked_post: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(check_dec_valid_q & !parked_q[check_dec_peer_q]));
+  rebase_after_headers: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(rebase_apply & dec_valid & dec_eager & (dec_peer == rebase_peer_q)));
+  rebase_not_parking: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
+    !(rebase_sweep_q & join_q & (join_peer_q == rebase_peer_q)));
   rebase_overrun: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     !(rebase_valid & (rebase_wait_q | rebase_sweep_q)));
   base_queue_drains: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     base_full |-> base_pop);
   held_request_read_again: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
-    check_held |=> |(wait_used_q & wait_retry_q & check_entry_q));
+    check_held |=> |(wait_used_q & wait_retry_q & $past(check_entry_q)));
   wait_needs_parked_post: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)
     &wait_parked);
   wait_one_per_peer: assert property (@(posedge clk) disable iff ($sampled(rst_n) !== 1'b1 || !checks_armed)

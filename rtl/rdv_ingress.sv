@@ -29,6 +29,9 @@ module rdv_ingress
   input  logic         check_read_req,
   input  logic [7:0]   check_read_peer,
   output logic         check_read_grant,
+  input  logic         rebase_wait,
+  input  logic [7:0]   rebase_peer,
+  output logic         rebase_hold,
 
   input  logic         slot_valid,
   input  logic [8:0]   slot_id,
@@ -244,6 +247,37 @@ module rdv_ingress
     end
   end
 
+  // RE-BASE HOLD
+  // A re-base of peer p is applied only in a cycle in which no header can be
+  // taken and no eager header of p is offered at the port, or waits at the
+  // decision stage or in the skid register. Every eager header of p offered
+  // before the re-base reached the core is then decided against p's credit of
+  // before it. The port is seen through a register, so that no port path
+  // reaches the based bits. An eager header of p still offered holds the
+  // ready open, and every other header closes it until the re-base is
+  // applied.
+  logic       port_eager_q;
+  logic [7:0] port_eager_peer_q;
+  logic       rebase_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_eager_q <= 1'b0;
+    end else begin
+      port_eager_q <= hq_hdr_valid & hq_hdr_data[64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_eager_peer_q <= port_peer;
+  end
+
+  assign rebase_port = port_eager_q & (port_eager_peer_q == rebase_peer);
+  assign rebase_hold = hdr_ready_q
+                     | rebase_port
+                     | (dec_valid_q & dec_eager_q & (dec_peer_q == rebase_peer))
+                     | (skid_valid_q & skid_eager_q & (skid_peer_q == rebase_peer));
+
   // HEADER READY
   // The slot test uses the queue as it will be after this edge, so that one
   // waiting slot is enough and the slot loop runs at full rate.
@@ -256,6 +290,7 @@ module rdv_ingress
                         & !dec_stay
                         & !credit_busy
                         & !(check_read_req & !check_read_grant)
+                        & !(rebase_wait & !rebase_port)
                         & (slot_count_next != 4'd0)
                         & !(|cap_near);
 
