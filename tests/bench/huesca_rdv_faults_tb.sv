@@ -6,6 +6,7 @@ module huesca_rdv_faults_tb;
   localparam bit [5:0]  NODE_ID       = 6'h05;
   localparam bit [7:0]  REG_CONTROL   = 8'h01;
   localparam bit [7:0]  REG_STATUS    = 8'h05;
+  localparam bit [7:0]  REG_REBASE    = 8'h07;
   localparam bit [7:0]  REG_DISCARDED = 8'h09;
   localparam bit [7:0]  REG_OVER      = 8'h0A;
   localparam bit [1:0]  OP_READ       = 2'd1;
@@ -16,6 +17,7 @@ module huesca_rdv_faults_tb;
   localparam bit [15:0] STATUS_RUN     = 16'h0001;
   localparam bit [15:0] STATUS_CORE_UP = 16'h0002;
   localparam bit [15:0] STATUS_RESEND  = 16'h0008;
+  localparam bit [15:0] STATUS_REBASE  = 16'h0010;
 
   // BOUNDS IN CLK EDGES
   // An eager post covered at admission leaves within the latency goal of 11
@@ -938,6 +940,241 @@ module huesca_rdv_faults_tb;
     end
   endtask
 
+  // RE-BASE DECISION RUN
+  // Peer p's eager header waits ahead of its decision while software writes
+  // REBASE with p. Four peers of p's partition with 58 rendezvous headers
+  // each get the grants of their newest headers, so the four walks keep the
+  // partition's header queue full of a fifth peer's headers, and p's header
+  // waits for a request credit at the decision stage, in the skid register
+  // or at the port. The header was taken or offered before the write, so its
+  // post must leave against p's credit of before the re-base, or passed,
+  // before p's new base is sent.
+  function automatic bit [1:0] partition_of(bit [7:0] peer);
+    return peer[1:0] ^ peer[3:2] ^ peer[5:4] ^ peer[7:6];
+  endfunction
+
+  task automatic rebase_decision_round(int round, int place, int delay, bit covered, ref int reached);
+    bit [7:0]  peers[$];
+    bit [7:0]  busy[4];
+    bit [7:0]  fifth;
+    bit [7:0]  peer;
+    bit [1:0]  part;
+    bit [31:0] base;
+    bit [31:0] length;
+    int        lists[4][$];
+    int        queued[$];
+    int        post;
+    longint    grants_before;
+    longint    start;
+    string     where;
+    string     start_name;
+    string     what;
+
+    // peers of one partition: four in bank 0, the fifth and a fresh p in
+    // bank 1 (bit 0 of the local peer number)
+    part = 2'(round);
+    for (int candidate = 0; candidate < 256; candidate++) begin
+      if (partition_of(8'(candidate)) == part && candidate[2] == 1'b0) begin
+        peers.push_back(8'(candidate));
+      end
+    end
+    for (int candidate = 0; candidate < 256; candidate++) begin
+      if (partition_of(8'(candidate)) == part && candidate[2] == 1'b1) begin
+        peers.push_back(8'(candidate));
+      end
+    end
+    foreach (busy[i]) begin
+      busy[i] = peers[i];
+    end
+    fifth = peers[32];
+    peer = peers[33 + round / 4];
+    case (place)
+      0: where = "at the decision stage";
+      1: where = "in the skid register";
+      default: where = "offered at the port";
+    endcase
+    start_name = (place == 2) ? "the transfer of the header before it" : "its transfer";
+    what = $sformatf("round %0d, p = peer %0d %s, REBASE %0d cycles after %s, %s", round, peer, where, delay,
+                     start_name, covered ? "covered" : "not covered");
+
+    // p based with ample credit, nothing parked
+    base = 32'h0700_0000 * (round + 1) + 32'(13 * round);
+    credit(peer, base);
+    credit(peer, base + 32'd100000);
+    wait_credits_sent();
+
+    // 232 rendezvous headers in four lists of one bank
+    for (int k = 0; k < 58; k++) begin
+      foreach (busy[i]) begin
+        lists[i].push_back(add_post(busy[i], 32'd4096, 1'b0));
+      end
+    end
+    wait_headers_taken("rendezvous headers of four peers");
+    wait_cycles(60);
+
+    // grants of the newest headers start four walks
+    grants_before = grants_taken;
+    foreach (busy[i]) begin
+      send_grant(lists[i][$]);
+    end
+    while (grants_taken < grants_before + 4) begin
+      @(negedge clk);
+    end
+
+    // the fifth peer fills the header queue, and p's header waits behind it
+    for (int k = 0; k < 8 + place; k++) begin
+      queued.push_back(add_post(fifth, 32'd4096, 1'b0));
+    end
+    length = covered ? 32'd100 : 32'd200000;
+    post = add_post(peer, length);
+    if (place == 0) begin
+      queued.push_back(add_post(fifth, 32'd4096, 1'b0));
+    end
+    start = -1;
+    while (start < 0) begin
+      @(negedge clk);
+      if (place == 2) begin
+        start = post_in[queued[$]];
+      end else begin
+        start = post_in[post];
+      end
+    end
+
+    // software re-bases p while the header still waits
+    wait_until(start + delay);
+    ring_write(REG_REBASE, {8'd0, peer});
+    if (post_out[post] < 0) begin
+      reached++;
+    end
+    ring_wait_for(REG_STATUS, STATUS_REBASE, 16'h0000, {what, ": STATUS[4] after the REBASE write"});
+
+    // p's post leaves before any new base
+    wait_left(post, start, DEADLOCK_WATCH, {what, ": eager post taken or offered before the REBASE write, without p's new base"});
+    if (post_out[post] < 0) begin
+      credit(peer, base + 32'h0100_0000);
+      credit(peer, base + 32'h0100_0000 + 32'd300000);
+      wait_left(post, cycle, COVER_BOUND, {what, ": eager post after p's new base and limit"});
+    end else begin
+      $display("%s: post left %0d cycles later", what, post_out[post] - start);
+      credit(peer, base + 32'h0100_0000);
+      credit(peer, base + 32'h0100_0000 + 32'd100000);
+    end
+
+    // the rest of the round's posts
+    foreach (lists[i]) begin
+      for (int k = 0; k < lists[i].size() - 1; k++) begin
+        send_grant(lists[i][k]);
+      end
+    end
+    foreach (queued[k]) begin
+      send_grant(queued[k]);
+    end
+    start = cycle;
+    foreach (lists[i]) begin
+      foreach (lists[i][k]) begin
+        wait_left(lists[i][k], start, DEADLOCK_WATCH, {what, ": rendezvous post of a busy peer"});
+      end
+    end
+    foreach (queued[k]) begin
+      wait_left(queued[k], start, DEADLOCK_WATCH, {what, ": rendezvous post of the fifth peer"});
+    end
+    wait_credits_sent();
+  endtask
+
+  task automatic test_rebase_decision();
+    int delays[4] = '{0, 6, 12, 24};
+    int round;
+    int reached;
+
+    set_run();
+    round = 0;
+    reached = 0;
+    for (int place = 0; place < 3; place++) begin
+      foreach (delays[d]) begin
+        for (int covered = 1; covered >= 0; covered--) begin
+          rebase_decision_round(round, place, delays[d], 1'(covered), reached);
+          round++;
+        end
+      end
+    end
+    $display("%0d of %0d re-bases written while p's header waited", reached, round);
+    if (reached == 0) begin
+      fail("no REBASE write reached the core while p's eager header waited");
+    end
+  endtask
+
+  // HELD REQUEST RUN
+  // Seven new peers post eager headers of 300, 500 and 1 bytes before their
+  // first returns, so all three are parked and the heads' first requests are
+  // refused. Their bases and limits of 800 bytes then send retries, and the
+  // new requests are charged while 28 other new peers send their first
+  // returns one a cycle. The charges hold the consumed write port, so the
+  // base queue fills while requests are decided and read. Each round moves
+  // the first returns by four cycles against the charges. The last post of
+  // each peer is not covered until the end of the run.
+  task automatic held_request_round(int round, ref int charged[$], ref int waiting[$], ref bit [7:0] parked_peers[$],
+                                    ref bit [31:0] parked_base[$]);
+    bit [7:0]  peer;
+    bit [31:0] base;
+
+    // parked posts of seven new peers, heads refused
+    for (int i = 0; i < 7; i++) begin
+      peer = 8'(35 * round + i);
+      parked_peers.push_back(peer);
+      charged.push_back(add_post(peer, 32'd300));
+      charged.push_back(add_post(peer, 32'd500));
+      waiting.push_back(add_post(peer, 32'd1));
+    end
+    wait_headers_taken("parked posts of seven new peers");
+    wait_cycles(REFUSAL_WAIT + 20);
+
+    // their bases and limits, then the first returns of seven others
+    for (int i = 0; i < 7; i++) begin
+      peer = parked_peers[parked_peers.size() - 7 + i];
+      base = 32'h0500_0000 * (round + 1) + 32'h0001_0000 * i;
+      credit(peer, base);
+      credit(peer, base + 32'd800);
+      parked_base.push_back(base + 32'd800);
+    end
+    wait_credits_sent();
+    wait_cycles(4 * round);
+    for (int i = 0; i < 28; i++) begin
+      credit(8'(35 * round + 7 + i), 32'h0A00_0000 + 32'h0001_0000 * i);
+    end
+    wait_credits_sent();
+    wait_cycles(200);
+  endtask
+
+  task automatic test_held_request();
+    int        charged[$];
+    int        waiting[$];
+    bit [7:0]  parked_peers[$];
+    bit [31:0] parked_base[$];
+    longint    start;
+
+    set_run();
+    for (int round = 0; round < 7; round++) begin
+      held_request_round(round, charged, waiting, parked_peers, parked_base);
+    end
+    start = cycle;
+    foreach (charged[k]) begin
+      wait_left(charged[k], start, DEADLOCK_WATCH, "parked post covered by its peer's first limit");
+    end
+    foreach (waiting[k]) begin
+      expect_held(waiting[k], "1-byte post beyond its peer's first limit");
+    end
+
+    // every peer's last post covered
+    foreach (parked_peers[i]) begin
+      credit(parked_peers[i], parked_base[i] + 32'd1);
+    end
+    start = cycle;
+    wait_credits_sent();
+    foreach (waiting[k]) begin
+      wait_left(waiting[k], start, DEADLOCK_WATCH, "last post of a peer after its covering return");
+    end
+  endtask
+
   // STATUS RESET RUN
   // The run, the counters and CONTROL[0] read 0 whenever STATUS[1] reads 0.
   // One read cannot show STATUS and another register in the same ring
@@ -1156,6 +1393,7 @@ module huesca_rdv_faults_tb;
     case (test_name)
       "status_reset": watchdog_cycles = 200000;
       "park_order": watchdog_cycles = 150000;
+      "rebase_decision": watchdog_cycles = 200000;
       default: watchdog_cycles = 30000;
     endcase
     $display("test %s clk period %0.3f ns", test_name, period_ns);
@@ -1168,6 +1406,8 @@ module huesca_rdv_faults_tb;
       "credit_starve": test_credit_starve();
       "park_order": test_park_order();
       "park_same_cycle": test_park_same_cycle();
+      "rebase_decision": test_rebase_decision();
+      "held_request": test_held_request();
       "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
