@@ -249,32 +249,11 @@ module rdv_ingress
 
   // RE-BASE HOLD
   // A re-base of peer p is applied only in a cycle in which no header can be
-  // taken and no eager header of p is offered at the port, or waits at the
-  // decision stage or in the skid register. Every eager header of p offered
-  // before the re-base reached the core is then decided against p's credit of
-  // before it. The port is seen through a register, so that no port path
-  // reaches the based bits. An eager header of p still offered holds the
-  // ready open, and every other header closes it until the re-base is
-  // applied.
-  logic       port_eager_q;
-  logic [7:0] port_eager_peer_q;
-  logic       rebase_port;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_eager_q <= 1'b0;
-    end else begin
-      port_eager_q <= hq_hdr_valid & hq_hdr_data[64];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    port_eager_peer_q <= port_peer;
-  end
-
-  assign rebase_port = port_eager_q & (port_eager_peer_q == rebase_peer);
+  // taken and no eager header of p waits at the decision stage or in the skid
+  // register, so every eager header of p taken before it is decided against
+  // p's credit of before it. The ready stays closed while a re-base waits, so
+  // that the hold ends once the headers already taken are decided.
   assign rebase_hold = hdr_ready_q
-                     | rebase_port
                      | (dec_valid_q & dec_eager_q & (dec_peer_q == rebase_peer))
                      | (skid_valid_q & skid_eager_q & (skid_peer_q == rebase_peer));
 
@@ -290,7 +269,7 @@ module rdv_ingress
                         & !dec_stay
                         & !credit_busy
                         & !(check_read_req & !check_read_grant)
-                        & !(rebase_wait & !rebase_port)
+                        & !rebase_wait
                         & (slot_count_next != 4'd0)
                         & !(|cap_near);
 
