@@ -945,10 +945,12 @@ module huesca_rdv_faults_tb;
   // REBASE with p. Four peers of p's partition with 58 rendezvous headers
   // each get the grants of their newest headers, so the four walks keep the
   // partition's header queue full of a fifth peer's headers, and p's header
-  // waits for a request credit at the decision stage, in the skid register
-  // or at the port. The header was taken or offered before the write, so its
-  // post must leave against p's credit of before the re-base, or passed,
-  // before p's new base is sent.
+  // waits for a request credit at the decision stage or in the skid
+  // register. It was taken before the write, so its post must leave against
+  // p's credit of before the re-base, or passed, before p's new base is
+  // sent. In the third place the header is still offered at the port when
+  // the write is made, so it is taken after it, and the re-base must
+  // complete and the post leave once p's new base and limit follow.
   function automatic bit [1:0] partition_of(bit [7:0] peer);
     return peer[1:0] ^ peer[3:2] ^ peer[5:4] ^ peer[7:6];
   endfunction
@@ -966,8 +968,10 @@ module huesca_rdv_faults_tb;
     int        post;
     longint    grants_before;
     longint    start;
+    bit        taken;
     string     where;
     string     start_name;
+    string     cover_name;
     string     what;
 
     // peers of one partition: four in bank 0, the fifth and a fresh p in
@@ -994,8 +998,9 @@ module huesca_rdv_faults_tb;
       default: where = "offered at the port";
     endcase
     start_name = (place == 2) ? "the transfer of the header before it" : "its transfer";
+    cover_name = covered ? "covered" : "not covered";
     what = $sformatf("round %0d, p = peer %0d %s, REBASE %0d cycles after %s, %s", round, peer, where, delay,
-                     start_name, covered ? "covered" : "not covered");
+                     start_name, cover_name);
 
     // p based with ample credit, nothing parked
     base = 32'h0700_0000 * (round + 1) + 32'(13 * round);
@@ -1042,14 +1047,20 @@ module huesca_rdv_faults_tb;
 
     // software re-bases p while the header still waits
     wait_until(start + delay);
+    taken = post_in[post] >= 0;
     ring_write(REG_REBASE, {8'd0, peer});
     if (post_out[post] < 0) begin
       reached++;
     end
     ring_wait_for(REG_STATUS, STATUS_REBASE, 16'h0000, {what, ": STATUS[4] after the REBASE write"});
 
-    // p's post leaves before any new base
-    wait_left(post, start, DEADLOCK_WATCH, {what, ": eager post taken or offered before the REBASE write, without p's new base"});
+    // a header taken before the write leaves before any new base
+    if (taken) begin
+      wait_left(post, start, DEADLOCK_WATCH, {what, ": eager post taken before the REBASE write, without p's new base"});
+    end else begin
+      $display("%s: header taken %0d cycles after the start of the write, post %s before p's new base", what,
+               post_in[post] - start - delay, (post_out[post] >= 0) ? "left" : "not left");
+    end
     if (post_out[post] < 0) begin
       credit(peer, base + 32'h0100_0000);
       credit(peer, base + 32'h0100_0000 + 32'd300000);
@@ -1100,6 +1111,80 @@ module huesca_rdv_faults_tb;
     $display("%0d of %0d re-bases written while p's header waited", reached, round);
     if (reached == 0) begin
       fail("no REBASE write reached the core while p's eager header waited");
+    end
+  endtask
+
+  // RE-BASE AT THE CAP RUN
+  // Every peer of one partition is based with no headroom and gets five
+  // eager posts of 100 bytes, one peer after the other, so all are parked
+  // and the partition stops at the post cap with an eager header of peer p
+  // offered at the port. Only the re-base, which passes p's parked posts,
+  // can free the cap, so it must be applied while that header waits.
+  task automatic test_rebase_cap();
+    bit [7:0]  peers[$];
+    bit [7:0]  peer;
+    bit [15:0] status;
+    longint    last_taken;
+    longint    seen;
+    longint    start;
+    bit        done;
+
+    set_run();
+    for (int candidate = 0; candidate < 256; candidate++) begin
+      if (partition_of(8'(candidate)) == 2'd0) begin
+        peers.push_back(8'(candidate));
+      end
+    end
+    foreach (peers[i]) begin
+      credit(peers[i], 32'h1000_0000 + 32'h0001_0000 * i);
+    end
+    wait_credits_sent();
+    for (int k = 0; k < 5; k++) begin
+      foreach (peers[i]) begin
+        void'(add_post(peers[i], 32'd100));
+      end
+    end
+
+    // the port stops at the cap
+    seen = headers_taken;
+    last_taken = cycle;
+    while (cycle - last_taken < 400) begin
+      @(negedge clk);
+      if (headers_taken != seen) begin
+        seen = headers_taken;
+        last_taken = cycle;
+      end
+    end
+    peer = hdr_queue[0][7:0];
+    $display("%0d headers taken, %0d offered, the next an eager header of peer %0d", headers_taken,
+             hdr_queue.size(), peer);
+
+    // re-base of p, then STATUS[4] must fall
+    ring_write(REG_REBASE, {8'd0, peer});
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle - start < 6000) begin
+      ring_read(REG_STATUS, status);
+      done = (status & STATUS_REBASE) == 16'h0000;
+    end
+    if (!done) begin
+      fail($sformatf("STATUS[4] still reads 1 6000 cycles after REBASE of peer %0d, written with the partition at its cap and an eager header of the peer offered",
+                     peer));
+    end else begin
+      $display("STATUS[4] read 0 %0d cycles after the REBASE write", cycle - start);
+    end
+
+    // every post covered
+    foreach (peers[i]) begin
+      credit(peers[i], 32'h1000_0000 + 32'h0001_0000 * i + 32'd100000);
+    end
+    credit(peer, 32'h2000_0000);
+    credit(peer, 32'h2000_0000 + 32'd100000);
+    wait_credits_sent();
+    wait_headers_taken("headers behind the cap");
+    start = cycle;
+    for (int n = 0; n < posts; n++) begin
+      wait_left(n, start, DEADLOCK_WATCH, "post after the covering returns");
     end
   endtask
 
@@ -1408,6 +1493,7 @@ module huesca_rdv_faults_tb;
       "park_same_cycle": test_park_same_cycle();
       "rebase_decision": test_rebase_decision();
       "held_request": test_held_request();
+      "rebase_cap": test_rebase_cap();
       "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
