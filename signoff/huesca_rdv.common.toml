@@ -101,4 +101,4 @@ reason = "the top's own scan flops are swapped in after the floorplan and stitch
 [[extra_bench]]
 top = "huesca_rdv_faults_tb"
 files = ["rtl/rdv_pkg.sv", "rtl/huesca_rdv.sv", "rtl/rdv_band_pulse.sv", "rtl/rdv_band_stage.sv", "rtl/rdv_cfg_cdc.sv", "rtl/rdv_credit.sv", "rtl/rdv_ingress.sv", "rtl/rdv_match.sv", "rtl/rdv_match_bank.sv", "rtl/rdv_match_free_map.sv", "rtl/rdv_match_op.sv", "rtl/rdv_match_peers.sv", "rtl/rdv_match_queue.sv", "rtl/rdv_match_walk.sv", "rtl/rdv_note_merge.sv", "rtl/rdv_regfile_128x64.sv", "rtl/rdv_release.sv", "rtl/rdv_release_alloc.sv", "rtl/rdv_release_arbiter.sv", "rtl/rdv_peer_pick.sv", "rtl/rdv_release_lists.sv", "rtl/rdv_release_opq.sv", "rtl/rdv_release_outq.sv", "rtl/rdv_release_records.sv", "rtl/rdv_reset_delay.sv", "rtl/rdv_reset_sync.sv", "rtl/rdv_ring_node.sv", "rtl/rdv_sensor_if.sv", "rtl/rdv_sram_256x128.sv", "rtl/rdv_sram_256x34.sv", "rtl/rdv_sram_256x64.sv", "rtl/rdv_sync.sv", "views/models/fakeram7_256x34.sv", "views/models/fakeram_256x128.sv", "views/models/fakeram_256x64.sv", "views/models/fakeregfile_128x64.sv", "tb/thermal_sensor_env.sv", "views/thermal_sensor/thermal_sensor.sv", "tests/bench/huesca_rdv_faults_tb.sv"]
-plusargs = ["+test=base_queue", "+test=credit_chain", "+test=park_full", "+test=credit_starve", "+test=park_order", "+test=park_same_cycle", "+test=rebase_decision", "+test=rebase_cap", "+test=held_request", "+test=status_reset"]
+plusargs = ["+test=base_queue", "+test=credit_chain", "+test=park_full", "+test=credit_starve", "+test=park_order", "+test=park_same_cycle", "+test=rebase_decision", "+test=rebase_cap", "+test=rebase_run_off", "+test=held_request", "+test=status_reset"]

@@ -1188,6 +1188,45 @@ module huesca_rdv_faults_tb;
     end
   endtask
 
+  // RE-BASE WITH RUN AT 0 RUN
+  // Before run is set, an eager header of p is offered and software re-bases
+  // p. The re-base must be applied without waiting for run, and once run is
+  // set the header is taken after it, so its post waits for p's base.
+  task automatic test_rebase_run_off();
+    bit [7:0]  peer;
+    bit [15:0] status;
+    int        post;
+    longint    start;
+    bit        done;
+
+    peer = 8'h2A;
+    ring_wait_for(REG_STATUS, STATUS_CORE_UP | STATUS_RESEND, STATUS_CORE_UP, "core up and configuration resent");
+    post = add_post(peer, 32'd100);
+    wait_cycles(20);
+    ring_write(REG_REBASE, {8'd0, peer});
+    start = cycle;
+    done = 1'b0;
+    while (!done && cycle - start < 3000) begin
+      ring_read(REG_STATUS, status);
+      done = (status & STATUS_REBASE) == 16'h0000;
+    end
+    if (!done) begin
+      fail($sformatf("STATUS[4] still reads 1 3000 cycles after REBASE of peer %0d, written with run at 0", peer));
+    end
+
+    // run set, the header taken after the re-base
+    ring_write(REG_CONTROL, 16'h0001);
+    ring_wait_for(REG_STATUS, STATUS_RUN, STATUS_RUN, "run reaches the core");
+    wait_headers_taken("eager header offered before run");
+    wait_cycles(HELD_WATCH);
+    expect_held(post, "eager post of a peer without a base, taken after its re-base");
+    credit(peer, 32'h3000_0000);
+    credit(peer, 32'h3000_0000 + 32'd1000);
+    start = cycle;
+    wait_credits_sent();
+    wait_left(post, start, COVER_BOUND, "eager post after the peer's base and limit");
+  endtask
+
   // HELD REQUEST RUN
   // Seven new peers post eager headers of 300, 500 and 1 bytes before their
   // first returns, so all three are parked and the heads' first requests are
@@ -1494,6 +1533,7 @@ module huesca_rdv_faults_tb;
       "rebase_decision": test_rebase_decision();
       "held_request": test_held_request();
       "rebase_cap": test_rebase_cap();
+      "rebase_run_off": test_rebase_run_off();
       "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
