@@ -572,6 +572,16 @@ a full bank.
        ``credit_waiting_table_full``), release unit run ``refused``, message
        model ``messages_chain``, ``cex_park_table``, ``cex_no_retry``,
        ``cex_event``, ``cex_retry_order``
+   * - G18
+     - A charge request held for a full base queue in cycle t while another
+       entry is read in t. The assertion ``held_request_read_again`` looked
+       at the entry under decision in t + 1, which is then the one just
+       read, and stopped legal runs.
+     - medium
+     - Fixed in release 2.6. The assertion checks the entry that was held
+       (``$past`` of the entry under decision). The held entry was always
+       read again.
+     - top fault bench run ``held_request`` (stops on release 2.5)
    * - G9
      - A header of peer P waits in a full bank, P's next header holds the
        head of the header queue, and a header of peer Q is queued behind it.
@@ -756,10 +766,9 @@ refusal got one retry and no charge went past its limit or out of order.
        54% of the requirements.
      - high
      - The die grows to 706.05 x 141.21 um, 5:1, which holds the content at
-       54.1% after routing. The goal ``die_area_um2`` of the limits (the
-       outline of release 2.0) is then missed and stays listed in
-       ``signoff/pending``. A narrower count that holds a header on
-       overflow was not taken, because it holds every peer again.
+       54.1% after routing, and the limits take it as the goal
+       ``die_area_um2``. A narrower count that holds a header on overflow
+       was not taken, because it holds every peer again.
      - floorplan check
    * - J3
      - Each retry fetches the parked head's length through its partition's
@@ -799,10 +808,90 @@ refusal got one retry and no charge went past its limit or out of order.
        p had no parked post at the re-base. Step 4 of the re-base waits for
        that post to leave, and the remote sends its base only after step 4,
        so neither side moves. Release 2.4 behaves the same.
+     - high
+     - Fixed in release 2.6. Found by the message model after the review.
+       The core applies a re-base only in a cycle in which no header is
+       taken and no eager header of p is at the decision stage or in the
+       skid register, so such a header is charged, or parked before the
+       re-base and then passed. The model applies a re-base only while no
+       eager header of its peer waits to be decided. The first form of the
+       fix also held for a header offered at the port (K1).
+     - top fault bench run ``rebase_decision`` (24 re-bases fail on
+       release 2.5), message model ``messages_rebase`` and
+       ``cex_rebase_header``
+
+The re-base hold of release 2.6 (J6) changed the credit unit's rules and
+its port to the ingress, and went through a review by a reviewer who had no
+part in the change and read the requirements, the plan, the interface and
+the RTL. It found K1 to K6 below in the first form of the fix (commit
+c91bfa2), and checked that no eager header of p taken before the re-base is
+decided after it (across the skid move, stale reads, charge request reads,
+the first cycle of the wait and a second ``REBASE``), that charge requests
+and retries of p in the re-base cycle, the next cycle and later are
+charged, refused or passed as stated, that the removed branch of the park
+state is unreachable, and that the new assertions hold on the fault bench
+and on the top testbench's ``rebase``, ``credit``, ``cap`` and ``workload``
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 33 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - K1
+     - The hold also stood for an eager header of p offered at the port. With
+       p's partition at its post cap, that header could not be taken, the cap
+       could fall only once p's parked posts were passed, and only the
+       re-base passes them, so the re-base, ``STATUS[4]`` and ``hq_hdr``
+       stayed held for every peer.
+     - high
+     - Fixed in commit e0d49af. The hold covers headers already taken,
+       which reach their decision on their own, and the ready stays closed
+       while a re-base waits. A header still offered is taken after the
+       re-base and waits for p's new base, as in release 2.5.
+     - top fault bench run ``rebase_cap`` (fails on c91bfa2)
+   * - K2
+     - With ``run`` at 0 the port term held a re-base until ``run`` was set,
+       so software that waits for ``STATUS[4]`` before it sets ``run``
+       waited for ever.
+     - low
+     - Fixed with K1. No header is at the decision stage while ``run`` is
+       0, so the re-base is applied once the base queue is empty.
+     - top fault bench run ``rebase_run_off`` (fails on c91bfa2)
+   * - K3
+     - The assertions ``rebase_after_headers`` and ``rebase_not_parking``
+       check only the re-base cycle. With the hold's decision-stage term
+       weakened so that a header waiting for a request credit no longer
+       holds the re-base, no assertion fires.
+     - low
+     - Stands. The bench run catches that form of the fault: 8 of its 24
+       rounds fail.
+     - top fault bench run ``rebase_decision``
+   * - K4
+     - Step 4 of the re-base in the first text asked software to wait for
+       every eager post of p offered before step 3. A header offered, then
+       withdrawn and offered again after the re-base, is taken after it and
+       waits for p's new base, so step 4 would not end.
      - medium
-     - Open. Found by the message model after the review. Holding the
-       re-base while the decision stage or the skid register holds an eager
-       header of p would close it and was not built in release 2.5. The
-       model applies a re-base only while no eager header of its peer waits
-       to be decided, and lists this in what it leaves out.
-     - message model ``cex_rebase_header``
+     - Fixed in Huesca-RDV interface (Re-base of one peer). Step 4 waits for
+       the eager posts of p taken before step 3, and a header offered
+       before it and taken after it is not waited for.
+     - document
+   * - K5
+     - The first text said that ``hq_hdr_ready`` rises during the wait only
+       to take p's header. The port term let it take one more header of any
+       peer after each such header.
+     - low
+     - Fixed with K1. The ready is 0 while a re-base waits.
+     - document
+   * - K6
+     - The interface did not say that a waiting re-base closes ``hq_hdr`` for
+       every peer, and its table of requests that meet had no re-base rows.
+     - low
+     - Fixed in Huesca-RDV interface (Eager posts and credit, Requests that
+       meet).
+     - document

@@ -126,6 +126,7 @@ return is discarded like a grant. Nothing counts a discarded return.
 - the base queue is not empty
 - the credit unit has a charge request to read and did not read one in
   this cycle
+- a re-base waits to be applied (see `Re-base of one peer`_)
 
 Each partition counts the posts of its peers, eager and rendezvous alike.
 A post enters the count at the edge after its ``hq_hdr`` transfer and leaves
@@ -375,6 +376,8 @@ behind it.
 
 The resources that every peer shares bound this:
 
+- A re-base closes ``hq_hdr`` for every peer until it is applied (see
+  `Re-base of one peer`_).
 - The posts of a peer without credit still count in its partition's post
   count (256) and hold slots (512). A host that keeps posting to such a peer
   fills them, and ``hq_hdr`` then stops for every peer. The host must keep
@@ -407,6 +410,18 @@ Software then re-bases that peer alone with a write of its number to
 - Limit and consumed count of p, its covered posts and every other peer are
   unchanged.
 
+The core applies the re-base only in a cycle in which ``hq_hdr_ready`` is 0
+and no eager header of p is at the decision stage or in the skid register.
+Every eager header of p that ``hq_hdr`` took before the re-base is applied
+is therefore decided before it, against p's credit of before it. It is
+charged when it is covered, and otherwise parked and then passed by the
+re-base. An eager header of p that is still offered at ``hq_hdr`` is taken
+after the re-base and decided as a later header. While the re-base waits,
+``hq_hdr_ready`` is 0 for every peer and ``STATUS[4]`` stays 1. The wait
+ends once the base queue is empty and the headers already taken are
+decided, which can take as long as a header waits for a request credit of
+its partition.
+
 p's next credit return is then taken as its base and writes limit and consumed
 count both to ``cr_limit``, through the base queue as after a core reset, and
 later returns are limits. Three events can meet a re-base in the core:
@@ -415,8 +430,10 @@ later returns are limits. Three events can meet a re-base in the core:
   before it can make p based after it.
 - A credit return of p in the cycle in which the re-base is applied comes
   before it. It writes the limit and is not taken as a base.
-- An eager header of p decided in that cycle is charged if it is covered. If
-  it is parked, it is passed with the others.
+- A charge request of p decided in that cycle sees p still based. It is
+  charged if it is covered and otherwise refused, and the re-base then sends
+  p's retry. A request of p decided in the next cycle is read again, and
+  later ones are passed.
 
 After a reset of the remote adapter alone the peer is re-based in this order:
 
@@ -428,24 +445,19 @@ After a reset of the remote adapter alone the peer is re-based in this order:
    the remote's reset. A return that arrives after the re-base is applied is
    taken as p's base.
 3. Software writes ``REBASE`` with p and waits until ``STATUS[4]`` reads 0.
-4. Software waits until every eager post of p taken before the re-base has
-   left at ``wr_desc`` and its payload has reached the remote side. That
-   includes the parked posts that the re-base passes, and it can wait on the
-   grants of p's earlier rendezvous posts, since p's posts leave in posting
-   order. ``STATUS`` does not show it, so the host tracks its own posts.
+4. Software waits until every eager post of p that ``hq_hdr`` took before
+   step 3 has left at ``wr_desc`` and its payload has reached the remote
+   side. That includes the parked posts that the re-base passes, and it can
+   wait on the grants of p's earlier rendezvous posts, since p's posts leave
+   in posting order. ``STATUS`` does not show it, so the host tracks its own
+   posts. An eager header of p offered before step 3 and taken after it
+   either leaves before the re-base is applied or waits for p's new base,
+   so step 4 does not wait for it.
 5. The remote side sends a return that carries its base, its running count
    of eager bytes received, and then a return that carries its limit.
 
 Posts that the re-base passes leave without credit, so the remote side must
 accept or drop their payload.
-
-The steps do not cover an eager header of p that ``hq_hdr`` took before the
-re-base and that still waits at the decision stage or in the skid register
-when the re-base is applied. If p had no parked post at the re-base, that
-header is parked without the pass mark and waits for p's new base, which
-step 5 sends only after step 4 has seen it leave, so the re-base does not
-complete (design review J6). The unit does not yet hold a re-base for such a
-header.
 
 
 Protocol errors
@@ -848,6 +860,24 @@ Requests that meet
      - Each peer's mark becomes a retry. Retries leave one a cycle, round
        robin over groups of 16 peers and lowest first within a group, and no
        order is promised between peers.
+   * - A re-base of p reaches the core while an eager header of p waits at
+       the decision stage or in the skid register
+     - The re-base waits until the header is decided. The header is charged
+       against p's credit of before the re-base when that covers it, and
+       otherwise parked and passed by the re-base.
+   * - A re-base of p reaches the core while an eager header of p is
+       offered at ``hq_hdr`` and not taken
+     - ``hq_hdr_ready`` stays 0 until the re-base is applied, and the header
+       is taken after it. p is then not based, so the header is parked and
+       waits for p's new base, unless a pass mark of p still stands.
+   * - A charge request of p decided in the cycle in which p's re-base is
+       applied, or in the next
+     - In the re-base cycle p is still based, and the request is charged or
+       refused, and the re-base sends p's retry. In the next cycle the
+       request is read again, and then passed.
+   * - A re-base written while ``run`` is 0
+     - No header is taken, so the re-base is applied once the base queue is
+       empty, as at any other time.
    * - A cover and the post record of one slot
      - The cover answers a charge request, which the release sends only once
        the slot heads its list, so the post record came long before.

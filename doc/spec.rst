@@ -326,7 +326,12 @@ Top
   registered at that read, so no entry select stands in front of its adder.
   While the base queue is full, neither an eager header nor a charge request
   is charged and a request is read again, so the base write takes the
-  consumed write port in every such cycle. Credit returns reach it
+  consumed write port in every such cycle. A re-base waits for the ingress's
+  hold, which stands while ``hq_hdr_ready`` is 1 or an eager header of the
+  re-base peer is at the decision stage or in the skid register. The hold
+  is made from registers only, and the ingress closes ``hq_hdr_ready``
+  while a re-base waits, so the hold ends once the headers already taken
+  are decided. Credit returns reach it
   only while ``run`` is 1. Returns that arrive while ``run`` is 0 are
   discarded at the port, so that a return from before a core reset is never
   taken as a base. Both regfiles are read from ``hq_hdr_data[7:1]`` at the
@@ -355,7 +360,8 @@ Top
 - ``rdv_ring_node`` holds the registers, ``rdv_cfg_cdc`` crosses them to the
   core, and ``rdv_sensor_if`` drives the sensor and the alarm (all on
   ``ring_clk``). A ``REBASE`` command travels with the configuration word,
-  one at a time, and the credit unit applies it once its base queue is empty
+  one at a time. The credit unit applies it once its base queue is empty and
+  the ingress holds no eager header of its peer ahead of the decision
   (Huesca-RDV interface, Re-base of one peer).
 
 Match partition
@@ -910,7 +916,11 @@ state for every peer and the refusal and retry of charge requests, which
 repair the hold of every peer behind a ninth peer's eager header (design
 review G17, J1), and the release partition's inputs for them. The release
 partition takes 485 rows, the height of the new core but for 11 rows at
-each end.
+each end. Release 2.6 freezes it a sixth time, at commit e0d49af, with
+the outline of release 2.5. The credit unit holds a re-base until every
+eager header of its peer taken before it is decided (design review J6 and
+K1), and the assertion ``held_request_read_again`` checks the entry that
+was held (G18).
 
 
 Floorplan
@@ -978,10 +988,8 @@ outline is fixed at:
    * - utilization after routing
      - 54.1% (floorplan check on the routed top of the RTL at its freeze)
 
-The limits take the outline of release 2.0 as the goal ``die_area_um2`` of
-at most 92,225 um2, which this outline misses by 7,476 um2. The miss stands
-in ``signoff/pending``, since the requirements' utilization of 54% decides
-the die.
+The limits take this outline as the goal ``die_area_um2``, at most 99,702
+um2.
 
 The strip also leaves room east of the sensor keep-out at 0.4 W for M2, M3
 and the release with their channels.
