@@ -14,12 +14,12 @@ The outline is the one fixed at the RTL freeze of release 2.5. Its width is
 13,035 sites of 0.054 um with 20 sites of margin at each end, and its height
 515 rows of 0.27 um with 4 rows of margin at each end. It is 7,479 um2
 larger than the outline of release 2.0 (679.05 x 135.81 um), because the
-credit unit keeps state for every peer, and the limits' die area goal still
-holds the smaller outline (Huesca-RDV specification, Die size).
+credit unit keeps state for every peer, and the limits' die area goal is
+this outline (Huesca-RDV specification, Die size).
 
-The block handed over is release 2.5, built from the RTL of its freeze at
-every level. Figures marked *current* are from release run 2.5, the layouts
-built from a clean checkout of commit c6d868a, and from ``make handoff`` run
+The block handed over is release 2.6, built from the RTL of its freeze at
+every level. Figures marked *current* are from release run 2.6, the layouts
+built from a clean checkout of commit 0fc881b, and from ``make handoff`` run
 on them, unless a table names an earlier run.
 
 
@@ -41,23 +41,23 @@ that is missing or empty fails the target before anything is copied.
    * - GDS, merged with the partitions
      - ``gds/huesca_rdv.gds``
      - ``make layout-huesca_rdv``
-     - release run 2.5
+     - release run 2.6
    * - LEF abstract
      - ``lef/huesca_rdv.lef``, ``lef/rdv_match.lef``, ``lef/rdv_release.lef``
      - ``make views-<level>``
-     - release run 2.5
+     - release run 2.6
    * - Liberty timing view
      - ``lib/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib`` for the three levels
      - ``make views-<level>``, one session a corner
-     - release run 2.5
+     - release run 2.6
    * - Verilog netlist
      - ``netlist/<level>.v``
      - ``make final-<level>``
-     - release run 2.5
+     - release run 2.6
    * - SPEF
      - ``spef/<level>.spef``
      - ``make final-<level>``
-     - release run 2.5
+     - release run 2.6
    * - Constraints, modes ``func`` and ``shift``
      - ``sdc/huesca_rdv.func.sdc``, ``sdc/huesca_rdv.shift.sdc``
      - committed in ``constraints/``
@@ -65,7 +65,7 @@ that is missing or empty fails the target before anything is copied.
    * - Constraints as the timer resolves them, both modes
      - ``sdc_resolved/huesca_rdv.func.sdc``, ``sdc_resolved/huesca_rdv.shift.sdc``
      - ``make handoff``, from the top's netlist and parasitics at SS
-     - release run 2.5
+     - release run 2.6
    * - Partition budgets, both modes
      - ``budgets/rdv_match.*.sdc``, ``budgets/rdv_release.*.sdc``
      - committed in ``constraints/``
@@ -262,13 +262,13 @@ at zero input slew):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 312 to 442
-     - 235 to 327
-     - 193 to 263
+     - 298 to 369
+     - 223 to 281
+     - 180 to 233
    * - ``ring_clk``
-     - 174 to 197
-     - 135 to 154
-     - 111 to 129
+     - 163 to 186
+     - 126 to 140
+     - 105 to 116
 
 The views' setup arcs at a reset pin count from the clock pin and already
 take off the insertion delay behind it. A reset bound set with
@@ -308,18 +308,18 @@ what was shifted in.
    * - 4
      - ``u_release``, its chain 0
      - ``clk``
-     - 8,752
-     - no
+     - 8,757
+     - yes
    * - 5
      - ``u_release``, its chain 1
      - ``clk``
-     - 8,752
-     - no
+     - 8,757
+     - yes
    * - 6
      - top registers on ``clk``
      - ``clk``
-     - 3,064
-     - no
+     - 6,025
+     - yes
    * - 7
      - top registers on ``ring_clk``
      - ``ring_clk``
@@ -383,10 +383,10 @@ negative slack or where the views are more than 10 ps kinder than flat
 timing. The table is written to ``abstract_flat.txt`` in its folder
 (``ABSTRACT_DIR``, ``build/abstract/`` by default).
 
-On the layouts of release run 2.5 the target passes, with twelve groups
-more than 10 ps harsher with the views, all setup checks (the most 18.1 ps,
-into ``u_match0`` and ``u_match1`` from ``rst_n`` in mode ``shift`` at SS),
-and none kinder. The tables below are from release run 2.0. On
+On the layouts of release run 2.6 the target passes, with thirteen groups
+more than 10 ps harsher with the views, all setup checks (the most 19.1 ps,
+out of ``u_release`` to ``scan_out[4]`` in mode ``shift`` at SS), and none
+kinder. The tables below are from release run 2.0. On
 its layouts the target passed too. No slack in its table is negative,
 and no view is more than 10 ps kinder than flat timing. Two groups read more
 than 10 ps harsher with the views, both setup at SS: ``post_done`` out of
@@ -445,8 +445,8 @@ The differences have three causes:
   reference register of the port budgets is picked among the top's own
   registers. The top's tree is balanced against each partition's mean
   register insertion, so that the two readings pick nearly the same arrival.
-  In release run 2.5 that is 354.0 ps with the views and 355.4 ps flat for
-  ``clk`` at SS, and 216.8 and 217.2 ps at FF, the rest coming from the two
+  In release run 2.6 that is 348.6 ps with the views and 354.2 ps flat for
+  ``clk`` at SS, and 210.0 and 216.2 ps at FF, the rest coming from the two
   extractions. In
   release 1.2, balanced against the views' latest register instead, the
   references stood 9.4 ps apart (378.0 and 368.6 ps), and input paths read
@@ -480,28 +480,28 @@ at its pins from the routed top, equal in both readings:
      - ``shift`` FF
    * - ``cfg``
      - setup
-     - +4,256.0
-     - +4,474.6
-     - +9,256.0
-     - +9,474.6
+     - +4,260.1
+     - +4,476.5
+     - +9,260.1
+     - +9,476.5
    * - ``cfg``
      - hold
-     - +188.9
-     - +27.7
-     - +188.9
-     - +27.7
+     - +182.7
+     - +23.3
+     - +182.7
+     - +23.3
    * - ``code``, ``code_valid``
      - setup
-     - +3,792.5
-     - +3,868.6
-     - +8,792.5
-     - +8,868.6
+     - +3,788.5
+     - +3,860.9
+     - +8,788.5
+     - +8,860.9
    * - ``code``, ``code_valid``
      - hold
-     - +834.6
-     - +821.4
-     - +834.6
-     - +821.4
+     - +829.5
+     - +820.4
+     - +829.5
+     - +820.4
 
 The sensor sits at 0.4 W from the west end and at H/2 (Power gives its
 outline). It runs on VDDS, and we assume 0.3 mW for it.
@@ -522,22 +522,22 @@ therefore estimates:
      - Value
      - Rests on
    * - setup at SS, flat, mode ``func``
-     - +32.3 ps (release run 2.5)
+     - +25.3 ps (release run 2.6)
      - SRAM views
    * - hold at FF, flat, both modes
-     - +7.8 ps (release run 2.5)
+     - +7.8 ps (release run 2.6)
      - SRAM views
    * - every slack in Timing with the views
      - as given
      - SRAM views, where a path ends at an SRAM
    * - power at TT, workload activity
-     - 161.2 mW (release run 2.5)
+     - 161.2 mW (release run 2.6)
      - assumed macro power
    * - static IR drop on VDD
-     - 2.235% in all (release run 2.5)
+     - 2.235% in all (release run 2.6)
      - assumed macro power
    * - static IR drop on VDDS
-     - 1.105% (release run 2.5)
+     - 1.105% (release run 2.6)
      - assumed sensor power
 
 

@@ -986,7 +986,7 @@ outline is fixed at:
    * - core
      - 703.89 x 139.05 um, 515 rows, 97,876 um2
    * - utilization after routing
-     - 54.1% (floorplan check on the routed top of the RTL at its freeze)
+     - 54.2% (floorplan check on the routed top, release run 2.6)
 
 The limits take this outline as the goal ``die_area_um2``, at most 99,702
 um2.

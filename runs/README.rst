@@ -8,7 +8,7 @@ sign-off command on that layout, whole unless the record says otherwise, and
 their main figures are kept by the command in ``signoff.csv``. Slack is the
 worst over the corners and modes of the run (setup at SS, hold at FF), in ps.
 Area is the die area. The last run that rebuilt every level from a clean checkout is
-`release run 2.5 <2026-12-28-release-2.5.rst>`_. The placed designs are in `Placement of the three
+`release run 2.6 <2026-12-28-release-2.6.rst>`_. The placed designs are in `Placement of the three
 levels <placement.rst>`_.
 
 .. list-table::
@@ -481,6 +481,16 @@ levels <placement.rst>`_.
      - 0
      - 706.05 x 141.21 (release 143.21 x 133.11)
      - OPEN at every level (capacity goal; release cell count; top die area goal and level check); every own check PASS, views against flat timing PASS (12 groups more than 10 ps harsher)
+   * - `release run 2.6 <2026-12-28-release-2.6.rst>`_
+     - all three, clean checkout, then own checks
+     - 0fc881b (RTL of e0d49af)
+     - whole runs, own checks, flat timing
+     - 0 / 0 (match +72.6, release +53.0, top +25.3; flat +25.3)
+     - +0.8, +10.9, +8.2; flat +7.8 in both modes
+     - 0, 3, 3 tracks
+     - 0
+     - 706.05 x 141.21 (release 143.21 x 133.11)
+     - OPEN at every level (capacity goal; release cell count; top level check); die area goal met; every own check PASS, views against flat timing PASS (13 groups more than 10 ps harsher)
 
 ``signoff.csv`` is written by the sign-off command (``signoff run ... --record``)
 and holds the main figures of the last recorded run of each level.

@@ -1,26 +1,26 @@
 name,figure,value
 huesca_rdv,bench_accept_permille,999
 huesca_rdv,bench_cycles,23235
-huesca_rdv,bench_isolation_release_permille,794
+huesca_rdv,bench_isolation_release_permille,796
 huesca_rdv,bench_latency_cycles,10
 huesca_rdv,bench_partition_list_tenths,38
 huesca_rdv,bench_partition_match_permille,621
 huesca_rdv,bench_partition_random_list_tenths,38
 huesca_rdv,bench_partition_random_match_permille,173
 huesca_rdv,bench_release_permille,998
-huesca_rdv,cell_area_um2,5066.46
+huesca_rdv,cell_area_um2,5102.84
 huesca_rdv,core_area_um2,97875.9
 huesca_rdv,die_area_um2,99701.3
 huesca_rdv,excepted_endpoints,3762
 huesca_rdv,exceptions,22
-huesca_rdv,hold_slack_ns,0.012623
+huesca_rdv,hold_slack_ns,0.008188
 huesca_rdv,max_delays_ns,22.25
 huesca_rdv,period_ns,1.25
-huesca_rdv,power_mw,161.211
-huesca_rdv,setup_slack_ns,0.032253
-huesca_rdv,synth_cells,24850
+huesca_rdv,power_mw,161.181
+huesca_rdv,setup_slack_ns,0.025284
+huesca_rdv,synth_cells,24504
 huesca_rdv,timed_endpoints,28247
-huesca_rdv,wire_length_um,384094
+huesca_rdv,wire_length_um,381101
 huesca_rdv_eco1,bench_accept_permille,1000
 huesca_rdv_eco1,bench_cycles,23235
 huesca_rdv_eco1,bench_isolation_release_permille,799
@@ -45,7 +45,7 @@ huesca_rdv_eco1,timed_endpoints,15293
 huesca_rdv_eco1,wire_length_um,253126
 rdv_match,bench_accept_permille,999
 rdv_match,bench_cycles,23235
-rdv_match,bench_isolation_release_permille,794
+rdv_match,bench_isolation_release_permille,796
 rdv_match,bench_latency_cycles,10
 rdv_match,bench_partition_list_tenths,38
 rdv_match,bench_partition_match_permille,621
@@ -66,7 +66,7 @@ rdv_match,timed_endpoints,33758
 rdv_match,wire_length_um,235890
 rdv_release,bench_accept_permille,999
 rdv_release,bench_cycles,23235
-rdv_release,bench_isolation_release_permille,794
+rdv_release,bench_isolation_release_permille,796
 rdv_release,bench_latency_cycles,10
 rdv_release,bench_partition_list_tenths,38
 rdv_release,bench_partition_match_permille,621
