@@ -16,10 +16,10 @@ include model/model.mk
 .DEFAULT_GOAL := ci
 
 # FUNCTION AT EVERY LEVEL
-# Lock, design description, testbench, coverage and mutants, each level in a folder of
-# its own, since a run empties its folder.
+# Lock, design description, testbench, coverage, mutants and the planted
+# faults, each level in a folder of its own, since a run empties its folder.
 function-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$*-function
 
 function: $(addprefix function-,$(LEVELS))
 

@@ -18,7 +18,8 @@ BENCH_COUNTERS_RUNS := test=dropped test=discarded test=eager_over test=drop_ste
 BENCH_FAULTS_FILES := $(BENCH_TOP_FILES) $(sort $(wildcard views/models/*.sv)) tb/thermal_sensor_env.sv \
   views/thermal_sensor/thermal_sensor.sv tests/bench/huesca_rdv_faults_tb.sv
 BENCH_FAULTS_RUNS := test=base_queue test=credit_chain test=park_full test=credit_starve test=park_order \
-  test=park_same_cycle test=rebase_decision test=rebase_cap test=rebase_run_off test=held_request test=status_reset
+  test=park_same_cycle test=rebase_decision test=rebase_cap test=rebase_run_off test=rebase_queued test=held_request \
+  test=status_reset
 
 # MATCH PARTITION
 BENCH_MATCH_FILES := $(wildcard rtl/rdv_match*.sv) rtl/rdv_sram_256x34.sv rtl/rdv_sram_256x64.sv \

@@ -96,9 +96,20 @@ reason = "the top's own scan flops are swapped in after the floorplan and stitch
 # base pushed into the full base queue, four parked heads that hold every
 # charge request, and STATUS read as the core enters reset. Later runs add
 # the full park table of release 2.4, a peer whose frequent returns starved
-# another peer's covered head, and the order and count of each peer's
-# parked posts.
+# another peer's covered head, the order and count of each peer's parked
+# posts, the re-base runs of release 2.6, and re-bases that wait in the ring
+# node.
 [[extra_bench]]
 top = "huesca_rdv_faults_tb"
 files = ["rtl/rdv_pkg.sv", "rtl/huesca_rdv.sv", "rtl/rdv_band_pulse.sv", "rtl/rdv_band_stage.sv", "rtl/rdv_cfg_cdc.sv", "rtl/rdv_credit.sv", "rtl/rdv_ingress.sv", "rtl/rdv_match.sv", "rtl/rdv_match_bank.sv", "rtl/rdv_match_free_map.sv", "rtl/rdv_match_op.sv", "rtl/rdv_match_peers.sv", "rtl/rdv_match_queue.sv", "rtl/rdv_match_walk.sv", "rtl/rdv_note_merge.sv", "rtl/rdv_regfile_128x64.sv", "rtl/rdv_release.sv", "rtl/rdv_release_alloc.sv", "rtl/rdv_release_arbiter.sv", "rtl/rdv_peer_pick.sv", "rtl/rdv_release_lists.sv", "rtl/rdv_release_opq.sv", "rtl/rdv_release_outq.sv", "rtl/rdv_release_records.sv", "rtl/rdv_reset_delay.sv", "rtl/rdv_reset_sync.sv", "rtl/rdv_ring_node.sv", "rtl/rdv_sensor_if.sv", "rtl/rdv_sram_256x128.sv", "rtl/rdv_sram_256x34.sv", "rtl/rdv_sram_256x64.sv", "rtl/rdv_sync.sv", "views/models/fakeram7_256x34.sv", "views/models/fakeram_256x128.sv", "views/models/fakeram_256x64.sv", "views/models/fakeregfile_128x64.sv", "tb/thermal_sensor_env.sv", "views/thermal_sensor/thermal_sensor.sv", "tests/bench/huesca_rdv_faults_tb.sv"]
-plusargs = ["+test=base_queue", "+test=credit_chain", "+test=park_full", "+test=credit_starve", "+test=park_order", "+test=park_same_cycle", "+test=rebase_decision", "+test=rebase_cap", "+test=rebase_run_off", "+test=held_request", "+test=status_reset"]
+plusargs = ["+test=base_queue", "+test=credit_chain", "+test=park_full", "+test=credit_starve", "+test=park_order", "+test=park_same_cycle", "+test=rebase_decision", "+test=rebase_cap", "+test=rebase_run_off", "+test=rebase_queued", "+test=held_request", "+test=status_reset"]
+
+# FAULTS
+# A one-line fault of the ring node that passed every test of release 2.6:
+# a re-base that waits in the ring node is dropped. The fault bench's
+# rebase_queued run must fail on it, and pass without it.
+[[fault]]
+name = "rebase_drop_waiting"
+patch = "tests/faults/rebase_drop_waiting.patch"
+command = "make bench-faults BENCHES_OUT=build/fault-benches BENCH_FAULTS_RUNS=test=rebase_queued"
+says = "passed by its re-base"

@@ -5,6 +5,7 @@ module huesca_rdv_faults_tb;
   // RING MAP
   localparam bit [5:0]  NODE_ID       = 6'h05;
   localparam bit [7:0]  REG_CONTROL   = 8'h01;
+  localparam bit [7:0]  REG_THRESHOLD = 8'h02;
   localparam bit [7:0]  REG_STATUS    = 8'h05;
   localparam bit [7:0]  REG_REBASE    = 8'h07;
   localparam bit [7:0]  REG_DISCARDED = 8'h09;
@@ -1227,6 +1228,130 @@ module huesca_rdv_faults_tb;
     wait_left(post, start, COVER_BOUND, "eager post after the peer's base and limit");
   endtask
 
+  // QUEUED RE-BASE RUN
+  // A REBASE write that the ring node cannot send at once waits there, and
+  // the core must still apply it. Each round parks one eager post of 100
+  // bytes for each of its peers on 10 bytes of headroom, so that only a
+  // re-base can pass it, and makes the write of its last peer while the
+  // ring node holds that re-base back:
+  // - round 0 writes REBASE twice, one message after the other, so the
+  //   second waits while the core applies the first;
+  // - round 1 writes REBASE in the message after an EAGER_THRESHOLD write,
+  //   so the re-base waits for the configuration transfer that has started;
+  // - round 2 writes REBASE once STATUS[1] reads 1 after a ring reset, and
+  //   the ring node sends no re-base until the status crossing has shown,
+  //   twice since that reset, that the core holds none.
+  // Every parked post must leave without credit within REBASE_BOUND of its
+  // peer's write. A later eager post of each peer must wait for the peer's
+  // new base, and leave once its base and limit follow. A re-base that waits
+  // in the ring node waits for one transfer of the configuration crossing
+  // or one re-base in the core, each ended by a status word, and the status
+  // crossing shows a change at most 13 ring_clk cycles (52 clk cycles) late.
+  // With its own transfer, the pass and the head's retry, about 150 cycles
+  // are expected, and four times that is allowed.
+  localparam int REBASE_BOUND = 600;
+
+  task automatic rebase_queued_round(int round);
+    bit [7:0]  peers[$];
+    bit [31:0] base[$];
+    int        parked[$];
+    int        later[$];
+    longint    written[$];
+    bit [15:0] status;
+    longint    start;
+    string     what;
+
+    case (round)
+      0: what = "round 0, second of two REBASE writes back to back";
+      1: what = "round 1, REBASE write right behind an EAGER_THRESHOLD write";
+      default: what = "round 2, REBASE write right after a ring reset";
+    endcase
+    if (round == 0) begin
+      peers.push_back(8'h51);
+      peers.push_back(8'h62);
+    end else begin
+      peers.push_back(8'(8'h73 + 8'(17 * round)));
+    end
+
+    // one parked post of each peer, its head refused
+    foreach (peers[i]) begin
+      base.push_back(32'h4000_0000 * (round + 1) + 32'h0010_0000 * i);
+      credit(peers[i], base[i]);
+      credit(peers[i], base[i] + 32'd10);
+    end
+    wait_credits_sent();
+    foreach (peers[i]) begin
+      parked.push_back(add_post(peers[i], 32'd100));
+    end
+    wait_headers_taken({what, ": parked posts"});
+    wait_cycles(REFUSAL_WAIT);
+    foreach (parked[i]) begin
+      expect_held(parked[i], {what, ": 100-byte post on 10 bytes of headroom"});
+    end
+    ring_wait_for(REG_STATUS, STATUS_REBASE | STATUS_RESEND, 16'h0000, {what, ": ring node idle"});
+
+    // the writes
+    case (round)
+      1: begin
+        ring_write(REG_THRESHOLD, 16'h0800);
+      end
+      2: begin
+        ring_wait_edge(ring_next + 2);
+        @(posedge ring_clk);
+        #1.0;
+        ring_rst_n = 1'b0;
+        #(4 * ring_period_ns);
+        ring_rst_n = 1'b1;
+        ring_next = ring_edge + RING_FIRST_SEND + 1;
+        ring_wait_for(REG_STATUS, STATUS_CORE_UP, STATUS_CORE_UP, {what, ": STATUS[1] after the ring reset"});
+      end
+      default: begin
+      end
+    endcase
+    foreach (peers[i]) begin
+      written.push_back(cycle);
+      ring_write(REG_REBASE, {8'd0, peers[i]});
+    end
+    ring_wait_for(REG_STATUS, STATUS_REBASE, 16'h0000, {what, ": STATUS[4] after the REBASE writes"});
+
+    // the parked posts passed
+    foreach (parked[i]) begin
+      wait_left(parked[i], written[i], REBASE_BOUND,
+                $sformatf("%s: parked post of peer %0d, passed by its re-base", what, peers[i]));
+      if (post_out[parked[i]] >= 0) begin
+        $display("%s: parked post of peer %0d left %0d cycles after its REBASE write", what, peers[i],
+                 post_out[parked[i]] - written[i]);
+      end
+    end
+
+    // later posts wait for the new base
+    foreach (peers[i]) begin
+      later.push_back(add_post(peers[i], 32'd100));
+    end
+    wait_headers_taken({what, ": eager posts after the re-base"});
+    wait_cycles(HELD_WATCH);
+    foreach (later[i]) begin
+      expect_held(later[i], $sformatf("%s: eager post of peer %0d after its re-base, before its new base", what,
+                                      peers[i]));
+    end
+    foreach (peers[i]) begin
+      credit(peers[i], base[i] + 32'h0800_0000);
+      credit(peers[i], base[i] + 32'h0800_0000 + 32'd1000);
+    end
+    start = cycle;
+    wait_credits_sent();
+    foreach (later[i]) begin
+      wait_left(later[i], start, COVER_BOUND, {what, ": eager post after its peer's new base and limit"});
+    end
+  endtask
+
+  task automatic test_rebase_queued();
+    set_run();
+    for (int round = 0; round < 3; round++) begin
+      rebase_queued_round(round);
+    end
+  endtask
+
   // HELD REQUEST RUN
   // Seven new peers post eager headers of 300, 500 and 1 bytes before their
   // first returns, so all three are parked and the heads' first requests are
@@ -1534,6 +1659,7 @@ module huesca_rdv_faults_tb;
       "held_request": test_held_request();
       "rebase_cap": test_rebase_cap();
       "rebase_run_off": test_rebase_run_off();
+      "rebase_queued": test_rebase_queued();
       "status_reset": test_status_reset();
       default: fail({"unknown test ", test_name});
     endcase
