@@ -105,9 +105,9 @@ files = ["rtl/rdv_pkg.sv", "rtl/huesca_rdv.sv", "rtl/rdv_band_pulse.sv", "rtl/rd
 plusargs = ["+test=base_queue", "+test=credit_chain", "+test=park_full", "+test=credit_starve", "+test=park_order", "+test=park_same_cycle", "+test=rebase_decision", "+test=rebase_cap", "+test=rebase_run_off", "+test=rebase_queued", "+test=held_request", "+test=status_reset"]
 
 # FAULTS
-# A one-line fault of the ring node that passed every test of release 2.6:
-# a re-base that waits in the ring node is dropped. The fault bench's
-# rebase_queued run must fail on it, and pass without it.
+# A one-line fault of the ring node: a re-base that waits in the ring node
+# is dropped. The fault bench's rebase_queued run must fail on it, and pass
+# without it.
 [[fault]]
 name = "rebase_drop_waiting"
 patch = "tests/faults/rebase_drop_waiting.patch"
