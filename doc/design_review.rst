@@ -851,8 +851,10 @@ runs.
      - high
      - Fixed in commit e0d49af. The hold covers headers already taken,
        which reach their decision on their own, and the ready stays closed
-       while a re-base waits. A header still offered is taken after the
-       re-base and waits for p's new base, as in release 2.5.
+       while a re-base waits. A header still offered when the re-base is
+       applied is taken after it and parked, and it waits for p's new base
+       unless p's pass mark still stands. Step 3 of the re-base has software
+       withdraw such a header before its ``REBASE`` write.
      - top fault bench run ``rebase_cap`` (fails on c91bfa2)
    * - K2
      - With ``run`` at 0 the port term held a re-base until ``run`` was set,
@@ -875,11 +877,12 @@ runs.
      - Step 4 of the re-base in the first text asked software to wait for
        every eager post of p offered before step 3. A header offered, then
        withdrawn and offered again after the re-base, is taken after it and
-       waits for p's new base, so step 4 would not end.
+       can wait for p's new base, so step 4 would not end.
      - medium
-     - Fixed in Huesca-RDV interface (Re-base of one peer). Step 4 waits for
-       the eager posts of p taken before step 3, and a header offered
-       before it and taken after it is not waited for.
+     - Fixed in Huesca-RDV interface (Re-base of one peer). In step 3
+       software withdraws any eager header of p still offered at ``hq_hdr``
+       before it writes ``REBASE``, and step 4 waits for the eager posts of
+       p taken before step 3.
      - document
    * - K5
      - The first text said that ``hq_hdr_ready`` rises during the wait only

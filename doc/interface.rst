@@ -415,12 +415,12 @@ and no eager header of p is at the decision stage or in the skid register.
 Every eager header of p that ``hq_hdr`` took before the re-base is applied
 is therefore decided before it, against p's credit of before it. It is
 charged when it is covered, and otherwise parked and then passed by the
-re-base. An eager header of p that is still offered at ``hq_hdr`` is taken
-after the re-base and decided as a later header. While the re-base waits,
-``hq_hdr_ready`` is 0 for every peer and ``STATUS[4]`` stays 1. The wait
-ends once the base queue is empty and the headers already taken are
-decided, which can take as long as a header waits for a request credit of
-its partition.
+re-base. An eager header of p that is still offered at ``hq_hdr`` when the
+re-base is applied is taken after it and decided as a later header. While
+the re-base waits, ``hq_hdr_ready`` is 0 for every peer and ``STATUS[4]``
+stays 1. The wait ends once the base queue is empty and the headers already
+taken are decided, which can take as long as a header waits for a request
+credit of its partition.
 
 p's next credit return is then taken as its base and writes limit and consumed
 count both to ``cr_limit``, through the base queue as after a core reset, and
@@ -444,15 +444,17 @@ After a reset of the remote adapter alone the peer is re-based in this order:
 2. Software waits until the network holds no credit return of p sent before
    the remote's reset. A return that arrives after the re-base is applied is
    taken as p's base.
-3. Software writes ``REBASE`` with p and waits until ``STATUS[4]`` reads 0.
+3. Software withdraws any eager header of p still offered at ``hq_hdr``,
+   writes ``REBASE`` with p and waits until ``STATUS[4]`` reads 0. The
+   withdrawn message is posted again as step 1 requires, because an eager
+   header taken after the write can leave without p's new base, and the
+   ports do not show when.
 4. Software waits until every eager post of p that ``hq_hdr`` took before
    step 3 has left at ``wr_desc`` and its payload has reached the remote
    side. That includes the parked posts that the re-base passes, and it can
    wait on the grants of p's earlier rendezvous posts, since p's posts leave
    in posting order. ``STATUS`` does not show it, so the host tracks its own
-   posts. An eager header of p offered before step 3 and taken after it
-   either leaves before the re-base is applied or waits for p's new base,
-   so step 4 does not wait for it.
+   posts.
 5. The remote side sends a return that carries its base, its running count
    of eager bytes received, and then a return that carries its limit.
 
